@@ -1,0 +1,188 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who
+saw only the requirements and the plan. They worked concrete cases through it and
+reported only faults that they could show. A second reading of the plan and the
+requirements later found six more cases (DR-13 to DR-18). Each row gives the failing
+case, its severity, the fix now in the specification and the test or run that covers
+it. A row stays open until that test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - The last pass makes H(k) in subcarrier order, but estimate word 0 needs bins 0,
+       256, 512 and 768, and the macro has no write mask, so each write of word 0
+       overwrote the last.
+     - serious
+     - Bins below 256 are written as whole words, later bins merged by
+       read-modify-write, and the last pass waits until the previous estimate is sent.
+     - Bench runs ``short`` (1, 2 and 4 symbols, a full resource followed by a shorter
+       one on the same stream, so stale bins must read zero) and ``workload``.
+     - open
+   * - DR-2
+     - The denoiser took port windows from its own node long after the lane took the
+       root and shift, so a resource could be windowed with the next UE's settings.
+       Two writes in one resource cancelled their toggles, and a write during an open
+       request could be taken half old and half new.
+     - serious
+     - All of a stream's settings live in its lane node as staging registers, an
+       apply register and a holding set that is frozen while the core takes it. The
+       denoiser's part travels in the header beat with its resource.
+     - Bench runs ``workload`` (alternating UEs per resource) and ``settings`` (two
+       applies in one resource, an apply in each ring cycle around a resource start).
+     - open
+   * - DR-3
+     - About six beats are in flight when ``eg_tready`` falls, and a two-entry skid
+       buffer holds one, so beats were lost.
+     - serious
+     - A 16-entry egress FIFO with credits back to the unload. The depth is derived in
+       the specification (Egress).
+     - Bench run ``stalls`` (random ``eg_tready`` with single-cycle drops, per-stream
+       scoreboards of every beat, order, TUSER and ``eg_tlast``).
+     - open
+   * - DR-4
+     - One ZC root per stream is wrong under group or sequence hopping, which leaves a
+       residual chirp on symbols 1 to 3.
+     - serious
+     - A root per symbol in the lane node and four ZC accumulator states stepped in
+       the symbol rotation.
+     - Model cases with four different roots per resource; bench run ``workload``.
+     - open
+   * - DR-5
+     - The rounding change could not be built on the frozen lane, since synthesis
+       deletes the round bit and the bits saturation needs, and the stage after the
+       truncation has no slack. The reserved flag slot would merge into the default
+       read.
+     - serious
+     - The derotated product is registered with its round bit and two guard bits
+       under a keep attribute and truncated after that register. The stage after it is
+       planned with 220 ps of slack, the multiplier stage with 40 ps, the turnaround at
+       21 cycles, and the reserved ring decode is kept.
+     - Check of the synthesized lane for the kept nets and slot, and a trial of the
+       rounding patch on the placed lane (cell count, SS slack, equivalence).
+     - open
+   * - DR-6
+     - A reset of one domain left the core's settings stale, because nothing re-sent
+       them with request and acknowledge equal.
+     - serious
+     - A four-phase handshake, which needs no help from either reset, and a fresh
+       request by the core after its own reset before it accepts an RE.
+     - Bench runs ``core_reset``, ``ring_reset`` and ``reset_min``.
+     - open
+   * - DR-7
+     - A synchronously reset ``ingN_ready`` was still 1 at the edge where the reset
+       arrived, so the neighbour counted an RE that was dropped, and the lane
+       misaligned every later resource.
+     - serious
+     - Handshake outputs are cleared by the early reset, one cycle before the logic
+       behind them, and a resource whose symbol count or lengths disagree with its
+       settings is dropped through its last RE. See also DR-17 and DR-18.
+     - Bench run ``core_reset`` (no handshake completes from the edge where the reset
+       is seen, the next whole resource checked against the model).
+     - open
+   * - DR-8
+     - Registers behind a closed clock gate missed their synchronous reset and stayed
+       unknown after power-up.
+     - serious
+     - The clock-gate wrapper opens its gate while its domain is in reset. The minimum
+       reset lengths cover it.
+     - The four-state simulation from all X (not yet written).
+     - open
+   * - DR-9
+     - The lane's centre was about 77% dense after synthesis and over 90% after scan
+       and repair while the lane's average read 45%.
+     - serious
+     - Region area budgets, 6 um port channels, the CORDIC and tables fenced into the
+       bands over the macros, the centre held at or under 50% after synthesis, and the
+       lane widened to 146 um only if that fails.
+     - The floorplan script's density per region after global placement, with
+       global-route overflow.
+     - open
+   * - DR-10
+     - The top's IR share failed at a 50 um bump pitch (about 4.7% point-fed over the
+       denoiser against 2.2%).
+     - serious
+     - Bumps 40 um apart per rail, each modelled as feed points under a 16 um pad, the
+       widest M8 and M9 straps over the partitions, and a split of 0.6% per partition
+       and 2.4% at the top.
+     - ``signoff`` ir at the top's first gridded floorplan.
+     - open
+   * - DR-11
+     - The utilization in the plan differed from the figure ``signoff`` prints, which
+       counts macros.
+     - minor
+     - Utilization is defined over the area left after macros and their halos, and the
+       floorplan script prints both figures.
+     - The floorplan check's figures beside ``signoff``'s on the placed lane.
+     - open
+   * - DR-12
+     - The lane rate had nothing to choose between, since no rate between 0.5 and 1
+       saves hardware and only 1 meets the throughput.
+     - minor
+     - ``LANE_RATE`` takes 1 or 0.5 and is set to 1. The first synthesis records both
+       cell counts.
+     - Synthesis at both values, and the bench figure ``resource_cycles``.
+     - open
+   * - DR-13
+     - Two ports on one comb half the cyclic-shift range apart: the lane removes only
+       the reference shift, so port 1's estimate kept its ramp and a flat channel of
+       1000 left as 1000, -1000, 1000 and so on.
+     - serious
+     - Each port's cyclic shift relative to the reference travels in the header beat,
+       and the denoiser removes that ramp as it unloads the port (exact 12-entry table).
+       The block exponent is taken from the largest ``|I| + |Q|``, which bounds every
+       rotated component.
+     - Model cases with port offsets 0, 3 and 6; bench runs ``workload`` and ``short``.
+     - open
+   * - DR-14
+     - The denoiser served the streams in a fixed turn, so one lane that dropped its
+       resources stalled all four streams.
+     - serious
+     - Each lane raises ``est_avail`` while it holds an estimate, and the denoiser
+       grants round-robin among the lanes that raise it.
+     - Bench run ``mismatch`` (one stream drops every resource, the others go on).
+     - open
+   * - DR-15
+     - With the next resource waiting, lane 3's last pass overwrote its estimate about
+       2,600 cycles before the denoiser read it, and its taken settings were replaced at
+       the start of the next capture.
+     - serious
+     - The last pass waits until the previous estimate has been sent, and the
+       denoiser's settings are copied into a header register when the estimate
+       completes.
+     - Bench run ``workload`` (alternating settings, all four streams loaded).
+     - open
+   * - DR-16
+     - With one symbol the last pass made an H(k) every cycle, but each merge needs two
+       macro cycles, so about half the merges were lost.
+     - serious
+     - With one symbol the last pass issues one subcarrier every two cycles.
+     - Bench run ``short`` (1-symbol resources at full length).
+     - open
+   * - DR-17
+     - The asynchronously asserting reset dropped ``eg_tvalid``, ``ingN_ready`` and
+       ``ring_out_valid`` inside the neighbours' setup windows.
+     - serious
+     - Reset assertion is synchronized too, and handshake outputs are cleared by the
+       early reset on a clock edge, one cycle before the logic behind them.
+     - Bench runs ``core_reset`` and ``reset_min`` (outputs change only at clock edges).
+     - open
+   * - DR-18
+     - Discarding REs through the next ``ingN_last`` after a core reset threw away the
+       first whole resource after power-up, and could pair different resources across
+       streams.
+     - serious
+     - Capture starts at the first RE after reset, and a partial resource is dropped by
+       the length check at its last RE.
+     - Bench run ``core_reset`` (the first whole resource after release is estimated).
+     - open

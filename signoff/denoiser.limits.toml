@@ -1,0 +1,32 @@
+# Denoiser partition: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 42000                  # twice the planned 21,000
+
+[limits]
+ir_drop_pct = 0.6              # share of the 3% block budget inside a partition
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram7_256x32 = 2.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.9412             # 1.0625 GHz
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]

@@ -1,0 +1,41 @@
+# Sign-off of the denoiser partition
+include = "signoff/denoiser.limits.toml"
+design = "designs/denoiser.json"
+
+[files]
+synth = "build/denoiser/synth.v"
+odb = "build/denoiser/final.odb"
+gds = "build/denoiser/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/denoiser.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/denoiser.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Partition port budgets. The top keeps 60% of the period between a partition
+# pin and the next register, so the partition is given the other 40%.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
