@@ -148,7 +148,10 @@ addr     name            access  reset    function
 0x3F     CONV_FLAG       RO      0x00     reserved for the convergence flag, reads zero
 =======  ==============  ======  =======  ==================================================
 
-Registers 0x02 to 0x1A are staging registers. Reading one returns the staging value.
+Registers 0x02 to 0x1A are staging registers. All four ZC roots are range checked,
+whatever ``NUM_SYM`` is. A port with cyclic-shift offset cs appears in the delay
+profile around tap ``(-cs x 1024 / 12) mod 1024`` plus its channel delay (tap 512 for
+cs = 6), which is where software places its window. Reading one returns the staging value.
 The lane uses the holding set, which ``APPLY`` loads. Status registers 0x20 to 0x22
 are copied from the core when the lane takes a settings set, so they describe the
 state at the start of the latest resource. A setting outside its stated range makes

@@ -304,6 +304,11 @@ window into ``noise_sum`` (27 bits) and counts those taps in ``noise_count``. Th
 ``thr = floor(factor x noise_sum / (16 x noise_count))``, limited to 2^17 - 1, and
 thr = 0 when noise_count = 0.
 
+Because the ramp left on port p's REs is exp(+j 2 pi cs_p k / 12), the port's taps
+appear around tap ``(-cs_p x 1024 / 12) mod 1024`` plus the channel delay. With
+cs_p = 6 that is tap 512, and with cs_p = 3 tap 768. Software sets the port's window
+start accordingly.
+
 Forward transforms
 ------------------
 
@@ -350,7 +355,7 @@ t    c      s      t    c      s      t    c      s      t    c      s
 ===  =====  =====  ===  =====  =====  ===  =====  =====  ===  =====  =====
 
 The block exponent of port p is the largest e in 0..15 with
-``peak_p << e < 2^15`` (15 when peak_p = 0). Because a rotation never makes a
+``peak_p << e < 2^15``. It is 15 when peak_p = 0 and 0 when peak_p is 2^15 or more. Because a rotation never makes a
 component larger than ``|I| + |Q|``, no unloaded value shifted by e overflows.
 
 Each beat goes to the top with the stream, port, exponent and a last flag on the
@@ -479,3 +484,23 @@ chains. At the top, chain c runs from ``scan_in[c]`` through the top's own flops
 then lanes 0 and 1, the denoiser and lanes 2 and 3 to ``scan_out[c]``. Clock gates
 take ``scan_en`` on their test enable, and SRAM enables are held off while
 ``scan_en`` is high.
+
+Known properties of the arithmetic
+==================================
+
+The reference model measures these on its own cases. They follow from the definitions
+above and are accepted as they stand.
+
+* Zero-filling 792 of 1024 bins and keeping a 64-tap window limits the denoised
+  estimate to about -24 dB NMSE even in floating point, because of the band-edge
+  bins. Above about 20 dB SNR per RE the denoised estimate is therefore worse than the
+  lane's own (-36 dB at 30 dB SNR after the refinements).
+* The twiddle and ramp products round towards minus infinity, and the e = 0 twiddle
+  (2047/2048) is applied too. This leaves a small negative bias at bin 0, from about
+  -32 LSB on sparse profiles to -520 LSB on dense ones, 52 dB or more below the
+  estimate.
+* The CORDIC normalizes downwards only. Its angle error is within 6 LSB of a
+  2^16-step turn while the correlation exceeds 2^15, and grows to about 0.7 degrees at
+  2^9, which only very short or very weak resources reach.
+* ``PI`` reaches exactly 2^31 when all four values are -32768, so the correlation
+  product is formed in 33 bits before the shift.

@@ -1,0 +1,151 @@
+===============================
+Floorplan, clocks and budgets
+===============================
+
+The block is a strip between the front-end FFT and RE demapper on its north edge and
+the beam-management processor on its south edge. Both long edges abut those
+neighbours, so every data port sits on a long edge, and only the register ring,
+scan and the resets enter from the west end.
+
+Strip and partitions
+====================
+
+The five partitions stand in one row, west to east: lane 0, lane 1, the denoiser,
+lane 2 and lane 3. Lanes 2 and 3 are placed mirrored about the vertical axis (MY), so
+every lane's estimate bus leaves from the edge that faces the denoiser. Partitions are
+104 um tall, with 12 um channels between them. A north band of 16 rows holds the
+ingress skid buffers, each above its lane, and a south band of 32 rows holds the ring
+hops, the ring controller at the west end and, under the denoiser, the switch, the
+return path and the egress formatter.
+
+The first-cut sizes assume 0.12 um2 per cell::
+
+   lane      140 x 104 um
+   denoiser  104 x 104 um
+   width     4 x 140 + 104 + 4 x 12 + 2 = 714 um
+   height    104 + (16 + 32) x 0.27 + 2 = 119 um   (6.0 : 1)
+
+They are recomputed from the first synthesis in the table below.
+
+Utilization
+-----------
+
+We define utilization as the standard-cell area, taps included and fill and decap
+excluded, over the core area left after the macros and their 2 um halos. The lane is
+sized for 45% and the denoiser for 47% at the routed stage. This is not the figure
+that ``signoff`` prints, which counts the macros too, so the floorplan check prints
+both. For the first-cut lane, the five 256x128 macros with halos take
+5 x 20.72 x 88 = 9,117 um2 of 14,560 um2, which leaves 5,443 um2, or 2,449 um2 of
+cells at 45% (about 20,400 cells at 0.12 um2).
+
+Lane
+----
+
+In its own orientation the lane has the five 256x128 macros standing upright (84 um).
+The capture memories of symbols 0 and 1 are at the west end, mirrored so that their
+pins face east, and those of symbols 2 and 3 face west. The central datapath lies
+between symbols 1 and 2 and holds the three complex multipliers, the averaging and the
+correlation accumulators. The estimate memory stands at the east end with its pins
+facing the estimate port group at the east edge. Each outer macro's port group (write
+packer, read register and RE select) sits in a 6 um channel next to its pins, so only
+32-bit RE buses run to the centre.
+
+The 10 um bands above and below the macros carry capture and the ingress port on the
+north, the ring node, scan and control on the south, and the CORDIC, phase update and
+sine tables. The central region is fenced and must stay at or under 50% density after
+synthesis. If it cannot, the lane widens to 146 um, which keeps the strip near 6.2:1.
+The clock pin is at the middle of the north edge, so it stays in place when the lane is
+mirrored.
+
+Denoiser
+--------
+
+The twelve 256x32 banks stand upright in six columns of two, one bank set to each pair
+of columns, with their pins facing a logic strip between the pair. The butterfly and
+twiddle multipliers sit in the middle strip, which is sized from its own cell count
+like the lane's centre. Control, windowing and unload go to the bands above and below
+the banks. The estimate input, return output and ring pins are on the south edge and
+the clock pin at the middle of the north edge.
+
+Layers and power
+================
+
+Partitions route signals on M1 to M5 and bring their power out as M5 straps. The top
+routes signals on M1 to M7. The lane buses run east-west on M6 over the lanes, with
+repeaters and one pipeline register stage in the channels. M8 and M9 carry the top's
+power mesh, which joins the partitions' M5 straps through via stacks.
+
+The 3% static drop of the requirements is shared as 0.6% inside a partition and 2.4%
+at the top, since their drops add. The macros alone dissipate
+20 x 6 mW + 12 x 2.5 mW = 150 mW over the 714 x 119 um die, or 1.8 W/mm2, and
+2.8 W/mm2 over the denoiser. The top is therefore fed at bump sites 40 um apart for
+each rail on M9, each modelled as feed points along the M9 straps under a 16 um pad,
+and the M8 and M9 straps are as wide as the rules allow over the partitions.
+
+Clocks
+======
+
+``clk`` enters at the north centre and runs on a balanced trunk on M6 and M7 (double
+width and spacing) to each partition's clock pin and to the top's register groups.
+Branch delays are matched so that registers on port paths lie within 30 ps of the
+mean arrival, which is what the port budgets count from. Each partition builds its
+own tree under its pin. ``ring_clk`` enters at the west end and runs along the south
+band. Its hops are registered at 100 MHz and need only hold repair.
+
+Timing budgets
+==============
+
+All setup checks are at SS (0.63 V, 100 C) with 5% OCV derates, early and late, on
+cells and nets. The SRAM macros have a typical view only, so their instances carry a
+10% derate and every figure that rests on them is an estimate. Hold is checked at SS
+and FF.
+
+=====================  ==========  ==========================================
+clock                  period      uncertainty (setup, hold)
+=====================  ==========  ==========================================
+clk (func)             941 ps      28 ps, 8 ps
+clk (shift)            10 ns       28 ps, 8 ps
+ring_clk               10 ns       300 ps, 8 ps
+=====================  ==========  ==========================================
+
+The core clock is written as 941 ps, which is 1.0627 GHz and so at least the required
+1.0625 GHz.
+
+Port budgets
+------------
+
+=========================  =============  =====================================
+top port                   budget         note
+=========================  =============  =====================================
+ingN_data, _valid, _sym,   380 ps in      requirement
+_last
+ingN_ready                 420 ps out     held to the block's output budget
+eg_tdata, _tuser, _tlast,  420 ps out     requirement
+_tvalid
+eg_tready                  470 ps in      requirement
+ring_in, ring_in_valid     5.5 ns in      requirement
+ring_out, ring_out_valid   5.5 ns out     requirement
+=========================  =============  =====================================
+
+Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. A top input at
+380 ps leaves 941 - 380 - 28 = 533 ps less derates to reach the skid buffer, which sits
+right under the pins.
+
+Every partition port is registered inside the partition. Between a partition pin and
+the next register in the top (or in the neighbouring partition) the top keeps at least
+60% of the period, so the partition is given the remaining 40%::
+
+   partition input and output delay = 0.60 x 941 ps = 565 ps
+   partition ring ports             = 0.60 x 10 ns  = 6.0 ns
+
+The lane bus crosses up to 152 um of the top unrepeated between the lane's output
+register and the channel register, well inside the 376 ps the top keeps.
+
+Scan
+====
+
+Every flop except the synchronizer stages is a scan flop. Each level has four chains:
+chains 0 to 2 in the clk domain and chain 3 in the ring_clk domain, so no lock-up latch
+is needed. Chains are stitched by location inside each partition and joined at the
+top in the order of the strip. Shift runs at 100 MHz on both clocks with ``scan_en``
+and ``test_mode`` held at 1.
