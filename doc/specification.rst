@@ -370,6 +370,8 @@ A lane asserts ``est_avail`` while it holds an estimate not yet sent. When the e
 can start an inverse transform, the denoiser grants the next lane after the one last
 served, in the order 0, 1, 2, 3, that asserts ``est_avail``. A lane that holds no
 estimate is skipped, so an idle or misconfigured stream never stalls the others.
+The granted lane's ``est_avail`` takes a few cycles to fall at the denoiser, and it is
+not sampled again before that lane's stream has ended.
 
 Top
 ===
@@ -391,20 +393,23 @@ registers the granted lane's bus in front of the denoiser. ``est_avail`` and
 Egress
 ------
 
-The return path registers the denoiser's unload beats into the egress FIFO (16
-entries). The FIFO output is formatted and registered onto the AXI4-Stream port:
-each 16-bit value is shifted left by the beat's exponent, ``eg_tdata[31:0]`` carries
-bin k and ``eg_tdata[63:32]`` bin k+1, ``eg_tuser`` = {exponent, port, stream} (bits
-[6:3], [2] and [1:0]) and ``eg_tlast`` marks a port's last beat. Beats of one stream
-leave in order, port 0 first. Beats of different streams leave in the service order.
+The return path registers the denoiser's unload beats. Each beat is formatted as it
+enters the egress FIFO (16 entries), and the FIFO output is registered onto the
+AXI4-Stream port: each 16-bit value is shifted left by the beat's exponent,
+``eg_tdata[31:0]`` carries bin k and ``eg_tdata[63:32]`` bin k+1, ``eg_tuser`` =
+{exponent, port, stream} (bits [6:3], [2] and [1:0]) and ``eg_tlast`` marks a port's
+last beat. Beats of one stream leave in order, port 0 first. Beats of different
+streams leave in the service order.
 
-The FIFO depth follows from the credit loop. A credit leaves the FIFO, is registered
-twice on its way to the denoiser and enables an unload read there. The beat then
-passes the bank read, the ramp multiply and its saturation, the unload output register
-and the return path register before it is written into the FIFO. That is 9 cycles
-from a pop to the write that it allows, so the FIFO needs at least 9 entries to send
-a beat every cycle, and the 8 beats that can be in flight when ``eg_tready`` falls
-must fit. We use 16 entries.
+The FIFO depth follows from the credit loop. A pop loads the credit register on its
+own edge, the credit crosses the top's and the denoiser's input registers, enables an
+unload read, and the beat passes the bank read, the ramp multiply and its saturation,
+the unload output register and the return path register before it is written into the
+FIFO, which has no fall-through. From a pop to the earliest pop that it makes possible
+is 9 cycles, so the FIFO needs at least 9 entries to send a beat every cycle while
+``eg_tready`` is high. We use 16, which leaves room for one more stage on either side.
+Because the unload sends only with a credit, the FIFO can never overflow, whatever
+``eg_tready`` does.
 
 Register ring
 =============
@@ -461,7 +466,8 @@ In ``test_mode`` the synchronizers are bypassed and both outputs follow the raw
 reset, so that scan patterns control it.
 
 A core reset alone clears every datapath, drops ``ingN_ready`` and ``eg_tvalid``, and
-leaves the ring registers as they are. After it, each lane requests a fresh holding
+leaves the ring registers as they are. The status counters are kept in the core, so
+they read zero after a core reset, as soon as the next status copy has crossed. After it, each lane requests a fresh holding
 set before it accepts an RE, so it always runs on the values that software reads
 back. A ring reset alone restores every register default, clears the holding sets to
 their defaults, ignores ``ring_in_valid`` and holds ``ring_out_valid`` low. The
