@@ -203,9 +203,11 @@ staging write after APPLY                   does not reach the holding set until
 two lanes hold estimates at once            the next in round-robin order after the lane
                                             served last goes first
 a lane drops every resource                 it never asserts est_avail and is skipped
-eg_tready low during an unload              the unload stops when its 16 credits are used,
-                                            and the engine stops at the next inverse
-                                            transform's stage 5; no beat is lost
+eg_tready low during an unload              the unload stops when its 16 credits are used.
+                                            The engine grants no lane until port 0's
+                                            unload has read its last beat, and an
+                                            inverse transform's stage 5 waits for port
+                                            1's unload. No beat is lost
 rst_n during a transfer                     ``ingN_ready`` and ``eg_tvalid`` fall on the
                                             edge after the reset is seen, one cycle before
                                             the datapath is reset; a resource cut by the

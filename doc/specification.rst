@@ -334,7 +334,9 @@ The profile of the inverse transform is written into the free set and kept there
 until port 1's first stage has read it. Port 0's result is unloaded from its set
 while port 1's transform runs in the other two, and port 1's result is unloaded while
 the next stream's inverse transform runs its first four stages. Stage 5 of an inverse
-transform waits until the set it writes has been unloaded. The butterfly pipeline,
+transform waits until the set it writes has been unloaded. The next lane is granted
+only once port 0's unload has read its last beat, because lane words cannot be paused
+and the inverse transform's first stages need that set. The butterfly pipeline,
 from SRAM read to SRAM write, is at most 11 cycles, and an RTL assertion checks it.
 
 Unload and cyclic-shift ramp
