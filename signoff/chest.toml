@@ -34,6 +34,45 @@ lef = "build/denoiser/views/denoiser.lef"
 gds = "build/denoiser/final.gds"
 lib = { slow = "build/denoiser/views/denoiser_ss.lib", typical = "build/denoiser/views/denoiser_tt.lib", fast = "build/denoiser/views/denoiser_ff.lib" }
 
+# Budgets in shift mode and for the scan ports. Scan ports of the core chains get the
+# ingress and egress budgets, those of the ring chain the ring's, so that shift
+# timing at the top leaves the same room as functional timing.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["scan_in[3]", "ring_in*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["scan_out[3]", "ring_out*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["eg_tready"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["eg_t*"]
+modes = ["shift"]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["ing*"]
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.42]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

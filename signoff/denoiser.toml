@@ -22,7 +22,7 @@ name = "fakeram7_256x32"
 # pin and the next register, so the partition is given the other 40%.
 [[timing.port]]
 name = ["*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.565]
 output_ns = [0.0, 0.565]
 driver = "BUFx4_ASAP7_75t_L"
@@ -30,7 +30,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["ring_in*", "ring_out*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 

@@ -1,0 +1,104 @@
+# Lane constraints for the func and shift modes (ps, fF)
+
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {![info exists mode]} {
+  set mode func
+}
+if {$mode ni {func shift}} { error "constraints/lane.sdc: unknown mode $mode" }
+
+# Clocks
+if {$mode eq "shift"} { set clk_period 10000 } else { set clk_period 941 }
+set ring_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Scan shift
+if {$mode eq "shift"} {
+  # Shift mode holds the scan enable on, as the tester does while it loads the chains.
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode holds the reset bypass on, so the raw resets drive the registers.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The memories have a typical view only, so they get twice the margin of the cells.
+set memory [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay $memory
+set_timing_derate -late 1.10 -cell_delay $memory
+set_timing_derate -late 1.10 -cell_check $memory
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Ingress and lane bus
+# The partition has 40% of the period from a pin to its first register, and the top 60%.
+set outside [at_mean_arrival clk]
+set core_inputs [get_ports {in_valid in_data[*] in_sym in_last est_grant scan_in[0] scan_in[1] scan_in[2]}]
+set core_outputs [get_ports {in_ready est_avail est_valid est_data[*] est_last scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$outside -max 565 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 565 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# Register ring and scan chain 3
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in[*] ring_in_valid scan_in[3]}]
+set ring_outputs [get_ports {ring_out[*] ring_out_valid scan_out[3]}]
+set_input_delay {*}$ring_outside -max 6000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 6000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Resets and test inputs
+set_input_delay {*}$outside 0 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# The resets are asynchronous and reach the registers through the two-flop synchronizers, or
+# straight through the bypass in test mode. They get a bound of one period of their domain,
+# and no hold check, since no clock launches them.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# Asynchronous reset, see above
+set_false_path -hold -from [get_ports rst_n]
+# Asynchronous ring reset, bounded by one ring period
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+# Asynchronous ring reset, see above
+set_false_path -hold -from [get_ports ring_rst_n]
+# Scan enable and test mode are static in functional operation and settle long before a
+# capture in test. One fast period bounds them, and they have no hold check.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {scan_en test_mode}]
+# Static test inputs, see above
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# Settings handshake
+set crossing_bound [expr {min($clk_period, $ring_period)}]
+# The request and acknowledge cross into two-flop synchronizers. Each is bounded by the
+# faster period, so a new level is seen within one cycle of the synchronizer's clock.
+set_max_delay -ignore_clock_latency $crossing_bound -to [get_pins u_settings/u_handshake/u_req_sync/stage1*/D]
+# Synchronized request, see above
+set_false_path -hold -to [get_pins u_settings/u_handshake/u_req_sync/stage1*/D]
+# Acknowledge into its synchronizer, bounded as the request
+set_max_delay -ignore_clock_latency $crossing_bound -to [get_pins u_core_settings/u_handshake/u_ack_sync/stage1*/D]
+# Synchronized acknowledge, see above
+set_false_path -hold -to [get_pins u_core_settings/u_handshake/u_ack_sync/stage1*/D]
+# The holding set is frozen while the handshake is open, and the core copies it only on take,
+# two synchronizer stages after the acknowledge. One fast period bounds its skew.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells u_settings/holding*] -to [get_clocks clk]
+# Holding set, see above
+set_false_path -hold -from [get_cells u_settings/holding*] -to [get_clocks clk]
+set status_copy [get_pins {u_settings/res_count*/D u_settings/drop_count*/D u_settings/waiting*/D}]
+# The core holds its status while the request is up, and the ring side copies it when it
+# acknowledges, two synchronizer stages after the request. One fast period bounds its skew.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $status_copy
+# Status copy, see above
+set_false_path -hold -from [get_clocks clk] -to $status_copy

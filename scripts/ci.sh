@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Checks run on every landing (make ci)
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+check() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "== $name: pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== $name: FAIL"
+    fi
+}
+
+# A check that must fail on its bad input
+expect_failure() {
+    local name=$1
+    shift
+    echo "== $name (expected to fail)"
+    if "$@"; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== $name: FAIL, the bad input passed"
+    else
+        passed=$((passed + 1))
+        echo "== $name: pass, the bad input was caught"
+    fi
+}
+
+# A sign-off run passes on SIGNOFF PASS, OPEN or PARTIAL (exit 0) and fails otherwise
+signoff_run() {
+    local out=$1
+    shift
+    signoff run -j "$threads" --out "$out" "$@"
+}
+
+# Reference model
+check model_test python3 model/test_model.py
+expect_failure model_test_bad_twiddle python3 model/test_model.py --bad-twiddle
+check model_cases_current python3 model/make_cases.py --check
+
+# Function: lock, design rules and testbench at every level
+check signoff_function_chest signoff_run build/signoff/ci_chest signoff/chest.toml --only lock,design,bench,mutants
+check signoff_function_lane signoff_run build/signoff/ci_lane signoff/lane.toml --only lock,design
+check signoff_function_denoiser signoff_run build/signoff/ci_denoiser signoff/denoiser.toml --only lock,design
+
+# Synthesis of every level, the lane's flow through global placement
+check synth_chest make synth LEVEL=chest THREADS="$threads"
+check synth_denoiser make synth LEVEL=denoiser THREADS="$threads"
+check flow_lane make place LEVEL=lane THREADS="$threads"
+
+# Constraints and taps before routing
+check early_lane signoff_run build/signoff/ci_lane_early signoff/lane.toml --early build/lane/place.odb
+check early_denoiser signoff_run build/signoff/ci_denoiser_early signoff/denoiser.toml --early build/denoiser/synth.v
+check early_chest signoff_run build/signoff/ci_chest_early signoff/chest.toml --early build/chest/synth.v
+
+# Floorplan and scan targets of the placed lane
+check floorplan_lane openroad -exit -no_splash -threads "$threads" scripts/check_floorplan.tcl -- lane build/lane/place.odb
+expect_failure floorplan_lane_bad_input scripts/check_floorplan_bad.sh lane build/lane/place.odb
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
