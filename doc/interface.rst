@@ -153,8 +153,9 @@ whatever ``NUM_SYM`` is. A port with cyclic-shift offset cs appears in the delay
 profile around tap ``(-cs x 1024 / 12) mod 1024`` plus its channel delay (tap 512 for
 cs = 6), which is where software places its window. Reading one returns the staging value.
 The lane uses the holding set, which ``APPLY`` loads. Status registers 0x20 to 0x22
-are copied from the core when the lane takes a settings set, so they describe the
-state at the start of the latest resource. A setting outside its stated range makes
+are copied from the core when the lane takes a settings set, which it does when the
+last RE of a resource has been captured. ``RES_COUNT`` therefore lags by one resource
+until the next resource ends. A setting outside its stated range makes
 every resource mismatch, so it is dropped and counted.
 
 Denoiser node (ring position 3)
@@ -199,6 +200,9 @@ APPLY while the lane is taking its set      carried out when the handshake ends,
                                             lane gets either the whole old or the whole
                                             new set, and the next resource gets the new one
 two APPLYs before a resource starts         the resource uses the later set
+APPLY after resource r's last RE            the set goes to resource r+2, since the lane
+                                            takes resource r+1's set when r's last RE
+                                            has been captured
 staging write after APPLY                   does not reach the holding set until the next APPLY
 two lanes hold estimates at once            the next in round-robin order after the lane
                                             served last goes first

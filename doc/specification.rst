@@ -58,8 +58,8 @@ unloaded from a bank set while the next transform runs in the other two.
 
 A lane needs ``NUM_SYM x SEQ_LEN`` cycles to capture (3,168 at four symbols) and
 three passes of the same length at one RE per cycle (``LANE_RATE`` = 1), plus the
-phase turnaround between passes and a settings request of about 80 cycles. That is
-about 12,800 cycles, well inside the denoiser's period. At ``LANE_RATE`` = 0.5 the
+phase turnaround between passes. The settings request for the next resource overlaps
+the passes. That is about 12,700 cycles, well inside the denoiser's period. At ``LANE_RATE`` = 0.5 the
 passes take twice as long (about 22,300 cycles) and the lanes would set the rate, so
 the design is built at ``LANE_RATE`` = 1.
 
@@ -148,7 +148,11 @@ map) makes every resource mismatch. Capture after a core reset starts at the fir
 that arrives, and a partial resource is dropped by the same rule.
 
 The lane takes its settings (a copy of the ring node's holding set) before it accepts
-the first RE of each resource, and keeps them for that resource. ``in_ready`` is 0
+the first RE of each resource, and keeps them for that resource. It requests the set
+for the next resource as soon as the last RE of the current one has been captured, so
+the request overlaps the passes. Software must therefore apply the set for resource
+r+1 before resource r's last RE is sent, and an APPLY after that goes to resource
+r+2. ``in_ready`` is 0
 while the lane waits for settings and while its capture memories still hold a
 resource being processed.
 

@@ -1,0 +1,264 @@
+// Averages the derotated symbols of a subcarrier into H(k) and correlates each symbol with it.
+// A symbol's z waits in its buffer entry until the same symbol of the next subcarrier arrives,
+// by which time H(k) is complete, so the end of a pass sends one flush token per symbol. The
+// 32-bit sums per symbol go to the CORDIC after the last subcarrier of the pass.
+module lane_correlator #(
+  parameter bit HALF_RATE = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic [1:0]  shift,
+  input  logic        z_valid,
+  input  logic [1:0]  z_symbol,
+  input  logic        z_first,
+  input  logic        z_second,
+  input  logic        z_flush,
+  input  logic        z_last_pass,
+  input  logic [15:0] z_i,
+  input  logic [15:0] z_q,
+  output logic [31:0] estimate,
+  output logic        product_valid,
+  output logic [1:0]  product_symbol,
+  output logic        product_last,
+  output logic        product_last_pass,
+  output logic        cordic_valid,
+  output logic [1:0]  cordic_symbol,
+  output logic [31:0] cordic_i,
+  output logic [31:0] cordic_q
+);
+
+  localparam int PRODUCT_DELAY = HALF_RATE ? 2 : 1;
+
+  logic               take_z;
+  logic               correlate;
+  logic signed [17:0] sum_i;
+  logic signed [17:0] sum_q;
+  logic [31:0]        buffer [0:3];
+  logic [3:0]         buffer_clk;
+  logic [31:0]        operand;
+  logic signed [17:0] average_i;
+  logic signed [17:0] average_q;
+
+  logic [PRODUCT_DELAY:0] stage_valid;
+  logic [1:0]             stage_symbol [0:PRODUCT_DELAY];
+  logic [PRODUCT_DELAY:0] stage_first;
+  logic [PRODUCT_DELAY:0] stage_last;
+  logic [PRODUCT_DELAY:0] stage_last_pass;
+
+  logic signed [15:0] operand_high;
+  logic signed [15:0] operand_low;
+  logic signed [15:0] estimate_i;
+  logic signed [15:0] estimate_q;
+  logic signed [31:0] multiply_1;
+  logic signed [31:0] multiply_2;
+  logic signed [31:0] product_ii;
+  logic signed [31:0] product_qq;
+  logic signed [31:0] product_qi;
+  logic signed [31:0] product_iq;
+  logic               product_active;
+  logic               product_clk;
+
+  logic [31:0] accumulator_i [0:3];
+  logic [31:0] accumulator_q [0:3];
+  logic [3:0]  accumulator_clk;
+  logic [31:0] base_i;
+  logic [31:0] base_q;
+  logic [43:0] total_i;
+  logic [43:0] total_q;
+
+  assign take_z    = z_valid & ~z_flush;
+  assign correlate = z_valid & ~z_first;
+
+  // running sum over the symbols of a subcarrier
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_i <= '0;
+      sum_q <= '0;
+    end else if (take_z) begin
+      if (z_symbol == 2'd0) begin
+        sum_i <= 18'(signed'(z_i));
+        sum_q <= 18'(signed'(z_q));
+      end else begin
+        sum_i <= sum_i + 18'(signed'(z_i));
+        sum_q <= sum_q + 18'(signed'(z_q));
+      end
+    end
+  end
+
+  // z buffer, one entry per symbol
+  for (genvar s = 0; s < 4; s++) begin : g_buffer
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (take_z & (z_symbol == 2'(s))),
+      .test_enable(scan_en),
+      .reset      (rst),
+      .gated_clk  (buffer_clk[s])
+    );
+
+    logic [31:0] entry;
+
+    always_ff @(posedge buffer_clk[s]) begin
+      if (rst) begin
+        entry <= '0;
+      end else begin
+        entry <= {z_i, z_q};
+      end
+    end
+
+    assign buffer[s] = entry;
+  end
+
+  // H(k) of the previous subcarrier and the operand of its symbol
+  assign average_i = sum_i >>> shift;
+  assign average_q = sum_q >>> shift;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      estimate <= '0;
+    end else if (correlate & (z_symbol == 2'd0)) begin
+      estimate <= {average_i[15:0], average_q[15:0]};
+    end
+  end
+
+  // At half rate the operand swaps its halves for the second cycle, which turns PI into PQ
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand <= '0;
+    end else if (correlate) begin
+      operand <= buffer[z_symbol];
+    end else if (HALF_RATE) begin
+      operand <= {operand[15:0], operand[31:16]};
+    end
+  end
+
+  // token chain up to the products
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid     <= '0;
+      stage_first     <= '0;
+      stage_last      <= '0;
+      stage_last_pass <= '0;
+      for (int i = 0; i <= PRODUCT_DELAY; i++) begin
+        stage_symbol[i] <= 2'd0;
+      end
+    end else begin
+      stage_valid     <= {stage_valid[PRODUCT_DELAY-1:0], correlate};
+      stage_first     <= {stage_first[PRODUCT_DELAY-1:0], z_second};
+      stage_last      <= {stage_last[PRODUCT_DELAY-1:0], z_flush};
+      stage_last_pass <= {stage_last_pass[PRODUCT_DELAY-1:0], z_last_pass};
+      stage_symbol[0] <= z_symbol;
+      for (int i = 1; i <= PRODUCT_DELAY; i++) begin
+        stage_symbol[i] <= stage_symbol[i-1];
+      end
+    end
+  end
+
+  assign product_valid     = stage_valid[PRODUCT_DELAY];
+  assign product_symbol    = stage_symbol[PRODUCT_DELAY];
+  assign product_last      = stage_last[PRODUCT_DELAY];
+  assign product_last_pass = stage_last_pass[PRODUCT_DELAY];
+
+  // correlation products
+  assign operand_high = operand[31:16];
+  assign operand_low  = operand[15:0];
+  assign estimate_i   = estimate[31:16];
+  assign estimate_q   = estimate[15:0];
+  assign multiply_1   = operand_high * estimate_i;
+  assign multiply_2   = operand_low * estimate_q;
+
+  assign product_active = stage_valid[0] | (HALF_RATE & stage_valid[1]);
+
+  clock_gate u_product_gate (
+    .clk        (clk),
+    .enable     (product_active),
+    .test_enable(scan_en),
+    .reset      (rst),
+    .gated_clk  (product_clk)
+  );
+
+  if (HALF_RATE) begin : g_half
+    always_ff @(posedge product_clk) begin
+      if (rst) begin
+        product_qi <= '0;
+        product_iq <= '0;
+        product_ii <= '0;
+        product_qq <= '0;
+      end else begin
+        product_qi <= multiply_1;
+        product_iq <= multiply_2;
+        product_ii <= product_qi;
+        product_qq <= product_iq;
+      end
+    end
+  end else begin : g_full
+    logic signed [31:0] multiply_3;
+    logic signed [31:0] multiply_4;
+
+    assign multiply_3 = operand_low * estimate_i;
+    assign multiply_4 = operand_high * estimate_q;
+
+    always_ff @(posedge product_clk) begin
+      if (rst) begin
+        product_ii <= '0;
+        product_qq <= '0;
+        product_qi <= '0;
+        product_iq <= '0;
+      end else begin
+        product_ii <= multiply_1;
+        product_qq <= multiply_2;
+        product_qi <= multiply_3;
+        product_iq <= multiply_4;
+      end
+    end
+  end
+
+  // Accumulation, C + (P >>> 12) taken as (C * 4096 + P) >>> 12 in one carry-save sum
+  assign base_i  = stage_first[PRODUCT_DELAY] ? 32'd0 : accumulator_i[product_symbol];
+  assign base_q  = stage_first[PRODUCT_DELAY] ? 32'd0 : accumulator_q[product_symbol];
+  assign total_i = {base_i, 12'd0} + {{12{product_ii[31]}}, product_ii}
+                 + {{12{product_qq[31]}}, product_qq};
+  assign total_q = {base_q, 12'd0} + {{12{product_qi[31]}}, product_qi}
+                 + {{12{~product_iq[31]}}, ~product_iq} + 44'd1;
+
+  for (genvar s = 0; s < 4; s++) begin : g_accumulator
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (product_valid & (product_symbol == 2'(s))),
+      .test_enable(scan_en),
+      .reset      (rst),
+      .gated_clk  (accumulator_clk[s])
+    );
+
+    logic [31:0] sum_i_entry;
+    logic [31:0] sum_q_entry;
+
+    always_ff @(posedge accumulator_clk[s]) begin
+      if (rst) begin
+        sum_i_entry <= '0;
+        sum_q_entry <= '0;
+      end else begin
+        sum_i_entry <= total_i[43:12];
+        sum_q_entry <= total_q[43:12];
+      end
+    end
+
+    assign accumulator_i[s] = sum_i_entry;
+    assign accumulator_q[s] = sum_q_entry;
+  end
+
+  // hand the final sums to the CORDIC
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cordic_valid  <= 1'b0;
+      cordic_symbol <= 2'd0;
+    end else begin
+      cordic_valid  <= product_valid & product_last;
+      cordic_symbol <= product_symbol;
+    end
+  end
+
+  assign cordic_i = accumulator_i[cordic_symbol];
+  assign cordic_q = accumulator_q[cordic_symbol];
+
+endmodule
