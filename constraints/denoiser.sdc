@@ -23,6 +23,10 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   # Shift mode holds the reset bypass on, so the raw resets drive the registers.
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Functional mode holds the reset bypass off, as the system does outside test. Left free,
+  # test_mode would reach every register through the reset multiplexers within one period.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Derates
@@ -74,11 +78,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 # Asynchronous ring reset, see above
 set_false_path -hold -from [get_ports ring_rst_n]
-# Scan enable and test mode are static in functional operation and settle long before a
-# capture in test. One fast period bounds them, and they have no hold check.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports {scan_en test_mode}]
-# Static test inputs, see above
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# Scan enable is static in functional operation and settles long before a capture in test.
+# One fast period bounds it, and it has no hold check.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en]
+# Static scan enable, see above
+set_false_path -hold -from [get_ports scan_en]
 
 # Status handshake of the node
 set crossing_bound [expr {min($clk_period, $ring_period)}]
