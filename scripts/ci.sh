@@ -65,8 +65,8 @@ check early_denoiser signoff_run build/signoff/ci_denoiser_early signoff/denoise
 check early_chest signoff_run build/signoff/ci_chest_early signoff/chest.toml --early build/chest/synth.v
 
 # Floorplan and scan targets of the placed lane
-check floorplan_lane openroad -exit -no_splash -threads "$threads" scripts/check_floorplan.tcl -- lane build/lane/place.odb
-expect_failure floorplan_lane_bad_input scripts/check_floorplan_bad.sh lane build/lane/place.odb
+check floorplan_lane env LEVEL=lane DB=build/lane/place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+expect_failure floorplan_lane_bad_input scripts/floorplan_bad_input.sh lane build/lane/place.odb
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
