@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who
 saw only the requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show. A second reading of the plan and the
-requirements later found six more cases (DR-13 to DR-18). Each row gives the failing
+requirements later found six more cases (DR-13 to DR-18), and the first synthesis one
+more (DR-19). Each row gives the failing
 case, its severity, the fix now in the specification and the test or run that covers
 it. A row stays open until that test or run exists and passes.
 
@@ -28,7 +29,7 @@ it. A row stays open until that test or run exists and passes.
        read-modify-write, and the last pass waits until the previous estimate is sent.
      - Bench runs ``short`` (1, 2 and 4 symbols, a full resource followed by a shorter
        one on the same stream, so stale bins must read zero) and ``workload``.
-     - open
+     - closed
    * - DR-2
      - The denoiser took port windows from its own node long after the lane took the
        root and shift, so a resource could be windowed with the next UE's settings.
@@ -40,7 +41,7 @@ it. A row stays open until that test or run exists and passes.
        denoiser's part travels in the header beat with its resource.
      - Bench runs ``workload`` (alternating UEs per resource) and ``settings`` (two
        applies in one resource, an apply in each ring cycle around a resource start).
-     - open
+     - closed
    * - DR-3
      - About six beats are in flight when ``eg_tready`` falls, and a two-entry skid
        buffer holds one, so beats were lost.
@@ -49,7 +50,7 @@ it. A row stays open until that test or run exists and passes.
        the specification (Egress).
      - Bench run ``stalls`` (random ``eg_tready`` with single-cycle drops, per-stream
        scoreboards of every beat, order, TUSER and ``eg_tlast``).
-     - open
+     - closed
    * - DR-4
      - One ZC root per stream is wrong under group or sequence hopping, which leaves a
        residual chirp on symbols 1 to 3.
@@ -57,7 +58,7 @@ it. A row stays open until that test or run exists and passes.
      - A root per symbol in the lane node and four ZC accumulator states stepped in
        the symbol rotation.
      - Model cases with four different roots per resource; bench run ``workload``.
-     - open
+     - closed
    * - DR-5
      - The rounding change could not be built on the frozen lane, since synthesis
        deletes the round bit and the bits saturation needs, and the stage after the
@@ -78,7 +79,7 @@ it. A row stays open until that test or run exists and passes.
      - A four-phase handshake, which needs no help from either reset, and a fresh
        request by the core after its own reset before it accepts an RE.
      - Bench runs ``core_reset``, ``ring_reset`` and ``reset_min``.
-     - open
+     - closed
    * - DR-7
      - A synchronously reset ``ingN_ready`` was still 1 at the edge where the reset
        arrived, so the neighbour counted an RE that was dropped, and the lane
@@ -89,7 +90,7 @@ it. A row stays open until that test or run exists and passes.
        settings is dropped through its last RE. See also DR-17 and DR-18.
      - Bench run ``core_reset`` (no handshake completes from the edge where the reset
        is seen, the next whole resource checked against the model).
-     - open
+     - closed
    * - DR-8
      - Registers behind a closed clock gate missed their synchronous reset and stayed
        unknown after power-up.
@@ -107,7 +108,7 @@ it. A row stays open until that test or run exists and passes.
        lane widened to 146 um only if that fails.
      - The floorplan script's density per region after global placement, with
        global-route overflow.
-     - open
+     - closed for the lane
    * - DR-10
      - The top's IR share failed at a 50 um bump pitch (about 4.7% point-fed over the
        denoiser against 2.2%).
@@ -132,7 +133,7 @@ it. A row stays open until that test or run exists and passes.
      - ``LANE_RATE`` takes 1 or 0.5 and is set to 1. The first synthesis records both
        cell counts.
      - Synthesis at both values, and the bench figure ``resource_cycles``.
-     - open
+     - closed
    * - DR-13
      - Two ports on one comb half the cyclic-shift range apart: the lane removes only
        the reference shift, so port 1's estimate kept its ramp and a flat channel of
@@ -143,7 +144,7 @@ it. A row stays open until that test or run exists and passes.
        The block exponent is taken from the largest ``|I| + |Q|``, which bounds every
        rotated component.
      - Model cases with port offsets 0, 3 and 6; bench runs ``workload`` and ``short``.
-     - open
+     - closed
    * - DR-14
      - The denoiser served the streams in a fixed turn, so one lane that dropped its
        resources stalled all four streams.
@@ -151,7 +152,7 @@ it. A row stays open until that test or run exists and passes.
      - Each lane raises ``est_avail`` while it holds an estimate, and the denoiser
        grants round-robin among the lanes that raise it.
      - Bench run ``mismatch`` (one stream drops every resource, the others go on).
-     - open
+     - closed
    * - DR-15
      - With the next resource waiting, lane 3's last pass overwrote its estimate about
        2,600 cycles before the denoiser read it, and its taken settings were replaced at
@@ -161,14 +162,14 @@ it. A row stays open until that test or run exists and passes.
        denoiser's settings are copied into a header register when the estimate
        completes.
      - Bench run ``workload`` (alternating settings, all four streams loaded).
-     - open
+     - closed
    * - DR-16
      - With one symbol the last pass made an H(k) every cycle, but each merge needs two
        macro cycles, so about half the merges were lost.
      - serious
      - With one symbol the last pass issues one subcarrier every two cycles.
      - Bench run ``short`` (1-symbol resources at full length).
-     - open
+     - closed
    * - DR-17
      - The asynchronously asserting reset dropped ``eg_tvalid``, ``ingN_ready`` and
        ``ring_out_valid`` inside the neighbours' setup windows.
@@ -176,7 +177,7 @@ it. A row stays open until that test or run exists and passes.
      - Reset assertion is synchronized too, and handshake outputs are cleared by the
        early reset on a clock edge, one cycle before the logic behind them.
      - Bench runs ``core_reset`` and ``reset_min`` (outputs change only at clock edges).
-     - open
+     - closed
    * - DR-18
      - Discarding REs through the next ``ingN_last`` after a core reset threw away the
        first whole resource after power-up, and could pair different resources across
@@ -185,4 +186,15 @@ it. A row stays open until that test or run exists and passes.
      - Capture starts at the first RE after reset, and a partial resource is dropped by
        the length check at its last RE.
      - Bench run ``core_reset`` (the first whole resource after release is estimated).
+     - closed
+   * - DR-19
+     - The first synthesis gave 38,198 logic cells for the lane and 34,336 for the
+       denoiser against 23,000 and 21,000 planned. At 45% and 47% in 104 um tall
+       partitions the lane is 198 um wide and the denoiser 151 um, so the strip is
+       about 992 x 119 um (8.3:1) against about 6:1.
+     - serious
+     - Proposed: partitions about 130 um tall (lane about 170 um, denoiser about
+       138 um wide, strip about 868 x 145 um, 6.0:1), with the bands above and below
+       the macros widened. This changes the plan and waits for its own review.
+     - The floorplan check on the resized partitions, and the top's outline.
      - open

@@ -1,0 +1,89 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5%
+derates and ideal clocks, since no level has a clock tree yet. The SRAM macros have a
+typical view only, so every slack here is an estimate. Overflow is the global-route
+overflow at placement. Area is standard-cell area, taps included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 17aa26d
+     - lane / denoiser / chest
+     - synthesis
+     - +87.0 / +71.2 / +226.6
+     - 0
+     - +3.8 / +4.8 / +4.8
+     - \-
+     - \-
+     - 4,871 / 4,347 / \-
+     - r01_synthesis.rst
+   * - r02
+     - working tree before d5dd1c0
+     - lane
+     - global placement
+     - -405.6
+     - -53,281
+     - +18.1
+     - several
+     - \-
+     - 5,281
+     - r02_first_placement.rst
+   * - r02
+     - working tree before d5dd1c0
+     - denoiser
+     - global placement
+     - -755.0
+     - -189,066
+     - +23.7
+     - \-
+     - \-
+     - 4,733
+     - r02_first_placement.rst
+   * - r03
+     - 2920b3d
+     - chest (bench)
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r03_settings_overlap.rst
+   * - r04
+     - 1a0cde3
+     - lane
+     - global placement
+     - -10.2
+     - -88.8
+     - +18.6
+     - 0
+     - \-
+     - 5,331
+     - r04_placement_repair.rst
+   * - r04
+     - 1a0cde3
+     - denoiser
+     - global placement
+     - -6.0
+     - -22.1
+     - +23.7
+     - 0
+     - \-
+     - 4,735
+     - r04_placement_repair.rst
