@@ -203,7 +203,10 @@ two APPLYs before a resource starts         the resource uses the later set
 APPLY after resource r's last RE            the set goes to resource r+2, since the lane
                                             takes resource r+1's set when r's last RE
                                             has been captured
-staging write after APPLY                   does not reach the holding set until the next APPLY
+staging write after APPLY                   does not reach the holding set until the next
+                                            APPLY, except while an APPLY is deferred by
+                                            an open handshake: it then copies the staging
+                                            set as it stands when the handshake ends
 two lanes hold estimates at once            the next in round-robin order after the lane
                                             served last goes first
 a lane drops every resource                 it never asserts est_avail and is skipped
