@@ -50,7 +50,7 @@ expect_failure model_test_bad_twiddle python3 model/test_model.py --bad-twiddle
 check model_cases_current python3 model/make_cases.py --check
 
 # Function: lock, design rules and testbench at every level
-check signoff_function_chest signoff_run build/signoff/ci_chest signoff/chest.toml --only lock,design,bench,mutants
+check signoff_function_chest signoff_run build/signoff/ci_chest signoff/chest.toml --only lock,design,bench,coverage,mutants
 check signoff_function_lane signoff_run build/signoff/ci_lane signoff/lane.toml --only lock,design
 check signoff_function_denoiser signoff_run build/signoff/ci_denoiser signoff/denoiser.toml --only lock,design
 

@@ -1030,6 +1030,7 @@ module chest_tb;
     start_traffic();
     if (long_stall)
       stall_and_read_status();
+    check_engine_busy();
     finish_traffic();
     for (int n = 0; n < 4; n++)
       if (sb_beats[n] != beat_count[n])
@@ -1037,6 +1038,22 @@ module chest_tb;
     if (figure)
       print_figure();
     check_status();
+  endtask
+
+  // Engine busy while the streams are served
+  task automatic check_engine_busy();
+    logic [7:0] value;
+    if (beat_count.sum() == 0)
+      return;
+    while (sb_beats.sum() == 0 && !(drivers_done() && sb_empty()))
+      wait_clk(64);
+    while (!(drivers_done() && sb_empty())) begin
+      ring_read(3, 8'h24, value);
+      if (value[0] === 1'b1)
+        return;
+      wait_ns(500.0);
+    end
+    fail("denoiser STATUS bit 0 never read 1 while the streams were served");
   endtask
 
   // eg_tready held low in the middle of a port: the unload runs out of credits
@@ -1472,8 +1489,18 @@ module chest_tb;
     wait_ring(3);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+
+    // In test mode the released core still runs, so the lanes take their sets and open
+    wait_lanes_ready("the release of both resets in test mode");
+
+    // Back to functional mode under both resets
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     wait_ring(4);
     test_mode = 1'b0;
+    wait_ring(4);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     wait_ring(4);
     ring_mon_on = 1'b1;
     ring_edge_checks_on = 1'b1;
