@@ -1,9 +1,9 @@
 // Noise level and threshold. The inverse's last stage hands over the |I| + |Q| sum and count
 // of its out-of-window taps per butterfly; after the last one a serial divider forms
-// thr = floor(factor x noise_sum / (16 x noise_count)), limited to 2^17 - 1, in 12 cycles. The
+// thr = floor(factor x noise_sum / (16 x noise_count)), limited to 2^17 - 1, in 13 cycles. The
 // dividend is taken >> 4 first, so the divisor is the tap count itself, and the quotient bits
-// are found two per cycle. The factor is applied in two halves over two cycles, to keep the
-// multiply short.
+// are found two per cycle. The factor is applied two bits at a time, and the four partial
+// products are summed over two more cycles, to keep each step to one short carry chain.
 module denoiser_threshold (
   input  logic        clk,
   input  logic        rst,
@@ -21,6 +21,7 @@ module denoiser_threshold (
     Idle,
     Multiply,
     Combine,
+    Merge,
     Divide,
     Finish
   } state_t;
@@ -33,6 +34,7 @@ module denoiser_threshold (
   state_t      state;
   logic [26:0] noise_sum;
   logic [10:0] noise_count;
+  logic [3:0][28:0] partial_product;
   logic [30:0] product_high;
   logic [30:0] product_low;
   logic [30:0] dividend;
@@ -90,16 +92,17 @@ module denoiser_threshold (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state        <= Idle;
-      product_high <= '0;
-      product_low  <= '0;
-      dividend     <= '0;
-      digit        <= '0;
-      remainder    <= '0;
-      shifter      <= '0;
-      overflow     <= 1'b0;
-      ready        <= 1'b0;
-      threshold    <= '0;
+      state           <= Idle;
+      partial_product <= '0;
+      product_high    <= '0;
+      product_low     <= '0;
+      dividend        <= '0;
+      digit           <= '0;
+      remainder       <= '0;
+      shifter         <= '0;
+      overflow        <= 1'b0;
+      ready           <= 1'b0;
+      threshold       <= '0;
     end else begin
       case (state)
         Idle: begin
@@ -113,12 +116,19 @@ module denoiser_threshold (
 
         // (factor x noise_sum) >> 4 = factor[7:4] x noise_sum + (factor[3:0] x noise_sum) >> 4
         Multiply: begin
-          product_high <= 31'(factor[7:4]) * 31'(noise_sum);
-          product_low  <= 31'(factor[3:0]) * 31'(noise_sum);
-          state        <= Combine;
+          for (int k = 0; k < 4; k++) begin
+            partial_product[k] <= 29'(factor[2*k +: 2]) * 29'(noise_sum);
+          end
+          state <= Combine;
         end
 
         Combine: begin
+          product_high <= (31'(partial_product[3]) << 2) + 31'(partial_product[2]);
+          product_low  <= (31'(partial_product[1]) << 2) + 31'(partial_product[0]);
+          state        <= Merge;
+        end
+
+        Merge: begin
           dividend <= product_high + (product_low >> 4);
           digit    <= '0;
           state    <= Divide;
