@@ -87,3 +87,14 @@ overflow at placement. Area is standard-cell area, taps included.
      - \-
      - 4,735
      - r04_placement_repair.rst
+   * - r05
+     - 67d4fea
+     - denoiser
+     - global placement
+     - -2.0
+     - -2.0
+     - +16.7
+     - 0
+     - \-
+     - 4,693
+     - r05_denoiser_threshold.rst
