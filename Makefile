@@ -50,7 +50,7 @@ openroad_stage = $(STAGE) -s $(BUILD_DIR)/$(1).stamp -l $(BUILD_DIR)/$(1).log -o
   -- openroad -no_splash -threads $(THREADS) -exit flow/lib/$(1).tcl
 
 floorplan: synth
-	@$(call openroad_stage,floorplan,$(BUILD_DIR)/synth.v $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef))
+	@$(call openroad_stage,floorplan,$(BUILD_DIR)/synth.v $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef build/$(part)/reports/place_power.rpt))
 
 place: floorplan
 	@$(call openroad_stage,place,$(BUILD_DIR)/floorplan.odb $(foreach part,$(PARTITIONS),build/$(part)/$(part)_SS.lib))

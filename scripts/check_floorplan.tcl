@@ -38,21 +38,21 @@ proc area_of {inst} {
 set rules {
   lane {
     utilization 45 max_layer M5 max_supply_layer M5 halo 2.0
-    fences {datapath 50 port_0 60 port_3 60 port_estimate 60}
+    guides {datapath 50 port_0 70 port_3 70 port_estimate 70}
     sides {clk north in_* north est_* east ring_* south scan_* south *rst_n south
       ring_clk south test_mode south}
     centred {clk}
   }
   denoiser {
     utilization 47 max_layer M5 max_supply_layer M5 halo 2.0
-    fences {butterfly 50}
+    guides {butterfly 50}
     sides {clk north est_* south ret_* south ring_* south scan_* south *rst_n south
       ring_clk south test_mode south}
     centred {clk}
   }
   chest {
     utilization {} max_layer M7 max_supply_layer M9 halo 2.0
-    fences {}
+    guides {}
     sides {clk north rst_n north ing* north eg_* south ring_* west scan_* west
       ring_rst_n west test_mode west}
     centred {clk rst_n}
@@ -289,6 +289,25 @@ if {$level ne "chest"} {
     }
   }
 }
+if {$level eq "chest" && [info exists ordered]} {
+  # Each stream's ingress above its lane, the egress under the denoiser
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^ing([0-3])_} $name -> stream]} {
+      set owner [lindex $lanes $stream]
+    } elseif {[string match eg_* $name]} {
+      set owner [lindex $denoisers 0]
+    } else {
+      continue
+    }
+    set x [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+    set span [$owner getBBox]
+    if {$x < [$span xMin] || $x > [$span xMax]} {
+      fail pins "$name lies outside the span of [$owner getName]"
+      incr wrong
+    }
+  }
+}
 if {$wrong == 0} {
   pass pins "$checked signal pins on their sides"
 }
@@ -346,6 +365,15 @@ if {$over == 0} {
   pass layers "signals up to [dict get $rule max_layer], supplies up to [dict get $rule max_supply_layer]"
 }
 
+# Supply nets: every shape and every cell's supply pin joined
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail grid "$net is not fully connected: $message"
+  } else {
+    pass grid "$net connects every shape and supply pin"
+  }
+}
+
 # Taps: every cell within 30 um of a tap in its own row
 set tap_x {}
 foreach tap $taps {
@@ -357,10 +385,13 @@ foreach row_y [dict keys $tap_x] {
 }
 set reach [expr {30 * $dbu}]
 set far 0
+set near 0
 foreach inst $cells {
-  if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+  if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM} \
+      || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
     continue
   }
+  incr near
   set box [$inst getBBox]
   if {![dict exists $tap_x [$box yMin]]} {
     incr far
@@ -384,52 +415,71 @@ if {[llength $taps] == 0} {
   fail taps "no tap cells"
 } elseif {$far > 0} {
   fail taps "$far cells more than 30 um from a tap in their row"
+} elseif {$near == 0} {
+  pass taps "[llength $taps] taps, no cells placed yet to measure against them"
 } else {
-  pass taps "[llength $taps] taps, every placed cell within 30 um of one"
+  pass taps "[llength $taps] taps, all $near placed cells within 30 um of one"
 }
 
-# Fences: present, and their cells inside and at or under the density limit
-foreach {name limit} [dict get $rule fences] {
-  set region [$block findRegion $name]
-  if {$region eq "NULL"} {
-    fail fences "no fence $name"
+# Guides: recorded by the floorplan, and their boxes at or under the density limit, from
+# the group's own cells at the floorplan and from all cells in the box once placed
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc under {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string first "$prefix/" $name] == 0 || [string first "$prefix." $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach {name limit} [dict get $rule guides] {
+  set property [odb::dbStringProperty_find $block "guide $name"]
+  if {$property eq "NULL"} {
+    fail guides "no guide $name"
     continue
   }
-  set box [lindex [$region getBoundaries] 0]
-  set members {}
-  foreach group [$region getGroups] {
-    lappend members {*}[$group getInsts]
-  }
+  lassign [$property getValue] box prefixes except
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
   set area 0.0
-  set outside 0
-  foreach inst $members {
-    set area [expr {$area + [area_of $inst]}]
-    set cell [$inst getBBox]
-    if {$stage eq "placed" && ([$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] \
-        || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax])} {
-      incr outside
+  set members 0
+  foreach inst $cells {
+    set name_plain [plain_name $inst]
+    set member [expr {[under $name_plain $prefixes] && ![under $name_plain $except]}]
+    incr members $member
+    if {$stage eq "placed"} {
+      lassign [$inst getLocation] x y
+      set counted [expr {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2}]
+    } else {
+      set counted $member
+    }
+    if {$counted} {
+      set area [expr {$area + [area_of $inst]}]
     }
   }
   set rows 0.0
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    set dx [expr {min([$box xMax], [$row_box xMax]) - max([$box xMin], [$row_box xMin])}]
-    set dy [expr {min([$box yMax], [$row_box yMax]) - max([$box yMin], [$row_box yMin])}]
+    set dx [expr {min($x2, [$row_box xMax]) - max($x1, [$row_box xMin])}]
+    set dy [expr {min($y2, [$row_box yMax]) - max($y1, [$row_box yMin])}]
     if {$dx > 0 && $dy > 0} {
       set rows [expr {$rows + $dx * double($dy) / ($dbu * $dbu)}]
     }
   }
   set density [expr {$rows > 0 ? 100.0 * $area / $rows : 1e9}]
-  set message [format "%s holds %d cells at %.1f%%, limit %d%%" $name [llength $members] \
-    $density $limit]
-  if {[llength $members] == 0 || $density > $limit || $outside > 0} {
-    fail fences "$message, $outside outside"
+  set message [format "%s box at %.1f%%, limit %d%%, group of %d cells" $name $density $limit \
+    $members]
+  if {$members == 0 || $density > $limit} {
+    fail guides $message
   } else {
-    pass fences $message
+    pass guides $message
   }
 }
-if {[dict get $rule fences] eq {}} {
-  skip fences "the level has no fences"
+if {[dict get $rule guides] eq {}} {
+  skip guides "the level has no guides"
 }
 
 # Scan chains, once the flow has inserted them

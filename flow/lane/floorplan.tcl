@@ -29,6 +29,7 @@ proc port_group_prefix {memory} {
   regsub {[./][^./]+[./][^./]+$} [plain_name $memory] {} prefix
   return $prefix
 }
+
 # The CORDIC works once per pass, so it leaves the datapath for the south band
 set datapath_cells [group_cells {u_datapath} {u_datapath/u_cordic}]
 set port_prefixes {}

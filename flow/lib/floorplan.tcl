@@ -197,7 +197,9 @@ proc report_utilization {} {
 }
 
 # Followpins on M1 and M2, M5 straps across the core and over the memories, which join
-# through their M4 supply pins. The M5 straps are the partition's supply pins.
+# through their M4 supply pins. The M5 straps are the partition's supply pins. Their pitch
+# of 2.16 um puts a pair of straps into every channel beside a memory (2.75 um of rows at
+# the narrowest), whose rails would otherwise float.
 proc partition_grid {memories} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -207,7 +209,7 @@ proc partition_grid {memories} {
   define_pdn_grid -name core -voltage_domains CORE -pins M5
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 \
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3 \
     -extend_to_boundary
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}

@@ -17,12 +17,7 @@ if {$level eq "chest"} {
 read_db $build_dir/floorplan.odb
 read_platform_libs SS $partition_libs
 
-if {[info exists ::env(SDC_FILE)]} {
-  set sdc_file $::env(SDC_FILE)
-} else {
-  set sdc_file [file dirname $flow_dir]/constraints/$level.sdc
-}
-read_sdc $sdc_file
+read_sdc [file dirname $flow_dir]/constraints/$level.sdc
 set_platform_rc
 set_dont_use $dont_use_cells
 
@@ -31,10 +26,6 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Global placement
 set density [dict get {lane 0.60 denoiser 0.60 chest 0.55} $level]
-set netlist_cells {}
-foreach inst [$block getInsts] {
-  dict set netlist_cells [$inst getName] 1
-}
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 set global_seconds [expr {[clock seconds] - $start}]
 
@@ -46,35 +37,12 @@ if {$level ne "chest"} {
 repair_design
 
 # Setup repair on the placed netlist. Sizing and Vt swaps come first, so SLVT cells go only
-# where the slack needs them.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+# where the slack needs them. The utilization cap counts macros, so the top, which is
+# mostly partitions, goes without it.
+set repair_cap [expr {$level eq "chest" ? {} : {-max_utilization 70}}]
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_cap
 
-# Buffers from placement and repair join no fence. Those that landed on one join its group,
-# or the legalizer could not place them.
-set adopted 0
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [dict exists $netlist_cells [$inst getName]]} {
-        continue
-      }
-      set cell [$inst getBBox]
-      if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] \
-          && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
-        $group addInst $inst
-        incr adopted
-      }
-    }
-  }
-}
-puts "place: $adopted new cells joined the fences they landed in"
-
-# A buffer left over a memory may have to travel past a fence to the nearest free row
-if {[catch {detailed_placement -max_displacement {100 40}} message]} {
-  write_db $build_dir/place_failed.odb
-  error $message
-}
+detailed_placement
 check_placement -verbose
 
 # Timing at the slow corner
@@ -92,13 +60,19 @@ report_power > $report_dir/place_power.rpt
 puts [format "place: worst slack %.1f ps, tns %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 
-# Density of each fence, of the rest of the rows and of the whole core
-proc fenced_insts {region} {
-  set insts {}
-  foreach group [$region getGroups] {
-    lappend insts {*}[$group getInsts]
+# Density of each guide box, of the rest of the rows and of the whole core. A guide gives
+# the box and the hierarchical prefixes of its group, as recorded by the floorplan.
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc under {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string first "$prefix/" $name] == 0 || [string first "$prefix." $name] == 0} {
+      return 1
+    }
   }
-  return $insts
+  return 0
 }
 
 proc area_of {inst} {
@@ -119,45 +93,71 @@ proc row_area_in {x1 y1 x2 y2} {
   return $area
 }
 
-set density_report $report_dir/place_density.rpt
-set out [open $density_report w]
-puts $out [format "%-16s %10s %10s %10s %8s" region rows_um2 cells_um2 cells density]
-set fenced_rows 0.0
-set fenced_cells 0.0
-foreach region [$block getRegions] {
-  set rows 0.0
-  foreach box [$region getBoundaries] {
-    set rows [expr {$rows + [row_area_in [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+set guides {}
+foreach property [odb::dbProperty_getProperties $block] {
+  if {[string match "guide *" [$property getName]]} {
+    set value [[odb::dbStringProperty_find $block [$property getName]] getValue]
+    lassign $value box prefixes except
+    set name [lindex [$property getName] 1]
+    dict set guides $name [list {*}[lmap value $box {expr {round($value * $dbu)}}] $prefixes $except]
   }
-  set cells 0.0
-  set count 0
-  foreach inst [fenced_insts $region] {
-    set cells [expr {$cells + [area_of $inst]}]
-    incr count
-  }
-  set fenced_rows [expr {$fenced_rows + $rows}]
-  set fenced_cells [expr {$fenced_cells + $cells}]
-  puts $out [format "%-16s %10.1f %10.1f %10d %7.1f%%" [$region getName] $rows $cells $count \
-    [expr {100.0 * $cells / $rows}]]
 }
-set core [$block getCoreArea]
-set all_rows [row_area_in [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-set all_cells 0.0
+
+set cells {}
 set macros 0.0
-set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set macros [expr {$macros + [area_of $inst]}]
   } else {
-    set all_cells [expr {$all_cells + [area_of $inst]}]
-    incr count
+    lappend cells $inst
   }
 }
-set rest_rows [expr {$all_rows - $fenced_rows}]
-puts $out [format "%-16s %10.1f %10.1f %10s %7.1f%%" unfenced $rest_rows \
-  [expr {$all_cells - $fenced_cells}] - [expr {100.0 * ($all_cells - $fenced_cells) / $rest_rows}]]
-puts $out [format "%-16s %10.1f %10.1f %10d %7.1f%%" all $all_rows $all_cells $count \
-  [expr {100.0 * $all_cells / $all_rows}]]
+
+set density_report $report_dir/place_density.rpt
+set out [open $density_report w]
+puts $out [format "%-14s %9s %10s %10s %8s %10s %8s" guide rows_um2 cells_um2 group_um2 density \
+  group_cells inside]
+set guided_rows 0.0
+set guided_cells 0.0
+dict for {name guide} $guides {
+  lassign $guide x1 y1 x2 y2 prefixes except
+  set rows [row_area_in $x1 $y1 $x2 $y2]
+  set in_box 0.0
+  set group_in_box 0.0
+  set members 0
+  set members_inside 0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set inside [expr {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2}]
+    set member [expr {[under [plain_name $inst] $prefixes] && ![under [plain_name $inst] $except]}]
+    if {$inside} {
+      set in_box [expr {$in_box + [area_of $inst]}]
+    }
+    if {$member} {
+      incr members
+      if {$inside} {
+        incr members_inside
+        set group_in_box [expr {$group_in_box + [area_of $inst]}]
+      }
+    }
+  }
+  set guided_rows [expr {$guided_rows + $rows}]
+  set guided_cells [expr {$guided_cells + $in_box}]
+  puts $out [format "%-14s %9.1f %10.1f %10.1f %7.1f%% %10d %7.1f%%" $name $rows $in_box \
+    $group_in_box [expr {100.0 * $in_box / $rows}] $members \
+    [expr {100.0 * $members_inside / max(1, $members)}]]
+}
+set core [$block getCoreArea]
+set all_rows [row_area_in [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set all_cells 0.0
+foreach inst $cells {
+  set all_cells [expr {$all_cells + [area_of $inst]}]
+}
+set rest_rows [expr {$all_rows - $guided_rows}]
+puts $out [format "%-14s %9.1f %10.1f %10s %7.1f%%" rest $rest_rows \
+  [expr {$all_cells - $guided_cells}] - [expr {100.0 * ($all_cells - $guided_cells) / $rest_rows}]]
+puts $out [format "%-14s %9.1f %10.1f %10s %7.1f%% %10d" all $all_rows $all_cells - \
+  [expr {100.0 * $all_cells / $all_rows}] [llength $cells]]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 puts $out [format "utilization with macros %.1f%% of the %.1f um2 core" \
   [expr {100.0 * ($all_cells + $macros) / $core_area}] $core_area]
@@ -171,10 +171,8 @@ global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $report_dir/place_overflow.rpt -verbose
 utl::teeFileEnd
 
-write_db $build_dir/place.odb
-
-# Picture of the placement: one pixel a row high, cells coloured by fence, taps grey,
-# macros dark, fence outlines white. The viewer's own pictures of 40,000 cells do not
+# Picture of the placement: one pixel a row high, cells coloured by guide group, taps
+# grey, macros dark, guide outlines white. The viewer's own pictures of 40,000 cells do not
 # compress below a few hundred kB, so the picture is drawn here.
 proc png_chunk {type data} {
   set body $type$data
@@ -190,26 +188,22 @@ proc write_placement_png {path pixel} {
   set palette {0 0 0  70 70 80  150 150 150  255 255 255  240 150 40
     60 120 240  60 200 90  220 70 200  230 220 60  60 210 220  200 80 80}
 
-  set colour_of {}
-  set index 5
-  foreach region [$::block getRegions] {
-    foreach inst [fenced_insts $region] {
-      dict set colour_of [$inst getName] $index
-    }
-    set colour([$region getName]) $index
-    set index [expr {$index == 10 ? 5 : $index + 1}]
-  }
-
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set fill 1
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set fill 2
-    } elseif {[dict exists $colour_of [$inst getName]]} {
-      set fill [dict get $colour_of [$inst getName]]
     } else {
       set fill 4
+      set index 5
+      dict for {name guide} $::guides {
+        if {[under [plain_name $inst] [lindex $guide 4]] && ![under [plain_name $inst] [lindex $guide 5]]} {
+          set fill $index
+          break
+        }
+        set index [expr {$index == 10 ? 5 : $index + 1}]
+      }
     }
     set box [$inst getBBox]
     set x1 [expr {int([$box xMin] / $scale)}]
@@ -224,20 +218,19 @@ proc write_placement_png {path pixel} {
     }
   }
 
-  foreach region [$::block getRegions] {
-    foreach box [$region getBoundaries] {
-      set x1 [expr {int([$box xMin] / $scale)}]
-      set x2 [expr {int(([$box xMax] - 1) / $scale)}]
-      set y1 [expr {int([$box yMin] / $scale)}]
-      set y2 [expr {int(([$box yMax] - 1) / $scale)}]
-      for {set x $x1} {$x <= $x2} {incr x} {
-        lset canvas [expr {($lines - 1 - $y1) * $columns + $x}] 3
-        lset canvas [expr {($lines - 1 - $y2) * $columns + $x}] 3
-      }
-      for {set y $y1} {$y <= $y2} {incr y} {
-        lset canvas [expr {($lines - 1 - $y) * $columns + $x1}] 3
-        lset canvas [expr {($lines - 1 - $y) * $columns + $x2}] 3
-      }
+  dict for {name guide} $::guides {
+    lassign $guide box_x1 box_y1 box_x2 box_y2
+    set x1 [expr {int($box_x1 / $scale)}]
+    set x2 [expr {int(($box_x2 - 1) / $scale)}]
+    set y1 [expr {int($box_y1 / $scale)}]
+    set y2 [expr {int(($box_y2 - 1) / $scale)}]
+    for {set x $x1} {$x <= $x2} {incr x} {
+      lset canvas [expr {($lines - 1 - $y1) * $columns + $x}] 3
+      lset canvas [expr {($lines - 1 - $y2) * $columns + $x}] 3
+    }
+    for {set y $y1} {$y <= $y2} {incr y} {
+      lset canvas [expr {($lines - 1 - $y) * $columns + $x1}] 3
+      lset canvas [expr {($lines - 1 - $y) * $columns + $x2}] 3
     }
   }
 
@@ -261,10 +254,12 @@ set pixel [expr {$level eq "chest" ? 0.54 : $row_height}]
 write_placement_png $picture $pixel
 puts "place: picture $picture, [file size $picture] bytes"
 
+write_db $build_dir/place.odb
+
 # Abstract and slow-corner timing view of a partition for the top
 if {$level ne "chest"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
   write_timing_model $build_dir/${level}_SS.lib
 }
-puts [format "place: %d s in all, %d s in global placement" [expr {[clock seconds] - $start}] \
+puts [format "place: %d s in all, %d s up to the end of global placement" [expr {[clock seconds] - $start}] \
   $global_seconds]

@@ -35,7 +35,7 @@ set row_height 0.270
 set site_width 0.054
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASR* DHL* DLL* SDF* ICG*}
 
 proc read_platform_lefs {{extra_lefs {}}} {
   global tech_lef cell_lefs macro_lefs
