@@ -33,7 +33,7 @@ module lane #(
   // Cycles from a flush token's issue to its correlation products, and from an RE's issue to
   // its derotation coefficients, give the gap at which the next pass's phases are just ready
   localparam int ROTATION      = HALF_RATE ? 3 : 2;
-  localparam int PRODUCT_STAGE = 3 + 2 * ROTATION + 1 + (HALF_RATE ? 2 : 1);
+  localparam int PRODUCT_STAGE = 3 + 2 * ROTATION + 1 + (HALF_RATE ? 3 : 2);
   localparam int PHASE_STAGE   = 3 + ROTATION;
   localparam int GAP_BASE      = PRODUCT_STAGE + 18 - PHASE_STAGE;
 

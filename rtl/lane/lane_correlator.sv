@@ -1,7 +1,8 @@
 // Averages the derotated symbols of a subcarrier into H(k) and correlates each symbol with it.
 // A symbol's z waits in its buffer entry until the same symbol of the next subcarrier arrives,
 // by which time H(k) is complete, so the end of a pass sends one flush token per symbol. The
-// 32-bit sums per symbol go to the CORDIC after the last subcarrier of the pass.
+// 32-bit sums per symbol go to the CORDIC after the last subcarrier of the pass. The products
+// are registered as halves (H split at bit 8), and the stage after them sums PI and PQ.
 module lane_correlator #(
   parameter bit HALF_RATE = 1'b0
 ) (
@@ -28,7 +29,7 @@ module lane_correlator #(
   output logic [31:0] cordic_q
 );
 
-  localparam int PRODUCT_DELAY = HALF_RATE ? 2 : 1;
+  localparam int PRODUCT_DELAY = HALF_RATE ? 3 : 2;
 
   logic               take_z;
   logic               correlate;
@@ -50,22 +51,24 @@ module lane_correlator #(
   logic signed [15:0] operand_low;
   logic signed [15:0] estimate_i;
   logic signed [15:0] estimate_q;
-  logic signed [31:0] multiply_1;
-  logic signed [31:0] multiply_2;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_qi;
-  logic signed [31:0] product_iq;
+  logic [23:0]        low_1;
+  logic [23:0]        high_1;
+  logic [23:0]        low_2;
+  logic [23:0]        high_2;
   logic               product_active;
   logic               product_clk;
+  logic               sum_active;
+  logic               sum_clk;
+  logic [20:0]        product_i;
+  logic [20:0]        product_q;
 
   logic [31:0] accumulator_i [0:3];
   logic [31:0] accumulator_q [0:3];
   logic [3:0]  accumulator_clk;
   logic [31:0] base_i;
   logic [31:0] base_q;
-  logic [43:0] total_i;
-  logic [43:0] total_q;
+  logic [31:0] total_i;
+  logic [31:0] total_q;
 
   assign take_z    = z_valid & ~z_flush;
   assign correlate = z_valid & ~z_first;
@@ -164,10 +167,13 @@ module lane_correlator #(
   assign operand_low  = operand[15:0];
   assign estimate_i   = estimate[31:16];
   assign estimate_q   = estimate[15:0];
-  assign multiply_1   = operand_high * estimate_i;
-  assign multiply_2   = operand_low * estimate_q;
+  assign low_1        = operand_high * $signed({1'b0, estimate_i[7:0]});
+  assign high_1       = operand_high * $signed(estimate_i[15:8]);
+  assign low_2        = operand_low * $signed({1'b0, estimate_q[7:0]});
+  assign high_2       = operand_low * $signed(estimate_q[15:8]);
 
   assign product_active = stage_valid[0] | (HALF_RATE & stage_valid[1]);
+  assign sum_active     = stage_valid[1] | (HALF_RATE & stage_valid[2]);
 
   clock_gate u_product_gate (
     .clk        (clk),
@@ -177,49 +183,131 @@ module lane_correlator #(
     .gated_clk  (product_clk)
   );
 
+  clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (sum_active),
+    .test_enable(scan_en),
+    .reset      (rst),
+    .gated_clk  (sum_clk)
+  );
+
   if (HALF_RATE) begin : g_half
+    logic [23:0] first_low;
+    logic [23:0] first_high;
+    logic [23:0] second_low;
+    logic [23:0] second_high;
+    logic [20:0] pair_total;
+
     always_ff @(posedge product_clk) begin
       if (rst) begin
-        product_qi <= '0;
-        product_iq <= '0;
-        product_ii <= '0;
-        product_qq <= '0;
+        first_low   <= '0;
+        first_high  <= '0;
+        second_low  <= '0;
+        second_high <= '0;
       end else begin
-        product_qi <= multiply_1;
-        product_iq <= multiply_2;
-        product_ii <= product_qi;
-        product_qq <= product_iq;
+        first_low   <= low_1;
+        first_high  <= high_1;
+        second_low  <= low_2;
+        second_high <= high_2;
+      end
+    end
+
+    // PI from the first cycle's pair, then PQ = zQ HI - zI HQ from the swapped pair
+    lane_product_sum u_pair (
+      .first_low  (first_low),
+      .first_high (first_high),
+      .second_low (second_low),
+      .second_high(second_high),
+      .subtract   (stage_valid[2]),
+      .total      (pair_total)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      if (rst) begin
+        product_i <= '0;
+        product_q <= '0;
+      end else begin
+        product_i <= product_q;
+        product_q <= pair_total;
       end
     end
   end else begin : g_full
-    logic signed [31:0] multiply_3;
-    logic signed [31:0] multiply_4;
+    logic [23:0] low_3;
+    logic [23:0] high_3;
+    logic [23:0] low_4;
+    logic [23:0] high_4;
+    logic [23:0] ii_low;
+    logic [23:0] ii_high;
+    logic [23:0] qq_low;
+    logic [23:0] qq_high;
+    logic [23:0] qi_low;
+    logic [23:0] qi_high;
+    logic [23:0] iq_low;
+    logic [23:0] iq_high;
+    logic [20:0] total_pi;
+    logic [20:0] total_pq;
 
-    assign multiply_3 = operand_low * estimate_i;
-    assign multiply_4 = operand_high * estimate_q;
+    assign low_3  = operand_low * $signed({1'b0, estimate_i[7:0]});
+    assign high_3 = operand_low * $signed(estimate_i[15:8]);
+    assign low_4  = operand_high * $signed({1'b0, estimate_q[7:0]});
+    assign high_4 = operand_high * $signed(estimate_q[15:8]);
 
     always_ff @(posedge product_clk) begin
       if (rst) begin
-        product_ii <= '0;
-        product_qq <= '0;
-        product_qi <= '0;
-        product_iq <= '0;
+        ii_low  <= '0;
+        ii_high <= '0;
+        qq_low  <= '0;
+        qq_high <= '0;
+        qi_low  <= '0;
+        qi_high <= '0;
+        iq_low  <= '0;
+        iq_high <= '0;
       end else begin
-        product_ii <= multiply_1;
-        product_qq <= multiply_2;
-        product_qi <= multiply_3;
-        product_iq <= multiply_4;
+        ii_low  <= low_1;
+        ii_high <= high_1;
+        qq_low  <= low_2;
+        qq_high <= high_2;
+        qi_low  <= low_3;
+        qi_high <= high_3;
+        iq_low  <= low_4;
+        iq_high <= high_4;
+      end
+    end
+
+    lane_product_sum u_sum_pi (
+      .first_low  (ii_low),
+      .first_high (ii_high),
+      .second_low (qq_low),
+      .second_high(qq_high),
+      .subtract   (1'b0),
+      .total      (total_pi)
+    );
+
+    lane_product_sum u_sum_pq (
+      .first_low  (qi_low),
+      .first_high (qi_high),
+      .second_low (iq_low),
+      .second_high(iq_high),
+      .subtract   (1'b1),
+      .total      (total_pq)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      if (rst) begin
+        product_i <= '0;
+        product_q <= '0;
+      end else begin
+        product_i <= total_pi;
+        product_q <= total_pq;
       end
     end
   end
 
-  // Accumulation, C + (P >>> 12) taken as (C * 4096 + P) >>> 12 in one carry-save sum
+  // accumulation, C + (P >>> 12)
   assign base_i  = stage_first[PRODUCT_DELAY] ? 32'd0 : accumulator_i[product_symbol];
   assign base_q  = stage_first[PRODUCT_DELAY] ? 32'd0 : accumulator_q[product_symbol];
-  assign total_i = {base_i, 12'd0} + {{12{product_ii[31]}}, product_ii}
-                 + {{12{product_qq[31]}}, product_qq};
-  assign total_q = {base_q, 12'd0} + {{12{product_qi[31]}}, product_qi}
-                 + {{12{~product_iq[31]}}, ~product_iq} + 44'd1;
+  assign total_i = base_i + 32'($signed(product_i));
+  assign total_q = base_q + 32'($signed(product_q));
 
   for (genvar s = 0; s < 4; s++) begin : g_accumulator
     clock_gate u_gate (
@@ -238,8 +326,8 @@ module lane_correlator #(
         sum_i_entry <= '0;
         sum_q_entry <= '0;
       end else begin
-        sum_i_entry <= total_i[43:12];
-        sum_q_entry <= total_q[43:12];
+        sum_i_entry <= total_i;
+        sum_q_entry <= total_q;
       end
     end
 
