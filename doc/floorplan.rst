@@ -18,14 +18,29 @@ ingress skid buffers, each above its lane, and a south band of 32 rows holds the
 hops, the ring controller at the west end and, under the denoiser, the switch, the
 return path and the egress formatter.
 
-The first-cut sizes assume 0.12 um2 per cell::
+The first-cut sizes assumed 0.12 um2 per cell and the planned cell counts (lane
+140 x 104 um, denoiser 104 x 104 um, strip 714 x 119 um). The first synthesis gave
+about twice the planned counts, and the floorplan scripts now size each partition
+from its own netlist. Every partition is 385 rows tall (84 um of memory and two 10 um
+bands, 103.95 um of core), and its width follows from the free rows that its cells
+need at the target utilization::
 
-   lane      140 x 104 um
-   denoiser  104 x 104 um
-   width     4 x 140 + 104 + 4 x 12 + 2 = 714 um
-   height    104 + (16 + 32) x 0.27 + 2 = 119 um   (6.0 : 1)
+   free rows = (cell area + tap area) / target
+   width     = free rows / 103.95 um + (macro and halo width in a memory row) x 325.9 / 385
 
-They are recomputed from the first synthesis in the table below.
+=========  ============  ======================  ================
+level      cells         cell and tap area       die
+=========  ============  ======================  ================
+lane       46,682        5,959 um2 at 45%        210.4 x 104.5 um
+denoiser   37,013        4,769 um2 at 47%        150.3 x 104.5 um
+chest      top logic     48 band rows, 12 um     1042.7 x 123.7 um
+           only          channels
+=========  ============  ======================  ================
+
+The lane's count is that of the retimed lane of this commit, after placement. The
+strip is therefore about 8.4:1 instead of about 6:1. Taller partitions (about 130 um)
+would bring it back to 6:1 with the same areas, and that change waits for its own
+review (review row DR-19).
 
 Utilization
 -----------
@@ -52,8 +67,13 @@ packer, read register and RE select) sits in a 6 um channel next to its pins, so
 
 The 10 um bands above and below the macros carry capture and the ingress port on the
 north, the ring node, scan and control on the south, and the CORDIC, phase update and
-sine tables. The central region is fenced and must stay at or under 50% density after
-synthesis. If it cannot, the lane widens to 146 um, which keeps the strip near 6.2:1.
+sine tables. The central region must stay at or under 50% density after synthesis.
+
+The regions are guides, not fences. Exclusive fences left the placer an empty ring
+inside the denoiser's strip and overflowed global routing in both partitions (run
+r02), while the unfenced placement put 76% of the lane's datapath inside its column
+anyway. The floorplan keeps each group's box and instance prefixes, and the placement
+reports and the floorplan check measure the density in each box.
 The clock pin is at the middle of the north edge, so it stays in place when the lane is
 mirrored.
 
@@ -76,7 +96,8 @@ repeaters and one pipeline register stage in the channels. M8 and M9 carry the t
 power mesh, which joins the partitions' M5 straps through via stacks.
 
 The 3% static drop of the requirements is shared as 0.6% inside a partition and 2.4%
-at the top, since their drops add. The macros alone dissipate
+at the top, since their drops add. The partitions' M5 straps stand at a 2.16 um pitch,
+and the top's M8 and M9 straps are 2.0 um wide, the widest that the technology allows. The macros alone dissipate
 20 x 6 mW + 12 x 2.5 mW = 150 mW over the 714 x 119 um die, or 1.8 W/mm2, and
 2.8 W/mm2 over the denoiser. The top is therefore fed at bump sites 40 um apart for
 each rail on M9, each modelled as feed points along the M9 straps under a 16 um pad,
