@@ -103,12 +103,12 @@ it. A row stays open until that test or run exists and passes.
      - The lane's centre was about 77% dense after synthesis and over 90% after scan
        and repair while the lane's average read 45%.
      - serious
-     - Region area budgets, 6 um port channels, the CORDIC and tables fenced into the
-       bands over the macros, the centre held at or under 50% after synthesis, and the
-       lane widened to 146 um only if that fails.
+     - Region area budgets, 6 um port channels, the centre held at or under 50% after
+       synthesis, and the lane widened where its netlist needs it. The regions are
+       guides, since exclusive fences placed far worse (run r02).
      - The floorplan script's density per region after global placement, with
        global-route overflow.
-     - closed for the lane
+     - closed
    * - DR-10
      - The top's IR share failed at a 50 um bump pitch (about 4.7% point-fed over the
        denoiser against 2.2%).

@@ -98,3 +98,36 @@ overflow at placement. Area is standard-cell area, taps included.
      - \-
      - 4,693
      - r05_denoiser_threshold.rst
+   * - r06
+     - eaa1752
+     - lane
+     - global placement
+     - +4.9
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+     - r06_lane_retiming.rst
+   * - r07
+     - 6a7221e
+     - chest
+     - placement of the top's own logic
+     - +5.9
+     - 0
+     - -557.8 (ideal clocks)
+     - 0
+     - \-
+     - 1,366
+     - r07_top_floorplan.rst
+   * - r08
+     - 96b4e72
+     - lane (make ci, clean checkout)
+     - global placement
+     - +23.7
+     - 0
+     - +18.2
+     - 0
+     - \-
+     - 5,919
+     - r06_lane_retiming.rst

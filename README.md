@@ -10,8 +10,8 @@ partitions, one denoiser partition and the top `chest`.
 
 ![placed lane](runs/pictures/lane_place.png)
 
-The lane after global placement (run r04): the capture memories of symbols 0 and 1 on
-the west, the fenced central datapath, symbols 2 and 3, and the estimate memory on the
+The lane after placement (run r08): the capture memories of symbols 0 and 1 on the
+west, the central datapath (yellow), symbols 2 and 3, and the estimate memory on the
 east edge.
 
 **The design is not signed off.** It has reached global placement of both partitions.
@@ -20,28 +20,32 @@ still to come.
 
 ## Targets and results
 
-Figures are from commit 58c647b unless a row names another run. Slack is at SS with
-5% derates and ideal clocks, before any clock tree, and rests on the SRAMs' typical-only
-views, so it is an estimate.
+Figures are from commit 96b4e72 unless a row names another run. Slack is at SS with
+5% derates and ideal clocks, before any clock tree, and rests on the SRAMs'
+typical-only views, so it is an estimate.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 1.0625 GHz (941 ps) | lane WNS -10.2 ps, TNS -88.8 ps; denoiser WNS -6.0 ps, TNS -22.1 ps | placement, r04 |
-| hold | 8 ps uncertainty, SS and FF | +18.6 ps (lane), +23.7 ps (denoiser) at SS | placement, r04 |
-| throughput | one resource on four streams per 16,500 cycles | 15,888 cycles | bench workload, `signoff` bench |
-| phase turnaround | at most 22 cycles | at most 21, by RTL assertion | bench, all runs |
+| core clock, lane | 1.0625 GHz (941 ps) | WNS +23.7 ps, TNS 0 | placement in `make ci`, r08 |
+| core clock, denoiser | 941 ps | WNS -2.0 ps, TNS -2.0 ps | placement, r05 |
+| core clock, top's own logic | 941 ps | WNS +5.9 ps, TNS 0 | placement, r07 |
+| hold | 8 ps uncertainty, SS and FF | +18.2 ps (lane), +16.7 ps (denoiser) at SS; FF not run | placement, r05 and r08 |
+| throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
+| phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
-| lane size | 23,000 cells planned | 38,198 logic cells (33,158 at LANE_RATE 0.5) | synthesis, r01 |
-| denoiser size | 21,000 cells planned | 34,336 logic cells | synthesis, r01 |
+| rounding change margins | 40 ps into zr, 220 ps after it | +139.9 ps, +235.1 ps | r06 |
+| lane size | 23,000 cells planned | 43,140 logic cells (35,984 at LANE_RATE 0.5) | synthesis, r06 |
+| denoiser size | 21,000 cells planned | 34,287 logic cells | synthesis, r05 |
 | top size | 10,000 cells planned | 6,702 logic cells | synthesis, r01 |
-| utilization | lane 45%, denoiser 47% | 45.7%, 46.6% (60.6%, 57.1% with macros) | placement, r04 |
-| lane centre density | at most 50% after synthesis | 43.4% | placement, r04 |
-| global-route overflow | none | 0 (lane and denoiser) | placement, r04 |
-| SLVT share | at most 28% | 2.5% (lane) | placement, r04 |
-| outline | strip of about 6:1 | about 8.3:1 at 104 um partitions | open, review row DR-19 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | not run | open |
+| utilization | lane 45%, denoiser 47% | 43.7%, 46.4% (58.6%, 57.0% with macros) | placement, r05 and r08 |
+| lane centre density | at most 50% after synthesis | 43.8% | placement, r08 |
+| global-route overflow | none | 0 at every level | placement |
+| SLVT share | at most 28% | 2.5% (lane, r04) | placement |
+| outline | strip of about 6:1 | 1042.7 x 123.7 um (8.4:1) | open, DR-19 |
+| static IR drop | 3% (0.6% partition, 2.4% top) | estimate only: top 0.68% VDD, 1.01% VSS fed over all M9 straps | open, r07 and DR-10 |
 | coverage | 90% lines and branches | passed | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, control passed | `signoff` mutants, pending |
+| mutants | 26 of 30, 14 of 20 in control | passed | `signoff` mutants |
+| CI | under 180 min | 15 min on a clean checkout | `make ci` |
 
 ## Using the repository
 
@@ -89,15 +93,16 @@ on a copy with one macro turned, which it must reject.
 
 Closed:
 - Specification, interface and register map, reference model, RTL of every level at
-  full size, and the top-level testbench with eleven runs, all passing.
-- Synthesis of every level, floorplans of both partitions with their fences, pins and
-  M1 to M5 grid, and placement within 47 ps of the period.
+  full size, and the top-level testbench with eleven runs, all passing, with coverage
+  and mutants passing at the top.
+- Synthesis of every level, floorplans of both partitions and the top with pins,
+  guides, the M1 to M5 partition grid and the top's M8 and M9 mesh, and placement of
+  every level within 47 ps of the period.
 
 Open:
-- Mutants at the top: 25 of 30 caught against 26 (signoff/pending).
-- The outline: the synthesized sizes make the strip 8.3:1 at the planned partition
+- The outline: the synthesized sizes make the strip 8.4:1 at the planned partition
   height (DR-19).
-- The top's floorplan, its M8 and M9 mesh and the first static IR run (DR-10).
+- The static IR run of `signoff` at the top with the 40 um bump sources (DR-10).
 - The trial of the rounding change on the placed lane (DR-5), the four-state
-  simulation (DR-8), scan insertion, clock trees, routing, GDS, views and the full
-  sign-off of every level.
+  simulation (DR-8), scan insertion, clock trees, routing, GDS, timing views and the
+  full sign-off of every level.
