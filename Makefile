@@ -29,7 +29,7 @@ SOURCE_LEVELS = $(LEVEL) $(if $(filter chest,$(LEVEL)),lane denoiser)
 FILE_LISTS = $(foreach level,$(SOURCE_LEVELS),flow/$(level)/files.txt)
 RTL = $(foreach pattern,$(shell cat $(FILE_LISTS)),$(sort $(wildcard $(pattern))))
 
-.PHONY: synth floorplan place ci-flow synth-timing early ci
+.PHONY: synth floorplan place cts route final timing gds views ci-flow synth-timing early ci signoff
 
 # Synthesis
 synth:
@@ -43,17 +43,59 @@ synth:
 # Placement stages
 # Each reads the previous stage's database and writes its own. The top also reads the
 # partitions' abstracts and timing models.
-STAGE_HELPERS = flow/lib/platform.tcl
+STAGE_HELPERS = flow/lib/platform.tcl flow/lib/scan.tcl
 PARTITIONS = $(if $(filter chest,$(LEVEL)),lane denoiser)
 openroad_stage = $(STAGE) -s $(BUILD_DIR)/$(1).stamp -l $(BUILD_DIR)/$(1).log -o $(BUILD_DIR)/$(1).odb \
   $(addprefix -i ,flow/lib/$(1).tcl $(wildcard flow/$(LEVEL)/$(1).tcl) $(STAGE_HELPERS) $(SDC) $(2)) \
   -- openroad -no_splash -threads $(THREADS) -exit flow/lib/$(1).tcl
 
+PARTITION_LEFS = $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef)
+PARTITION_LIBS = $(foreach part,$(PARTITIONS),$(foreach corner,SS TT FF,build/$(part)/views/$(part)_$(corner).lib))
+PARTITION_GDS = $(foreach part,$(PARTITIONS),build/$(part)/final.gds)
+
 floorplan: synth
-	@$(call openroad_stage,floorplan,$(BUILD_DIR)/synth.v $(foreach part,$(PARTITIONS),build/$(part)/$(part).lef build/$(part)/reports/place_power.rpt))
+	@$(call openroad_stage,floorplan,$(BUILD_DIR)/synth.v $(PARTITION_LEFS) $(foreach part,$(PARTITIONS),build/$(part)/reports/place_power.rpt))
 
 place: floorplan
-	@$(call openroad_stage,place,$(BUILD_DIR)/floorplan.odb $(foreach part,$(PARTITIONS),build/$(part)/$(part)_SS.lib))
+	@$(call openroad_stage,place,$(BUILD_DIR)/floorplan.odb $(PARTITION_LIBS))
+
+cts: place
+	@$(call openroad_stage,cts,$(BUILD_DIR)/place.odb $(PARTITION_LIBS))
+
+route: cts
+	@$(call openroad_stage,route,$(BUILD_DIR)/cts.odb $(PARTITION_LIBS))
+
+final: route
+	@$(STAGE) -s $(BUILD_DIR)/final.stamp -l $(BUILD_DIR)/final.log \
+	  -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.spef -o $(BUILD_DIR)/final.def \
+	  -i flow/lib/final.tcl $(addprefix -i ,$(STAGE_HELPERS) $(BUILD_DIR)/route.odb) \
+	  -- openroad -no_splash -threads $(THREADS) -exit flow/lib/final.tcl
+
+# Timing of the routed level in each mode and corner, one session each, and the partition's
+# timing views (functional mode, one corner a session)
+TIMING_RUNS = func_SS func_FF func_TT shift_SS shift_FF
+timing: final
+	@for run in $(TIMING_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  $(STAGE) -s $(BUILD_DIR)/timing_$$run.stamp -l $(BUILD_DIR)/timing_$$run.log \
+	    -o $(BUILD_DIR)/reports/final_timing_$$run.txt \
+	    -i flow/lib/final_timing.tcl $(addprefix -i ,$(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(PARTITION_LIBS)) \
+	    -- env SIGNOFF_MODE=$$mode CORNER=$$corner openroad -no_splash -threads 1 -exit flow/lib/final_timing.tcl \
+	    > /dev/null & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(BUILD_DIR)/reports/final_timing_*.txt > $(BUILD_DIR)/reports/final_timing.txt; \
+	cat $(BUILD_DIR)/reports/final_timing.txt; exit $$status
+
+gds: final
+	@$(STAGE) -s $(BUILD_DIR)/gds.stamp -l $(BUILD_DIR)/gds.log -o $(BUILD_DIR)/final.gds \
+	  -i flow/lib/gds.sh $(addprefix -i ,$(BUILD_DIR)/final.def $(PARTITION_LEFS) $(PARTITION_GDS)) \
+	  -- flow/lib/gds.sh $(BUILD_DIR) $(LEVEL) $(PARTITION_GDS)
+
+# Hand-off views of a level: GDS, abstract, timing views, netlist, SPEF and SDC
+views: timing gds
+	@cp $(SDC) $(BUILD_DIR)/views/
+	@ls $(BUILD_DIR)/views
 
 ci-flow:
 	$(MAKE) place LEVEL=lane LANE_RATE=
@@ -73,3 +115,7 @@ early: synth
 # Checks run on every landing
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# Every level to GDS, sign-off on each and the project's own scripts (hours, outside CI)
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh

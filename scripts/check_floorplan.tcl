@@ -497,6 +497,7 @@ if {$scan_flops == 0} {
   for {set chain 0} {$chain < 4} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    set partitions 0
     set reached 0
     set seen {}
     while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
@@ -509,31 +510,49 @@ if {$scan_flops == 0} {
       if {$reached} {
         break
       }
+      # A register's output also feeds its logic, so a scan input or a partition's scan pin
+      # is followed first, and a buffer or inverter only where the chain has none
       set next "NULL"
+      set step {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           continue
         }
         set inst [$iterm getInst]
-        set master_name [[$inst getMaster] getName]
+        set master [$inst getMaster]
         set pin [[$iterm getMTerm] getName]
-        if {([string match SDF* $master_name] && $pin eq "SI") \
-            || [regexp {^(BUF|INV|HB)} $master_name]} {
+        if {[string match SDF* [$master getName]] && $pin eq "SI"} {
+          set step [list flop $inst]
+          break
+        }
+        if {[$master isBlock] && $pin eq "scan_in\[$chain\]"} {
+          set step [list partition $inst]
+          break
+        }
+        if {$step eq {} && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+          set step [list buffer $inst]
+        }
+      }
+      if {$step ne {}} {
+        lassign $step kind inst
+        if {$kind eq "partition"} {
+          set next [[$inst findITerm "scan_out\[$chain\]"] getNet]
+          incr partitions
+        } else {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               set next [$out getNet]
             }
           }
-          if {[string match SDF* $master_name]} {
+          if {$kind eq "flop"} {
             incr length
           }
-          break
         }
       }
       set net $next
     }
     if {$reached} {
-      pass scan "chain $chain runs through $length flops"
+      pass scan "chain $chain runs through $length flops and $partitions partitions"
       incr on_chain $length
     } else {
       fail scan "chain $chain does not reach scan_out\[$chain\] after $length flops"
@@ -542,6 +561,29 @@ if {$scan_flops == 0} {
   if {$on_chain != $scan_flops} {
     fail scan "$on_chain of $scan_flops scan flops are on the chains"
   }
+}
+
+# SLVT share of the standard cells, taps and fill aside
+set logic 0
+set slvt 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  incr logic
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$logic ? 100.0 * $slvt / $logic : 0.0}]
+set message [format "%d of %d cells (%.1f%%), limit 28%%" $slvt $logic $share]
+if {$logic == 0} {
+  fail vt "no standard cells"
+} elseif {$share > 28.0} {
+  fail vt $message
+} else {
+  pass vt $message
 }
 
 if {$failures > 0} {

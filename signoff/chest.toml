@@ -26,13 +26,13 @@ name = "fakeram7_256x32"
 name = "lane"
 lef = "build/lane/views/lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/views/lane_ss.lib", typical = "build/lane/views/lane_tt.lib", fast = "build/lane/views/lane_ff.lib" }
+lib = { slow = "build/lane/views/lane_SS.lib", typical = "build/lane/views/lane_TT.lib", fast = "build/lane/views/lane_FF.lib" }
 
 [[macro]]
 name = "denoiser"
 lef = "build/denoiser/views/denoiser.lef"
 gds = "build/denoiser/final.gds"
-lib = { slow = "build/denoiser/views/denoiser_ss.lib", typical = "build/denoiser/views/denoiser_tt.lib", fast = "build/denoiser/views/denoiser_ff.lib" }
+lib = { slow = "build/denoiser/views/denoiser_SS.lib", typical = "build/denoiser/views/denoiser_TT.lib", fast = "build/denoiser/views/denoiser_FF.lib" }
 
 # Budgets in shift mode and for the scan ports. Scan ports of the core chains get the
 # ingress and egress budgets, those of the ring chain the ring's, so that shift

@@ -5,11 +5,11 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/lib/platform.tcl
 
-# Partitions enter the top as abstracts written by their place stage
+# Partitions enter the top as the abstracts of their routed layouts
 set partition_lefs {}
 if {$level eq "chest"} {
   foreach partition {lane denoiser} {
-    lappend partition_lefs [file dirname $build_dir]/$partition/$partition.lef
+    lappend partition_lefs [file dirname $build_dir]/$partition/views/$partition.lef
   }
 }
 read_platform_lefs $partition_lefs

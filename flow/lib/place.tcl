@@ -6,16 +6,21 @@ set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/lib/platform.tcl
+source $flow_dir/lib/scan.tcl
 set start [clock seconds]
 
 set partition_libs {}
 if {$level eq "chest"} {
   foreach partition {lane denoiser} {
-    dict lappend partition_libs SS [file dirname $build_dir]/$partition/${partition}_SS.lib
+    dict lappend partition_libs SS [file dirname $build_dir]/$partition/views/${partition}_SS.lib
   }
 }
 read_db $build_dir/floorplan.odb
 read_platform_libs SS $partition_libs
+
+# Scan flops take the place of plain ones before placement, so their area is placed too.
+# The swap comes ahead of the constraints, whose exceptions name the registers.
+scan_swap
 
 read_sdc [file dirname $flow_dir]/constraints/$level.sdc
 set_platform_rc
@@ -28,6 +33,10 @@ set dbu [$block getDbUnitsPerMicron]
 set density [dict get {lane 0.60 denoiser 0.60 chest 0.55} $level]
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 set global_seconds [expr {[clock seconds] - $start}]
+
+# Chains by location
+scan_stitch $build_dir/scan_chains.txt
+buffer_scan_enable 15
 
 # Repair and legalization
 estimate_parasitics -placement
@@ -256,10 +265,5 @@ puts "place: picture $picture, [file size $picture] bytes"
 
 write_db $build_dir/place.odb
 
-# Abstract and slow-corner timing view of a partition for the top
-if {$level ne "chest"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
-  write_timing_model $build_dir/${level}_SS.lib
-}
 puts [format "place: %d s in all, %d s up to the end of global placement" [expr {[clock seconds] - $start}] \
   $global_seconds]

@@ -1,0 +1,48 @@
+# Timing of the routed level in one mode and one corner, with the extracted parasitics.
+# A partition's session also writes its timing view for the corner. One corner is loaded a
+# session, since several in one session mix their clock latencies.
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set mode $::env(SIGNOFF_MODE)
+set report_dir $build_dir/reports
+source $flow_dir/lib/platform.tcl
+# Set after the platform file, whose loops use the name corner
+set corner $::env(CORNER)
+
+set partition_libs {}
+if {$level eq "chest"} {
+  foreach partition {lane denoiser} {
+    dict lappend partition_libs $corner [file dirname $build_dir]/$partition/views/${partition}_$corner.lib
+  }
+}
+read_db $build_dir/final.odb
+read_platform_libs $corner $partition_libs
+set ::clock_tree_built 1
+read_sdc [file dirname $flow_dir]/constraints/$level.sdc
+set_propagated_clock [all_clocks]
+# Read after the constraints, since a port load set later is timed wrongly until then
+read_spef $build_dir/final.spef
+
+set report $report_dir/final_${mode}_$corner.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set line [format "%s %s %.1f %.1f %.1f" $mode $corner $setup $tns $hold]
+puts "final timing: $line"
+set out [open $report_dir/final_timing_${mode}_$corner.txt w]
+puts $out $line
+close $out
+
+# Timing view of a partition, from the functional constraints without the port driving cell,
+# which the model would otherwise count into every arc
+if {$level ne "chest" && $mode eq "func"} {
+  set_drive 0 [all_inputs]
+  write_timing_model -library_name ${level}_$corner $build_dir/views/${level}_$corner.lib
+}
