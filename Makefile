@@ -29,7 +29,7 @@ SOURCE_LEVELS = $(LEVEL) $(if $(filter chest,$(LEVEL)),lane denoiser)
 FILE_LISTS = $(foreach level,$(SOURCE_LEVELS),flow/$(level)/files.txt)
 RTL = $(foreach pattern,$(shell cat $(FILE_LISTS)),$(sort $(wildcard $(pattern))))
 
-.PHONY: synth floorplan place cts route final timing gds views ci-flow synth-timing early ci signoff
+.PHONY: synth floorplan place cts global_route route final timing gds views ci-flow synth-timing early ci signoff
 
 # Synthesis
 synth:
@@ -62,8 +62,11 @@ place: floorplan
 cts: place
 	@$(call openroad_stage,cts,$(BUILD_DIR)/place.odb $(PARTITION_LIBS))
 
-route: cts
-	@$(call openroad_stage,route,$(BUILD_DIR)/cts.odb $(PARTITION_LIBS))
+global_route: cts
+	@$(call openroad_stage,global_route,$(BUILD_DIR)/cts.odb $(PARTITION_LIBS))
+
+route: global_route
+	@$(call openroad_stage,route,$(BUILD_DIR)/global_route.odb)
 
 final: route
 	@$(STAGE) -s $(BUILD_DIR)/final.stamp -l $(BUILD_DIR)/final.log \

@@ -5,8 +5,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who
 saw only the requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show. A second reading of the plan and the
-requirements later found six more cases (DR-13 to DR-18), and the first synthesis one
-more (DR-19). Each row gives the failing
+requirements later found six more cases (DR-13 to DR-18), the first synthesis one
+more (DR-19) and the four-state power-up run another (DR-20). Each row gives the failing
 case, its severity, the fix now in the specification and the test or run that covers
 it. A row stays open until that test or run exists and passes.
 
@@ -197,4 +197,19 @@ it. A row stays open until that test or run exists and passes.
        138 um wide, strip about 868 x 145 um, 6.0:1), with the bands above and below
        the macros widened. This changes the plan and waits for its own review.
      - The floorplan check on the resized partitions, and the top's outline.
+     - open
+   * - DR-20
+     - Both resets asserted in the same cycle from power-up and released at their
+       minimum lengths (8 clk, 4 ring_clk). The ring side clears its acknowledge only
+       after its synchronized reset assertion, about 40 ns after ``ring_rst_n`` falls,
+       while the core leaves reset after about 8 ns and samples an acknowledge that has
+       no reset value yet. In the four-state run 51 register ranges and ``ingN_ready``
+       stay X, and in silicon the core could take a holding set before the ring side
+       has cleared it.
+     - serious
+     - Not fixed yet. Either the core holds its request until it has seen the
+       acknowledge low after its own reset, or the specification orders the resets
+       (``rst_n`` held until 4 ring_clk and 2 clk cycles after ``ring_rst_n`` falls).
+     - Four-state run, order ``together`` (``scripts/four_state.sh --order together``),
+       which fails. The order ``aligned`` passes.
      - open

@@ -113,6 +113,22 @@ mean arrival, which is what the port budgets count from. Each partition builds i
 own tree under its pin. ``ring_clk`` enters at the west end and runs along the south
 band. Its hops are registered at 100 MHz and need only hold repair.
 
+Inside a partition the tree is built by OpenROAD from BUFx4, BUFx8 and BUFx12 (LVT),
+with the clock wires estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um.
+The tree builder would give the memories a tree of their own, clocked well ahead of
+the registers around them, so their clock pins are disconnected while the tree is
+built. Each memory then gets a BUFx4 of its own, driven by the input net of the
+register leaf buffer nearest to its clock pin, so that it is clocked at about the
+registers' time. Setup and hold are repaired after the tree with the constraints read
+again, so that the port budgets count from the built tree's mean arrival. Hold is
+repaired with 12 ps of margin, because hold inside a partition reads a few picoseconds
+worse in the flat timing than alone.
+
+A partition's timing views (Liberty at SS, TT and FF) are written one corner per
+session, since with several corners loaded the fast view would get the slow corner's
+clock-to-output. The port drives are set ideal before the view is written, because
+the model would otherwise count the input driving cell into every arc.
+
 Timing budgets
 ==============
 
@@ -170,3 +186,18 @@ chains 0 to 2 in the clk domain and chain 3 in the ring_clk domain, so no lock-u
 is needed. Chains are stitched by location inside each partition and joined at the
 top in the order of the strip. Shift runs at 100 MHz on both clocks with ``scan_en``
 and ``test_mode`` held at 1.
+
+The flow swaps every plain flop for its scan twin (DFFHQNx1 to SDFHx1) before
+placement, so that placement sees the scan area. After global placement the clk
+registers are ordered in a serpentine through 20 um columns, west to east, and cut
+into three equal chains; the ring_clk registers form chain 3. SDFH has only an
+inverted output, so each stage inverts and a pattern comes out inverted after an odd
+number of stages. The chain order is written to ``scan_chains.txt`` in the level's
+build folder. At the top the chains already run through the partitions in strip order
+(lane 0, lane 1, the denoiser, lane 2, lane 3), and the top's own registers are added
+between lane 3 and the ``scan_out`` pins.
+
+The scan enable reaches about 4,500 pins in a lane. Repair alone strung its buffers
+into one chain across the partition (890 ps), so the loads are grouped into 15 um
+tiles, each driven by a buffer at its centre, before repair buffers the tile drivers.
+

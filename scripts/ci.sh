@@ -68,6 +68,15 @@ check early_chest signoff_run build/signoff/ci_chest_early signoff/chest.toml --
 check floorplan_lane env LEVEL=lane DB=build/lane/place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 expect_failure floorplan_lane_bad_input scripts/floorplan_bad_input.sh lane build/lane/place.odb
 
+# Scan shift through every chain of the placed lane, and a broken chain that must fail
+check netlist_lane env DB=build/lane/place.odb OUT=build/lane/place.v openroad -no_splash -exit scripts/write_netlist.tcl
+check scan_shift_lane scripts/scan_shift.sh lane build/lane/place.v
+expect_failure scan_shift_lane_broken scripts/scan_shift.sh lane --break-chain build/lane/place.v
+
+# Four-state power-up from all X, and a clock gate without its reset enable that must fail
+check four_state scripts/four_state.sh --order aligned
+expect_failure four_state_bad_gate scripts/four_state.sh --bad-gate
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done

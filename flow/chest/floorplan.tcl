@@ -89,7 +89,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 8.8 -pitch 21.6 -offset 4.0
+# The M9 pairs repeat every 20 um, so each rail's bumps, 40 um apart, sit on every second
+# strap of their rail.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -1,77 +1,26 @@
-# Routing stage: global route with repair, antennas, detailed route and fill
+# Detailed routing stage
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set threads $::env(THREADS)
 set report_dir $build_dir/reports
-file mkdir $report_dir
 source $flow_dir/lib/platform.tcl
 set start [clock seconds]
 
-set partition_libs {}
-if {$level eq "chest"} {
-  foreach partition {lane denoiser} {
-    foreach corner {SS FF} {
-      dict lappend partition_libs $corner [file dirname $build_dir]/$partition/views/${partition}_$corner.lib
-    }
-  }
-}
-read_db $build_dir/cts.odb
-read_platform_libs {SS FF} $partition_libs
-set ::clock_tree_built 1
-read_sdc [file dirname $flow_dir]/constraints/$level.sdc
-set_propagated_clock [all_clocks]
-set_platform_rc
-set_dont_use $dont_use_cells
-
-# Layers. Partitions stop at M5, and the top keeps M8 and M9 for power.
+read_db $build_dir/global_route.odb
 if {$level eq "chest"} {
   set top_layer M7
 } else {
   set top_layer M5
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
 
-# Global route
-utl::teeFileBegin $report_dir/route_congestion.rpt
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/route_overflow.rpt \
-  -verbose
-utl::teeFileEnd
-
-# Repair on global-route parasitics, with the tree in place
-estimate_parasitics -global_routing
-set repair_cap [expr {$level eq "chest" ? {} : {-max_utilization 78}}]
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_cap
-repair_timing -hold -hold_margin 12 {*}$repair_cap
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report_dir/route_overflow_incremental.rpt
-
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement -verbose
-
-estimate_parasitics -global_routing
-puts [format "route: at global route, worst slack %.1f ps, tns %.1f ps, hold %.1f ps" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-  [expr {[sta::worst_slack_cmd min] * 1e12}]]
-# Fill and decap go in before detailed routing, so the router sees them
-filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
-  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement -verbose
-write_db $build_dir/global_route.odb
-
-# Detailed route
 set_thread_count $threads
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -verbose 1
 
 check_antennas -report_file $report_dir/route_antenna.rpt
-
 
 write_db $build_dir/route.odb
 puts "route: [expr {[clock seconds] - $start}] s"
