@@ -199,17 +199,15 @@ it. A row stays open until that test or run exists and passes.
      - The floorplan check on the resized partitions, and the top's outline.
      - open
    * - DR-20
-     - Both resets asserted in the same cycle from power-up and released at their
+     - Both resets asserted in the same cycle from power-up and released at the first
        minimum lengths (8 clk, 4 ring_clk). The ring side clears its acknowledge only
-       after its synchronized reset assertion, about 40 ns after ``ring_rst_n`` falls,
-       while the core leaves reset after about 8 ns and samples an acknowledge that has
+       after its synchronized reset assertion, up to 40 ns after ``ring_rst_n`` falls,
+       while the core left reset after about 8 ns and sampled an acknowledge that had
        no reset value yet. In the four-state run 51 register ranges and ``ingN_ready``
-       stay X, and in silicon the core could take a holding set before the ring side
-       has cleared it.
+       stayed X, and in silicon the core could take an uncleared holding set.
      - serious
-     - Not fixed yet. Either the core holds its request until it has seen the
-       acknowledge low after its own reset, or the specification orders the resets
-       (``rst_n`` held until 4 ring_clk and 2 clk cycles after ``ring_rst_n`` falls).
-     - Four-state run, order ``together`` (``scripts/four_state.sh --order together``),
-       which fails. The order ``aligned`` passes.
-     - open
+     - The core reset's minimum is 48 clk cycles (45.2 ns), which outlasts the ring
+       side's clearing and the two clk cycles for it to cross.
+     - Four-state runs in both orders (``scripts/four_state.sh --order together`` and
+       ``--order aligned``) and bench run ``reset_min`` at the new minimum.
+     - closed

@@ -480,10 +480,16 @@ their defaults, ignores ``ring_in_valid`` and holds ``ring_out_valid`` low. The
 four-phase handshake needs no help from either reset: a side in reset holds its
 request or acknowledge low, and the other side's level brings it back in step.
 
-Minimum lengths: ``rst_n`` low for at least 8 clk cycles and ``ring_rst_n`` low for
-at least 4 ring_clk cycles. Both cover two synchronizer stages, the early-to-late
-cycle and one cycle of synchronous clear, with margin for a synchronizer that
-resolves one cycle late. Every clock gate is enabled while its domain is in reset,
+Minimum lengths: ``rst_n`` low for at least 48 clk cycles and ``ring_rst_n`` low for
+at least 4 ring_clk cycles. The ring reset covers two synchronizer stages, the
+early-to-late cycle and one cycle of synchronous clear, with margin for a synchronizer
+that resolves one cycle late. The core reset must also outlast the ring side's
+clearing of its acknowledge when both resets are asserted together. That takes up to
+4 ring_clk cycles (40 ns) from the assertion of ``ring_rst_n``, and two more clk
+cycles for the cleared level to cross, so the core reset is 48 clk cycles (45.2 ns).
+With only the 8 clk cycles that its own synchronizer needs, the core left reset
+while the acknowledge still held its power-up value and could take an uncleared
+holding set. Every clock gate is enabled while its domain is in reset,
 so gated registers are cleared in the same cycle. Clocks must run during reset.
 
 Scan and test
@@ -492,8 +498,8 @@ Scan and test
 Every level has ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]``.
 Chains 0 to 2 are in the clk domain and chain 3 in the ring domain, so no chain
 crosses clocks. In the RTL the scan outputs are tied low and the flow inserts the
-chains. At the top, chain c runs from ``scan_in[c]`` through the top's own flops and
-then lanes 0 and 1, the denoiser and lanes 2 and 3 to ``scan_out[c]``. Clock gates
+chains. At the top, chain c runs from ``scan_in[c]`` through lanes 0 and 1, the denoiser,
+lanes 2 and 3 and then the top's own flops to ``scan_out[c]``. Clock gates
 take ``scan_en`` on their test enable, and SRAM enables are held off while
 ``scan_en`` is high.
 

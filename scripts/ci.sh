@@ -74,7 +74,8 @@ check scan_shift_lane scripts/scan_shift.sh lane build/lane/place.v
 expect_failure scan_shift_lane_broken scripts/scan_shift.sh lane --break-chain build/lane/place.v
 
 # Four-state power-up from all X, and a clock gate without its reset enable that must fail
-check four_state scripts/four_state.sh --order aligned
+check four_state_aligned scripts/four_state.sh --order aligned
+check four_state_together scripts/four_state.sh --order together
 expect_failure four_state_bad_gate scripts/four_state.sh --bad-gate
 
 for name in "${failures[@]}"; do

@@ -34,7 +34,6 @@ step scan_shift_lane scripts/scan_shift.sh lane
 step scan_shift_denoiser scripts/scan_shift.sh denoiser
 step scan_shift_chest scripts/scan_shift.sh chest
 step four_state_aligned scripts/four_state.sh --order aligned
-# Known miss: both resets asserted at once and released at their minimum lengths
 step four_state_together scripts/four_state.sh --order together
 step flat_timing scripts/flat_timing.sh
 for level in lane denoiser chest; do

@@ -8,6 +8,9 @@ module chest_tb;
   localparam int MAX_BEAT = 1 << 15;
   localparam int MAX_FAIL_LINES = 60;
   localparam real RING_PERIOD = 10.0;
+  // Core reset minimum, in clk cycles: it outlasts the ring side's clearing of its
+  // acknowledge when both resets fall together
+  localparam real CORE_RESET_MIN = 48.0;
 
   // One playlist entry is a run of RE lines ending with in_last
   typedef struct packed {
@@ -1305,7 +1308,7 @@ module chest_tb;
     @(posedge clk);
     #(period_ns * offset_ns);
     rst_n = 1'b0;
-    #(8.0 * period_ns);
+    #(CORE_RESET_MIN * period_ns);
     rst_n = 1'b1;
   endtask
 
@@ -1352,7 +1355,7 @@ module chest_tb;
         ring_rst_n = 1'b1;
       end
       begin
-        #(8.0 * period_ns);
+        #(CORE_RESET_MIN * period_ns);
         rst_n = 1'b1;
       end
     join
@@ -1416,11 +1419,11 @@ module chest_tb;
         begin
           #(25.3);
           rst_n = 1'b0;
-          #(8.0 * period_ns);
+          #(CORE_RESET_MIN * period_ns);
           rst_n = 1'b1;
         end
         begin
-          #(25.3 + 8.0 * period_ns + k * RING_PERIOD + 0.7);
+          #(25.3 + CORE_RESET_MIN * period_ns + k * RING_PERIOD + 0.7);
           ring_mon_on = 1'b0;
           pulse_ring_reset();
         end

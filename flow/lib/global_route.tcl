@@ -32,7 +32,12 @@ if {$level eq "chest"} {
   set top_layer M5
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# A quarter of each layer is held back for the detailed router. The denoiser's banks
+# bring their pins out along their edges between the bank columns, where the gcells are
+# partly blocked, and a quarter's cut left them no capacity at all (10,556 overflow,
+# 85% of it in such gcells), so it holds back a tenth.
+set adjustment [dict get {lane 0.25 denoiser 0.10 chest 0.25} $level]
+set_global_routing_layer_adjustment M2-$top_layer $adjustment
 
 # Global route
 utl::teeFileBegin $report_dir/route_congestion.rpt

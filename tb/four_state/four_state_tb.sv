@@ -5,7 +5,7 @@ module four_state_tb;
 
   localparam real CLK_PERIOD = 0.941;
   localparam real RING_PERIOD = 10.0;
-  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CORE_RESET_CYCLES = 48;
   localparam int RING_RESET_CYCLES = 4;
   localparam int IDLE_CYCLES = 600;
 
@@ -98,9 +98,8 @@ module four_state_tb;
   // Reset sequences
   // Both resets are asserted away from their clock edges and released after exactly their
   // minimum number of rising edges. The "together" order asserts both at once, so the core
-  // leaves reset long before the ring domain's reset has reached its handshake flops. The
-  // "aligned" order starts the core reset late, so that it is released about two clk cycles
-  // before the ring reset.
+  // reset has to outlast the ring domain's clearing of its handshake flops. The "aligned"
+  // order starts the core reset late, so that it ends about as the ring reset does.
   task automatic core_reset();
     @(posedge clk);
     #(CLK_PERIOD / 4) rst_n = 1'b0;
@@ -131,8 +130,8 @@ module four_state_tb;
       fork
         begin
           @(negedge ring_rst_n);
-          repeat (RING_RESET_CYCLES - 1) @(posedge ring_clk);
-          #(RING_PERIOD - CLK_PERIOD * (CORE_RESET_CYCLES + 1));
+          if (RING_RESET_CYCLES * RING_PERIOD > CLK_PERIOD * (CORE_RESET_CYCLES + 1))
+            #(RING_RESET_CYCLES * RING_PERIOD - CLK_PERIOD * (CORE_RESET_CYCLES + 1));
           core_reset();
         end
         ring_reset();
