@@ -29,7 +29,7 @@ SOURCE_LEVELS = $(LEVEL) $(if $(filter chest,$(LEVEL)),lane denoiser)
 FILE_LISTS = $(foreach level,$(SOURCE_LEVELS),flow/$(level)/files.txt)
 RTL = $(foreach pattern,$(shell cat $(FILE_LISTS)),$(sort $(wildcard $(pattern))))
 
-.PHONY: synth floorplan place cts global_route route final timing gds views ci-flow synth-timing early ci signoff
+.PHONY: synth floorplan place cts global_route route final timing gds views ci-flow synth-timing early ci signoff bump-sources
 
 # Synthesis
 synth:
@@ -122,3 +122,7 @@ ci:
 # Every level to GDS, sign-off on each and the project's own scripts (hours, outside CI)
 signoff:
 	THREADS=$(THREADS) scripts/signoff.sh
+
+# The top's bump feed points for the drop analysis, from its floorplan (committed output)
+bump-sources:
+	DB=build/chest/floorplan.odb OUT=signoff/chest.bumps.toml openroad -no_splash -exit scripts/bump_sources.tcl

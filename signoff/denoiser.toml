@@ -18,6 +18,10 @@ sdc = ["constraints/denoiser.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 
+# The bench is the top's, which holds the other partition's memories too
+[[macro]]
+name = "fakeram_256x128"
+
 # Partition port budgets. The top keeps 60% of the period between a partition
 # pin and the next register, so the partition is given the other 40%.
 [[timing.port]]

@@ -1,7 +1,10 @@
 # Denoiser floorplan
 
 set halo 2.0
-set band 10.0
+# The bands above and below the banks carry every net between the outer bank sets and
+# the butterfly, since no horizontal layer of a partition crosses a bank. At 10 um they
+# overflowed at global route (1,478 with nothing held back), so they are 17.5 um.
+set band 17.5
 set target_utilization 0.47
 set butterfly_density 0.50
 

@@ -7,7 +7,14 @@ set report_dir $build_dir/reports
 file mkdir $report_dir $build_dir/views
 source $flow_dir/lib/platform.tcl
 
+set partition_libs {}
+if {$level eq "chest"} {
+  foreach partition {lane denoiser} {
+    dict lappend partition_libs SS [file dirname $build_dir]/$partition/views/${partition}_SS.lib
+  }
+}
 read_db $build_dir/route.odb
+read_platform_libs SS $partition_libs
 set_platform_rc
 
 # Database and DEF go first, since extraction drops the router's patches

@@ -227,6 +227,112 @@ proc partition_grid {memories} {
 
 source $flow_dir/$level/floorplan.tcl
 
+# Pins clear of the supply straps on their layer. Pins are spread before the grid is
+# built, and a pin on a strap shorts its net to the supply (the lane's first routed
+# layout had six such pins on its north edge). Each such pin moves along its edge, one
+# track at a time, to the nearest place that touches no strap and no other pin.
+proc boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc clear_pins_of_straps {} {
+  set straps {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          dict lappend straps [[$box getTechLayer] getName] \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set taken {}
+  foreach bterm [$::block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend taken [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+      }
+    }
+  }
+  set step [expr {round(0.048 * $::dbu)}]
+  set moves {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set current [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set layer_straps [expr {[dict exists $straps $layer] ? [dict get $straps $layer] : {}}]
+        set blocked 0
+        foreach strap $layer_straps {
+          if {[boxes_overlap $current $strap]} {
+            set blocked 1
+            break
+          }
+        }
+        if {!$blocked} {
+          continue
+        }
+        # North and south pins move in x, east and west pins in y
+        set along_x [expr {[$box getDX] < [$box getDY]}]
+        set found {}
+        for {set k 1} {$k < 100 && $found eq {}} {incr k} {
+          foreach sign {1 -1} {
+            set offset [expr {$sign * $k * $step}]
+            lassign $current x1 y1 x2 y2
+            if {$along_x} {
+              set trial [list [expr {$x1 + $offset}] $y1 [expr {$x2 + $offset}] $y2]
+            } else {
+              set trial [list $x1 [expr {$y1 + $offset}] $x2 [expr {$y2 + $offset}]]
+            }
+            set clear 1
+            foreach strap $layer_straps {
+              if {[boxes_overlap $trial $strap]} {
+                set clear 0
+                break
+              }
+            }
+            foreach other [dict get $taken $layer] {
+              if {[lindex $other 4] ne [$bterm getName] && [boxes_overlap $trial [lrange $other 0 3]]} {
+                set clear 0
+                break
+              }
+            }
+            if {$clear} {
+              set found $trial
+              break
+            }
+          }
+        }
+        if {$found eq {}} {
+          error "pin [$bterm getName] lies on a strap and has no free place nearby"
+        }
+        lassign $found x1 y1 x2 y2
+        lappend moves [list [$bterm getName] $layer [expr {($x1 + $x2) / 2.0 / $::dbu}] \
+          [expr {($y1 + $y2) / 2.0 / $::dbu}] [expr {($x2 - $x1) / double($::dbu)}] \
+          [expr {($y2 - $y1) / double($::dbu)}]]
+        dict lappend taken $layer [list $x1 $y1 $x2 $y2 [$bterm getName]]
+      }
+    }
+  }
+  foreach move $moves {
+    lassign $move name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+      -force_to_die_boundary -placed_status
+  }
+  puts "floorplan: [llength $moves] pins moved off supply straps"
+}
+clear_pins_of_straps
+
 # M1 serves pin access only, and partitions stop at M5
 if {$level eq "chest"} {
   set_routing_layers -signal M2-M7 -clock M4-M7

@@ -33,24 +33,28 @@ if {$level eq "chest"} {
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # A quarter of each layer is held back for the detailed router. The denoiser's banks
-# bring their pins out along their edges between the bank columns, where the gcells are
-# partly blocked, and a quarter's cut left them no capacity at all (10,556 overflow,
-# 85% of it in such gcells), so it holds back a tenth.
-set adjustment [dict get {lane 0.25 denoiser 0.10 chest 0.25} $level]
+# bring their pins out along their edges into 8 um strips between the bank columns,
+# where the gcells are partly blocked. A quarter's cut left those gcells no capacity at
+# all (10,556 overflow, 85% of it there), and a tenth's still did not converge, so the
+# denoiser holds nothing back and the detailed router resolves what overflow is left.
+set adjustment [dict get {lane 0.25 denoiser 0.0 chest 0.25} $level]
 set_global_routing_layer_adjustment M2-$top_layer $adjustment
 
 # Global route
 utl::teeFileBegin $report_dir/route_congestion.rpt
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/route_overflow.rpt \
-  -verbose
+  -allow_congestion -verbose
 utl::teeFileEnd
 
 # Repair on global-route parasitics, with the tree in place
 estimate_parasitics -global_routing
 set repair_cap [expr {$level eq "chest" ? {} : {-max_utilization 78}}]
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_cap
-repair_timing -hold -hold_margin 12 {*}$repair_cap
+# Margins for what extraction after detailed routing adds: the first routed lane read
+# 11 pins up to 18 ps over the 320 ps slew limit, setup 6.5 ps short and hold 3.5 ps
+# short at FF, with none of these at global route.
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100 {*}$repair_cap
+repair_timing -hold -hold_margin 20 {*}$repair_cap
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
