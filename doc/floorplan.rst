@@ -21,9 +21,12 @@ return path and the egress formatter.
 The first-cut sizes assumed 0.12 um2 per cell and the planned cell counts (lane
 140 x 104 um, denoiser 104 x 104 um, strip 714 x 119 um). The first synthesis gave
 about twice the planned counts, and the floorplan scripts now size each partition
-from its own netlist. Every partition is 385 rows tall (84 um of memory and two 10 um
-bands, 103.95 um of core), and its width follows from the free rows that its cells
-need at the target utilization::
+from its own netlist. The lane is 385 rows tall (84 um of memory and two 10 um bands,
+103.95 um of core). The denoiser is 441 rows tall (two 42 um banks and two 17.5 um
+bands), because no horizontal layer of a partition crosses a bank, so every net between
+the outer bank sets and the butterfly runs through its bands, and at 10 um they did not
+route. The width of each follows from the free rows that its cells need at the target
+utilization::
 
    free rows = (cell area + tap area) / target
    width     = free rows / 103.95 um + (macro and halo width in a memory row) x 325.9 / 385
@@ -32,7 +35,7 @@ need at the target utilization::
 level      cells         cell and tap area       die
 =========  ============  ======================  ================
 lane       46,682        5,959 um2 at 45%        210.4 x 104.5 um
-denoiser   37,013        4,769 um2 at 47%        150.3 x 104.5 um
+denoiser   37,013        4,769 um2 at 47%        146.4 x 119.6 um
 chest      top logic     48 band rows, 12 um     1042.7 x 123.7 um
            only          channels
 =========  ============  ======================  ================

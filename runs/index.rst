@@ -3,7 +3,8 @@ Runs
 ====
 
 One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5%
-derates and ideal clocks, since no level has a clock tree yet. The SRAM macros have a
+derates, with ideal clocks up to r08 and propagated clocks from r09 on; hold from r10
+on is at FF. The SRAM macros have a
 typical view only, so every slack here is an estimate. Overflow is the global-route
 overflow at placement. Area is standard-cell area, taps included.
 
@@ -131,3 +132,25 @@ overflow at placement. Area is standard-cell area, taps included.
      - \-
      - 5,919
      - r06_lane_retiming.rst
+   * - r09
+     - 5ab7f43
+     - lane / denoiser
+     - clock tree with repair
+     - -0.0 / +0.1
+     - 0 / 0
+     - +11.3 / +7.4
+     - 0 / 12 (placement)
+     - \-
+     - 6,170 / 4,953 (placement)
+     - r09_scan_and_clock_tree.rst
+   * - r10
+     - 7524f1b
+     - lane
+     - routed, GDS, full ``signoff``
+     - -6.5 (SS)
+     - -13.5
+     - -3.5 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 6,683
+     - r10_first_routed_lane.rst

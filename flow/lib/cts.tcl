@@ -44,11 +44,8 @@ foreach inst [$block getInsts] {
 # The tree builder's dummy loads stop it here (CTS-0118, no master for its inverter), so
 # it balances without them.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# Leaf clusters of at most 12 sinks within 30 um, since the first routed lane had 22 clock
-# pins over the 60 ps slew limit at TT with the default clusters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
-  -balance_levels -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 # Each memory gets a buffer of its own beside the register leaf nearest to its clock pin,

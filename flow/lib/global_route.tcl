@@ -50,15 +50,21 @@ utl::teeFileEnd
 estimate_parasitics -global_routing
 set repair_cap [expr {$level eq "chest" ? {} : {-max_utilization 78}}]
 # Margins for what extraction after detailed routing adds: the first routed lane read
-# 11 pins up to 18 ps over the 320 ps slew limit, setup 6.5 ps short and hold 3.5 ps
-# short at FF, with none of these at global route.
+# 11 pins up to 18 ps over the 320 ps slew limit and setup 6.5 ps short, with neither
+# seen at global route. A hold margin of 20 ps kept repair busy for over 20 minutes on
+# 2,170 scan-path endpoints, so hold keeps the tree stage's 12 ps.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100 {*}$repair_cap
-repair_timing -hold -hold_margin 20 {*}$repair_cap
+repair_timing -hold -hold_margin 12 {*}$repair_cap
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report_dir/route_overflow_incremental.rpt
+
+# A fresh global route over the repaired netlist. The incremental one left the denoiser
+# without routes after its 1,642 hold buffers, so parasitics could not be estimated.
+utl::teeFileBegin $report_dir/route_congestion_repaired.rpt
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $report_dir/route_overflow_repaired.rpt
+utl::teeFileEnd
 
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
