@@ -86,7 +86,10 @@ timing: final
 	    -- env SIGNOFF_MODE=$$mode CORNER=$$corner openroad -no_splash -threads 1 -exit flow/lib/final_timing.tcl \
 	    > /dev/null & \
 	done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	wait; \
+	status=0; for run in $(TIMING_RUNS); do \
+	  [ -f $(BUILD_DIR)/timing_$$run.stamp ] || { echo "timing $$run failed, see $(BUILD_DIR)/timing_$$run.log"; status=1; }; \
+	done; \
 	cat $(BUILD_DIR)/reports/final_timing_*.txt > $(BUILD_DIR)/reports/final_timing.txt; \
 	cat $(BUILD_DIR)/reports/final_timing.txt; exit $$status
 

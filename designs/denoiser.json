@@ -57,7 +57,8 @@
   "spec": "doc/specification.rst",
   "model": "model/chest_model.py",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

@@ -57,7 +57,8 @@
   "spec": "doc/specification.rst",
   "model": "model/chest_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {

@@ -70,7 +70,10 @@ it. A row stays open until that test or run exists and passes.
        planned with 220 ps of slack, the multiplier stage with 40 ps, the turnaround at
        21 cycles, and the reserved ring decode is kept.
      - Check of the synthesized lane for the kept nets and slot, and a trial of the
-       rounding patch on the placed lane (cell count, SS slack, equivalence).
+       rounding patch on the placed lane (cell count, SS slack, equivalence). The trial
+       (eco/README.rst) gave 135 cells for the rounding point and +86.8 ps after
+       ``zr`` at SS, and the base and patched RTL differ only at the rounded value.
+       The patched netlist has not been proved equal to the patched RTL.
      - open
    * - DR-6
      - A reset of one domain left the core's settings stale, because nothing re-sent
@@ -97,8 +100,10 @@ it. A row stays open until that test or run exists and passes.
      - serious
      - The clock-gate wrapper opens its gate while its domain is in reset. The minimum
        reset lengths cover it.
-     - The four-state simulation from all X (not yet written).
-     - open
+     - The four-state simulation from all X (``scripts/four_state.sh``): 1,526
+       register ranges known after reset in both reset orders, and a gate without its
+       reset enable leaves 898 of them unknown.
+     - closed
    * - DR-9
      - The lane's centre was about 77% dense after synthesis and over 90% after scan
        and repair while the lane's average read 45%.
@@ -124,8 +129,10 @@ it. A row stays open until that test or run exists and passes.
      - minor
      - Utilization is defined over the area left after macros and their halos, and the
        floorplan script prints both figures.
-     - The floorplan check's figures beside ``signoff``'s on the placed lane.
-     - open
+     - The floorplan check's figures beside ``signoff``'s on the lane: 46.5% of the
+       free rows at placement (r09) against ``signoff``'s 63.0% with macros on the
+       routed lane (r10).
+     - closed
    * - DR-12
      - The lane rate had nothing to choose between, since no rate between 0.5 and 1
        saves hardware and only 1 meets the throughput.

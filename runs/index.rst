@@ -154,3 +154,14 @@ overflow at placement. Area is standard-cell area, taps included.
      - 0 router, 0 deck
      - 6,683
      - r10_first_routed_lane.rst
+   * - r11
+     - c55edc7, 049f7b4
+     - lane / denoiser
+     - lane routed, GDS, full ``signoff``; denoiser global route
+     - -301.3 (SS) / +14.4 (global route)
+     - -12,377 / 0
+     - -66.0 (FF) / +11.2
+     - 0 / 0
+     - 0 router, LVS pass / \-
+     - 6,200 / 4,980 (placement)
+     - r11_pins_bands_repair.rst

@@ -482,6 +482,47 @@ if {[dict get $rule guides] eq {}} {
   skip guides "the level has no guides"
 }
 
+# Next element of a chain from a net: a scan flop's SI, a partition's scan pin or the
+# scan_out pin, searched through buffers and inverters
+proc chain_step {net chain depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$chain\]"} {
+      return [list port {}]
+    }
+  }
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* [$master getName]] && $pin eq "SI"} {
+      return [list flop $inst]
+    }
+    if {[$master isBlock] && $pin eq "scan_in\[$chain\]"} {
+      return [list partition $inst]
+    }
+    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {$depth > 0} {
+    foreach inst $buffers {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set found [chain_step [$out getNet] $chain [expr {$depth - 1}]]
+          if {$found ne {}} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
 # Scan chains, once the flow has inserted them
 set scan_flops 0
 foreach inst $cells {
@@ -510,44 +551,20 @@ if {$scan_flops == 0} {
       if {$reached} {
         break
       }
-      # A register's output also feeds its logic, so a scan input or a partition's scan pin
-      # is followed first, and a buffer or inverter only where the chain has none
+      # A register's output also feeds its logic, and repair may have split its loads over
+      # buffers, so the next scan input, partition scan pin or scan_out pin is searched
+      # through up to four levels of buffers and inverters
       set next "NULL"
-      set step {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDF* [$master getName]] && $pin eq "SI"} {
-          set step [list flop $inst]
-          break
-        }
-        if {[$master isBlock] && $pin eq "scan_in\[$chain\]"} {
-          set step [list partition $inst]
-          break
-        }
-        if {$step eq {} && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-          set step [list buffer $inst]
-        }
-      }
-      if {$step ne {}} {
-        lassign $step kind inst
-        if {$kind eq "partition"} {
-          set next [[$inst findITerm "scan_out\[$chain\]"] getNet]
-          incr partitions
-        } else {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              set next [$out getNet]
-            }
-          }
-          if {$kind eq "flop"} {
-            incr length
-          }
-        }
+      lassign [chain_step $net $chain 4] kind inst
+      if {$kind eq "port"} {
+        set reached 1
+        break
+      } elseif {$kind eq "partition"} {
+        set next [[$inst findITerm "scan_out\[$chain\]"] getNet]
+        incr partitions
+      } elseif {$kind eq "flop"} {
+        set next [[$inst findITerm QN] getNet]
+        incr length
       }
       set net $next
     }

@@ -36,8 +36,10 @@ step scan_shift_chest scripts/scan_shift.sh chest
 step four_state_aligned scripts/four_state.sh --order aligned
 step four_state_together scripts/four_state.sh --order together
 step flat_timing scripts/flat_timing.sh
+# The floorplan check reads the placed database: it counts fill as cells and does not
+# read routed wires
 for level in lane denoiser chest; do
-    step "floorplan_check_$level" env LEVEL=$level DB=build/$level/final.odb \
+    step "floorplan_check_$level" env LEVEL=$level DB=build/$level/place.odb \
         openroad -no_splash -exit scripts/check_floorplan.tcl
 done
 

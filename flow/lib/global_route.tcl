@@ -49,22 +49,31 @@ utl::teeFileEnd
 # Repair on global-route parasitics, with the tree in place
 estimate_parasitics -global_routing
 set repair_cap [expr {$level eq "chest" ? {} : {-max_utilization 78}}]
-# Margins for what extraction after detailed routing adds: the first routed lane read
-# 11 pins up to 18 ps over the 320 ps slew limit and setup 6.5 ps short, with neither
-# seen at global route. A hold margin of 20 ps kept repair busy for over 20 minutes on
-# 2,170 scan-path endpoints, so hold keeps the tree stage's 12 ps.
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100 {*}$repair_cap
-repair_timing -hold -hold_margin 12 {*}$repair_cap
-detailed_placement
-check_placement -verbose
-
-# A fresh global route over the repaired netlist. The incremental one left the denoiser
-# without routes after its 1,642 hold buffers, so parasitics could not be estimated.
-utl::teeFileBegin $report_dir/route_congestion_repaired.rpt
-global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $report_dir/route_overflow_repaired.rpt
-utl::teeFileEnd
+# The denoiser keeps margins for what extraction after detailed routing adds, and routes
+# the repaired netlist globally afresh, since the incremental reroute after its 1,642
+# hold buffers left nets without routes (EST-0005). The lane keeps the settings of its
+# first routed run (r10), which came within 6.5 ps: with the denoiser's, it read
+# -301.3 ps at SS after extraction (r11), on nets that the fresh route had detoured.
+if {$level eq "denoiser"} {
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_timing -setup -setup_margin 15 -repair_tns 100 {*}$repair_cap
+  repair_timing -hold -hold_margin 12 {*}$repair_cap
+  detailed_placement
+  check_placement -verbose
+  utl::teeFileBegin $report_dir/route_congestion_repaired.rpt
+  global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $report_dir/route_overflow_repaired.rpt
+  utl::teeFileEnd
+} else {
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_cap
+  repair_timing -hold -hold_margin 12 {*}$repair_cap
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/route_overflow_incremental.rpt
+}
 
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

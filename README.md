@@ -14,10 +14,11 @@ The routed lane (run r10, M2 blue, M3 red, M4 green, M5 orange): the capture mem
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory on the east edge.
 
-**The design is not signed off.** Both partitions have been routed to GDS with
-scan and clock trees, and the lane has had a full `signoff` run (r10), which fails on
-the items listed in signoff/pending. The top has not been laid out past its first
-floorplan.
+**The design is not signed off.** The lane has been routed to GDS with scan and
+its clock tree twice and has had two full `signoff` runs (r10, r11), which fail on the
+items listed in signoff/pending. The denoiser has been globally routed. The top has
+not been laid out past its first floorplan. Figures are from commit 049f7b4 and the
+runs that the table names.
 
 ## Targets and results
 
@@ -34,17 +35,17 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
 | rounding change | fits the frozen lane | 135 cells, +86.8 ps after `zr` at SS (placed trial) | eco/README.rst |
-| lane size | 23,000 cells planned | 43,140 logic cells, 52,085 placed cells after scan, tree and repair | synthesis; r10 |
+| lane size | 23,000 cells planned | 43,140 logic cells, 52,085 placed cells after scan, tree and repair (53,544 in r11) | synthesis; r10 |
 | denoiser size | 21,000 cells planned | 34,287 logic cells | synthesis, r05 |
 | top size | 10,000 cells planned | 6,702 logic cells | synthesis, r01 |
-| utilization | lane 45%, denoiser 47% | 46.5%, 41.8% at placement (63.0% lane with macros, `signoff`) | r09, r11, r10 |
-| router and DRC | none beyond a stock block's | lane 0 router violations, DRC pass | r10, `signoff` |
+| utilization | lane 45%, denoiser 47% | 46.7%, 41.7% at placement (63.0% lane with macros, `signoff`) | r11; r10 |
+| router, DRC and LVS | none beyond a stock block's | lane 0 router violations, DRC pass (r10), LVS pass (r11) | `signoff` |
 | SLVT share | at most 28% | 0% (lane, placement) | floorplan check |
 | outline | strip of about 6:1 | about 1041 x 139 um (7.5:1) from the partition sizes | open, DR-19 |
 | static IR drop | 3% (0.6% partition, 2.4% top) | not measured with bump sources | open, DR-10 |
 | port skew | 5% of the period or 30 ps at ASAP7 | 93 ps (lane) | r10, `signoff` clocks |
 | coverage | 90% lines and branches | passed | `signoff` coverage |
-| CI | under 180 min | about 25 min on a clean checkout (estimate) | `make ci` |
+| CI | under 180 min | 15 min on a clean checkout of 96b4e72; this commit adds the scan shift and four-state runs (about 7 min measured alone) | `make ci` |
 
 ## Using the repository
 
@@ -119,10 +120,14 @@ Closed:
   the trial of the rounding change on the placed lane (DR-5, apart from equivalence).
 
 Open (each with its figure in signoff/pending):
-- Lane: setup -6.5 ps and hold -3.5 ps after extraction, port skew 93 ps against
-  47 ps, clock slew 74 ps against 60 ps at TT, and the `rtl` check's 1,132 registers
-  (r10). The run after the pin and repair fixes (r11) was not finished in this commit.
-- Denoiser: routed in r11; its full `signoff` run has not been made.
+- Lane: r10 came within -6.5 ps of setup and -3.5 ps of hold after extraction, with
+  port skew 93 ps against 47 ps, clock slew 74 ps against 60 ps at TT and the `rtl`
+  check's 1,132 registers open. r11 fixed the pin shorts (LVS and crossings now pass)
+  but its changed repair at global route left -301.3 ps, so the flow uses r10's
+  repair settings for the lane again; that combination has not been run yet.
+- Denoiser: 146.4 x 119.6 um with taller bands, globally routed with no overflow and
+  +14.4 ps (r11); its detailed route was still clearing its last 9 violations when
+  this commit was made, and its full `signoff` run has not been made.
 - Top: layout, clock trunk, routing, GDS and `signoff`, the drop analysis with the
   40 um bump sources (DR-10), and the flat timing across levels, which needs the top.
 - The outline (DR-19), the rounding change's netlist equivalence (DR-5), and RTL
