@@ -43,7 +43,7 @@ After extraction the lane read, in its own timing and in ``signoff``:
    FAIL electrical  slew/func/SS: 8 pins over; worst u_estimate_control/_615_/A 0.522 ns
    FAIL clocks      port_skew 0.07567 ns (at most 0.04705); slew/func/TT 159.76 ps on 101 pins
    PASS lvs, crossings, macros, equiv, placement, grid, structure, corners, sdc,
-        exceptions, constrained
+        exceptions, constrained, routing, bench, power, ir, drc
 
 The shorts are gone (LVS passes) and the crossings are listed, but the worst paths run
 through placement buffers that drive 42 fF with 285 ps slews into an INVx1 of 296 ps,
@@ -51,4 +51,9 @@ on nets that the fresh global route had detoured, and the clock slew doubled. Th
 flow therefore returns the lane to r10's repair at global route (no margins,
 incremental reroute) and keeps the fresh route for the denoiser only. That has not
 been run yet. The denoiser's detailed route stood at 9 violations after its 20th pass
+when this record was written.
+
+The bench-based checks built this time. Bench, power, static IR (fed over the 294 M5
+pin shapes of each rail) and DRC passed; power and IR rest on the memory powers of the
+limits and are estimates. The run had not finished gatesim, coverage, mutants and rtl
 when this record was written.
