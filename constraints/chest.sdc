@@ -76,8 +76,10 @@ set_output_delay {*}$ring_outside -max 5500 [get_ports {scan_out[3]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[3]}]
 
 # Resets and test inputs
-set_input_delay {*}$outside 0 [get_ports {rst_n scan_en test_mode}]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# These count from the pin itself rather than from the mean register arrival, since the
+# bounds below are for the wire and buffers from the pin, which at the top cross the strip.
+set_input_delay 0 -clock clk [get_ports {rst_n scan_en test_mode}]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # The resets are asynchronous and reach the registers through the two-flop synchronizers, or
 # straight through the bypass in test mode. They get a bound of one period of their domain,
 # and no hold check, since no clock launches them.

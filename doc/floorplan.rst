@@ -120,10 +120,23 @@ Inside a partition the tree is built by OpenROAD from BUFx4, BUFx8 and BUFx12 (L
 with the clock wires estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um.
 The tree builder would give the memories a tree of their own, clocked well ahead of
 the registers around them, so their clock pins are disconnected while the tree is
-built. Each memory then gets a BUFx4 of its own, driven by the input net of the
-register leaf buffer nearest to its clock pin, so that it is clocked at about the
-registers' time. Setup and hold are repaired after the tree with the constraints read
-again, so that the port budgets count from the built tree's mean arrival. Hold is
+built. Each memory then gets a BUFx4 of its own beside its clock pin, driven from the
+tree one level above the register leaf buffer nearest to that pin. The memory is then
+clocked about one buffer stage (30 to 40 ps) ahead of the registers that drive its
+inputs, which covers much of the 50 ps hold time that the memory model asks at every
+input. On the lane this cut the hold buffers after the tree from 4,999 to 3,590.
+
+Two corrections follow on the built tree, both judged with placement parasitics at SS.
+Leaf buffers whose sinks see an edge slower than 50 ps are sized up one step, since
+the routed clock nets come out slower than the estimate and the clock-pin slew limit
+is 60 ps at TT. Then the registers on port paths are found by tracing from each port
+through the logic to the first registers, and every such register more than 35 ps
+earlier than the latest one gets a delay buffer (BUFx2, about 30 ps each) on its clock
+pin, one per leaf net. The gated branches come out later than the free ones, so
+without this the lane's ingress registers sat about 60 ps ahead of its estimate port
+registers, against the limit of 5% of the period from the mean. Setup and hold are
+then repaired with the constraints read again, so that the port budgets count from
+the built tree's mean arrival. Hold is
 repaired with 12 ps of margin, because hold inside a partition reads a few picoseconds
 worse in the flat timing than alone.
 
@@ -198,7 +211,9 @@ inverted output, so each stage inverts and a pattern comes out inverted after an
 number of stages. The chain order is written to ``scan_chains.txt`` in the level's
 build folder. At the top the chains already run through the partitions in strip order
 (lane 0, lane 1, the denoiser, lane 2, lane 3), and the top's own registers are added
-between lane 3 and the ``scan_out`` pins.
+between lane 3 and the ``scan_out`` pins. Lane 3 is at the east end and the scan pins
+are on the west edge, so each top chain takes every third top register in the
+serpentine, east to west, and ends beside its pin.
 
 The scan enable reaches about 4,500 pins in a lane. Repair alone strung its buffers
 into one chain across the partition (890 ps), so the loads are grouped into 15 um

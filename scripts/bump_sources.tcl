@@ -9,7 +9,7 @@ set point_step 2.0
 
 read_db $db_path
 set block [ord::get_db_block]
-set dbu [double [$block getDbUnitsPerMicron]]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set die_height [expr {[$die dy] / $dbu}]
 

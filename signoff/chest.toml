@@ -1,5 +1,5 @@
 # Sign-off of the top level
-include = "signoff/chest.limits.toml"
+include = ["signoff/chest.limits.toml", "signoff/chest.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -33,11 +33,11 @@ if {$level eq "chest"} {
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # A quarter of each layer is held back for the detailed router. The denoiser's banks
-# bring their pins out along their edges into 8 um strips between the bank columns,
-# where the gcells are partly blocked. A quarter's cut left those gcells no capacity at
-# all (10,556 overflow, 85% of it there), and a tenth's still did not converge, so the
-# denoiser holds nothing back and the detailed router resolves what overflow is left.
-set adjustment [dict get {lane 0.25 denoiser 0.0 chest 0.25} $level]
+# bring their pins out along their edges into the strips between the bank columns. With
+# 10 um strips a quarter's cut overflowed there (10,556), and the router could not close
+# the last violations behind no cut at all. The strips are now 17.5 um, where a fifth
+# routes with no overflow (a quarter left 3).
+set adjustment [dict get {lane 0.25 denoiser 0.20 chest 0.25} $level]
 set_global_routing_layer_adjustment M2-$top_layer $adjustment
 
 # Global route
@@ -51,9 +51,10 @@ estimate_parasitics -global_routing
 set repair_cap [expr {$level eq "chest" ? {} : {-max_utilization 78}}]
 # The denoiser keeps margins for what extraction after detailed routing adds, and routes
 # the repaired netlist globally afresh, since the incremental reroute after its 1,642
-# hold buffers left nets without routes (EST-0005). The lane keeps the settings of its
-# first routed run (r10), which came within 6.5 ps: with the denoiser's, it read
-# -301.3 ps at SS after extraction (r11), on nets that the fresh route had detoured.
+# hold buffers left nets without routes (EST-0005). The lane keeps the incremental route
+# and the setup margin of its first routed run (r10), which came within 6.5 ps: with the
+# denoiser's, it read -301.3 ps at SS after extraction (r11), on nets that the fresh
+# route had detoured. Its slew margin stays, since r10 missed slew on 11 pins.
 if {$level eq "denoiser"} {
   repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -setup_margin 15 -repair_tns 100 {*}$repair_cap
@@ -65,7 +66,7 @@ if {$level eq "denoiser"} {
     -congestion_report_file $report_dir/route_overflow_repaired.rpt
   utl::teeFileEnd
 } else {
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_cap
   repair_timing -hold -hold_margin 12 {*}$repair_cap
   detailed_placement

@@ -125,14 +125,36 @@ proc scan_stitch {chain_file} {
   }
 
   set clk_order [serpentine [dict get $domains clk] $column_width]
-  set count [llength $clk_order]
-  set chains {}
-  for {set chain 0} {$chain < 3} {incr chain} {
-    set first [expr {$chain * $count / 3}]
-    set last [expr {($chain + 1) * $count / 3 - 1}]
-    dict set chains $chain [list clk [lrange $clk_order $first $last]]
+  set ring_order [serpentine [dict get $domains ring_clk] $column_width]
+  set top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set top 1
+      break
+    }
   }
-  dict set chains 3 [list ring_clk [serpentine [dict get $domains ring_clk] $column_width]]
+  set chains {}
+  if {$top} {
+    # At the top every chain arrives from the east end of the row of partitions and leaves
+    # at the west edge, so each one takes every third register from east to west.
+    set clk_order [lreverse $clk_order]
+    for {set chain 0} {$chain < 3} {incr chain} {
+      set insts {}
+      for {set index $chain} {$index < [llength $clk_order]} {incr index 3} {
+        lappend insts [lindex $clk_order $index]
+      }
+      dict set chains $chain [list clk $insts]
+    }
+    set ring_order [lreverse $ring_order]
+  } else {
+    set count [llength $clk_order]
+    for {set chain 0} {$chain < 3} {incr chain} {
+      set first [expr {$chain * $count / 3}]
+      set last [expr {($chain + 1) * $count / 3 - 1}]
+      dict set chains $chain [list clk [lrange $clk_order $first $last]]
+    }
+  }
+  dict set chains 3 [list ring_clk $ring_order]
 
   set out [open $chain_file w]
   puts $out "# written by flow/lib/scan.tcl: chain INDEX CLOCK LENGTH, then the registers from scan_in to scan_out"
@@ -140,10 +162,18 @@ proc scan_stitch {chain_file} {
     lassign $entry clock insts
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set out_net [$scan_out getNet]
+    # At the top the pin is driven by the last partition's scan_out, perhaps through the
+    # port buffer
     set head {}
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-        set head $out_net
+    set net $out_net
+    while {$head eq {} && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set head $net
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        break
       }
     }
     if {$head eq {}} {
