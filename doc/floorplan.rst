@@ -109,12 +109,25 @@ and the M8 and M9 straps are as wide as the rules allow over the partitions.
 Clocks
 ======
 
-``clk`` enters at the north centre and runs on a balanced trunk on M6 and M7 (double
-width and spacing) to each partition's clock pin and to the top's register groups.
-Branch delays are matched so that registers on port paths lie within 30 ps of the
-mean arrival, which is what the port budgets count from. Each partition builds its
-own tree under its pin. ``ring_clk`` enters at the west end and runs along the south
-band. Its hops are registered at 100 MHz and need only hold repair.
+``clk`` enters at the north centre and ``ring_clk`` at the west end. Each runs in a
+trunk of BUFx12 repeaters, 60 um apart, along a band of the top (``clk`` along the
+north band, ``ring_clk`` along the south band), and each partition's clock pin is
+driven by a buffer of its own beside it, fed from the nearest repeater. The top's own
+registers get a tree from OpenROAD behind a root buffer at the port, estimated on M7.
+
+The partitions' port registers sit behind their clock pins by their own trees'
+latency (about 343 ps in the lane and 311 ps in the denoiser for ``clk``, from each
+partition's clock tree stage). The tree builder does not see that latency, and left
+to itself it clocked the partitions' pins about 800 ps ahead of the top's registers.
+The flow therefore hangs the partitions on the trunk itself and then pads: the top's
+register tree gets delay buffers at its root until no partition's port registers are
+earlier than the top's mean register arrival, and every partition branch that is
+still early gets delay buffers in front of its pin. Branch arrival plus partition
+latency then meets the top's mean to within half a buffer (12 ps), as the port budgets
+of the partitions assume. The trunk on the lanes' far ends takes about 316 ps, so the
+top's registers run at about 650 ps of insertion. That latency is common to both ends
+of most paths and costs little, since the derates apply to the part that is not
+shared.
 
 Inside a partition the tree is built by OpenROAD from BUFx4, BUFx8 and BUFx12 (LVT),
 with the clock wires estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um.
@@ -136,9 +149,19 @@ pin, one per leaf net. The gated branches come out later than the free ones, so
 without this the lane's ingress registers sat about 60 ps ahead of its estimate port
 registers, against the limit of 5% of the period from the mean. Setup and hold are
 then repaired with the constraints read again, so that the port budgets count from
-the built tree's mean arrival. Hold is
-repaired with 12 ps of margin, because hold inside a partition reads a few picoseconds
-worse in the flat timing than alone.
+the built tree's mean arrival. Hold is repaired with 12 ps of margin, because hold
+inside a partition reads a few picoseconds worse in the flat timing than alone.
+
+Routed clock nets still come out slower than any estimate before routing, mostly on
+the gated branches beside the memories' pin edges, where M4 is crowded. The lane's
+first routed run with this tree read -60 ps of hold at FF on the write-data registers
+of the symbol 3 memory, whose leaf net had grown about 130 ps of skew against the
+registers feeding it. The flow therefore has a closure stage after detailed routing.
+It extracts the routed database, sizes up each clock buffer whose sinks see edges
+slower than 70 ps at SS (about 54 ps at TT), repairs hold with 8 ps of margin on the
+extracted parasitics, legalizes the new buffers around the locked placement, and
+routes again only the nets whose pins changed. The final stage, the timing views and
+the GDS are taken from that database.
 
 A partition's timing views (Liberty at SS, TT and FF) are written one corner per
 session, since with several corners loaded the fast view would get the slow corner's

@@ -43,3 +43,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# est_last comes with the lane bus but the denoiser counts the beats itself, so only an
+# RTL assertion reads it and synthesis removes the register behind it
+[[allow]]
+what = "unread_input"
+names = ["est_last"]
+reason = "the scheduler counts the 257 beats of an estimate itself; est_last is checked by an RTL assertion only"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.request", "u_node.acknowledge"]
+reason = "four-phase status handshake: request and acknowledge each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_reset_sync.u_sync.stage1", "u_ring_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous resets, synchronized for assertion and release in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.snapshot_status", "u_node.snapshot_served"]
+reason = "status snapshot held by the core while the request is up and copied by the ring side after the synchronized request"

@@ -56,6 +56,27 @@ if {$x - $channel > $width - $margin_x + 1e-6} {
   error "partitions overrun the core"
 }
 
+# Lane switch under the denoiser
+# The switch feeds the denoiser's estimate pins on its south edge, so it is kept in the
+# south band under the denoiser. Placed freely, it sat in the channel west of the
+# denoiser, and the east lanes' buses crossed the denoiser on M6, where the via stacks
+# from M8 down to the denoiser's M5 straps leave too few tracks (3,831 overflow on M6 in
+# global routing).
+set switch_x [expr {$partition_x([$denoiser getName])}]
+set region [odb::dbRegion_create $block switch_band]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($switch_x * $dbu)}] [expr {round($margin_y * $dbu)}] \
+  [expr {round(($switch_x + $denoiser_width) * $dbu)}] [expr {round(($partition_y - $halo) * $dbu)}]
+set group [odb::dbGroup_create $region switch_group]
+set switch_cells 0
+foreach inst [$block getInsts] {
+  if {[string first u_switch [$inst getName]] == 0} {
+    $group addInst $inst
+    incr switch_cells
+  }
+}
+puts "chest: $switch_cells switch cells kept in the band under the denoiser"
+
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo
 

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # on the finished tree at the point that makes up for it.
 set partition_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
     foreach pin_name {clk ring_clk} {
       set iterm [$inst findITerm $pin_name]
       dict set partition_pins $iterm [$iterm getNet]
@@ -66,6 +66,51 @@ set tree_options [expr {$level eq "chest" ? {-distance_between_buffers 60} : {}}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load {*}$tree_options
 set_propagated_clock [all_clocks]
+
+# Leaf buffers to their registers
+# The tree's branch points can fall on a memory, and the leaf buffer then lands on the far
+# side of it. A partition has no horizontal layer over its memories (M4 is blocked and M6
+# is the top's), so the leaf net went round the memory's end on M2 and M3 (197 ps of
+# slew at TT on six registers 14 um apart). Each leaf buffer therefore moves to the
+# centre of its registers before legalization.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {![string match *DF* [[[$load getInst] getMaster] getName]]} {
+      set registers 0
+      break
+    }
+    lassign [[$load getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr registers
+  }
+  if {$registers == 0} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $registers}]
+  set centre_y [expr {$sum_y / $registers}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > 10 * $dbu} {
+    $inst setLocation $centre_x $centre_y
+    incr moved
+  }
+}
+detailed_placement
+puts "cts: $moved leaf buffers moved to their registers"
 
 # Each memory gets a buffer of its own beside its clock pin, driven from the tree one level
 # above the register leaf nearest to that pin. The memory is then clocked about one buffer

@@ -13,7 +13,7 @@ if {$level eq "chest"} {
     dict lappend partition_libs SS [file dirname $build_dir]/$partition/views/${partition}_SS.lib
   }
 }
-read_db $build_dir/route.odb
+read_db $build_dir/closure.odb
 read_platform_libs SS $partition_libs
 set_platform_rc
 

@@ -31,7 +31,10 @@ if {$level eq "chest"} {
 } else {
   set top_layer M5
 }
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# Clock nets keep to M4 and above. Held to M6 and M7 at the top, they overflowed the
+# north band over the denoiser and global routing did not converge.
+set clock_layers [expr {$level eq "chest" ? "M4-M7" : "M4-M5"}]
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 # A quarter of each layer is held back for the detailed router. The denoiser's banks
 # bring their pins out along their edges into the strips between the bank columns. With
 # 10 um strips a quarter's cut overflowed there (10,556), and the router could not close

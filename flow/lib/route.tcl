@@ -14,7 +14,8 @@ if {$level eq "chest"} {
 } else {
   set top_layer M5
 }
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set clock_layers [expr {$level eq "chest" ? "M4-M7" : "M4-M5"}]
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 
 set_thread_count $threads
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
