@@ -97,6 +97,23 @@ def short(rng):
             words, _ = channel.srs_resource(rng, settings, snr_db=25.0, cpe_step_deg=10.0)
             plan.append((settings, words))
         streams.append(plan)
+
+    # Shifts off the multiples of 3 step the unload ramp through every phase, so each
+    # magnitude of the table meets both signs. A port's taps sit near -cs x 1024 / 12.
+    odd_shifts = [(1, 7, 930, 418), (5, 11, 589, 77), (2, 8, 845, 333), (10, 4, 162, 674)]
+    for plan, (cs0, cs1, start0, start1) in zip(streams, odd_shifts):
+        settings = short_settings(rng, 2, 96, cs_ref=3, port_cs=(cs0, cs1),
+                                  win_start=(start0, start1), win_len=(40, 40))
+        words, _ = channel.srs_resource(rng, settings, snr_db=25.0, cpe_step_deg=10.0)
+        plan.append((settings, words))
+
+    # Weak resources keep the correlation sums small, so the CORDIC takes them unshifted and
+    # an error of one LSB in a product's sum moves the phase update
+    for plan in streams:
+        settings = short_settings(rng, 4, 96)
+        words, _ = channel.srs_resource(rng, settings, snr_db=25.0, level=120.0,
+                                        cpe_step_deg=10.0)
+        plan.append((settings, words))
     return streams
 
 

@@ -1330,6 +1330,17 @@ module chest_tb;
     end
   endtask
 
+  // Nothing was sent, so egress must stay idle
+  task automatic expect_egress_quiet(int cycles, string when);
+    repeat (cycles) begin
+      wait_clk(1);
+      if (eg_tvalid !== 1'b0) begin
+        fail($sformatf("eg_tvalid is high after %s with no resource sent", when));
+        return;
+      end
+    end
+  endtask
+
   task automatic check_defaults_brief();
     ring_check(0, 8'h00, 8'h3C);
     ring_check(0, 8'h01, 8'h00);
@@ -1449,6 +1460,17 @@ module chest_tb;
     start_traffic(1);
     finish_traffic();
     check_status(1'b0);
+
+    // Status after a core reset alone reads zero, since the counters are kept in the core
+    pulse_core_reset();
+    wait_lanes_ready("a core reset after the resource");
+    for (int n = 0; n < 4; n++) begin
+      for (int a = 'h20; a <= 'h22; a++)
+        ring_check(lane_hop(n), 8'(a), 8'h00);
+      ring_check(3, 8'h20 + 8'(n), 8'h00);
+    end
+    ring_check(0, 8'h20, 8'h00);
+    ring_idle();
   endtask
 
   // Register map over the ring
@@ -1476,6 +1498,7 @@ module chest_tb;
   task automatic test_registers();
     int id;
     logic [7:0] value;
+    realtime released;
 
     // Reset in test mode, with a scan pulse while it is held
     test_mode = 1'b1;
@@ -1490,11 +1513,35 @@ module chest_tb;
     scan_en = 1'b0;
     scan_in = '0;
     wait_ring(3);
+    eg_on = 1'b1;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
 
     // In test mode the released core still runs, so the lanes take their sets and open
-    wait_lanes_ready("the release of both resets in test mode");
+    fork
+      expect_egress_quiet(64, "the release of both resets in test mode");
+      wait_lanes_ready("the release of both resets in test mode");
+    join
+
+    // Core reset alone in test mode takes effect on the first clk edge
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.1);
+    if (ing_ready !== 4'b0000)
+      fail($sformatf("ingN_ready = %04b after the first clk edge of a core reset in test mode", ing_ready));
+    #(CORE_RESET_MIN * period_ns);
+    rst_n = 1'b1;
+    released = $realtime;
+    fork
+      expect_egress_quiet(64, "a core reset in test mode");
+      begin
+        wait_lanes_ready("a core reset in test mode");
+        if ($realtime - released < RING_PERIOD)
+          fail("ingN_ready rose before a settings handshake could end after a core reset in test mode");
+      end
+    join
 
     // Back to functional mode under both resets
     rst_n = 1'b0;
@@ -1622,6 +1669,44 @@ module chest_tb;
     ring_gap_pct = 0;
     if (ing_ready !== 4'b1111)
       fail($sformatf("ingN_ready = %04b with the lanes idle", ing_ready));
+
+    // One-RE resources with in_sym on RE 0 are dropped: DROP_COUNT counts them, then saturates
+    for (int n = 0; n < 4; n++)
+      ing_mem[n*MAX_RE] = {4'b0011, 32'h0123_4567};
+    // The copy that follows a drop can leave before the drop is counted, as in check_status
+    drop_train(40);
+    for (int n = 0; n < 4; n++) begin
+      ring_read(lane_hop(n), 8'h21, value);
+      if (value !== 8'd40 && value !== 8'd39)
+        fail($sformatf("lane %0d DROP_COUNT reads %0d after 40 dropped resources", n, value));
+      ring_check(lane_hop(n), 8'h22, 8'h00);
+    end
+    drop_train(220);
+    for (int n = 0; n < 4; n++) begin
+      ring_check(lane_hop(n), 8'h21, 8'd255);
+      ring_check(lane_hop(n), 8'h22, 8'h00);
+    end
+    ring_idle();
+  endtask
+
+  task automatic drop_train(int count);
+    for (int n = 0; n < 4; n++) begin
+      entry_t e;
+      e.res = 0;
+      e.first = 0;
+      e.last = 1;
+      e.scored = 1'b0;
+      repeat (count)
+        play_q[n].push_back(e);
+      drv_gap_pct[n] = 30;
+      drv_pause[n] = 1'b0;
+    end
+    while (!drivers_done())
+      wait_clk(16);
+    for (int n = 0; n < 4; n++)
+      drv_gap_pct[n] = 0;
+    wait_clk(16);
+    wait_lanes_ready("a train of dropped resources");
   endtask
 
   // Settings: decoy sets, then APPLY swept across the lane's settings handshake
