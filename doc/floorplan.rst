@@ -100,7 +100,13 @@ power mesh, which joins the partitions' M5 straps through via stacks.
 
 The 3% static drop of the requirements is shared as 0.6% inside a partition and 2.4%
 at the top, since their drops add. The partitions' M5 straps stand at a 2.16 um pitch,
-and the top's M8 and M9 straps are 2.0 um wide, the widest that the technology allows. The macros alone dissipate
+and the top's M8 and M9 straps are 2.0 um wide, the widest that the technology allows.
+The via stacks from each M8 strap down to the M5 straps below it pass M6 and M7, so
+they are limited to four rows of cuts. A full stack fills the 2 um of the strap and
+took every M6 track under it, and with both rails that was 37% of M6 over the
+partitions. The lane buses then overflowed M6 over the denoiser (3,831 in global
+routing, none with the limit). The limit raised the floorplan's own drop estimate,
+fed over all M9 straps, from 1.34% to 2.16%. The macros alone dissipate
 20 x 6 mW + 12 x 2.5 mW = 150 mW over the 714 x 119 um die, or 1.8 W/mm2, and
 2.8 W/mm2 over the denoiser. The top is therefore fed at bump sites 40 um apart for
 each rail on M9, each modelled as feed points along the M9 straps under a 16 um pad,

@@ -78,3 +78,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# Clock-domain crossings of the top's own logic. The partitions' crossings are judged
+# in their own runs.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.req", "u_node.ack"]
+reason = "four-phase status handshake of the top node: request and acknowledge each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset.u_sync.stage1", "u_ring_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous resets, synchronized for assertion and release in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.held"]
+reason = "egress status held by the core while the request is up and copied by the ring side after the synchronized request"

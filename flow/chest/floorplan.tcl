@@ -56,27 +56,6 @@ if {$x - $channel > $width - $margin_x + 1e-6} {
   error "partitions overrun the core"
 }
 
-# Lane switch under the denoiser
-# The switch feeds the denoiser's estimate pins on its south edge, so it is kept in the
-# south band under the denoiser. Placed freely, it sat in the channel west of the
-# denoiser, and the east lanes' buses crossed the denoiser on M6, where the via stacks
-# from M8 down to the denoiser's M5 straps leave too few tracks (3,831 overflow on M6 in
-# global routing).
-set switch_x [expr {$partition_x([$denoiser getName])}]
-set region [odb::dbRegion_create $block switch_band]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($switch_x * $dbu)}] [expr {round($margin_y * $dbu)}] \
-  [expr {round(($switch_x + $denoiser_width) * $dbu)}] [expr {round(($partition_y - $halo) * $dbu)}]
-set group [odb::dbGroup_create $region switch_group]
-set switch_cells 0
-foreach inst [$block getInsts] {
-  if {[string first u_switch [$inst getName]] == 0} {
-    $group addInst $inst
-    incr switch_cells
-  }
-}
-puts "chest: $switch_cells switch cells kept in the band under the denoiser"
-
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo
 
@@ -118,12 +97,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # pdngen's default via arrays break the deck's cut spacing from V6 up, so the stacks take
 # explicit cut pitches: 78 nm below M8 and 114 nm between M8 and M9.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stacks from M5 to M8 pass M6 and M7, which carry the top's signals over the
+# partitions. A full stack fills the 2 um of each M8 strap and took every M6 track under
+# it, which left the lane buses too few tracks over the denoiser (3,831 overflow on M6
+# in global routing), so each stack has at most four rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {lane denoiser} \
   -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
 

@@ -105,8 +105,10 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 8
 detailed_placement
 
-# Nets of new or resized cells lose their wires and are routed again
-set touched {}
+# Nets of new or resized cells lose their wires and are routed again. So do the nets of
+# the cells beside them: a new buffer can take the only access point of a neighbour's
+# pin, and the router then stops (DRT-1231, on the lane's first closure run).
+set changed {}
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -119,6 +121,29 @@ foreach inst [$block getInsts] {
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized
   } else {
+    continue
+  }
+  lappend changed $inst
+}
+set reach [expr {2 * $dbu}]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach / 4}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach / 4}]]
+}
+set touched {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach area $boxes {
+    lassign $area x1 y1 x2 y2
+    if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+      set near 1
+      break
+    }
+  }
+  if {!$near || [[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {

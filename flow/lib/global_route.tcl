@@ -71,7 +71,12 @@ if {$level eq "denoiser"} {
 } else {
   repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_cap
-  repair_timing -hold -hold_margin 12 {*}$repair_cap
+  # The top leaves hold to the closure stage. On global-route parasitics its repair
+  # had not finished a pass after 20 minutes (-93 ps, 17.7 ns in all, mostly at the
+  # padded port registers).
+  if {$level ne "chest"} {
+    repair_timing -hold -hold_margin 12 {*}$repair_cap
+  }
   detailed_placement
   check_placement -verbose
   global_route -start_incremental
