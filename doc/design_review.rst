@@ -203,7 +203,9 @@ it. A row stays open until that test or run exists and passes.
      - Proposed: partitions about 130 um tall (lane about 170 um, denoiser about
        138 um wide, strip about 868 x 145 um, 6.0:1), with the bands above and below
        the macros widened. This changes the plan and waits for its own review.
-     - The floorplan check on the resized partitions, and the top's outline.
+     - The floorplan check on the resized partitions, and the top's outline. The
+       top as placed in r13 is 1040.58 x 138.78 um (7.5:1), and 1048.6 x 138.8 um at
+       the target utilizations.
      - open
    * - DR-20
      - Both resets asserted in the same cycle from power-up and released at the first

@@ -165,3 +165,25 @@ overflow at placement. Area is standard-cell area, taps included.
      - 0 router, LVS pass / \-
      - 6,200 / 4,980 (placement)
      - r11_pins_bands_repair.rst
+   * - r12
+     - c206758
+     - lane / denoiser
+     - routed, GDS, full ``signoff`` on both
+     - +4.6 / +19.8 (SS)
+     - 0 / 0
+     - -60.8 / +1.3 (FF)
+     - 0 / 0
+     - 1 / 6 router, DRC and LVS pass
+     - 6,720 / 5,138 (``signoff``)
+     - r12_partition_trees.rst
+   * - r13
+     - 909842e
+     - lane / denoiser / chest
+     - denoiser closure, GDS, full ``signoff``; lane closure stopped (DRT-1231); chest global route, detailed route stopped
+     - lane +6.7 (routed) / +26.9 / -113.1 (global route)
+     - 0 / 0 / -4,962
+     - lane -44.5 (routed) / +8.9 (FF) / -93.4 (global route)
+     - 0 / 0 / 0
+     - \- / 6 router, DRC and LVS pass / \-
+     - \- / 5,140 (``signoff``) / \-
+     - r13_closure_and_top.rst

@@ -14,11 +14,15 @@ The routed lane (run r10, M2 blue, M3 red, M4 green, M5 orange): the capture mem
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory on the east edge.
 
-**The design is not signed off.** The lane has been routed to GDS with scan and
-its clock tree twice and has had two full `signoff` runs (r10, r11), which fail on the
-items listed in signoff/pending. The denoiser has been globally routed. The top has
-not been laid out past its first floorplan. Figures are from commit 049f7b4 and the
-runs that the table names.
+**The design is not signed off.** Both partitions are routed to GDS with scan, their
+clock trees and a closure stage, and have had full `signoff` runs (r12, r13). The
+denoiser passes everything but its clock-pin slew (one pin), six router violations at
+a memory pin and the `rtl` check. The lane misses hold, port skew and clock slew in its
+last full run (r12); its closure run (r13) stopped twice in detailed routing (DRT-1231),
+and the fix has not been run. The top is
+placed, its clock trunk built and globally routed with no overflow; its detailed
+route, sign-off, flat timing and scan shift are not done. The RTL is frozen at
+eaa1752. Figures are from commits c206758 to 909842e and the runs that the table names.
 
 ## Targets and results
 
@@ -27,25 +31,29 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS, 5% OCV | setup -6.5 ps, TNS -13.5 ps (routed, extracted) | r10, `signoff` slack |
-| hold, lane | 8 ps uncertainty, SS and FF | -3.5 ps at FF, +25.8 ps at SS | r10, `signoff` slack |
-| core clock, denoiser | 941 ps | +14.4 ps at global route | r11 |
-| core clock, top's own logic | 941 ps | +5.9 ps, ideal clocks | placement, r07 |
+| core clock, lane | 941 ps at SS, 5% OCV | setup +4.6 ps (routed, extracted) | r12, `signoff` slack |
+| hold, lane | 8 ps uncertainty, SS and FF | -60.8 ps at FF (66 endpoints) | r12, `signoff` slack |
+| core clock, denoiser | 941 ps | setup +26.9 ps | r13, `signoff` slack |
+| hold, denoiser | 8 ps uncertainty, SS and FF | +8.9 ps at FF | r13, `signoff` slack |
+| core clock, top | 941 ps | -113.1 ps at global route, hold left to closure | r13, own timing |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
 | rounding change | fits the frozen lane | 135 cells, +86.8 ps after `zr` at SS (placed trial) | eco/README.rst |
-| lane size | 23,000 cells planned | 43,140 logic cells, 52,085 placed cells after scan, tree and repair (53,544 in r11) | synthesis; r10 |
-| denoiser size | 21,000 cells planned | 34,287 logic cells | synthesis, r05 |
+| lane size | 23,000 cells planned | 43,140 logic cells, 52,280 placed | r12, `signoff` |
+| denoiser size | 21,000 cells planned | 34,287 logic cells, 39,258 placed | r13, `signoff` |
 | top size | 10,000 cells planned | 6,702 logic cells | synthesis, r01 |
-| utilization | lane 45%, denoiser 47% | 46.7%, 41.7% at placement (63.0% lane with macros, `signoff`) | r11; r10 |
-| router, DRC and LVS | none beyond a stock block's | lane 0 router violations, DRC pass (r10), LVS pass (r11) | `signoff` |
+| utilization | lane 45%, denoiser 47% | 46.7%, 41.7% of free rows at placement; 63.2%, 54.1% with macros (`signoff`) | floorplan check; r12, r13 |
+| router, DRC and LVS | none beyond a stock block's | DRC and LVS pass on both; router 2 (lane, r12), 6 (denoiser, r13) | `signoff` |
 | SLVT share | at most 28% | 0% (lane, placement) | floorplan check |
-| outline | strip of about 6:1 | about 1041 x 139 um (7.5:1) from the partition sizes | open, DR-19 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | not measured with bump sources | open, DR-10 |
-| port skew | 5% of the period or 30 ps at ASAP7 | 93 ps (lane) | r10, `signoff` clocks |
-| coverage | 90% lines and branches | passed | `signoff` coverage |
-| CI | under 180 min | 15 min on a clean checkout of 96b4e72; this commit adds the scan shift and four-state runs (about 7 min measured alone) | `make ci` |
+| outline | strip of about 6:1 | 1040.58 x 138.78 um (7.5:1) as placed; 1048.6 x 138.8 um at the target utilizations | r13, specification; open, DR-19 |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.19%, denoiser 0.26% (estimates); top not measured with bump sources | r12, r13; open, DR-10 |
+| port skew | 5% of the period (47.1 ps) | lane 104.3 ps, denoiser 21.6 ps | r12, r13, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 196.9 ps (111 pins), denoiser 86.2 ps (1 pin) | r12, r13, `signoff` clocks |
+| power | \- | lane 54.8 mW, denoiser 80.3 mW (estimates, memory powers of the limits) | r12, r13, `signoff` power |
+| coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
+| mutants | 85% | top 90%, denoiser 86.7%, lane 83.3% | `signoff` mutants |
+| CI | under 180 min | 29 min on a clean checkout of 9480bad | `make ci` |
 
 ## Using the repository
 
@@ -60,7 +68,8 @@ scripts' ASAP7 platform (`FLOW_HOME`), and the sign-off command `signoff`. Only
 | `make synth LEVEL=lane` | synthesis of one level (`lane`, `denoiser`, `chest`) |
 | `make place LEVEL=lane` | floorplan, scan swap, placement and stitching |
 | `make route LEVEL=lane` | clock tree, global route with repair, detailed route |
-| `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS |
+| `make closure LEVEL=lane` | hold repair and clock-buffer sizing on the extracted routed database, touched nets routed again |
+| `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS, from the closure database |
 | `make signoff` | every level to GDS, `signoff` on each, and the project's own scripts (hours) |
 | `make bump-sources` | the top's bump feed points for the drop analysis |
 | `make synth LEVEL=lane LANE_RATE=0.5` | the lane at half rate, into build/lane_half |
@@ -110,25 +119,33 @@ four-state power-up in both reset orders (and a broken clock gate, which must fa
 
 Closed:
 - Specification, interface and register map, reference model, RTL of every level at
-  full size, and the top-level testbench with eleven runs, all passing, with coverage
-  and mutants passing at the top.
-- Scan insertion (flop swap before placement, chains stitched by location), clock
-  trees, global and detailed routing, extraction, per-corner timing views and GDS of
-  both partitions; the lane's first full `signoff` run (r10).
-- The four-state power-up (DR-8) and the reset ordering it found (DR-20, closed by a
-  48-cycle core reset minimum), the scan shift simulation, the flat timing script, and
-  the trial of the rounding change on the placed lane (DR-5, apart from equivalence).
+  full size (frozen at eaa1752), and the top-level testbench with eleven runs, all
+  passing, with coverage and mutants passing at the top and on the denoiser.
+- Scan insertion and stitching at every level, with the partitions' chains joined at
+  the top; clock trees with the memories one level above their register leaves, leaf
+  buffers at their registers and padded port registers; global and detailed routing;
+  the closure stage (hold and clock-buffer sizing on the extracted routed database);
+  extraction, per-corner timing views and GDS of both partitions, and a full
+  `signoff` run on each (r12, r13).
+- The top's clock trunk, which hangs each partition at the latency that meets the
+  top's registers, and its first global route with no overflow (r13).
+- The four-state power-up (DR-8, DR-20), the scan shift simulation on the partitions,
+  and the trial of the rounding change on the placed lane (DR-5, apart from
+  equivalence).
 
 Open (each with its figure in signoff/pending):
-- Lane: r10 came within -6.5 ps of setup and -3.5 ps of hold after extraction, with
-  port skew 93 ps against 47 ps, clock slew 74 ps against 60 ps at TT and the `rtl`
-  check's 1,132 registers open. r11 fixed the pin shorts (LVS and crossings now pass)
-  but its changed repair at global route left -301.3 ps, so the flow uses r10's
-  repair settings for the lane again; that combination has not been run yet.
-- Denoiser: 146.4 x 119.6 um with taller bands, globally routed with no overflow and
-  +14.4 ps (r11); its detailed route was still clearing its last 9 violations when
-  this commit was made, and its full `signoff` run has not been made.
-- Top: layout, clock trunk, routing, GDS and `signoff`, the drop analysis with the
-  40 um bump sources (DR-10), and the flat timing across levels, which needs the top.
-- The outline (DR-19), the rounding change's netlist equivalence (DR-5), and RTL
-  freeze, which waits for the top's first routed run.
+- Lane: hold at FF, port skew and clock-pin slew from leaf nets round the east
+  memories in r12; the fixes (leaf buffers at their registers, the closure stage) are
+  in r13, whose closure stopped in detailed routing (DRT-1231, a pin left without
+  access by a new hold buffer); its padding fix has not been run. Mutants 83.3% against 85%, and the
+  `rtl` check, whose unmatched registers are arrays that synthesis renamed.
+- Denoiser: one clock pin at 86 ps, six router violations at one pin of six banks,
+  and the `rtl` check.
+- Top: detailed routing, closure, GDS and `signoff`, the drop analysis with the 40 um
+  bump sources (DR-10), flat timing across the levels and the top's scan shift.
+- The outline (DR-19), the rounding change's netlist equivalence (DR-5), and the
+  denoiser's utilization at placement (41.7% against the check's floor of 42%).
+- Stage fingerprints: both partitions' global route ran with the global_route.tcl of
+  fb7f6df, which differs from this commit's only in the top's branch, and the
+  denoiser's closure with the first closure script, which rerouted only the nets of
+  new and resized cells. make therefore runs those stages again.
