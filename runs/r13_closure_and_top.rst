@@ -67,12 +67,12 @@ access point:
    [ERROR DRT-1231] Pin u_datapath/u_cordic/y[1][0]$_SDFFCE_PN0P_/D does not have
                     access point             (3,588 nets routed again, third pass)
 
-Both pins belong to untouched flops beside new buffers. The first fix, rerouting the
-nets of every cell within 2 um of a new or resized one, did not cure it, so the cause
-is the new buffer's place against the flop, not the flop's old wires. The closure now
-legalizes the new buffers with a site of padding on each side. That version has not
-been run. The lane's last complete figures are r12's, and its r13 database stops at
-the routed stage.
+Both pins belong to untouched flops. Rerouting the nets of every cell within 2 um of
+a new or resized one did not cure it, and neither did a third run that legalized the
+new buffers with a site of padding on each side (the same pin again, 598 violations
+after the second pass). The cause is open, the padding was taken out again, and the
+closure stage does not complete on the lane. The lane's last complete figures are
+r12's, and its r13 database stops at the routed stage.
 
 Top
 ===

@@ -97,21 +97,14 @@ foreach inst [$block getInsts] {
 puts "closure: $sized_up clock buffers sized up"
 
 # Hold repair on the extracted parasitics. New buffers are legalized around the locked
-# cells, a site clear of them on each side: a new buffer abutting a locked flop took
-# the only access point of its pin, and the router stopped (DRT-1231) on the lane twice,
-# the second time with the neighbours' nets rerouted too.
-set top_layer [expr {$level eq "chest" ? "M7" : "M5"}]
-set clock_layers [expr {$level eq "chest" ? "M4-M7" : "M4-M5"}]
-set_routing_layers -signal M2-$top_layer -clock $clock_layers
-global_route -start_incremental
+# cells.
 repair_timing -hold -hold_margin 8
-set_placement_padding -global -left 1 -right 1
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 
-# Nets of new or resized cells lose their wires and are routed again. So do the nets of
-# the cells beside them: a new buffer can take the only access point of a neighbour's
-# pin, and the router then stops (DRT-1231, on the lane's first closure run).
+# Nets of new or resized cells lose their wires and are routed again, and so do the nets
+# of the cells within 2 um of them. On the lane the router still stops in its third pass
+# with DRT-1231 on a pin of an untouched flop, with these nets rerouted and also with a
+# site of padding around the new buffers. The cause is not yet found.
 set changed {}
 set added 0
 set resized 0

@@ -18,8 +18,8 @@ estimate memory on the east edge.
 clock trees and a closure stage, and have had full `signoff` runs (r12, r13). The
 denoiser passes everything but its clock-pin slew (one pin), six router violations at
 a memory pin and the `rtl` check. The lane misses hold, port skew and clock slew in its
-last full run (r12); its closure run (r13) stopped twice in detailed routing (DRT-1231),
-and the fix has not been run. The top is
+last full run (r12); its closure run (r13) stops in detailed routing with DRT-1231,
+whose cause is not yet found. The top is
 placed, its clock trunk built and globally routed with no overflow; its detailed
 route, sign-off, flat timing and scan shift are not done. The RTL is frozen at
 eaa1752. Figures are from commits c206758 to 909842e and the runs that the table names.
@@ -124,9 +124,9 @@ Closed:
 - Scan insertion and stitching at every level, with the partitions' chains joined at
   the top; clock trees with the memories one level above their register leaves, leaf
   buffers at their registers and padded port registers; global and detailed routing;
-  the closure stage (hold and clock-buffer sizing on the extracted routed database);
   extraction, per-corner timing views and GDS of both partitions, and a full
-  `signoff` run on each (r12, r13).
+  `signoff` run on each (r12, r13). The closure stage (clock-buffer sizing and hold
+  repair on the extracted routed database) completes on the denoiser.
 - The top's clock trunk, which hangs each partition at the latency that meets the
   top's registers, and its first global route with no overflow (r13).
 - The four-state power-up (DR-8, DR-20), the scan shift simulation on the partitions,
@@ -136,8 +136,9 @@ Closed:
 Open (each with its figure in signoff/pending):
 - Lane: hold at FF, port skew and clock-pin slew from leaf nets round the east
   memories in r12; the fixes (leaf buffers at their registers, the closure stage) are
-  in r13, whose closure stopped in detailed routing (DRT-1231, a pin left without
-  access by a new hold buffer); its padding fix has not been run. Mutants 83.3% against 85%, and the
+  in r13, whose closure stage stops in detailed routing (DRT-1231 on a pin of an
+  untouched flop, in three runs with different rerouting and padding), so `make`
+  does not yet complete the lane. Mutants 83.3% against 85%, and the
   `rtl` check, whose unmatched registers are arrays that synthesis renamed.
 - Denoiser: one clock pin at 86 ps, six router violations at one pin of six banks,
   and the `rtl` check.
