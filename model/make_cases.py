@@ -114,6 +114,16 @@ def short(rng):
         words, _ = channel.srs_resource(rng, settings, snr_db=25.0, level=120.0,
                                         cpe_step_deg=10.0)
         plan.append((settings, words))
+
+    # With this CPE step, the first refinement leaves y of stream 0's symbol 0 exactly zero
+    # before the CORDIC's last iteration, so that iteration's sign rule decides the
+    # correction (11, not 9), and the phase of the last pass ends exactly on a derotator
+    # step (2016 = 63 x 32). Any error that reaches y late in the CORDIC tips that sign and
+    # moves every bin of the estimate.
+    for plan in streams:
+        settings = short_settings(rng, 4, 96)
+        words, _ = channel.srs_resource(rng, settings, snr_db=30.0, cpe_step_deg=7.988)
+        plan.append((settings, words))
     return streams
 
 

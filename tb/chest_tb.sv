@@ -1687,6 +1687,32 @@ module chest_tb;
       ring_check(lane_hop(n), 8'h22, 8'h00);
     end
     ring_idle();
+    status_sweep();
+  endtask
+
+  // No estimate was ever formed, so STATUS must read zero after every copy. The request
+  // moves by one clk cycle per round across a ring period, which puts the ring side's
+  // copy on both parities of the core's cycle count.
+  task automatic status_sweep();
+    for (int k = 0; k < 12; k++) begin
+      @(posedge ring_clk);
+      repeat (k) @(posedge clk);
+      for (int n = 0; n < 4; n++) begin
+        entry_t e;
+        e.res = 0;
+        e.first = 0;
+        e.last = 1;
+        e.scored = 1'b0;
+        play_q[n].push_back(e);
+      end
+      while (!drivers_done())
+        wait_clk(1);
+      wait_clk(16);
+      wait_lanes_ready("a dropped resource of the status sweep");
+      for (int n = 0; n < 4; n++)
+        ring_check(lane_hop(n), 8'h22, 8'h00);
+      ring_idle();
+    end
   endtask
 
   task automatic drop_train(int count);

@@ -52,7 +52,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | clock-pin slew | 60 ps at TT | lane 196.9 ps (111 pins), denoiser 86.2 ps (1 pin) | r12, r13, `signoff` clocks |
 | power | \- | lane 54.8 mW, denoiser 80.3 mW (estimates, memory powers of the limits) | r12, r13, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
-| mutants | 85% | top 90%, denoiser 86.7%, lane 83.3% | `signoff` mutants |
+| mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants (bench and mutants only for the lane and top, after the new tests) |
 | CI | under 180 min | 29 min on a clean checkout of 9480bad | `make ci` |
 
 ## Using the repository
@@ -120,7 +120,7 @@ four-state power-up in both reset orders (and a broken clock gate, which must fa
 Closed:
 - Specification, interface and register map, reference model, RTL of every level at
   full size (frozen at eaa1752), and the top-level testbench with eleven runs, all
-  passing, with coverage and mutants passing at the top and on the denoiser.
+  passing, with coverage and mutants passing at every level.
 - Scan insertion and stitching at every level, with the partitions' chains joined at
   the top; clock trees with the memories one level above their register leaves, leaf
   buffers at their registers and padded port registers; global and detailed routing;
@@ -138,8 +138,8 @@ Open (each with its figure in signoff/pending):
   memories in r12; the fixes (leaf buffers at their registers, the closure stage) are
   in r13, whose closure stage stops in detailed routing (DRT-1231 on a pin of an
   untouched flop, in three runs with different rerouting and padding), so `make`
-  does not yet complete the lane. Mutants 83.3% against 85%, and the
-  `rtl` check, whose unmatched registers are arrays that synthesis renamed.
+  does not yet complete the lane. The `rtl` check, whose unmatched registers are
+  arrays that synthesis renamed.
 - Denoiser: one clock pin at 86 ps, six router violations at one pin of six banks,
   and the `rtl` check.
 - Top: detailed routing, closure, GDS and `signoff`, the drop analysis with the 40 um
