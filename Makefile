@@ -72,7 +72,7 @@ route: global_route
 # extraction runs in a session of its own, since it changes the database.
 closure: route
 	@$(STAGE) -s $(BUILD_DIR)/closure.stamp -l $(BUILD_DIR)/closure.log -o $(BUILD_DIR)/closure.odb \
-	  -i flow/lib/closure.tcl $(addprefix -i ,$(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/route.odb $(PARTITION_LIBS)) \
+	  -i flow/lib/closure.tcl -i flow/lib/port_registers.tcl $(addprefix -i ,$(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/route.odb $(PARTITION_LIBS)) \
 	  -- sh -c 'for step in extract repair; do CLOSURE_STEP=$$step openroad -no_splash -threads $(THREADS) -exit flow/lib/closure.tcl || exit 1; done'
 
 final: closure

@@ -1,6 +1,6 @@
-# Post-route closure: hold repair on the extracted, routed database, then the touched nets
-# routed again. Run twice: CLOSURE_STEP=extract writes the parasitics of the routed
-# database, CLOSURE_STEP=repair reads them and repairs.
+# Post-route closure: clock, port-register, slew and hold repairs on the extracted, routed
+# database, then the whole level routed again. Run twice: CLOSURE_STEP=extract writes the
+# parasitics of the routed database, CLOSURE_STEP=repair reads them and repairs.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(LEVEL)
@@ -9,6 +9,7 @@ set threads $::env(THREADS)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/lib/platform.tcl
+source $flow_dir/lib/port_registers.tcl
 set start [clock seconds]
 
 read_db $build_dir/route.odb
@@ -46,6 +47,13 @@ proc slack_line {label} {
 }
 slack_line "routed"
 
+# Global route of the changes, on the layers and with the adjustment of the routing stages
+set top_layer [expr {$level eq "chest" ? "M7" : "M5"}]
+set clock_layers [expr {$level eq "chest" ? "M4-M7" : "M4-M5"}]
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
+set_global_routing_layer_adjustment M2-$top_layer [dict get {lane 0.25 denoiser 0.20 chest 0.25} $level]
+global_route -start_incremental
+
 # Fill out, placed cells locked
 set fill_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -69,98 +77,195 @@ foreach inst [$block getInsts] {
 }
 puts "closure: $removed fill and decap cells taken out"
 
-# Clock buffers whose sinks see edges slower than 70 ps at SS (about 54 ps at TT, where the
-# limit is 60 ps) go up a size
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set sized_up 0
-foreach inst [$block getInsts] {
-  set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
-  if {$size < 0 || $size == [llength $clock_sizes] - 1} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-    continue
-  }
-  set worst 0
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal]} {
-      set worst [expr {max($worst, [get_property [get_pins [$load getName]] slew_max])}]
+# Clock drivers whose register, clock-gate or memory clock pins see edges slower than
+# 70 ps at SS (about 54 ps at TT, where the limit is 60 ps) go up a size. Buffer inputs
+# inside the tree do not count.
+proc next_size {master} {
+  foreach family {
+    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  } {
+    set size [lsearch -exact $family $master]
+    if {$size >= 0 && $size < [llength $family] - 1} {
+      return [lindex $family [expr {$size + 1}]]
     }
   }
-  if {$worst > 70} {
-    replace_cell [get_cells [$inst getName]] [lindex $clock_sizes [expr {$size + 1}]]
-    $inst setPlacementStatus PLACED
-    incr sized_up
+  return ""
+}
+set sized_up 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+    }
+  }
+  if {$driver ne "" && $worst > 70} {
+    set larger [next_size [[$driver getMaster] getName]]
+    if {$larger ne ""} {
+      replace_cell [get_cells [$driver getName]] $larger
+      incr sized_up
+    }
   }
 }
-puts "closure: $sized_up clock buffers sized up"
+puts "closure: $sized_up clock drivers sized up"
 
-# Hold repair on the extracted parasitics. New buffers are legalized around the locked
-# cells.
+# Port registers
+# The registers on port paths must lie within 5% of the period (47 ps) of the mean clock
+# arrival over all registers, at every corner. They stand at the edges, so they come out
+# late, and the gated ones later still. The arrivals are read at SS before any net
+# changes, while every net has its extracted parasitics.
+set mean [mean_clock_arrival clk SS]
+set arrivals {}
+foreach register [port_registers $block] {
+  set pin [get_pins [[$register findITerm CLK] getName]]
+  if {[get_name [get_property $pin clocks]] eq "clk"} {
+    dict set arrivals [$register getName] [get_property $pin arrival_max_rise]
+  }
+}
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+# Delay buffers that the tree stage put in front of port registers which are now late
+# come out again, their loads joined to the buffer's input net.
+set unpadded 0
+foreach inst [$block getInsts] {
+  if {![string match port_clock_delay* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set late 1
+  foreach iterm [$output getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [dict exists $arrivals $name] && [dict get $arrivals $name] < $mean + 20} {
+      set late 0
+    }
+  }
+  if {!$late} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr unpadded
+}
+
+# A clock gate whose port registers are still more than 30 ps late, after 30 ps for each
+# buffer taken out, is fed one level further up the tree, by a buffer of its own halfway
+# between the upper driver and the gate.
+set gates {}
+foreach register [dict keys $arrivals] {
+  set iterm [[$block findInst $register] findITerm CLK]
+  set arrival [dict get $arrivals $register]
+  while {[set driver [clock_driver $iterm]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match port_clock_delay* [$inst getName]]} {
+      set arrival [expr {$arrival - 30}]
+    }
+    if {[string match ICG* $master]} {
+      if {$arrival > $mean + 30} {
+        dict set gates [$inst getName] 1
+      }
+      break
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+set retapped 0
+foreach name [dict keys $gates] {
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set driver [clock_driver $clock_pin]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set upper_pin [[$driver getInst] findITerm A]
+  set upper_driver [clock_driver $upper_pin]
+  if {$upper_driver eq ""} {
+    continue
+  }
+  lassign [[$upper_driver getInst] getLocation] x1 y1
+  lassign [$gate getLocation] x2 y2
+  $clock_pin disconnect
+  $clock_pin connect [$upper_pin getNet]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$clock_pin getName]] \
+    -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+    -buffer_name clock_tap -net_name clock_tap
+  incr retapped
+}
+puts [format "closure: mean clock arrival %.1f ps at SS, %d port registers, %d delay buffers taken out, %d clock gates fed from higher up" \
+  $mean [dict size $arrivals] $unpadded $retapped]
+
+# Repairs on the extracted parasitics: slew and load, setup, then hold.
+# Resized cells are freed, and new and resized cells are legalized around the locked
+# ones.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 8
-detailed_placement
 
-# Nets of new or resized cells lose their wires and are routed again, and so do the nets
-# of the cells within 2 um of them. On the lane the router still stops in its third pass
-# with DRT-1231 on a pin of an untouched flop, with these nets rerouted and also with a
-# site of padding around the new buffers. The cause is not yet found.
-set changed {}
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
   if {![dict exists $masters $name]} {
     incr added
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized
-  } else {
-    continue
+    $inst setPlacementStatus PLACED
   }
-  lappend changed $inst
 }
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {2 * $dbu}]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach / 4}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach / 4}]]
-}
-set touched {}
+detailed_placement
+check_placement -verbose
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  foreach area $boxes {
-    lassign $area x1 y1 x2 y2
-    if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-      set near 1
-      break
-    }
-  }
-  if {!$near || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getId] $net
-    }
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
   }
 }
-dict for {id net} $touched {
+global_route -end_incremental -allow_congestion
+puts "closure: $added cells added, $resized resized"
+slack_line "repaired, extracted nets and estimated new ones"
+
+# Every signal wire is taken out, and the whole level is routed again from its guides.
+# Rerouting only the touched nets and their neighbours stopped the router in its third
+# pass with DRT-1231 on pins of untouched flops, three times on the lane.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
 }
-puts "closure: $added cells added, $resized resized, [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
+puts "closure: $cleared nets to route again"
 
-# Detailed route of the touched nets, then fill again
+# Detailed route, then fill again
 set_thread_count $threads
 detailed_route -output_drc $report_dir/closure_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $fill_masters
