@@ -77,10 +77,14 @@ foreach set_index {0 1 2} {
   set column_x($set_index,1) $x
   set x [expr {$x + $bank_width}]
 }
+# The two banks of a column stand 0.288 um apart. Abutted, the upper bank's first read-data
+# pin lay 48 nm above the lower bank's edge, and its wire broke M4 spacing to the lower
+# bank in all six columns. The gap is six M4 tracks, so the pins stay on the track grid.
+set bank_gap 0.288
 foreach bank $banks index [lsearch -all $banks *] {
   set set_index [expr {$index / 4}]
   set column [expr {($index % 4) / 2}]
-  set level_y [expr {$memory_y + ($index % 2) * $bank_height}]
+  set level_y [expr {$memory_y - $bank_gap / 2 + ($index % 2) * ($bank_height + $bank_gap)}]
   place_macro -macro_name [$bank getName] -location [list $column_x($set_index,$column) $level_y] \
     -orientation [expr {$column == 0 ? "MY" : "R0"}]
 }

@@ -17,6 +17,25 @@ read_db $build_dir/closure.odb
 read_platform_libs SS $partition_libs
 set_platform_rc
 
+# A net that shares its name with an instance is renamed. The tree and closure stages give
+# a buffer and its output net one name, which insert_buffer can number alike, and Verilog
+# keeps instances and nets in one name space.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set suffix 0
+  while {[$block findNet ${name}_net$suffix] ne "NULL"} {
+    incr suffix
+  }
+  $net rename ${name}_net$suffix
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # Database and DEF go first, since extraction drops the router's patches
 write_verilog $build_dir/final.v
 write_def $build_dir/final.def
@@ -33,7 +52,6 @@ if {$level ne "chest"} {
 }
 
 # Cell and wire counts
-set block [ord::get_db_block]
 set cells 0
 set physical 0
 foreach inst [$block getInsts] {
