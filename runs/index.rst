@@ -187,3 +187,14 @@ overflow at placement. Area is standard-cell area, taps included.
      - \- / 6 router, DRC and LVS pass / \-
      - \- / 5,140 (``signoff``) / \-
      - r13_closure_and_top.rst
+   * - r14
+     - f193d7b, 806a5b6
+     - lane / denoiser / chest
+     - closure with full reroute, GDS, full ``signoff`` on all three (denoiser from its own folder)
+     - +0.1 / +19.2 / -44.6 (SS)
+     - 0 / 0 / -772.9
+     - +9.3 / +4.9 / -57.5 (FF)
+     - 0 / 0 / 0
+     - 0 / 0 / 0 router, DRC and LVS pass
+     - 6,712 / \- / \-
+     - r14_closure_reroute.rst

@@ -14,15 +14,14 @@ The routed lane (run r10, M2 blue, M3 red, M4 green, M5 orange): the capture mem
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory on the east edge.
 
-**The design is not signed off.** Both partitions are routed to GDS with scan, their
-clock trees and a closure stage, and have had full `signoff` runs (r12, r13). The
-denoiser passes everything but its clock-pin slew (one pin), six router violations at
-a memory pin and the `rtl` check. The lane misses hold, port skew and clock slew in its
-last full run (r12); its closure run (r13) stops in detailed routing with DRT-1231,
-whose cause is not yet found. The top is
-placed, its clock trunk built and globally routed with no overflow; its detailed
-route, sign-off, flat timing and scan shift are not done. The RTL is frozen at
-eaa1752. Figures are from commits c206758 to 909842e and the runs that the table names.
+**The design is not signed off.** Every level is routed to GDS with no router
+violation and has had a full `signoff` run in r14. The lane is `SIGNOFF OPEN` (26
+passed; port skew 70.7 ps and one clock pin at 68 ps, and the `rtl` check). The
+denoiser with its banks set apart passes all but the `rtl` check (run from its own
+folder). The top fails: the partitions' `scan_en` pins are undriven in its netlist,
+setup misses by 79 ps at the egress, port skew is 127 ps, and the drop with the bump
+sources is 18.9%. The RTL is frozen at eaa1752. Figures are from commits f193d7b and
+806a5b6 and the runs that the table names.
 
 ## Targets and results
 
@@ -31,11 +30,11 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS, 5% OCV | setup +4.6 ps (routed, extracted) | r12, `signoff` slack |
-| hold, lane | 8 ps uncertainty, SS and FF | -60.8 ps at FF (66 endpoints) | r12, `signoff` slack |
-| core clock, denoiser | 941 ps | setup +26.9 ps | r13, `signoff` slack |
-| hold, denoiser | 8 ps uncertainty, SS and FF | +8.9 ps at FF | r13, `signoff` slack |
-| core clock, top | 941 ps | -113.1 ps at global route, hold left to closure | r13, own timing |
+| core clock, lane | 941 ps at SS, 5% OCV | setup +0.1 ps | r14, `signoff` slack |
+| hold, lane | 8 ps uncertainty, SS and FF | +9.3 ps at FF | r14, `signoff` slack |
+| core clock, denoiser | 941 ps | setup +19.2 ps | r14 (banks apart), `signoff` slack |
+| hold, denoiser | 8 ps uncertainty, SS and FF | +4.9 ps at FF | r14 (banks apart), `signoff` slack |
+| core clock, top | 941 ps | setup -79.0 ps at SS, hold -57.5 ps at FF; flat -482.1 ps / -235.9 ps | r14, `signoff` slack; flat timing script |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
@@ -44,12 +43,12 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | denoiser size | 21,000 cells planned | 34,287 logic cells, 39,258 placed | r13, `signoff` |
 | top size | 10,000 cells planned | 6,702 logic cells | synthesis, r01 |
 | utilization | lane 45%, denoiser 47% | 46.7%, 41.7% of free rows at placement; 63.2%, 54.1% with macros (`signoff`) | floorplan check; r12, r13 |
-| router, DRC and LVS | none beyond a stock block's | DRC and LVS pass on both; router 2 (lane, r12), 6 (denoiser, r13) | `signoff` |
+| router, DRC and LVS | none beyond a stock block's | router 0, DRC and LVS pass on all three | r14, `signoff` |
 | SLVT share | at most 28% | 0% (lane, placement) | floorplan check |
 | outline | strip of about 6:1 | 1040.58 x 138.78 um (7.5:1) as placed; 1048.6 x 138.8 um at the target utilizations | r13, specification; open, DR-19 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.19%, denoiser 0.26% (estimates); top not measured with bump sources | r12, r13; open, DR-10 |
-| port skew | 5% of the period (47.1 ps) | lane 104.3 ps, denoiser 21.6 ps | r12, r13, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 196.9 ps (111 pins), denoiser 86.2 ps (1 pin) | r12, r13, `signoff` clocks |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.19%, denoiser 0.26% (estimates); top 18.87% on VSS with the bump sources | r14; open, DR-10 |
+| port skew | 5% of the period (47.1 ps) | lane 70.7 ps, denoiser pass, top 127.1 ps | r14, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 68.1 ps (1 pin), denoiser pass | r14, `signoff` clocks |
 | power | \- | lane 54.8 mW, denoiser 80.3 mW (estimates, memory powers of the limits) | r12, r13, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
 | mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants (bench and mutants only for the lane and top, after the new tests) |
@@ -68,7 +67,7 @@ scripts' ASAP7 platform (`FLOW_HOME`), and the sign-off command `signoff`. Only
 | `make synth LEVEL=lane` | synthesis of one level (`lane`, `denoiser`, `chest`) |
 | `make place LEVEL=lane` | floorplan, scan swap, placement and stitching |
 | `make route LEVEL=lane` | clock tree, global route with repair, detailed route |
-| `make closure LEVEL=lane` | hold repair and clock-buffer sizing on the extracted routed database, touched nets routed again |
+| `make closure LEVEL=lane` | clock-driver sizing, port-register clock moves, slew, setup and hold repair on the extracted routed database, then the whole level routed again |
 | `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS, from the closure database |
 | `make signoff` | every level to GDS, `signoff` on each, and the project's own scripts (hours) |
 | `make bump-sources` | the top's bump feed points for the drop analysis |
@@ -134,19 +133,18 @@ Closed:
   equivalence).
 
 Open (each with its figure in signoff/pending):
-- Lane: hold at FF, port skew and clock-pin slew from leaf nets round the east
-  memories in r12; the fixes (leaf buffers at their registers, the closure stage) are
-  in r13, whose closure stage stops in detailed routing (DRT-1231 on a pin of an
-  untouched flop, in three runs with different rerouting and padding), so `make`
-  does not yet complete the lane. The `rtl` check, whose unmatched registers are
-  arrays that synthesis renamed.
-- Denoiser: one clock pin at 86 ps, six router violations at one pin of six banks,
-  and the `rtl` check.
-- Top: detailed routing, closure, GDS and `signoff`, the drop analysis with the 40 um
-  bump sources (DR-10), flat timing across the levels and the top's scan shift.
-- The outline (DR-19), the rounding change's netlist equivalence (DR-5), and the
-  denoiser's utilization at placement (41.7% against the check's floor of 42%).
-- Stage fingerprints: both partitions' global route ran with the global_route.tcl of
-  fb7f6df, which differs from this commit's only in the top's branch, and the
-  denoiser's closure with the first closure script, which rerouted only the nets of
-  new and resized cells. make therefore runs those stages again.
+- Top: undriven partition `scan_en` pins in the routed netlist (structure, equivalence,
+  gate-level bench and scan shift fail from it), setup at the egress and port skew
+  after the closure took out whole delay-buffer chains (a fault of the closure
+  script), reset buffer slew, partition reset crossings to list, the drop with the
+  bump sources (18.87%, DR-10), and flat timing (-482 ps inside the lanes, not yet
+  diagnosed).
+- Lane: port skew (four registers of the estimate control) and one clock pin at
+  68 ps; setup margin 0.1 ps. The `rtl` check of both partitions, whose unmatched
+  registers are arrays that synthesis renamed.
+- Denoiser: the build of record with the committed floorplan is r14 in its own
+  folder; the top was built and signed off with the r13 denoiser, so `make` runs the
+  denoiser again. Its utilization at placement (41.7% against the floor of 42%).
+- The tree stage still pads port registers towards the latest one instead of the
+  all-register mean; the closure corrects this afterwards.
+- The outline (DR-19) and the rounding change's netlist equivalence (DR-5).
