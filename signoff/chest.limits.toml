@@ -63,3 +63,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_resource_cycles"   # FIGURE resource_cycles from the sustained workload
 max = 16500
+
+[[goal]]
+figure = "die_area_um2"        # the strip at about 6:1 with the partitions at their utilizations, 12 um channels and the top's bands, plus 5%
+max = 137000

@@ -30,3 +30,7 @@ name = ["ring_clk"]
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+[[goal]]
+figure = "die_area_um2"        # the outline at 47% utilization of the rows left beside the banks and their halos, plus 5%
+max = 17900

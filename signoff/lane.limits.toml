@@ -30,3 +30,7 @@ name = ["ring_clk"]
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+[[goal]]
+figure = "die_area_um2"        # the outline at 45% utilization of the rows left beside the macros and their halos, plus 5%
+max = 23600
