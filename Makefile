@@ -43,7 +43,7 @@ synth:
 # Placement stages
 # Each reads the previous stage's database and writes its own. The top also reads the
 # partitions' abstracts and timing models.
-STAGE_HELPERS = flow/lib/platform.tcl flow/lib/scan.tcl
+STAGE_HELPERS = flow/lib/platform.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(wildcard flow/$(LEVEL)/spares.tcl)
 PARTITIONS = $(if $(filter chest,$(LEVEL)),lane denoiser)
 openroad_stage = $(STAGE) -s $(BUILD_DIR)/$(1).stamp -l $(BUILD_DIR)/$(1).log -o $(BUILD_DIR)/$(1).odb \
   $(addprefix -i ,flow/lib/$(1).tcl $(wildcard flow/$(LEVEL)/$(1).tcl) $(STAGE_HELPERS) $(SDC) $(2)) \

@@ -12,38 +12,39 @@ Strip and partitions
 
 The five partitions stand in one row, west to east: lane 0, lane 1, the denoiser,
 lane 2 and lane 3. Lanes 2 and 3 are placed mirrored about the vertical axis (MY), so
-every lane's estimate bus leaves from the edge that faces the denoiser. Partitions are
-104 um tall, with 12 um channels between them. A north band of 16 rows holds the
-ingress skid buffers, each above its lane, and a south band of 32 rows holds the ring
-hops, the ring controller at the west end and, under the denoiser, the switch, the
-return path and the egress formatter.
+every lane's estimate bus leaves from the edge that faces the denoiser. All five are
+130.14 um tall (480 rows of core and a row of margin at each edge), with 12 um channels
+between them. A north band of 16 rows holds the ingress skid buffers, each above its
+lane, and a south band of 40 rows holds the reset spines, the ring hops, the ring
+controller at the west end and, under the denoiser, the switch, the return path and
+the egress formatter.
 
-The first-cut sizes assumed 0.12 um2 per cell and the planned cell counts (lane
-140 x 104 um, denoiser 104 x 104 um, strip 714 x 119 um). The first synthesis gave
-about twice the planned counts, and the floorplan scripts now size each partition
-from its own netlist. The lane is 385 rows tall (84 um of memory and two 10 um bands,
-103.95 um of core). The denoiser is 441 rows tall (two 42 um banks and two 17.5 um
-bands), because no horizontal layer of a partition crosses a bank, so every net between
-the outer bank sets and the butterfly runs through its bands, and at 10 um they did not
-route. The width of each follows from the free rows that its cells need at the target
-utilization::
+The common height comes from the strip's aspect ratio. The partitions' areas are fixed
+by their cell areas at the target utilizations, so a taller row makes a shorter strip.
+With the lane at about 23,300 um2 and the denoiser at about 16,500 um2, the strip is
+about 4 x 180 + 127 + 4 x 12 = 895 um long. The top's bands and halos add about 21 um to
+the partition height, so a partition height of 130 um gives a strip of about 151 um and
+5.9:1. At 104 um (run r14 and earlier) the strip was 7.5:1.
 
-   free rows = (cell area + tap area) / target
-   width     = free rows / 103.95 um + (macro and halo width in a memory row) x 325.9 / 385
+The width of each partition follows from the free rows that its cells need at the
+target utilization. Utilization counts at the routed stage, so the cell area is the
+synthesized one grown by what scan, the clock tree, the hold buffers at the memories
+and the last repairs added in run r14 (13% in the lane, 8% in the denoiser)::
 
-=========  ============  ======================  ================
-level      cells         cell and tap area       die
-=========  ============  ======================  ================
-lane       46,682        5,959 um2 at 45%        210.4 x 104.5 um
-denoiser   37,013        4,769 um2 at 47%        146.4 x 119.6 um
-chest      top logic     48 band rows, 12 um     1042.7 x 123.7 um
-           only          channels
-=========  ============  ======================  ================
+   free rows = (routed cell area + tap area) / target
+   width     = (free rows + blocked width x memory rows height) / core height
 
-The lane's count is that of the retimed lane of this commit, after placement. The
-strip is therefore about 8.4:1 instead of about 6:1. Taller partitions (about 130 um)
-would bring it back to 6:1 with the same areas, and that change waits for its own
-review (review row DR-19).
+=========  =================  ======================  ==================  =========
+level      synthesized cells  routed cell area        die                 target
+=========  =================  ======================  ==================  =========
+lane       46,721             about 6,577 um2         179.712 x 130.14 um 46%
+denoiser   36,983             about 5,005 um2         127.008 x 130.14 um 47%
+chest      top logic only     40 + 16 band rows       896.7 x 151.5 um    \-
+=========  =================  ======================  ==================  =========
+
+The lane is sized at 46% rather than 45%, since 45% would take it past its outline goal
+of 23,600 um2 (182 um wide). 46% lies inside the 1.5 points that the floorplan check
+allows around the target. The cell counts are those of the synthesis at this commit.
 
 Utilization
 -----------
@@ -59,18 +60,25 @@ cells at 45% (about 20,400 cells at 0.12 um2).
 Lane
 ----
 
-In its own orientation the lane has the five 256x128 macros standing upright (84 um).
-The capture memories of symbols 0 and 1 are at the west end, mirrored so that their
-pins face east, and those of symbols 2 and 3 face west. The central datapath lies
-between symbols 1 and 2 and holds the three complex multipliers, the averaging and the
-correlation accumulators. The estimate memory stands at the east end with its pins
-facing the estimate port group at the east edge. Each outer macro's port group (write
-packer, read register and RE select) sits in a 6 um channel next to its pins, so only
-32-bit RE buses run to the centre.
+In its own orientation the lane has the five 256x128 macros standing upright (84 um)
+between two bands of 22.8 um. The capture memories of symbols 0 and 1 are at the west
+end, mirrored so that their pins face east, and those of symbols 2 and 3 face west. The
+central datapath lies between symbols 1 and 2 and holds the three complex multipliers,
+the averaging and the correlation accumulators. The estimate memory stands at the east
+end with its pins facing the estimate port group at the east edge. Each outer memory's
+port group (write packer, read register and RE select) sits in a 6 um channel next to
+its pins, so only 32-bit RE buses run to the centre.
 
-The 10 um bands above and below the macros carry capture and the ingress port on the
-north, the ring node, scan and control on the south, and the CORDIC, phase update and
-sine tables. The central region must stay at or under 50% density after synthesis.
+The datapath's column spans the memories and the inner two thirds of each band, 114.4
+um in all, and must hold the datapath at or under 50% density after synthesis. At this
+commit the datapath is 3,985 um2 of synthesized cells in a column 76.6 um wide, which is
+48% of the column's rows. The column's width is what the lane's utilization leaves
+after the memories and channels, and the lane widens only if the datapath needs more.
+The outer thirds of the bands and the bands beside the column keep the CORDIC and phase
+update, the sine tables, capture and the ingress port (north), and the ring node, scan
+and control (south). The CORDIC has a box of its own under the column, but like every
+box it is only a guide, and in run r15 the placer put the CORDIC in the north band
+instead, next to the phase registers that it updates.
 
 The regions are guides, not fences. Exclusive fences left the placer an empty ring
 inside the denoiser's strip and overflowed global routing in both partitions (run
@@ -86,9 +94,41 @@ Denoiser
 The twelve 256x32 banks stand upright in six columns of two, one bank set to each pair
 of columns, with their pins facing a logic strip between the pair. The butterfly and
 twiddle multipliers sit in the middle strip, which is sized from its own cell count
-like the lane's centre. Control, windowing and unload go to the bands above and below
-the banks. The estimate input, return output and ring pins are on the south edge and
-the clock pin at the middle of the north edge.
+like the lane's centre: it spans the banks and the inner two thirds of each 22.8 um
+band, and holds the butterfly (3,209 um2 of synthesized cells) at 49% in a strip 60.8
+um wide. The two banks of a column stand 0.288 um apart, six M4 tracks, because the
+upper bank's first read-data pin broke M4 spacing to the bank below when they abutted.
+Control, windowing and unload go to the bands above and below the banks. The estimate
+input, return output and ring pins are on the south edge and the clock pin at the
+middle of the north edge.
+
+Spare cells
+-----------
+
+Both late changes are placed from spare cells where they can be, so each level carries
+clusters of tied-off gates and scan flops beside the logic that a change will touch.
+They are added after global placement and scan stitching, legalized with the rest and
+then fixed. Every input is tied low through a tie cell per 16 spares, and the outputs
+stay open. The gates and ties are dont_touch, so no repair removes or resizes them. The
+flops are not, because a dont_touch flop stops the clock tree builder. They take the
+core clock like any register, so they already sit on a clock leaf, and they stay off
+the scan chains until a change uses them.
+
+=========  ===========  =====================================  ======  =====  =====
+level      cluster      placed around                          gates   flops  ties
+=========  ===========  =====================================  ======  =====  =====
+lane       rounding     the ``zr`` registers (rounding point)  98      0      7
+lane       compare      the phase registers ``theta``          50      4      4
+lane       register     the ring node ``u_settings/u_node``    30      10     3
+denoiser   general      the butterfly datapath                 30      4      3
+chest      general      the egress formatter                   30      4      3
+=========  ===========  =====================================  ======  =====  =====
+
+The rounding cluster follows the mix of the rounding point mapped on its own (135
+cells, mostly AND4, AO21, XOR and XNOR), less the cells that an increment of a 17-bit
+value shares. The compare and register clusters follow a first mapping of the
+convergence flag: four 8-bit comparisons against the threshold, a sticky flag, the
+8-bit threshold register and the read select. flow/lib/spares.tcl lists each mix.
 
 Layers and power
 ================

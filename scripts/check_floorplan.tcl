@@ -30,28 +30,28 @@ proc area_of {inst} {
   return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
 }
 
-# Level rules. Utilization is in percent of the rows left after macros and halos. The
-# floor allows the lane to widen from 140 to 146 um for its datapath, which adds 624 um2
-# to about 5,400 um2 of free rows (45% becomes 40.3%), so targets may fall 5 points. The
-# ceiling allows 1 point for the width's snapping and the tap estimate at the floorplan,
-# and 10% more cell area after placement for repair and timing-driven buffering.
+# Level rules. Utilization is in percent of the rows left after macros and halos, and its
+# target holds at the routed stage within 1.5 points. Placement still lacks the clock
+# tree, the hold buffers at the memories and the final repair (8 to 13% of cell area in
+# run r14), and the floorplan also lacks scan and the placement repair, so the earlier
+# stages may lie lower. Partitions share one height. The strip's aspect ratio is about 6:1.
 set rules {
   lane {
-    utilization 45 max_layer M5 max_supply_layer M5 halo 2.0
-    guides {datapath 50 port_0 70 port_3 70 port_estimate 70}
+    utilization 45 max_layer M5 max_supply_layer M5 halo 2.0 height 130.14 aspect {}
+    guides {datapath 50 port_0 70 port_3 70 port_estimate 70 cordic 70}
     sides {clk north in_* north est_* east ring_* south scan_* south *rst_n south
       ring_clk south test_mode south}
     centred {clk}
   }
   denoiser {
-    utilization 47 max_layer M5 max_supply_layer M5 halo 2.0
+    utilization 47 max_layer M5 max_supply_layer M5 halo 2.0 height 130.14 aspect {}
     guides {butterfly 50}
     sides {clk north est_* south ret_* south ring_* south scan_* south *rst_n south
       ring_clk south test_mode south}
     centred {clk}
   }
   chest {
-    utilization {} max_layer M7 max_supply_layer M9 halo 2.0
+    utilization {} max_layer M7 max_supply_layer M9 halo 2.0 height {} aspect {5.5 6.5}
     guides {}
     sides {clk north rst_n north ing* north eg_* south ring_* west scan_* west
       ring_rst_n west test_mode west}
@@ -79,29 +79,60 @@ foreach inst [$block getInsts] {
   }
 }
 set stage [expr {$placed > 0 ? "placed" : "floorplan"}]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set stage routed
+    break
+  }
+}
 puts "level $level, $stage database $db_path: [llength $cells] cells, [llength $macros] macros"
 
-# Utilization
+# Outline
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+set message [format "die %.3f x %.3f um, %.0f um2, aspect ratio %.2f:1" $die_width $die_height \
+  [expr {$die_width * $die_height}] $aspect]
+set height [dict get $rule height]
+set aspect_range [dict get $rule aspect]
+if {$height ne {} && abs($die_height - $height) > 0.001} {
+  fail outline "$message, height not the partitions' $height um"
+} elseif {$aspect_range ne {} && ($aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1])} {
+  fail outline "$message, outside [lindex $aspect_range 0]:1 to [lindex $aspect_range 1]:1"
+} else {
+  pass outline $message
+}
+
+# Utilization, over the free rows and, as signoff counts it, with the macros over the core
 set cell_area 0.0
 foreach inst $cells {
   set cell_area [expr {$cell_area + [area_of $inst]}]
+}
+set macro_area 0.0
+foreach inst $macros {
+  set macro_area [expr {$macro_area + [area_of $inst]}]
 }
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
 }
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set with_macros [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [dict get $rule utilization]
-if {$target eq {}} {
-  skip utilization "the top has no utilization target"
-} elseif {$row_area == 0} {
+if {$row_area == 0} {
   fail utilization "the database has no rows"
+} elseif {$target eq {}} {
+  pass utilization [format "%.1f%% of %.1f um2 of free rows, %.1f%% with macros of the core (no target at the top)" \
+    [expr {100.0 * $cell_area / $row_area}] $row_area $with_macros]
 } else {
   set utilization [expr {100.0 * $cell_area / $row_area}]
-  set floor [expr {$target - 5.0}]
-  set ceiling [expr {$stage eq "placed" ? $target * 1.10 + 1.0 : $target + 1.0}]
-  set message [format "%.1f%% of %.1f um2 of free rows, allowed %.1f to %.1f%%" $utilization \
-    $row_area $floor $ceiling]
+  set floor [expr {$target - [dict get {routed 1.5 placed 6.0 floorplan 9.0} $stage]}]
+  set ceiling [expr {$target + 1.5}]
+  set message [format "%.1f%% of %.1f um2 of free rows at the %s stage, allowed %.1f to %.1f%%; %.1f%% with macros of the core" \
+    $utilization $row_area $stage $floor $ceiling $with_macros]
   if {$utilization < $floor || $utilization > $ceiling} {
     fail utilization $message
   } else {
@@ -525,10 +556,18 @@ proc chain_step {net chain depth} {
 
 # Scan chains, once the flow has inserted them
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
+}
+if {$spare_flops > 0} {
+  puts "$spare_flops spare flops stay off the chains until a change uses them"
 }
 if {$scan_flops == 0} {
   skip scan "the netlist has no scan flops yet, so there are no chains to trace"

@@ -1,22 +1,23 @@
 #!/usr/bin/env bash
-# Flat timing of chest in both modes at SS and FF, against each level's own figures
+# Flat timing of chest in both modes at SS and FF, against each level's own sign-off figures
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-inputs=build
+inputs=build/signoff
 out=build/flat_timing
 bad_spef=0
-jobs=${FLAT_JOBS:-4}
+jobs=${FLAT_JOBS:-3}
 time_limit=${FLAT_TIME_LIMIT:-3600}
 while [ $# -gt 0 ]; do
     case "$1" in
         --inputs) inputs=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --bad-spef) bad_spef=1; shift ;;
-        *) echo "usage: flat_timing.sh [--inputs DIR] [--out DIR] [--bad-spef]" >&2; exit 2 ;;
+        *) echo "usage: flat_timing.sh [--inputs SIGNOFF_DIR] [--out DIR] [--bad-spef]" >&2; exit 2 ;;
     esac
 done
 levels="lane denoiser chest"
+corners="SS FF"
 sessions="func:SS func:FF shift:SS shift:FF"
 
 fail() {
@@ -25,9 +26,14 @@ fail() {
 }
 
 # Inputs
+# Each level's sign-off folder gives its netlist, parasitics by corner and own timing.
 missing=0
 for level in $levels; do
-    for file in final.v final.spef reports/final_timing.txt; do
+    files="report.json layout/final.v"
+    for corner in $corners; do
+        files="$files parasitics/$corner.spef timing/func/$corner/sta.tsv timing/shift/$corner/sta.tsv"
+    done
+    for file in $files; do
         if [ ! -s "$inputs/$level/$file" ]; then
             echo "flat_timing: missing $inputs/$level/$file" >&2
             missing=1
@@ -36,6 +42,25 @@ for level in $levels; do
 done
 [ $missing = 0 ] || exit 1
 command -v sta > /dev/null || fail "no sta on PATH"
+[ -d "${FLOW_HOME:-}/platforms/asap7/lib/NLDM" ] || fail "FLOW_HOME has no ASAP7 platform"
+
+# Same layouts
+# The top is built against the partitions' views, so a partition's sign-off run only counts
+# when it read the same GDS as the top's run.
+python3 - "$inputs" <<'EOF' || exit 1
+import json, sys
+inputs = sys.argv[1]
+reports = {level: json.load(open(f"{inputs}/{level}/report.json")) for level in ("lane", "denoiser", "chest")}
+top = reports["chest"]["inputs"]
+failed = False
+for level in ("lane", "denoiser"):
+    gds = f"build/{level}/final.gds"
+    own = reports[level]["inputs"].get(gds)
+    if own is None or top.get(gds) != own:
+        print(f"flat_timing: {inputs}/{level} was signed off on another {gds} than the top", file=sys.stderr)
+        failed = True
+sys.exit(failed)
+EOF
 
 # Bad input
 # The lane's SPEF is cut after half of its nets, at a net boundary so that it still parses.
@@ -44,28 +69,50 @@ if [ $bad_spef = 1 ]; then
     bad=$out/bad_spef
     rm -rf "$bad"
     for level in $levels; do
-        mkdir -p "$bad/$level/reports"
-        ln -s "$(realpath "$inputs/$level/final.v")" "$bad/$level/final.v"
-        ln -s "$(realpath "$inputs/$level/final.spef")" "$bad/$level/final.spef"
-        ln -s "$(realpath "$inputs/$level/reports/final_timing.txt")" "$bad/$level/reports/final_timing.txt"
+        mkdir -p "$bad/$level/parasitics"
+        for item in report.json layout timing; do
+            ln -s "$(realpath "$inputs/$level/$item")" "$bad/$level/$item"
+        done
+        for corner in $corners; do
+            ln -s "$(realpath "$inputs/$level/parasitics/$corner.spef")" "$bad/$level/parasitics/$corner.spef"
+        done
     done
-    rm "$bad/lane/final.spef"
-    nets=$(grep -c '^\*D_NET' "$inputs/lane/final.spef")
-    awk -v keep=$((nets / 2)) '/^\*D_NET/ { if (++count > keep) exit } { print }' \
-        "$inputs/lane/final.spef" > "$bad/lane/final.spef"
-    echo "flat_timing: bad input, $bad/lane/final.spef keeps $((nets / 2)) of $nets nets"
+    for corner in $corners; do
+        spef=$inputs/lane/parasitics/$corner.spef
+        rm "$bad/lane/parasitics/$corner.spef"
+        nets=$(grep -c '^\*D_NET' "$spef")
+        awk -v keep=$((nets / 2)) '/^\*D_NET/ { if (++count > keep) exit } { print }' \
+            "$spef" > "$bad/lane/parasitics/$corner.spef"
+    done
+    echo "flat_timing: bad input, $bad/lane/parasitics keeps half of each corner's nets"
     inputs=$bad
     out=$bad
 fi
 mkdir -p "$out"
+
+# Clock-gate views
+# Run-time copies of the kit's sequential libraries without the condition on the clock
+# gates' CLK to GCLK arc, as the sign-off runs read them. With the condition, OpenSTA passes
+# no rising edge through a gate whose SE is held at 1, and shift mode loses the gated registers.
+liberty=$out/liberty
+mkdir -p "$liberty"
+for corner in $corners; do
+    for vt in LVT RVT SLVT; do
+        name=asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        awk '!(/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/) { print }
+             { previous = $0 }' "$FLOW_HOME/platforms/asap7/lib/NLDM/$name" > "$liberty/$name"
+        removed=$(( $(wc -l < "$FLOW_HOME/platforms/asap7/lib/NLDM/$name") - $(wc -l < "$liberty/$name") ))
+        [ $removed = 10 ] || fail "$liberty/$name lost $removed lines, not the 10 clock-gate conditions"
+    done
+done
 
 # Sessions
 # One corner a session, because with several corners loaded the clock latencies mix.
 run_session() {
     local mode=${1%:*} corner=${1#*:}
     local name=$out/${mode}_$corner
-    rm -f "$name.txt" "$name.status"
-    SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_INPUTS=$inputs FLAT_RESULTS=$name.txt \
+    rm -f "$name.txt" "$name.status" "$name.paths"
+    SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_INPUTS=$inputs FLAT_LIBERTY=$liberty FLAT_RESULTS=$name.txt \
         timeout "$time_limit" sta -no_splash -exit scripts/flat_timing.tcl > "$name.log" 2>&1
     echo $? > "$name.status"
 }
@@ -95,7 +142,8 @@ for session in $sessions; do
         echo "flat_timing: $session failed (exit $status), see $name.log:" >&2
         grep -m 3 '^Error' "$name.log" >&2
         failed=1
-    elif [ "$(tail -1 "$name.txt" 2> /dev/null)" != done ] || ! grep -q '^annotation ' "$name.txt"; then
+    elif [ "$(tail -1 "$name.txt" 2> /dev/null)" != done ] || ! grep -q '^annotation ' "$name.txt" \
+        || [ "$(grep -c '^partition ' "$name.txt")" != 5 ] || [ "$(grep -c '^reference ' "$name.txt")" != 2 ]; then
         echo "flat_timing: $session wrote no complete results, see $name.log" >&2
         failed=1
     fi
@@ -103,22 +151,30 @@ done
 [ $failed = 0 ] || exit 1
 
 # Own figures
+# Worst setup and hold of each level's sign-off session, and the setup TNS over its endpoints
+own=$out/own_figures.txt
 for level in $levels; do
     for session in $sessions; do
-        awk -v mode=${session%:*} -v corner=${session#*:} '
-            $1 == mode && $2 == corner && NF == 5 && $3 $4 $5 ~ /^[-0-9.eE+]+$/ { found = 1 }
-            END { exit !found }' "$inputs/$level/reports/final_timing.txt" \
-            || fail "$inputs/$level/reports/final_timing.txt has no line for $session"
+        awk -v level=$level -v mode=${session%:*} -v corner=${session#*:} -F '\t' '
+            $1 == "slack" && $2 == "max" { if (!($6 in worst) || $5 < worst[$6]) worst[$6] = $5 }
+            $1 == "worst" { figure[$2] = $3 }
+            END {
+                if (!("max" in figure) || !("min" in figure)) exit 1
+                for (end in worst) if (worst[end] < 0) total += worst[end]
+                printf "%s %s %s %.1f %.1f %.1f\n", level, mode, corner, figure["max"] * 1000, total * 1000, figure["min"] * 1000
+            }' "$inputs/$level/timing/${session%:*}/${session#*:}/sta.tsv" \
+            || fail "$inputs/$level/timing/${session%:*}/${session#*:}/sta.tsv has no worst slack"
     done
-done
+done > "$own"
 
 # Table
 table=$out/flat_timing.txt
 {
-    echo "Flat timing of chest by scripts/flat_timing.sh, from $inputs/{lane,denoiser,chest}/final.v and final.spef"
+    echo "Flat timing of chest by scripts/flat_timing.sh, from $inputs/{lane,denoiser,chest}: layout/final.v and"
+    echo "parasitics/CORNER.spef, with chest.sdc and each partition's own exceptions and case analysis"
     echo "Times in ps. The memories have a typical view only, so every figure is an estimate."
-    echo "Own figures are each level's reports/final_timing.txt. The difference is flat minus own, so a negative"
-    echo "difference is a loss in the flat run. The last column names the figures that are negative."
+    echo "Own figures are each level's sign-off session (timing/MODE/CORNER/sta.tsv). The difference is flat minus"
+    echo "own, so a negative difference is a loss in the flat run. The last column names the figures that are negative."
     echo
     echo "Parasitics"
     printf '%-6s %-6s %10s %10s %10s %12s %8s\n' mode corner total complete boundary unannotated partial
@@ -126,6 +182,25 @@ table=$out/flat_timing.txt
         awk -v mode=${session%:*} -v corner=${session#*:} '$1 == "annotation" {
             printf "%-6s %-6s %10s %10s %10s %12s %8s\n", mode, corner, $3, $2, $6, $4, $5 }' \
             "$out/${session%:*}_${session#*:}.txt"
+    done
+    echo
+    echo "Partition constraints read for each copy"
+    printf '%-6s %-6s %-11s %-9s %10s %6s %8s\n' mode corner instance level exceptions case derates
+    for session in $sessions; do
+        awk -v mode=${session%:*} -v corner=${session#*:} '$1 == "partition" {
+            printf "%-6s %-6s %-11s %-9s %10s %6s %8s\n", mode, corner, $2, $3, $4, $5, $6 }' \
+            "$out/${session%:*}_${session#*:}.txt"
+    done
+    echo
+    echo "Port budget reference (register nearest the mean arrival of the top's own registers)"
+    printf '%-6s %-6s %-9s %-50s %s\n' mode corner clock flat same_as_signoff
+    for session in $sessions; do
+        mode=${session%:*}
+        corner=${session#*:}
+        awk -v mode=$mode -v corner=$corner '
+            FILENAME != results { if ($1 == "nearest") { split($2, parts, ","); own[parts[1]] = substr($2, length(parts[1]) + 2) } next }
+            $1 == "reference" { printf "%-6s %-6s %-9s %-50s %s\n", mode, corner, $2, $3, own[$2] == $3 ? "yes" : "no, " own[$2] }
+        ' results="$out/${mode}_$corner.txt" FS='[ \t]' "$inputs/chest/timing/$mode/$corner/sta.tsv" "$out/${mode}_$corner.txt"
     done
     echo
     echo "Slack"
@@ -136,8 +211,7 @@ table=$out/flat_timing.txt
         corner=${session#*:}
         awk -v mode=$mode -v corner=$corner '
             FILENAME != results {
-                count = split(FILENAME, parts, "/")
-                if ($1 == mode && $2 == corner) own[parts[count - 2]] = $3 " " $4 " " $5
+                if ($2 == mode && $3 == corner) own[$1] = $4 " " $5 " " $6
                 next
             }
             $1 == "slack" {
@@ -156,9 +230,7 @@ table=$out/flat_timing.txt
                 printf "%-6s %-6s %-9s %-11s %9s %9s %11s %9s %9s %11s %9s %9s %11s %9s  %s\n", mode, corner, kind,
                     name == "all" ? "-" : name, $3, $4, $5, $6, mine[1], mine[2], mine[3], delta[1], delta[2], delta[3],
                     negative == "" ? "none" : negative
-            }' results="$out/${mode}_$corner.txt" \
-            "$inputs/lane/reports/final_timing.txt" "$inputs/denoiser/reports/final_timing.txt" \
-            "$inputs/chest/reports/final_timing.txt" "$out/${mode}_$corner.txt"
+            }' results="$out/${mode}_$corner.txt" "$own" "$out/${mode}_$corner.txt"
     done
     echo
     echo "Clock arrival at the registers (entry: at the partition's clock pin; inside: mean less entry)"
@@ -193,7 +265,17 @@ table=$out/flat_timing.txt
                 }
             }' "$out/${mode}_$corner.txt"
     done
+    echo
+    echo "Partition inputs that the top leaves undriven (held by the partitions' own case analysis above)"
+    undriven=$(for session in $sessions; do awk '$1 == "undriven" { print $2 }' "$out/${session%:*}_${session#*:}.txt"; done | sort -u)
+    echo "${undriven:-none}"
 } > "$table"
 
 grep -q '^func   SS     ' "$table" || fail "no figures in $table"
 cat "$table"
+
+# Design faults
+# An undriven partition input is a fault of the top's netlist, so the run fails once the table
+# is written, although the figures assume the pin held as in the partition's own run.
+undriven=$(for session in $sessions; do awk '$1 == "undriven" { print $2 }' "$out/${session%:*}_${session#*:}.txt"; done | sort -u | wc -l)
+[ "$undriven" = 0 ] || fail "$undriven partition inputs are undriven in the top's netlist"

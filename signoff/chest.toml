@@ -94,6 +94,13 @@ modes = ["func"]
 reason = "asynchronous resets, synchronized for assertion and release in each domain"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_lane*.rst_n", "u_lane*.ring_rst_n", "u_denoiser.rst_n", "u_denoiser.ring_rst_n"]
+modes = ["func"]
+reason = "raw resets into the partitions, which synchronize them in their own two-flop reset synchronizers (reset crossings of the partitions' runs), with the wire to the pins bounded by one period"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_node.held"]
 reason = "egress status held by the core while the request is up and copied by the ring side after the synchronized request"

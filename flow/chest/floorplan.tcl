@@ -2,8 +2,12 @@
 
 set halo 2.0
 set channel 12.0
+# The south band holds the switch, return path and egress formatter under the denoiser,
+# which in run r14 filled 40% of a 32-row band under a denoiser 146 um wide at placement.
+# Under the denoiser of 127 um it takes 40 rows for about the same density, and the
+# channels beside the denoiser take the rest. The north band holds only the skid buffers.
 set north_rows 16
-set south_rows 32
+set south_rows 40
 set margin_x 1.296
 set margin_y 1.08
 

@@ -1,10 +1,10 @@
 # Denoiser floorplan
 
 set halo 2.0
-# The bands above and below the banks carry every net between the outer bank sets and
-# the butterfly, since no horizontal layer of a partition crosses a bank. At 10 um they
-# overflowed at global route (1,478 with nothing held back), so they are 17.5 um.
-set band 17.5
+# Cell area grows from synthesis to the routed denoiser by scan, the clock tree, hold
+# buffers at the banks and repair (by 8% in run r14), and utilization counts at the routed
+# stage.
+set routed_growth 1.08
 set target_utilization 0.47
 set butterfly_density 0.50
 
@@ -18,10 +18,15 @@ set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set butterfly_cells [group_cells {u_datapath}]
 
-# Height: two banks stacked between two bands, with a row of margin
-set rows [expr {round((2 * $bank_height + 2 * $band) / $row_height)}]
+# Height: the partitions' common height, with two banks stacked between two bands. The
+# bands carry every net between the outer bank sets and the butterfly, since no horizontal
+# layer of a partition crosses a bank. At 10 um they overflowed at global route (1,478
+# with nothing held back), and at the common height they are about 22 um. A row of margin
+# keeps the outer rails inside the die.
+set rows $partition_rows
 set margin $row_height
 set height [expr {$rows * $row_height + 2 * $margin}]
+set band [expr {($rows * $row_height - 2 * $bank_height) / 2}]
 set memory_y [snap_down [expr {($height - 2 * $bank_height) / 2}] 0.048]
 
 # Each set's strip lies between its two columns, which face it with their pins. The outer
@@ -32,7 +37,7 @@ set side_strip [snap_up [expr {4.0 + 2 * $halo}] $site_width]
 # Width from the utilization target, as for the lane. The memory rows lose six columns
 # and six halos, since the outer columns stand on the core edges and neighbouring sets
 # stand back to back.
-set cells [cell_area [std_cells]]
+set cells [expr {$routed_growth * [cell_area [std_cells]]}]
 set fixed_width [expr {6 * $bank_width + 2 * $side_strip}]
 set blocked_width [expr {6 * $bank_width + 6 * $halo}]
 set memory_rows [expr {(2 * $bank_height + 2 * $halo) / $row_height}]
@@ -46,12 +51,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set width [expr {$free / ($rows * $row_height) + $memory_rows * $blocked_width / $rows}]
 }
 set middle_strip [expr {$width - $fixed_width}]
-puts [format "denoiser: cells %.1f um2, taps about %.1f um2, free area %.1f um2 at %.0f%%" \
+puts [format "denoiser: routed cells about %.1f um2, taps about %.1f um2, free area %.1f um2 at %.0f%%" \
   $cells $taps $free [expr {100 * $target_utilization}]]
 
-# The butterfly must fit the middle strip at its density, or the partition widens
+# The butterfly must fit the middle strip at its density, or the partition widens. The
+# strip spans the banks and the inner two thirds of each band.
 set butterfly_area [cell_area $butterfly_cells]
-set butterfly_needed [expr {$butterfly_area / ($butterfly_density * 2 * $bank_height) + 2 * $halo}]
+set strip_height [expr {2 * $bank_height + 4 * $band / 3}]
+set butterfly_needed [expr {$butterfly_area / ($butterfly_density * $strip_height) + 2 * $halo}]
 if {$butterfly_needed > $middle_strip} {
   puts [format "denoiser: butterfly needs %.2f um instead of %.2f um at %.0f%%" \
     $butterfly_needed $middle_strip [expr {100 * $butterfly_density}]]
@@ -59,8 +66,8 @@ if {$butterfly_needed > $middle_strip} {
 }
 set width [snap_up [expr {$fixed_width + $middle_strip}] 0.432]
 set middle_strip [expr {$width - $fixed_width}]
-puts [format "denoiser: %.3f x %.3f um, strips %.3f %.3f %.3f um" \
-  $width $height $side_strip $middle_strip $side_strip]
+puts [format "denoiser: %.3f x %.3f um, bands %.2f um, strips %.3f %.3f %.3f um" \
+  $width $height $band $side_strip $middle_strip $side_strip]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 0 $margin $width [expr {$height - $margin}]] -site $site_name
@@ -95,7 +102,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Butterfly guide in the middle strip, sized at the partition's utilization and centred,
 # so the rest of the strip joins the bands
 set guide_height [expr {$butterfly_area / ($target_utilization * ($strip_east(1) - $strip_west(1)))}]
-set guide_height [snap_up [expr {min(2 * $bank_height, $guide_height)}] $row_height]
+set guide_height [snap_up [expr {min($strip_height, $guide_height)}] $row_height]
 set guide_bottom [snap_down [expr {$memory_y + $bank_height - $guide_height / 2 - $margin}] \
   $row_height]
 set guide_bottom [expr {$guide_bottom + $margin}]

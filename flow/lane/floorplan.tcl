@@ -1,11 +1,13 @@
 # Lane floorplan
 
 set halo 2.0
-set band 10.0
-set target_utilization 0.45
+# Cell area grows from synthesis to the routed lane by scan, the clock tree, hold buffers at
+# the memories and repair (by 13% in run r14), and utilization counts at the routed stage.
+# 46% keeps the outline inside its goal, within the 1.5 points allowed around 45%.
+set routed_growth 1.13
+set target_utilization 0.46
 set datapath_density 0.50
 set port_density 0.50
-set widest_lane 146.0
 
 # Memories: symbols 0 to 3 in name order, then the estimate memory
 set memories [macros_of fakeram_256x128]
@@ -43,11 +45,12 @@ foreach memory [list [lindex $capture_memories 0] [lindex $capture_memories 3] $
   lappend port_cells [insts_under [list $prefix]]
 }
 
-# Height: the memories standing upright between two bands. A row of margin keeps the
-# outer rails inside the die.
-set rows [expr {round(($memory_height + 2 * $band) / $row_height)}]
+# Height: the partitions' common height, with the memories standing upright between two
+# bands of about 23 um. A row of margin keeps the outer rails inside the die.
+set rows $partition_rows
 set margin $row_height
 set height [expr {$rows * $row_height + 2 * $margin}]
+set band [expr {($rows * $row_height - $memory_height) / 2}]
 set memory_y [snap_down [expr {($height - $memory_height) / 2}] 0.048]
 
 # Channels beside the outer memories' pins, at least 6 um wide. Inside the halos (two, or
@@ -63,7 +66,7 @@ lassign $channels channel_0 channel_3 channel_estimate
 # whatever the datapath width, so only the datapath column changes with the cell area.
 # Taps are counted as two endcaps and one tap per 25 um in each row segment: one segment
 # in a band row, four in a memory row.
-set cells [cell_area [std_cells]]
+set cells [expr {$routed_growth * [cell_area [std_cells]]}]
 set fixed_width [expr {5 * $memory_width + $channel_0 + $channel_3 + $channel_estimate}]
 set blocked_width [expr {5 * $memory_width + 7 * $halo}]
 set memory_rows [expr {($memory_height + 2 * $halo) / $row_height}]
@@ -77,12 +80,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set width [expr {$free / ($rows * $row_height) + $memory_rows * $blocked_width / $rows}]
 }
 set datapath_width [expr {$width - $fixed_width}]
-puts [format "lane: cells %.1f um2, taps about %.1f um2, free area %.1f um2 at %.0f%%" \
+puts [format "lane: routed cells about %.1f um2, taps about %.1f um2, free area %.1f um2 at %.0f%%" \
   $cells $taps $free [expr {100 * $target_utilization}]]
 
-# The datapath must fit its column at its density, or the lane widens
+# The datapath must fit its column at its density, or the lane widens. Its column spans the
+# memories and the inner two thirds of each band. The outer thirds and the bands beside the
+# column keep the CORDIC, tables, capture and ring node.
 set datapath_area [cell_area $datapath_cells]
-set datapath_needed [expr {$datapath_area / ($datapath_density * $memory_height) + 2 * $halo}]
+set column_height [expr {$memory_height + 4 * $band / 3}]
+set datapath_needed [expr {$datapath_area / ($datapath_density * $column_height) + 2 * $halo}]
 if {$datapath_needed > $datapath_width} {
   puts [format "lane: datapath needs %.2f um instead of %.2f um at %.0f%%" \
     $datapath_needed $datapath_width [expr {100 * $datapath_density}]]
@@ -90,11 +96,8 @@ if {$datapath_needed > $datapath_width} {
 }
 set width [snap_up [expr {$fixed_width + $datapath_width}] 0.432]
 set datapath_width [expr {$width - $fixed_width}]
-if {$width > $widest_lane} {
-  puts [format "WARNING lane width %.2f um is over %.1f um" $width $widest_lane]
-}
-puts [format "lane: %.3f x %.3f um, datapath column %.3f um, channels %.3f %.3f %.3f um" \
-  $width $height $datapath_width $channel_0 $channel_3 $channel_estimate]
+puts [format "lane: %.3f x %.3f um, bands %.2f um, datapath column %.3f um, channels %.3f %.3f %.3f um" \
+  $width $height $band $datapath_width $channel_0 $channel_3 $channel_estimate]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 0 $margin $width [expr {$height - $margin}]] -site $site_name
@@ -121,12 +124,20 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 set column_west [expr {$memory_x(1) + $memory_width + $halo}]
 set column_east [expr {$memory_x(2) - $halo}]
 set guide_height [expr {$datapath_area / ($target_utilization * ($column_east - $column_west))}]
-set guide_height [snap_up [expr {min($memory_height, $guide_height)}] $row_height]
+set guide_height [snap_up [expr {min($column_height, $guide_height)}] $row_height]
 set guide_bottom [snap_down [expr {$memory_y + ($memory_height - $guide_height) / 2 - $margin}] \
   $row_height]
 set guide_bottom [expr {$guide_bottom + $margin}]
 guide datapath [list $column_west $guide_bottom $column_east \
   [expr {$guide_bottom + $guide_height}]] {u_datapath} {u_datapath/u_cordic}
+
+# The CORDIC and phase update in the south band under the datapath column
+set cordic_area [cell_area [group_cells {u_datapath/u_cordic}]]
+set cordic_top [expr {$guide_bottom - $halo}]
+set cordic_height [snap_up [expr {$cordic_area / ($target_utilization * ($column_east - $column_west))}] \
+  $row_height]
+guide cordic [list $column_west [expr {max($margin, $cordic_top - $cordic_height)}] $column_east \
+  $cordic_top] {u_datapath/u_cordic}
 
 set memory_top [expr {$memory_y + $memory_height}]
 guide port_0 [list [expr {$memory_width + $halo}] $memory_y [expr {$memory_x(1) - $halo}] \

@@ -140,24 +140,53 @@ proc clock_driver {iterm} {
 }
 
 # Delay buffers that the tree stage put in front of port registers which are now late
-# come out again, their loads joined to the buffer's input net.
-set unpadded 0
-foreach inst [$block getInsts] {
-  if {![string match port_clock_delay* [$inst getName]]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set late 1
-  foreach iterm [$output getITerms] {
-    set name [[$iterm getInst] getName]
-    if {[$iterm isInputSignal] && [dict exists $arrivals $name] && [dict get $arrivals $name] < $mean + 20} {
-      set late 0
+# come out again, their loads joined to the buffer's input net. A chain is judged whole:
+# each buffer is judged by every port register behind it through the rest of its chain,
+# with the delay of buffers already taken out, so no register ends more than 15 ps early.
+proc delay_chain_registers {inst arrivals} {
+  set registers {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match port_clock_delay* [$load getName]]} {
+      lappend registers {*}[delay_chain_registers $load $arrivals]
+    } elseif {[dict exists $arrivals [$load getName]]} {
+      lappend registers [$load getName]
     }
   }
-  if {!$late} {
+  return $registers
+}
+set chain_registers {}
+foreach inst [$block getInsts] {
+  if {[string match port_clock_delay* [$inst getName]]} {
+    dict set chain_registers [$inst getName] [delay_chain_registers $inst $arrivals]
+  }
+}
+set taken_out {}
+set unpadded 0
+dict for {name registers} $chain_registers {
+  if {![llength $registers]} {
     continue
   }
+  set earliest 1e9
+  foreach register $registers {
+    set arrival [dict get $arrivals $register]
+    if {[dict exists $taken_out $register]} {
+      set arrival [expr {$arrival - 30 * [dict get $taken_out $register]}]
+    }
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  if {$earliest - 30 < $mean - 15} {
+    continue
+  }
+  foreach register $registers {
+    dict incr taken_out $register
+  }
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
@@ -171,21 +200,24 @@ foreach inst [$block getInsts] {
 
 # A clock gate whose port registers are still more than 30 ps late, after 30 ps for each
 # buffer taken out, is fed one level further up the tree, by a buffer of its own halfway
-# between the upper driver and the gate.
+# between the upper driver and the gate. A late port register behind no gate is moved up
+# the same way on its own.
 set gates {}
 foreach register [dict keys $arrivals] {
   set iterm [[$block findInst $register] findITerm CLK]
   set arrival [dict get $arrivals $register]
+  if {[dict exists $taken_out $register]} {
+    set arrival [expr {$arrival - 30 * [dict get $taken_out $register]}]
+  }
+  set gated 0
   while {[set driver [clock_driver $iterm]] ne ""} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match port_clock_delay* [$inst getName]]} {
-      set arrival [expr {$arrival - 30}]
-    }
     if {[string match ICG* $master]} {
       if {$arrival > $mean + 30} {
-        dict set gates [$inst getName] 1
+        dict set gates [$inst getName] BUFx12_ASAP7_75t_L
       }
+      set gated 1
       break
     }
     if {![regexp {^(BUF|INV)} $master]} {
@@ -193,9 +225,12 @@ foreach register [dict keys $arrivals] {
     }
     set iterm [$inst findITerm A]
   }
+  if {!$gated && $arrival > $mean + 30} {
+    dict set gates $register BUFx4_ASAP7_75t_L
+  }
 }
 set retapped 0
-foreach name [dict keys $gates] {
+dict for {name tap_master} $gates {
   set gate [$block findInst $name]
   set clock_pin [$gate findITerm CLK]
   set driver [clock_driver $clock_pin]
@@ -212,19 +247,22 @@ foreach name [dict keys $gates] {
   $clock_pin disconnect
   $clock_pin connect [$upper_pin getNet]
   set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$clock_pin getName]] \
+  insert_buffer -buffer_cell $tap_master -load_pins [get_pins [$clock_pin getName]] \
     -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
     -buffer_name clock_tap -net_name clock_tap
   incr retapped
 }
-puts [format "closure: mean clock arrival %.1f ps at SS, %d port registers, %d delay buffers taken out, %d clock gates fed from higher up" \
+puts [format "closure: mean clock arrival %.1f ps at SS, %d port registers, %d delay buffers taken out, %d clock gates and registers fed from higher up" \
   $mean [dict size $arrivals] $unpadded $retapped]
 
 # Repairs on the extracted parasitics: slew and load, setup, then hold.
 # Resized cells are freed, and new and resized cells are legalized around the locked
 # ones.
+# A partition keeps 5 ps of setup margin for the flat timing, where the top's real clock
+# entry cost the lane 1.4 ps against its own run (r14).
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+set setup_margin [expr {$level eq "chest" ? 0 : 5}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 8
 
 set added 0

@@ -211,7 +211,7 @@ proc register_mean {clock_name} {
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
     set iterm [$inst findITerm CLK]
-    if {$iterm ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+    if {$iterm ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       set pin [get_pins [$iterm getName]]
       if {[get_name [get_property $pin clocks]] eq $clock_name} {
         lappend arrivals [get_property $pin arrival_max_rise]
@@ -360,10 +360,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # Port registers
-# Port budgets count from the mean clock arrival at the registers on port paths, and each
-# of those registers must lie within 5% of the period of it. The gated branches come out
-# later than the free ones, so the early port registers get a delay buffer on their
-# clock pin, shared by the registers of one leaf.
+# Port budgets count from the mean clock arrival over all registers, and each register on a
+# port path must lie within 5% of the period of it. The early port registers get delay
+# buffers on their clock pin, shared by the registers of one leaf, up to that mean.
 proc port_cone {port forward} {
   set registers {}
   set seen {}
@@ -410,12 +409,12 @@ foreach register [lsort -unique $port_registers] {
     dict set clock_pins $pin [get_property $pin arrival_max_rise]
   }
 }
-set latest [tcl::mathfunc::max 0 {*}[dict values $clock_pins]]
+set mean [register_mean clk]
 set leaf_groups {}
 set leaf_early {}
 dict for {pin arrival} $clock_pins {
-  set early [expr {$latest - $arrival}]
-  if {$early > 35} {
+  set early [expr {$mean - $arrival}]
+  if {$early > 30} {
     set net [get_name [get_nets -of_objects $pin]]
     dict lappend leaf_groups $net $pin
     if {![dict exists $leaf_early $net] || $early < [dict get $leaf_early $net]} {
@@ -432,8 +431,8 @@ dict for {net pins} $leaf_groups {
     set net [get_name [get_nets -of_objects [lindex $pins 0]]]
   }
 }
-puts [format "cts: %d port registers, latest at %.1f ps, %d leaves delayed" \
-  [dict size $clock_pins] $latest [dict size $leaf_groups]]
+puts [format "cts: %d port registers, register mean at %.1f ps, %d leaves delayed" \
+  [dict size $clock_pins] $mean [dict size $leaf_groups]]
 detailed_placement
 
 # Port budgets now count from the built tree's mean arrival

@@ -225,6 +225,10 @@ proc partition_grid {memories} {
   pdngen
 }
 
+# Partitions share one height, so that the strip is one row of equal blocks at about 6:1.
+# 480 rows are 129.6 um of core (doc/floorplan.rst derives it).
+set partition_rows 480
+
 source $flow_dir/$level/floorplan.tcl
 
 # Pins clear of the supply straps on their layer. Pins are spread before the grid is

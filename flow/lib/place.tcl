@@ -38,6 +38,16 @@ set global_seconds [expr {[clock seconds] - $start}]
 scan_stitch $build_dir/scan_chains.txt
 buffer_scan_enable 15
 
+# Spare cells, after stitching so that they stay off the chains
+source $flow_dir/lib/spares.tcl
+source $flow_dir/$level/spares.tcl
+keep_spares
+
+# Level's own nets, such as the top's reset spines
+if {[file exists $flow_dir/$level/place.tcl]} {
+  source $flow_dir/$level/place.tcl
+}
+
 # Repair and legalization
 estimate_parasitics -placement
 if {$level ne "chest"} {
@@ -53,6 +63,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_cap
 
 detailed_placement
 check_placement -verbose
+fix_spares
 
 # Timing at the slow corner
 estimate_parasitics -placement

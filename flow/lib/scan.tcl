@@ -259,6 +259,7 @@ proc buffer_scan_enable {tile_microns} {
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
   set loads {}
+  set partition_pins {}
   set buffers {}
   set nets [list $root]
   while {[llength $nets]} {
@@ -273,7 +274,9 @@ proc buffer_scan_enable {tile_microns} {
       if {[string match BUF* $master_name]} {
         lappend buffers $inst
         lappend nets [[$inst findITerm Y] getNet]
-      } elseif {![[$inst getMaster] isBlock]} {
+      } elseif {[[$inst getMaster] isBlock]} {
+        lappend partition_pins $iterm
+      } else {
         lappend loads $iterm
       }
     }
@@ -287,6 +290,15 @@ proc buffer_scan_enable {tile_microns} {
       }
       odb::dbNet_destroy $output
     }
+  }
+
+  # A partition buffers its own scan enable, so its pin hangs on the root. Behind one of
+  # the removed buffers it would be left with no net.
+  foreach iterm $partition_pins {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $root
   }
 
   set tiles {}
@@ -317,5 +329,5 @@ proc buffer_scan_enable {tile_microns} {
     $buffer setPlacementStatus PLACED
     incr index
   }
-  puts "scan: [llength $buffers] placement buffers removed, [llength $loads] scan enable loads on $index tile buffers"
+  puts "scan: [llength $buffers] placement buffers removed, [llength $loads] scan enable loads on $index tile buffers, [llength $partition_pins] partition pins on the root"
 }

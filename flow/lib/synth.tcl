@@ -57,6 +57,15 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod $to
   setattr -mod -set keep_hierarchy 1 $module
 }
 
+# Register arrays
+# Arrays are mapped to plain registers before the memory passes, which would merge the
+# words of a pipeline array into one wide register and lose its element names.
+yosys proc -norom
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # Generic synthesis
 # Booth multipliers and Kogge-Stone carry chains, and no full-adder cells, keep arithmetic fast.
 set synth_args [list -top $top -flatten -hieropt -noabc \

@@ -126,13 +126,17 @@ def trace_clock(module, drivers, net):
 def check_module(module, chains, outputs, errors, lines):
     scan = {}
     kept = []
+    spares = 0
     for name, (cell, pins) in module.instances.items():
-        if SCAN_CELL.match(cell):
+        # Spare flops stay off the chains until a late change uses them
+        if SCAN_CELL.match(cell) and name.startswith("spare_"):
+            spares += 1
+        elif SCAN_CELL.match(cell):
             scan[name] = (cell, pins)
         elif OTHER_SEQUENTIAL.match(cell):
             kept.append((name, cell))
 
-    lines.append(f"{module.name}: {len(scan)} scan flops, {len(kept)} other flops ({module.path})")
+    lines.append(f"{module.name}: {len(scan)} scan flops, {spares} spare flops, {len(kept)} other flops ({module.path})")
     for name, cell in sorted(kept):
         verdict = "synchronizer" if is_synchronizer(name) else "NOT A SYNCHRONIZER STAGE"
         lines.append(f"  {cell:26s} {name}  {verdict}")

@@ -1,0 +1,126 @@
+# Reset and test-mode spines of the top, after the scan enable and before repair
+
+# Repair leaves test_mode unbuffered, since the SDC holds it constant in both modes. rst_n,
+# ring_rst_n and test_mode therefore each get a spine of buffers along the south band, one
+# every spine_pitch um, with every load on the nearest spine net. The spine is dont_touch,
+# so the later repairs keep it.
+
+set spine_master BUFx6f_ASAP7_75t_L
+set spine_pitch 80.0
+
+# Loads behind any buffers of a net, the buffers and their nets taken out
+proc spine_loads {root} {
+  set loads {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        lappend loads $iterm
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      lappend nets $output
+      odb::dbInst_destroy $inst
+    }
+    if {$net ne $root} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  return $loads
+}
+
+proc spine_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_output]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc build_spine {port_name master pitch_microns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pitch [expr {$pitch_microns * $dbu}]
+  set core [$block getCoreArea]
+  set port [$block findBTerm $port_name]
+  set root [$port getNet]
+  set loads [spine_loads $root]
+
+  # Spine row 3 um under the lowest load pin
+  set lowest {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    if {$lowest eq {} || $y < $lowest} {
+      set lowest $y
+    }
+  }
+  set spine_y [expr {max([$core yMin], $lowest - 3 * $dbu)}]
+
+  # Drop from a north or south pin to the spine, a buffer every pitch
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set x0 [expr {min(max($port_x, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+  set y_near_port [expr {min(max($port_y, [$core yMin]), [$core yMax] - $dbu)}]
+  set drops [expr {int(abs($y_near_port - $spine_y) / $pitch)}]
+  set net $root
+  set drop_nets {}
+  for {set drop 0} {$drop < $drops} {incr drop} {
+    set y [expr {$y_near_port + ($spine_y - $y_near_port) * $drop / double($drops)}]
+    set net [spine_buffer ${port_name}_drop_$drop $master $x0 $y $net]
+    lappend drop_nets $net
+  }
+
+  # Loads by their spine position, west of the junction negative
+  set groups {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend groups [expr {int(round(($x - $x0) / double($pitch)))}] $iterm
+  }
+  set positions [dict keys $groups]
+  set west [expr {min(0, [tcl::mathfunc::min {*}$positions])}]
+  set east [expr {max(0, [tcl::mathfunc::max {*}$positions])}]
+
+  # Junction, then repeaters outwards on each side
+  set spine_nets [dict create 0 [spine_buffer ${port_name}_spine_0 $master $x0 $spine_y $net]]
+  for {set position 1} {$position <= $east} {incr position} {
+    dict set spine_nets $position [spine_buffer ${port_name}_spine_east_$position $master \
+      [expr {$x0 + $position * $pitch}] $spine_y [dict get $spine_nets [expr {$position - 1}]]]
+  }
+  for {set position -1} {$position >= $west} {incr position -1} {
+    dict set spine_nets $position [spine_buffer ${port_name}_spine_west_[expr {-$position}] \
+      $master [expr {$x0 + $position * $pitch}] $spine_y \
+      [dict get $spine_nets [expr {$position + 1}]]]
+  }
+
+  dict for {position iterms} $groups {
+    foreach iterm $iterms {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect [dict get $spine_nets $position]
+    }
+  }
+
+  # Marked only now, since odb refuses new connections to a dont_touch net
+  foreach net [concat $drop_nets [dict values $spine_nets]] {
+    $net setDoNotTouch 1
+    [[$net getFirstOutput] getInst] setDoNotTouch 1
+  }
+  puts "reset spine: $port_name with [llength $loads] loads, $drops drop and\
+    [dict size $spine_nets] spine buffers"
+}
+
+foreach port_name {rst_n ring_rst_n test_mode} {
+  build_spine $port_name $spine_master $spine_pitch
+}

@@ -1,0 +1,2 @@
+# Top spares beside the egress formatter
+spare_cluster general general {u_egress/}

@@ -1,0 +1,2 @@
+# Denoiser spares in the butterfly strip
+spare_cluster general general {u_datapath/}
