@@ -21,8 +21,8 @@ the egress formatter.
 
 The common height comes from the strip's aspect ratio. The partitions' areas are fixed
 by their cell areas at the target utilizations, so a taller row makes a shorter strip.
-With the lane at about 23,300 um2 and the denoiser at about 16,500 um2, the strip is
-about 4 x 180 + 127 + 4 x 12 = 895 um long. The top's bands and halos add about 21 um to
+With the lane at about 23,400 um2 and the denoiser at about 17,000 um2, the strip is
+about 4 x 180 + 130 + 4 x 12 = 898 um long. The top's bands and halos add about 21 um to
 the partition height, so a partition height of 130 um gives a strip of about 151 um and
 5.9:1. At 104 um (run r14 and earlier) the strip was 7.5:1.
 
@@ -38,8 +38,8 @@ and the last repairs added in run r14 (13% in the lane, 8% in the denoiser)::
 level      synthesized cells  routed cell area        die                 target
 =========  =================  ======================  ==================  =========
 lane       46,721             about 6,577 um2         179.712 x 130.14 um 46%
-denoiser   36,983             about 5,005 um2         127.008 x 130.14 um 47%
-chest      top logic only     40 + 16 band rows       896.7 x 151.5 um    \-
+denoiser   36,983             about 5,005 um2         130.464 x 130.14 um 47%
+chest      top logic only     40 + 16 band rows       900.2 x 151.5 um    \-
 =========  =================  ======================  ==================  =========
 
 The lane is sized at 46% rather than 45%, since 45% would take it past its outline goal
@@ -95,8 +95,11 @@ The twelve 256x32 banks stand upright in six columns of two, one bank set to eac
 of columns, with their pins facing a logic strip between the pair. The butterfly and
 twiddle multipliers sit in the middle strip, which is sized from its own cell count
 like the lane's centre: it spans the banks and the inner two thirds of each 22.8 um
-band, and holds the butterfly (3,209 um2 of synthesized cells) at 49% in a strip 60.8
-um wide. The two banks of a column stand 0.288 um apart, six M4 tracks, because the
+band, and holds the butterfly (3,209 um2 of synthesized cells) at 50% in a strip 60.2
+um wide. The butterfly sets the denoiser's width, which leaves the denoiser a little under
+its target (about 45% at the routed stage by the growth of r14). The outer strips keep
+6 um of rows inside their halos, since at 4 um global routing overflowed where the data
+of their four banks turns into the bands (run r15). The two banks of a column stand 0.288 um apart, six M4 tracks, because the
 upper bank's first read-data pin broke M4 spacing to the bank below when they abutted.
 Control, windowing and unload go to the bands above and below the banks. The estimate
 input, return output and ring pins are on the south edge and the clock pin at the

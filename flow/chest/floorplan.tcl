@@ -82,17 +82,59 @@ spread_pins $west west [expr {$partition_y + 2.0}] \
   [expr {$partition_y + 2.0 + 0.96 * ([llength $west] - 1)}]
 
 # Power: followpins and M5 straps for the top's own rows, an M8 and M9 mesh over
-# everything, and via stacks from M8 down to the partitions' M5 straps
+# everything, and via stacks from M8 down to the M5 straps of the top and the partitions
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Band limits from the placed partitions
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set partition_bottom $core_top
+set partition_top $core_bottom
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in {lane denoiser}} {
+    set box [$inst getBBox]
+    set partition_bottom [expr {min($partition_bottom, [$box yMin] / double($dbu))}]
+    set partition_top [expr {max($partition_top, [$box yMax] / double($dbu))}]
+  }
+}
+
+# The top's M5 straps stop this far from a partition. At the full 2 um row halo a strap
+# ended within 40 nm of the first rail past the halo, too close for the M2 to M5 via, so
+# pdngen left the via out and that rail was fed along M1 and M2 from the channels only
+# (132 mV on VSS in r14's north band). At 1 um every band rail lies under the straps.
+set strap_halo 1.0
+
+# M8 runs in VSS and VDD pairs, 2 um straps 1 um apart, with the pitch stretched so that
+# one pair lies over the M5 straps of each band. A band that misses an M8 strap of its net
+# reaches M8 only through the channels.
+# The drop analysis feeds a partition's current in at the middle and both ends of its M5
+# straps, so its figure grows with the M5 run from there to the nearest stack of the net.
+# Pairs about 8.6 um apart keep that run short, at about 7.5% of the M6 tracks over the
+# partitions.
+set m8_width 2.0
+set m8_gap 1.0
+set south_centre [expr {($core_bottom + $partition_bottom - $strap_halo) / 2}]
+set north_centre [expr {($partition_top + $strap_halo + $core_top) / 2}]
+if {$core_top - $partition_top - $strap_halo < 2 * $m8_width + $m8_gap ||
+    $partition_bottom - $strap_halo - $core_bottom < 2 * $m8_width + $m8_gap} {
+  error "a band is too narrow for an M8 pair"
+}
+set m8_pairs [expr {round(($north_centre - $south_centre) / 8.6)}]
+set m8_pitch [expr {round(1000 * ($north_centre - $south_centre) / $m8_pairs) / 1000.0}]
+set m8_offset [expr {$south_centre - $core_bottom - ($m8_width + $m8_gap) / 2}]
+puts [format "chest: M8 pairs every %.3f um, bands' pairs centred at %.3f and %.3f um" \
+  $m8_pitch $south_centre $north_centre]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_gap -pitch $m8_pitch \
+  -offset $m8_offset
 # The M9 pairs repeat every 20 um, so each rail's bumps, 40 um apart, sit on every second
 # strap of their rail.
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 4.0
@@ -109,7 +151,7 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {lane denoiser} \
-  -halo [list $halo $halo $halo $halo]
+  -halo [list $halo $strap_halo $halo $strap_halo]
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen

@@ -112,7 +112,9 @@ proc build_spine {port_name master pitch_microns} {
     }
   }
 
-  # Marked only now, since odb refuses new connections to a dont_touch net
+  # Marked only now, since odb refuses new connections to a dont_touch net, and
+  # global_connect skips dont_touch cells
+  global_connect
   foreach net [concat $drop_nets [dict values $spine_nets]] {
     $net setDoNotTouch 1
     [[$net getFirstOutput] getInst] setDoNotTouch 1

@@ -30,9 +30,12 @@ set band [expr {($rows * $row_height - 2 * $bank_height) / 2}]
 set memory_y [snap_down [expr {($height - 2 * $bank_height) / 2}] 0.048]
 
 # Each set's strip lies between its two columns, which face it with their pins. The outer
-# strips carry the port registers of four banks (296 bits, about 90 um2) and room for
-# hold buffers at the memory inputs, so they keep 4 um of rows inside the halos.
-set side_strip [snap_up [expr {4.0 + 2 * $halo}] $site_width]
+# strips carry the port registers of four banks (296 bits, about 90 um2), room for hold
+# buffers at the memory inputs and the four banks' data on its way to the bands. With 4 um
+# of rows inside the halos, global routing at the common height overflowed where that
+# data turns into the bands (53, demand 22 on 21 vertical tracks, run r15), so they keep
+# 6 um.
+set side_strip [snap_up [expr {6.0 + 2 * $halo}] $site_width]
 
 # Width from the utilization target, as for the lane. The memory rows lose six columns
 # and six halos, since the outer columns stand on the core edges and neighbouring sets

@@ -59,6 +59,92 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Register clock pins below a clock pin, through the tree's buffers
+proc registers_below {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF)} $master]} {
+    return [list $iterm]
+  }
+  if {![regexp {^(BUF|INV)} $master]} {
+    return {}
+  }
+  set found {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend found {*}[registers_below $load]
+    }
+  }
+  return $found
+}
+
+# Ingress groups of the top
+# Each stream's skid buffer sits in the north band above its lane, up to 450 um from the
+# clock port, while most of the top's registers lie in the south band under the denoiser.
+# One tree over both spread the top's registers over 411 ps (r15 trial), and the skid
+# buffers hold port registers, which must lie within 47 ps of the mean. So each skid
+# buffer's registers get a small tree of their own, a BUFx8 root at their centre driving
+# a BUFx4 for every 20 registers in order of x. The root is hung on the clock trunk beside
+# its lane like the lane itself, at the point where its registers meet the top's mean.
+# The tree builder does not see these nets, since their roots are not driven yet. Named
+# to it with -clk_nets, they would have cost the top's gated nets their trees.
+set group_roots {}
+if {$level eq "chest"} {
+  set clock_net [[$block findBTerm clk] getNet]
+  foreach stream {0 1 2 3} {
+    set pins {}
+    foreach iterm [$clock_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match "u_ingress$stream*" [string map {\\ {}} [$inst getName]]]} {
+        lassign [$inst getLocation] x y
+        lappend pins [list $iterm $x $y]
+      }
+    }
+    if {![llength $pins]} {
+      error "cts: no registers of u_ingress$stream on clk"
+    }
+    set pins [lsort -integer -index 1 $pins]
+    set group_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] \
+      ingress${stream}_clock_root]
+    set root_net [odb::dbNet_create $block ingress${stream}_clock]
+    $root_net setSigType CLOCK
+    [$group_root findITerm Y] connect $root_net
+    set leaves [expr {int(ceil([llength $pins] / 20.0))}]
+    set per_leaf [expr {int(ceil([llength $pins] / double($leaves)))}]
+    set sum_x 0
+    set sum_y 0
+    for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+      set members [lrange $pins [expr {$leaf * $per_leaf}] [expr {($leaf + 1) * $per_leaf - 1}]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+        ingress${stream}_clock_leaf_$leaf]
+      set net [odb::dbNet_create $block ingress${stream}_clock_leaf_$leaf]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $root_net
+      [$buffer findITerm Y] connect $net
+      set leaf_x 0
+      set leaf_y 0
+      foreach member $members {
+        lassign $member iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        incr leaf_x $x
+        incr leaf_y $y
+      }
+      set leaf_x [expr {$leaf_x / [llength $members]}]
+      set leaf_y [expr {$leaf_y / [llength $members]}]
+      $buffer setLocation $leaf_x $leaf_y
+      $buffer setPlacementStatus PLACED
+      incr sum_x $leaf_x
+      incr sum_y $leaf_y
+    }
+    $group_root setLocation [expr {$sum_x / $leaves}] [expr {$sum_y / $leaves}]
+    $group_root setPlacementStatus PLACED
+    dict set group_roots [$group_root findITerm A] $root_net
+    puts "cts: u_ingress$stream, [llength $pins] registers on $leaves leaves of their own"
+  }
+  detailed_placement
+}
+
 # The tree builder's dummy loads stop it here (CTS-0118, no master for its inverter), so
 # it balances without them. At the top, buffers go in every 60 um along the strip.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -66,6 +152,32 @@ set tree_options [expr {$level eq "chest" ? {-distance_between_buffers 60} : {}}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load {*}$tree_options
 set_propagated_clock [all_clocks]
+
+# Each ingress group's latency from its root's input to its registers, measured with the
+# root driven from the port for a moment
+set group_latency {}
+if {[dict size $group_roots]} {
+  set clock_net [[$block findBTerm clk] getNet]
+  dict for {iterm net} $group_roots {
+    $iterm connect $clock_net
+  }
+  estimate_parasitics -placement
+  dict for {iterm net} $group_roots {
+    set arrivals {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        foreach register [registers_below $load] {
+          lappend arrivals [get_property [get_pins [$register getName]] arrival_max_rise]
+        }
+      }
+    }
+    set root_arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    dict set group_latency $iterm [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $root_arrival}]
+    $iterm disconnect
+    puts [format "cts: %s tree latency %.1f ps over %d registers" [[$iterm getInst] getName] \
+      [dict get $group_latency $iterm] [llength $arrivals]]
+  }
+}
 
 # Leaf buffers to their registers
 # The tree's branch points can fall on a memory, and the leaf buffer then lands on the far
@@ -246,8 +358,12 @@ if {[dict size $partition_pins]} {
     set branches {}
     foreach side {-1 1} {
       set taps {}
-      dict for {iterm old_net} $partition_pins {
-        if {[[$iterm getMTerm] getName] ne $clock_name} {
+      set tap_pins [dict keys $partition_pins]
+      if {$clock_name eq "clk"} {
+        lappend tap_pins {*}[dict keys $group_roots]
+      }
+      foreach iterm $tap_pins {
+        if {[dict exists $partition_pins $iterm] && [[$iterm getMTerm] getName] ne $clock_name} {
           continue
         }
         set box [$iterm getBBox]
@@ -274,6 +390,9 @@ if {[dict size $partition_pins]} {
         set partition [$iterm getInst]
         set box [$iterm getBBox]
         set pin_y [expr {$clock_name eq "clk" ? [$box yMax] + 2 * $dbu : [$box yMin] - 2 * $dbu}]
+        if {[dict exists $group_roots $iterm]} {
+          set pin_y [expr {[$box yMin] + $dbu}]
+        }
         set branch [clock_buffer ${clock_name}_[$partition getName]_branch $net $pin_x $pin_y]
         $iterm connect $branch
         lappend branches $iterm
@@ -289,11 +408,15 @@ if {[dict size $partition_pins]} {
     set needs {}
     foreach iterm $branches {
       set partition [$iterm getInst]
-      set report [format $latency_file [[$partition getMaster] getName]]
-      if {![file exists $report]} {
-        error "cts: no port register latency $report for [$partition getName]"
+      if {[dict exists $group_latency $iterm]} {
+        set latency [dict get $group_latency $iterm]
+      } else {
+        set report [format $latency_file [[$partition getMaster] getName]]
+        if {![file exists $report]} {
+          error "cts: no port register latency $report for [$partition getName]"
+        }
+        set latency [dict get [exec cat $report] $clock_name]
       }
-      set latency [dict get [exec cat $report] $clock_name]
       set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
       set need [expr {$mean - $latency - $arrival}]
       dict set needs $iterm $need

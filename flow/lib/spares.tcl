@@ -114,8 +114,10 @@ proc spare_cluster {name mix prefixes} {
   return $placed
 }
 
-# The gates, ties and tie nets are kept from repair as soon as they exist
+# The gates, ties and tie nets are kept from repair as soon as they exist. Their supply
+# pins are joined first, since global_connect skips dont_touch cells.
 proc keep_spares {} {
+  global_connect
   set gates {}
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -1,0 +1,137 @@
+=======
+Closure
+=======
+
+Each class of violation that sign-off or the project's own scripts reported on the
+routed levels is listed here with its cause, the fix and the run that showed the
+result. Run records in runs/ give the tool lines. Slack rests on the SRAMs'
+typical-only views, so every slack figure is an estimate.
+
+Top
+===
+
+Partition scan enable left undriven
+-----------------------------------
+
+In r14 the five partitions' ``scan_en`` pins had no net in the top's routed netlist,
+so structure, equivalence, the constrained check, the gate-level workload and the scan
+shift at the top failed. The connection was lost in the placement stage. Timing-driven
+global placement keeps its buffers, and one of them stood in front of each partition
+pin. ``buffer_scan_enable`` then takes the placement buffers off the scan enable and
+regroups the register loads by tile, but it skipped partition pins when it collected the
+loads and disconnected every pin of a removed buffer's output net, so the partition
+pins were left with no net.
+
+The partition pins are now collected on the walk and hung on the port net, which the
+following repair buffers like any long net. In the r15 trial of the top the stage
+reports ``5 partition pins on the root``.
+
+Reset and test-mode slew
+------------------------
+
+r14 reported 2.85 ns of slew at ``u_core_reset/_6_/A`` and 1.03 ns at
+``u_ring_reset/_6_/A``. Both pins are on ``test_mode``, the reset bypass select, not on
+a reset. The SDC holds ``test_mode`` constant in both modes, and repair does not buffer
+a constant net, so the one net ran unbuffered from the west edge to loads 930 um away.
+The raw resets to the partitions' pins (each partition synchronizes its own) arrived
+with up to 867 ps of slew, which no check flags because the partitions' views carry no
+transition limit on them.
+
+The top's placement stage now builds a spine for ``rst_n``, ``ring_rst_n`` and
+``test_mode`` along the south band, a BUFx6f every 80 um, with every load on the nearest
+spine buffer. The spine is dont_touch, so later repairs keep it. A trial on the r14
+placement gave 139 ps of worst slew and every reset arrival within 760 ps, inside one
+period.
+
+Partition reset crossings
+-------------------------
+
+The ten unlisted crossings of r14 are ``rst_n`` and ``ring_rst_n`` reaching the
+partitions' reset pins. Each partition synchronizes both resets in its own two-flop
+synchronizers, which its own run checks as reset crossings. The top's check cannot see
+inside a partition, so the crossings are listed in signoff/chest.toml with the scheme
+``other`` and that reason. Two partitions can leave reset one cycle apart, and only the
+testbench covers that.
+
+Egress setup and port skew
+--------------------------
+
+r14 missed setup by 79 ps from ``eg_tready`` to the egress registers and had 127 ps of
+port skew at the top. The closure stage took out delay buffers that the tree stage had
+put in front of port registers whenever all registers on the buffer's output net were
+late. The upper buffers of a chain drive only the next buffer, so they always counted
+as late and whole chains came out, which left the egress registers 53 ps early. The
+tree stage also padded port registers towards the latest port register, while the
+budgets count from the mean over all registers.
+
+The top's own tree was the larger part of it. Its registers lie along the whole strip,
+the skid buffers in the north band above each lane and most of the rest in the south
+band under the denoiser, and one tree over all of them spread the registers over 411
+ps in the r15 trial, with 353 of the 389 port registers more than 47 ps from the mean.
+Each skid buffer's registers now get a small tree of their own (a BUFx8 root and a BUFx4
+for every 20 registers), which is hung on the clock trunk beside its lane and padded
+there to the top's mean, as the lanes' own pins are.
+
+The tree stage now pads towards the all-register mean. The closure judges each delay
+buffer by every port register behind it through the rest of its chain, counting the
+buffers already taken out, and takes a buffer out only when no register then ends more
+than 15 ps early. A late port register behind no clock gate is moved one level up the
+tree on a buffer of its own, as late gates already were. Open until the top is routed
+again.
+
+Static drop with the bump sources
+---------------------------------
+
+r14 read 18.87% on VSS and 1.97% on VDD with the bump sources. The top's M5 straps
+stopped at the partition grid's 2 um halo. Where that edge fell within 40 nm of a rail,
+the via from M2 to M5 did not fit, pdngen left it out and trimmed the strap, and the
+rail was fed along M1 and M2 from the channels alone, up to 100 um away. On r14 all
+three such rails were VSS rails, one of them under the top's clock branch buffers
+(132 mV). VSS also had a quarter fewer bumps than VDD, because the bump rows were
+staggered by a fixed half pitch and the fourth VSS row fell off the die.
+
+The partition grid's halo is now 1 um at the top and bottom, so every band rail lies
+under the straps, and the M8 straps run in VSS and VDD pairs placed so that one pair
+lies over each band. The bump generator alternates the rails' sites from column to
+column, which gives 81 VDD and 77 VSS bumps on the r15 outline. Reproducing the drop
+analysis on the r14 database with these changes gave 1.76% on VDD and 1.57% on VSS.
+
+Flat timing
+-----------
+
+The r14 flat read gave -482.1 ps of setup and -235.9 ps of hold inside the lanes and
+the denoiser. The flat script applied only the top's constraints, so every ring_clk to
+clk crossing inside the partitions was timed as a synchronous path (a 7 ps window)
+instead of under the partition's own ``set_max_delay`` and ``set_false_path -hold``.
+The script also took the port budgets' mean over every flat register, read the flow's
+netlists instead of sign-off's, and read the stock clock-gate views.
+
+The script now applies each partition's own exceptions, case analysis and memory
+derates to every copy, and reads the netlists and parasitics of each level's sign-off
+run. On r14 it matches each level's own figures within 6 ps: lane setup -1.3 ps flat
+against +0.1 ps alone, hold at FF 2.3 ps worse in the lane and 5.7 ps worse in the
+denoiser. The partitions' closure therefore repairs setup with 5 ps of margin, and
+hold keeps its 8 ps. One real miss remained at the boundary, -26.5 ps of hold from lane
+3's scan output into the scan input of the top's ``u_ingress3/spare[14]``, which the
+top read from the lane's view as +14.0 ps.
+
+Partitions
+==========
+
+Register names against the RTL
+------------------------------
+
+The ``rtl`` check found 1,137 of 4,024 lane registers and 598 of 3,013 denoiser
+registers without a proved next state. Synthesis inferred the CORDIC's unpacked
+pipeline arrays as memories, and the memory passes merged each array's words into one
+wide register (``x[0][100]``), so no register of the array matched its RTL name
+(``x[4][4]``) and everything downstream of them was unproved. Synthesis now maps
+register arrays to plain registers before the memory passes, which keeps one register
+per element under its RTL name. Open until the partitions are signed off again.
+
+Outline
+-------
+
+The strip was 1040.6 x 138.8 um (7.5:1). Every partition now has the same height,
+130.14 um, and is as wide as its routed cell area at its target needs, so the strip
+is about 900 x 151.5 um (5.9:1) at r15. doc/floorplan.rst derives the sizes.
