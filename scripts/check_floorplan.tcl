@@ -105,8 +105,12 @@ if {$height ne {} && abs($die_height - $height) > 0.001} {
 }
 
 # Utilization, over the free rows and, as signoff counts it, with the macros over the core
+# Fill and decap do not count
 set cell_area 0.0
 foreach inst $cells {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + [area_of $inst]}]
 }
 set macro_area 0.0
@@ -592,9 +596,10 @@ if {$scan_flops == 0} {
       }
       # A register's output also feeds its logic, and repair may have split its loads over
       # buffers, so the next scan input, partition scan pin or scan_out pin is searched
-      # through up to four levels of buffers and inverters
+      # through up to 64 levels of buffers and inverters, since hold repair strings its
+      # buffers on the scan paths at the top
       set next "NULL"
-      lassign [chain_step $net $chain 4] kind inst
+      lassign [chain_step $net $chain 64] kind inst
       if {$kind eq "port"} {
         set reached 1
         break

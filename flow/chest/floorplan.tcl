@@ -132,12 +132,19 @@ puts [format "chest: M8 pairs every %.3f um, bands' pairs centred at %.3f and %.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The top's M5 straps are 0.216 um wide, the next width in the M5 width table. The south
+# band under the denoiser holds the switch, the egress and the clock root (4 mW on 127 um),
+# and at 0.12 um the run from its top rails down M5 and through the stack to the band's
+# M8 strap alone took about 8 mV.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_gap -pitch $m8_pitch \
   -offset $m8_offset
 # The M9 pairs repeat every 20 um, so each rail's bumps, 40 um apart, sit on every second
-# strap of their rail.
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 4.0
+# strap of their rail. M9 carries no signals, so the straps are as wide as the east strap
+# allows. On this outline its centre lies 1.43 um inside the die edge, and pdngen drops a
+# strap that crosses the edge (at 4 um), which would take a column of bumps with it. The
+# centres, and so the bump sources, stay where they were.
+add_pdn_stripe -grid core -layer M9 -width 2.8 -spacing 7.2 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
