@@ -198,3 +198,14 @@ overflow at placement. Area is standard-cell area, taps included.
      - 0 / 0 / 0 router, DRC and LVS pass
      - 6,712 / \- / \-
      - r14_closure_reroute.rst
+   * - r15
+     - 32c4f58 to 7429665
+     - lane / denoiser / chest
+     - lane and denoiser routed, closed, full ``signoff``; chest trial on early views to detailed route, chest global route on the r15 views
+     - +4.7 / +18.8 / -96.3 (global route)
+     - 0 / 0 / -1,570.7
+     - -0.5 / +7.6 / -121.1 (FF; chest at global route)
+     - 0 / 0 / 0
+     - lane 12 shorts at the east edge; denoiser router, DRC and LVS pass
+     - 6,568 / 5,138 / \-
+     - r15_strip_at_six.rst

@@ -10,18 +10,19 @@ partitions, one denoiser partition and the top `chest`.
 
 ![routed lane](runs/pictures/lane_route.png)
 
-The routed lane (run r10, M2 blue, M3 red, M4 green, M5 orange): the capture memories
+The routed lane (run r15, M2 blue, M3 red, M4 green, M5 orange): the capture memories
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
-estimate memory on the east edge.
+estimate memory towards the east edge.
 
-**The design is not signed off.** Every level is routed to GDS with no router
-violation and has had a full `signoff` run in r14. The lane is `SIGNOFF OPEN` (26
-passed; port skew 70.7 ps and one clock pin at 68 ps, and the `rtl` check). The
-denoiser with its banks set apart passes all but the `rtl` check (run from its own
-folder). The top fails: the partitions' `scan_en` pins are undriven in its netlist,
-setup misses by 79 ps at the egress, port skew is 127 ps, and the drop with the bump
-sources is 18.9%. The RTL is frozen at eaa1752. Figures are from commits f193d7b and
-806a5b6 and the runs that the table names.
+**The design is not signed off.** In run r15 every partition was floorplanned again
+at one common height of 130.14 um, so the strip comes to 900.2 x 151.5 um (5.94:1,
+against 7.5:1 before). The lane and the denoiser were routed, closed and signed off in
+full at this height, and both still fail: the lane on 12 shorts of VSS to its estimate
+bus pins at the east edge and one hold miss of 0.47 ps, the denoiser on slew at 27 load
+pins of one net and on one clock pin. Their `rtl`, port skew and drop checks now pass.
+The top was built at the new outline to global route, and its detailed routing had not
+finished at this commit, so it has no `signoff` run at r15. Figures are from commit
+7429665 and the runs that the table names; runs/r15_strip_at_six.rst records them.
 
 ## Targets and results
 
@@ -30,29 +31,29 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS, 5% OCV | setup +0.1 ps | r14, `signoff` slack |
-| hold, lane | 8 ps uncertainty, SS and FF | +9.3 ps at FF | r14, `signoff` slack |
-| core clock, denoiser | 941 ps | setup +19.2 ps | r14 (banks apart), `signoff` slack |
-| hold, denoiser | 8 ps uncertainty, SS and FF | +4.9 ps at FF | r14 (banks apart), `signoff` slack |
-| core clock, top | 941 ps | setup -79.0 ps at SS, hold -57.5 ps at FF; flat -482.1 ps / -235.9 ps | r14, `signoff` slack; flat timing script |
+| core clock, lane | 941 ps at SS, 5% OCV | setup +4.7 ps | r15, `signoff` slack |
+| hold, lane | 8 ps uncertainty, SS and FF | -0.47 ps at FF (1 endpoint) | r15, `signoff` slack |
+| core clock, denoiser | 941 ps | setup +18.8 ps | r15, `signoff` slack |
+| hold, denoiser | 8 ps uncertainty, SS and FF | +7.6 ps at FF | r15, `signoff` slack |
+| core clock, top | 941 ps | -96.3 ps at global route, before the closure (r15); flat on r14 with the corrected script: -1.3 ps in the lane, -79.0 ps at the top | r15 flow; flat timing script |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
 | rounding change | fits the frozen lane | 135 cells, +86.8 ps after `zr` at SS (placed trial) | eco/README.rst |
-| lane size | 23,000 cells planned | 43,140 logic cells, 52,280 placed | r12, `signoff` |
-| denoiser size | 21,000 cells planned | 34,287 logic cells, 39,258 placed | r13, `signoff` |
+| lane size | 23,000 cells planned | 43,164 logic cells, 50,348 placed | r15, `signoff` |
+| denoiser size | 21,000 cells planned | 34,249 logic cells, 39,193 placed | r15, `signoff` |
 | top size | 10,000 cells planned | 6,702 logic cells | synthesis, r01 |
-| utilization | lane 45%, denoiser 47% | 46.7%, 41.7% of free rows at placement; 63.2%, 54.1% with macros (`signoff`) | floorplan check; r12, r13 |
-| router, DRC and LVS | none beyond a stock block's | router 0, DRC and LVS pass on all three | r14, `signoff` |
-| SLVT share | at most 28% | 0% (lane, placement) | floorplan check |
-| outline | strip of about 6:1 | 1040.58 x 138.78 um (7.5:1) as placed; 1048.6 x 138.8 um at the target utilizations | r13, specification; open, DR-19 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.19%, denoiser 0.26% (estimates); top 18.87% on VSS with the bump sources | r14; open, DR-10 |
-| port skew | 5% of the period (47.1 ps) | lane 70.7 ps, denoiser pass, top 127.1 ps | r14, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 68.1 ps (1 pin), denoiser pass | r14, `signoff` clocks |
-| power | \- | lane 54.8 mW, denoiser 80.3 mW (estimates, memory powers of the limits) | r12, r13, `signoff` power |
+| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | 45.6%, 45.9%; 58.8%, 55.8% with macros (`signoff`) | floorplan check on the routed levels, r15 |
+| outline | strip of about 6:1 | 900.180 x 151.470 um (5.94:1); lane 179.712 x 130.140 um, denoiser 130.464 x 130.140 um | r15, floorplan check |
+| router, DRC and LVS | none beyond a stock block's | denoiser pass; lane 12 shorts at the east edge | r15, `signoff` |
+| SLVT share | at most 28% | lane 0.5%, denoiser 1.1% (routed) | floorplan check, r15 |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.23%, denoiser 0.29% (estimates); top 2.18% VSS, 1.81% VDD by the project's own analysis of the r15 trial, not by `signoff` | r15 |
+| port skew | 5% of the period (47.1 ps) | lane 46.8 ps, denoiser 21.3 ps; top open | r15, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 47.0 ps, denoiser 96.2 ps (1 pin) | r15, `signoff` clocks |
+| power | \- | lane 54.7 mW, denoiser 80.4 mW (estimates, memory powers of the limits) | r15, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
-| mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants (bench and mutants only for the lane and top, after the new tests) |
-| CI | under 180 min | 29 min on a clean checkout of 9480bad | `make ci` |
+| mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants |
+| CI | under 180 min | 31 min (1862 s) on a clean checkout of 7443b7c | `make ci` |
 
 ## Using the repository
 
@@ -71,6 +72,7 @@ scripts' ASAP7 platform (`FLOW_HOME`), and the sign-off command `signoff`. Only
 | `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS, from the closure database |
 | `make signoff` | every level to GDS, `signoff` on each, and the project's own scripts (hours) |
 | `make bump-sources` | the top's bump feed points for the drop analysis |
+| `LEVEL=lane CORNER=SS OUT=build/early/lane openroad -exit scripts/early_views.tcl` | early views of a partition from its tree stage, for trials of the top with `BUILD_DIR=build/early/chest` |
 | `make synth LEVEL=lane LANE_RATE=0.5` | the lane at half rate, into build/lane_half |
 | `python3 model/make_cases.py` | writes the test cases from the reference model |
 
@@ -120,31 +122,26 @@ Closed:
 - Specification, interface and register map, reference model, RTL of every level at
   full size (frozen at eaa1752), and the top-level testbench with eleven runs, all
   passing, with coverage and mutants passing at every level.
-- Scan insertion and stitching at every level, with the partitions' chains joined at
-  the top; clock trees with the memories one level above their register leaves, leaf
-  buffers at their registers and padded port registers; global and detailed routing;
-  extraction, per-corner timing views and GDS of both partitions, and a full
-  `signoff` run on each (r12, r13). The closure stage (clock-buffer sizing and hold
-  repair on the extracted routed database) completes on the denoiser.
-- The top's clock trunk, which hangs each partition at the latency that meets the
-  top's registers, and its first global route with no overflow (r13).
-- The four-state power-up (DR-8, DR-20), the scan shift simulation on the partitions,
-  and the trial of the rounding change on the placed lane (DR-5, apart from
-  equivalence).
+- The outline: every partition 130.14 um tall, the strip at 5.94:1, and the floorplan
+  check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
+- Spare cells for both late changes in every level (doc/floorplan.rst).
+- The partitions' `rtl` check, port skew and drop; the lane's clock-pin slew.
+- Flow faults found at the r14 top: the partitions' `scan_en` left without a net,
+  closure taking out whole delay-buffer chains, the tree padding towards the latest
+  register, the unbuffered `test_mode` and raw resets, the partition reset crossings,
+  and the grid and bump faults behind 18.87% of drop. doc/closure.rst gives each cause
+  and fix. The flat timing script now applies each partition's own constraints.
 
 Open (each with its figure in signoff/pending):
-- Top: undriven partition `scan_en` pins in the routed netlist (structure, equivalence,
-  gate-level bench and scan shift fail from it), setup at the egress and port skew
-  after the closure took out whole delay-buffer chains (a fault of the closure
-  script), reset buffer slew, partition reset crossings to list, the drop with the
-  bump sources (18.87%, DR-10), and flat timing (-482 ps inside the lanes, not yet
-  diagnosed).
-- Lane: port skew (four registers of the estimate control) and one clock pin at
-  68 ps; setup margin 0.1 ps. The `rtl` check of both partitions, whose unmatched
-  registers are arrays that synthesis renamed.
-- Denoiser: the build of record with the committed floorplan is r14 in its own
-  folder; the top was built and signed off with the r13 denoiser, so `make` runs the
-  denoiser again. Its utilization at placement (41.7% against the floor of 42%).
-- The tree stage still pads port registers towards the latest one instead of the
-  all-register mean; the closure corrects this afterwards.
-- The outline (DR-19) and the rounding change's netlist equivalence (DR-5).
+- Lane: 12 shorts of VSS to estimate bus pins at the east edge (routing, LVS and DRC),
+  cause not yet found; hold -0.47 ps on one scan path.
+- Denoiser: slew at the 121 loads of one net (0.338 ns against 0.32 ns), one load pin
+  0.17 fF over, one clock pin at 96 ps at TT. These come from the closure's reroute
+  after its repairs; an ECO stage on the routed database is the next step.
+- Top: not routed and not signed off at r15. The trial shows egress port registers up
+  to 124 ps late before the closure, the scan enable into lane 3 up to 67 ps over its
+  one-period bound, and long hold-buffer strings between the channel registers, whose
+  gated branches the tree builder balances coarsely.
+- Flat timing and the scan shift at the top, to be run on the r15 top.
+- The rounding change's netlist equivalence (DR-5); the two late changes as ECOs, the
+  hand-off views and the release.
