@@ -129,6 +129,18 @@ wide register (``x[0][100]``), so no register of the array matched its RTL name
 register arrays to plain registers before the memory passes, which keeps one register
 per element under its RTL name. Open until the partitions are signed off again.
 
+Estimate bus pins on a via landing
+----------------------------------
+
+The r15 lane read 12 shorts of VSS to its ``est_data`` pins on M4 at the east edge,
+with M4 spacing and bend markers in the DRC deck at the same places. At 179.712 um the
+lane's last M5 VSS strap stands 0.07 um inside the east edge, and on every rail row its
+via stack down to the M2 rail lands on M4 (179.528 to 179.632 um). A pin on such a row
+lay across that landing. The floorplan moved pins off straps on their own layer only,
+so it did not see it. Via landings now count on both layers of the via, with a spacing
+of margin, which moves 38 of the lane's pins (9 before). Open until the lane is built
+again.
+
 Outline
 -------
 

@@ -93,6 +93,7 @@ proc next_size {master} {
   return ""
 }
 set sized_up 0
+set split_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -111,10 +112,42 @@ foreach net [$block getNets] {
     if {$larger ne ""} {
       replace_cell [get_cells [$driver getName]] $larger
       incr sized_up
+    } else {
+      dict set split_nets [$net getName] $driver
     }
   }
 }
 puts "closure: $sized_up clock drivers sized up"
+
+# A driver already at the largest size whose far sinks stay slow gets a buffer of its own
+# at their centre for them. In r15 a BUFx16f leaf 40 um from one denoiser register gave
+# that register's clock pin 96 ps at TT.
+set split 0
+dict for {net_name driver} $split_nets {
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 20 * [$block getDbUnitsPerMicron]} {
+      lappend far [get_pins [$iterm getName]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far]} {
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $far \
+      -location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]] \
+      -buffer_name clock_split -net_name clock_split
+    incr split
+  }
+}
+puts "closure: $split clock nets split at their far sinks"
 
 # Port registers
 # The registers on port paths must lie within 5% of the period (47 ps) of the mean clock
@@ -259,8 +292,10 @@ puts [format "closure: mean clock arrival %.1f ps at SS, %d port registers, %d d
 # Resized cells are freed, and new and resized cells are legalized around the locked
 # ones.
 # A partition keeps 5 ps of setup margin for the flat timing, where the top's real clock
-# entry cost the lane 1.4 ps against its own run (r14).
-repair_design
+# entry cost the lane 1.4 ps against its own run (r14). Slew and load keep margins, since
+# the level is routed again afterwards and its nets come out longer (27 denoiser pins
+# 18 ps over the slew limit in r15).
+repair_design -slew_margin 20 -cap_margin 10
 set setup_margin [expr {$level eq "chest" ? 0 : 5}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 8

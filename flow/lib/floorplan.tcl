@@ -252,6 +252,19 @@ proc clear_pins_of_straps {} {
         if {![$box isVia]} {
           dict lappend straps [[$box getTechLayer] getName] \
             [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          continue
+        }
+        # A via's landings count on both its layers, with a spacing's margin. In r15 an
+        # east pin of the lane lay on a rail row under the edge's M5 strap, and the
+        # strap's M4 landing down to the rail shorted it to VSS.
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set margin [expr {round(0.024 * $::dbu)}]
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          dict lappend straps [$layer getName] [list [expr {[$box xMin] - $margin}] \
+            [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         }
       }
     }
@@ -333,7 +346,7 @@ proc clear_pins_of_straps {} {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
       -force_to_die_boundary -placed_status
   }
-  puts "floorplan: [llength $moves] pins moved off supply straps"
+  puts "floorplan: [llength $moves] pins moved off supply straps and vias"
 }
 clear_pins_of_straps
 
