@@ -73,8 +73,20 @@ since repair cannot size a dont_touch spine) and was taken out again.
 
 The top itself was then built from synthesis against the r15 partition views (6
 threads): 900.180 x 151.470 um, global route with no overflow, setup -96.3 ps (TNS
--1570.7 ps) and hold -121.1 ps before the closure. Its detailed routing had not
-finished at this commit.
+-1570.7 ps) and hold -121.1 ps at global route. Detailed routing ended with 0
+violations in 66 minutes. Extracted (the closure's extraction step) and timed on its
+own with the r15 views, before any closure:
+
+::
+
+   routed SS: setup 6.4 ps tns 0.0 ps hold -55.0 ps
+   routed FF: setup 223.3 ps tns 0.0 ps hold -80.1 ps
+   port registers 389, 105 beyond 47.1 ps of the mean 566.8 ps, worst 197.7 ps (SS)
+
+The scan enable into lane 3 now meets its bound by 6.4 ps. The hold misses lie at the
+egress (``ports_sent``, ``eg_tvalid``) and the channel registers, and the late port
+registers are the egress registers, which the closure's gate rule is meant for. The
+closure, the views and ``signoff`` of the top were not run in this session.
 
 Partitions
 ==========

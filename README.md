@@ -20,9 +20,13 @@ against 7.5:1 before). The lane and the denoiser were routed, closed and signed 
 full at this height, and both still fail: the lane on 12 shorts of VSS to its estimate
 bus pins at the east edge and one hold miss of 0.47 ps, the denoiser on slew at 27 load
 pins of one net and on one clock pin. Their `rtl`, port skew and drop checks now pass.
-The top was built at the new outline to global route, and its detailed routing had not
-finished at this commit, so it has no `signoff` run at r15. Figures are from commit
+The top was built at the new outline and routed with 0 violations; its closure and
+`signoff` were not run in this session (extracted before closure: setup +6.4 ps, hold
+-80.1 ps at FF, port skew 197.7 ps). Figures are from commit
 7429665 and the runs that the table names; runs/r15_strip_at_six.rst records them.
+The floorplan, tree and closure scripts changed after those runs (pins kept off via
+landings, the top's ingress trees, closure margins), so `make` builds every level again
+from its floorplan.
 
 ## Targets and results
 
@@ -35,7 +39,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | hold, lane | 8 ps uncertainty, SS and FF | -0.47 ps at FF (1 endpoint) | r15, `signoff` slack |
 | core clock, denoiser | 941 ps | setup +18.8 ps | r15, `signoff` slack |
 | hold, denoiser | 8 ps uncertainty, SS and FF | +7.6 ps at FF | r15, `signoff` slack |
-| core clock, top | 941 ps | -96.3 ps at global route, before the closure (r15); flat on r14 with the corrected script: -1.3 ps in the lane, -79.0 ps at the top | r15 flow; flat timing script |
+| core clock, top | 941 ps | +6.4 ps setup, -55.0 / -80.1 ps hold at SS / FF, routed and extracted before the closure (r15); flat on r14 with the corrected script: -1.3 ps in the lane, -79.0 ps at the top | r15 flow, own timing; flat timing script |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
@@ -138,10 +142,10 @@ Open (each with its figure in signoff/pending):
 - Denoiser: slew at the 121 loads of one net (0.338 ns against 0.32 ns), one load pin
   0.17 fF over, one clock pin at 96 ps at TT. These come from the closure's reroute
   after its repairs; an ECO stage on the routed database is the next step.
-- Top: not routed and not signed off at r15. The trial shows egress port registers up
-  to 124 ps late before the closure, the scan enable into lane 3 up to 67 ps over its
-  one-period bound, and long hold-buffer strings between the channel registers, whose
-  gated branches the tree builder balances coarsely.
+- Top: routed at r15 but not closed and not signed off. Before the closure 105 of its
+  389 port registers lie more than 47 ps from the mean (egress, up to 198 ps), hold
+  misses by 80 ps at FF, and hold repair strings long buffer chains between the
+  channel registers, whose gated branches the tree builder balances coarsely.
 - Flat timing and the scan shift at the top, to be run on the r15 top.
 - The rounding change's netlist equivalence (DR-5); the two late changes as ECOs, the
   hand-off views and the release.
