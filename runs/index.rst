@@ -209,3 +209,14 @@ overflow at placement. Area is standard-cell area, taps included.
      - lane 12 shorts at the east edge; denoiser router, DRC and LVS pass
      - 6,568 / 5,138 / \-
      - r15_strip_at_six.rst
+   * - r15b
+     - 54499bc
+     - denoiser
+     - closure again with slew and load margins, full ``signoff`` (OPEN, 27 passed)
+     - +23.2
+     - 0
+     - +6.3 (FF)
+     - 0
+     - router, DRC and LVS pass
+     - 5,140
+     - r15_strip_at_six.rst

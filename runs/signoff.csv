@@ -1,18 +1,18 @@
 name,figure,value
 denoiser,bench_resource_cycles,15892
-denoiser,cell_area_um2,5138.43
+denoiser,cell_area_um2,5139.7
 denoiser,core_area_um2,16908.1
 denoiser,die_area_um2,16978.6
 denoiser,excepted_endpoints,12904
 denoiser,exceptions,15
-denoiser,hold_slack_ns,0.007555
+denoiser,hold_slack_ns,0.006252
 denoiser,max_delays_ns,10.941
 denoiser,period_ns,0.941
-denoiser,power_mw,80.4105
-denoiser,setup_slack_ns,0.018838
+denoiser,power_mw,80.4151
+denoiser,setup_slack_ns,0.023239
 denoiser,synth_cells,36983
 denoiser,timed_endpoints,17098
-denoiser,wire_length_um,274803
+denoiser,wire_length_um,274800
 lane,bench_resource_cycles,15892
 lane,cell_area_um2,6568.06
 lane,core_area_um2,23290.7

@@ -17,13 +17,15 @@ estimate memory towards the east edge.
 **The design is not signed off.** In run r15 every partition was floorplanned again
 at one common height of 130.14 um, so the strip comes to 900.2 x 151.5 um (5.94:1,
 against 7.5:1 before). The lane and the denoiser were routed, closed and signed off in
-full at this height, and both still fail: the lane on 12 shorts of VSS to its estimate
-bus pins at the east edge and one hold miss of 0.47 ps, the denoiser on slew at 27 load
-pins of one net and on one clock pin. Their `rtl`, port skew and drop checks now pass.
+full at this height. The lane fails on 12 shorts of VSS to its estimate bus pins at the
+east edge (cause found and mended in the floorplan, not yet rebuilt) and one hold miss
+of 0.47 ps. The denoiser, closed again with slew and load margins (r15b), is `SIGNOFF
+OPEN` with 27 passed: one data pin 2.9 ps over the slew limit and one clock pin at
+96.8 ps remain. Their `rtl`, port skew and drop checks now pass.
 The top was built at the new outline and routed with 0 violations; its closure and
 `signoff` were not run in this session (extracted before closure: setup +6.4 ps, hold
 -80.1 ps at FF, port skew 197.7 ps). Figures are from commit
-7429665 and the runs that the table names; runs/r15_strip_at_six.rst records them.
+7429665 (the denoiser's closure from 54499bc) and the runs that the table names; runs/r15_strip_at_six.rst records them.
 The floorplan, tree and closure scripts changed after those runs (pins kept off via
 landings, the top's ingress trees, closure margins), so `make` builds every level again
 from its floorplan.
@@ -37,23 +39,23 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 |---|---|---|---|
 | core clock, lane | 941 ps at SS, 5% OCV | setup +4.7 ps | r15, `signoff` slack |
 | hold, lane | 8 ps uncertainty, SS and FF | -0.47 ps at FF (1 endpoint) | r15, `signoff` slack |
-| core clock, denoiser | 941 ps | setup +18.8 ps | r15, `signoff` slack |
-| hold, denoiser | 8 ps uncertainty, SS and FF | +7.6 ps at FF | r15, `signoff` slack |
+| core clock, denoiser | 941 ps | setup +23.2 ps | r15b, `signoff` slack |
+| hold, denoiser | 8 ps uncertainty, SS and FF | +6.3 ps at FF | r15b, `signoff` slack |
 | core clock, top | 941 ps | +6.4 ps setup, -55.0 / -80.1 ps hold at SS / FF, routed and extracted before the closure (r15); flat on r14 with the corrected script: -1.3 ps in the lane, -79.0 ps at the top | r15 flow, own timing; flat timing script |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
 | rounding change | fits the frozen lane | 135 cells, +86.8 ps after `zr` at SS (placed trial) | eco/README.rst |
 | lane size | 23,000 cells planned | 43,164 logic cells, 50,348 placed | r15, `signoff` |
-| denoiser size | 21,000 cells planned | 34,249 logic cells, 39,193 placed | r15, `signoff` |
+| denoiser size | 21,000 cells planned | 34,249 logic cells, 39,205 placed | r15b, `signoff` |
 | top size | 10,000 cells planned | 6,702 logic cells | synthesis, r01 |
 | utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | 45.6%, 45.9%; 58.8%, 55.8% with macros (`signoff`) | floorplan check on the routed levels, r15 |
 | outline | strip of about 6:1 | 900.180 x 151.470 um (5.94:1); lane 179.712 x 130.140 um, denoiser 130.464 x 130.140 um | r15, floorplan check |
 | router, DRC and LVS | none beyond a stock block's | denoiser pass; lane 12 shorts at the east edge | r15, `signoff` |
 | SLVT share | at most 28% | lane 0.5%, denoiser 1.1% (routed) | floorplan check, r15 |
 | static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.23%, denoiser 0.29% (estimates); top 2.18% VSS, 1.81% VDD by the project's own analysis of the r15 trial, not by `signoff` | r15 |
-| port skew | 5% of the period (47.1 ps) | lane 46.8 ps, denoiser 21.3 ps; top open | r15, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 47.0 ps, denoiser 96.2 ps (1 pin) | r15, `signoff` clocks |
+| port skew | 5% of the period (47.1 ps) | lane 46.8 ps, denoiser 21.9 ps; top open | r15, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 47.0 ps, denoiser 96.8 ps (1 pin, r15b) | r15, `signoff` clocks |
 | power | \- | lane 54.7 mW, denoiser 80.4 mW (estimates, memory powers of the limits) | r15, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
 | mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants |
@@ -139,9 +141,9 @@ Closed:
 Open (each with its figure in signoff/pending):
 - Lane: 12 shorts of VSS to estimate bus pins at the east edge (routing, LVS and DRC),
   cause not yet found; hold -0.47 ps on one scan path.
-- Denoiser: slew at the 121 loads of one net (0.338 ns against 0.32 ns), one load pin
-  0.17 fF over, one clock pin at 96 ps at TT. These come from the closure's reroute
-  after its repairs; an ECO stage on the routed database is the next step.
+- Denoiser: one data pin at 0.3229 ns against 0.32 ns and one clock pin at 96.8 ps at
+  TT, 40 um from its leaf driver. Both come out of the closure's reroute after its
+  repairs; an ECO stage on the routed database is the next step.
 - Top: routed at r15 but not closed and not signed off. Before the closure 105 of its
   389 port registers lie more than 47 ps from the mean (egress, up to 198 ps), hold
   misses by 80 ps at FF, and hold repair strings long buffer chains between the
