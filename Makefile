@@ -29,7 +29,7 @@ SOURCE_LEVELS = $(LEVEL) $(if $(filter chest,$(LEVEL)),lane denoiser)
 FILE_LISTS = $(foreach level,$(SOURCE_LEVELS),flow/$(level)/files.txt)
 RTL = $(foreach pattern,$(shell cat $(FILE_LISTS)),$(sort $(wildcard $(pattern))))
 
-.PHONY: synth floorplan place cts global_route route closure final timing gds views ci-flow synth-timing early ci signoff bump-sources
+.PHONY: synth floorplan place cts global_route route closure eco final timing gds views ci-flow synth-timing early ci signoff bump-sources
 
 # Synthesis
 synth:
@@ -68,17 +68,29 @@ global_route: cts
 route: global_route
 	@$(call openroad_stage,route,$(BUILD_DIR)/global_route.odb)
 
-# Hold repair on the extracted routed database, with the touched nets routed again. The
-# extraction runs in a session of its own, since it changes the database.
+# Clock, port-register, slew and hold repairs on the extracted routed database, with the
+# touched nets routed again. The extraction runs in a session of its own, since it changes
+# the database.
 closure: route
 	@$(STAGE) -s $(BUILD_DIR)/closure.stamp -l $(BUILD_DIR)/closure.log -o $(BUILD_DIR)/closure.odb \
-	  -i flow/lib/closure.tcl -i flow/lib/port_registers.tcl $(addprefix -i ,$(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/route.odb $(PARTITION_LIBS)) \
-	  -- sh -c 'for step in extract repair; do CLOSURE_STEP=$$step openroad -no_splash -threads $(THREADS) -exit flow/lib/closure.tcl || exit 1; done'
+	  -i flow/lib/closure.tcl -i flow/lib/port_registers.tcl -i flow/lib/names.tcl $(addprefix -i ,$(wildcard flow/$(LEVEL)/closure.tcl) $(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/route.odb $(PARTITION_LIBS)) \
+	  -i flow/lib/incremental.tcl -i flow/lib/incremental_route.sh -i flow/lib/incremental_route.tcl \
+	  -- sh -c 'for step in extract repair; do CLOSURE_STEP=$$step openroad -no_splash -threads $(THREADS) -exit flow/lib/closure.tcl || exit 1; done; \
+	    flow/lib/incremental_route.sh closure'
 
-final: closure
+# ECO on the closed database: the last violations repaired where they stand, and only the
+# touched nets routed again
+eco: closure
+	@$(STAGE) -s $(BUILD_DIR)/eco.stamp -l $(BUILD_DIR)/eco.log -o $(BUILD_DIR)/eco.odb \
+	  -i flow/lib/eco.tcl -i flow/lib/names.tcl $(addprefix -i ,$(wildcard flow/$(LEVEL)/eco.tcl) $(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/closure.odb $(PARTITION_LIBS)) \
+	  -i flow/lib/incremental.tcl -i flow/lib/incremental_route.sh -i flow/lib/incremental_route.tcl \
+	  -- sh -c 'for step in extract repair; do ECO_STEP=$$step openroad -no_splash -threads $(THREADS) -exit flow/lib/eco.tcl || exit 1; done; \
+	    flow/lib/incremental_route.sh eco'
+
+final: eco
 	@$(STAGE) -s $(BUILD_DIR)/final.stamp -l $(BUILD_DIR)/final.log \
 	  -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.spef -o $(BUILD_DIR)/final.def \
-	  -i flow/lib/final.tcl $(addprefix -i ,$(STAGE_HELPERS) $(BUILD_DIR)/closure.odb) \
+	  -i flow/lib/final.tcl -i flow/lib/names.tcl $(addprefix -i ,$(STAGE_HELPERS) $(BUILD_DIR)/eco.odb) \
 	  -- openroad -no_splash -threads $(THREADS) -exit flow/lib/final.tcl
 
 # Timing of the routed level in each mode and corner, one session each, and the partition's

@@ -1,21 +1,26 @@
 # Post-route closure: clock, port-register, slew and hold repairs on the extracted, routed
-# database, then the whole level routed again. Run twice: CLOSURE_STEP=extract writes the
-# parasitics of the routed database, CLOSURE_STEP=repair reads them and repairs.
+# database. Run twice: CLOSURE_STEP=extract writes the parasitics of the routed database,
+# CLOSURE_STEP=repair reads them, repairs and lists the nets that
+# flow/lib/incremental_route.sh then routes again.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
-set threads $::env(THREADS)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/port_registers.tcl
+source $flow_dir/lib/names.tcl
+source $flow_dir/lib/incremental.tcl
 set start [clock seconds]
 
-read_db $build_dir/route.odb
-
-# Extraction changes the database, so it runs in a session of its own
+# Extraction changes the database, so it runs in a session of its own. Nets are first
+# renamed apart from instances (the top's tree names its delay buffers and their nets
+# alike), since the SPEF of such a net is not read (r14 top: 1,000 clock nets, STA-1652).
 if {$::env(CLOSURE_STEP) eq "extract"} {
+  read_db $build_dir/route.odb
+  puts "closure: [rename_nets_apart [ord::get_db_block]] nets renamed apart from instances"
+  write_db $build_dir/closure_in.odb
   read_platform_libs SS
   set_platform_rc
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -23,6 +28,7 @@ if {$::env(CLOSURE_STEP) eq "extract"} {
   exit
 }
 
+read_db $build_dir/closure_in.odb
 set partition_libs {}
 if {$level eq "chest"} {
   foreach partition {lane denoiser} {
@@ -36,9 +42,14 @@ set_platform_rc
 set ::clock_tree_built 1
 read_sdc [file dirname $flow_dir]/constraints/$level.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/closure.spef
+# One set of extraction rules serves both corners; each corner reads it, since read once it
+# left the fast corner's hold 6 ps off sign-off's.
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/closure.spef
+}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+snapshot_block $block
 
 proc slack_line {label} {
   puts [format "closure: %s, worst slack %.1f ps, tns %.1f ps, hold %.1f ps" $label \
@@ -68,9 +79,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -288,6 +297,11 @@ dict for {name tap_master} $gates {
 puts [format "closure: mean clock arrival %.1f ps at SS, %d port registers, %d delay buffers taken out, %d clock gates and registers fed from higher up" \
   $mean [dict size $arrivals] $unpadded $retapped]
 
+# Repairs of a level's own
+if {[file exists $flow_dir/$level/closure.tcl]} {
+  source $flow_dir/$level/closure.tcl
+}
+
 # Repairs on the extracted parasitics: slew and load, setup, then hold.
 # Resized cells are freed, and new and resized cells are legalized around the locked
 # ones.
@@ -300,13 +314,10 @@ set setup_margin [expr {$level eq "chest" ? 0 : 5}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 8
 
-set added 0
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {[dict exists $snapshot_cells $name] && [lindex [dict get $snapshot_cells $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
     $inst setPlacementStatus PLACED
   }
@@ -319,33 +330,12 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -end_incremental -allow_congestion
-puts "closure: $added cells added, $resized resized"
+
+# Nets to route again. In r15 the whole level was routed again from its guides, for the
+# denoiser's 24 new cells as for the top's 781; incremental_route.sh falls back to that
+# where the router finds a pin without access.
+lassign [write_touched_nets $block $build_dir/closure_nets.txt] added changed nets
+puts "closure: $added cells added, $resized resized, $changed changed or moved in all, $nets nets to route again"
 slack_line "repaired, extracted nets and estimated new ones"
-
-# Every signal wire is taken out, and the whole level is routed again from its guides.
-# Rerouting only the touched nets and their neighbours stopped the router in its third
-# pass with DRT-1231 on pins of untouched flops, three times on the lane.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
-puts "closure: $cleared nets to route again"
-
-# Detailed route, then fill again
-set_thread_count $threads
-detailed_route -output_drc $report_dir/closure_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $fill_masters
-global_connect
-check_antennas -report_file $report_dir/closure_antenna.rpt
-
-estimate_parasitics -placement
-slack_line "repaired, before extraction"
-write_db $build_dir/closure.odb
-puts "closure: [expr {[clock seconds] - $start}] s"
+write_db $build_dir/closure_placed.odb
+puts "closure: repair [expr {[clock seconds] - $start}] s"

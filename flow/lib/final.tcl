@@ -6,6 +6,7 @@ set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir $build_dir/views
 source $flow_dir/lib/platform.tcl
+source $flow_dir/lib/names.tcl
 
 set partition_libs {}
 if {$level eq "chest"} {
@@ -13,27 +14,12 @@ if {$level eq "chest"} {
     dict lappend partition_libs SS [file dirname $build_dir]/$partition/views/${partition}_SS.lib
   }
 }
-read_db $build_dir/closure.odb
+read_db $build_dir/eco.odb
 read_platform_libs SS $partition_libs
 set_platform_rc
 
-# A net that shares its name with an instance is renamed. The tree and closure stages give
-# a buffer and its output net one name, which insert_buffer can number alike, and Verilog
-# keeps instances and nets in one name space.
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} {
-    continue
-  }
-  set suffix 0
-  while {[$block findNet ${name}_net$suffix] ne "NULL"} {
-    incr suffix
-  }
-  $net rename ${name}_net$suffix
-  incr renamed
-}
+set renamed [rename_nets_apart $block]
 puts "final: $renamed nets renamed apart from instances"
 
 # Database and DEF go first, since extraction drops the router's patches
