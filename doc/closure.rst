@@ -115,6 +115,35 @@ hold keeps its 8 ps. One real miss remained at the boundary, -26.5 ps of hold fr
 3's scan output into the scan input of the top's ``u_ingress3/spare[14]``, which the
 top read from the lane's view as +14.0 ps.
 
+Routing after the repairs
+-------------------------
+
+Up to r15 the closure took every signal wire out after its repairs and routed the whole
+level again from its guides, because an incremental route had stopped three times on
+the lane with DRT-1231 (a pin of an untouched flop without an access point). That cost
+about 50 minutes a level, for the denoiser's 24 new cells as for the top's 781, and the
+rerouted nets came out longer than the repair had assumed (the r15 denoiser's slew
+misses and its slow clock pin).
+
+The closure now lists the nets whose pins changed or moved, takes out only their wires
+and routes them again. When the router stops on a pin without access, the pin's net is
+added to the list and the route is tried again, and the last attempt routes every net
+from its guides as before. On the denoiser the closure's route took 19 minutes (r16).
+
+An ECO stage follows the closure. It reads the closed database's own extraction and
+repairs only what is still over a limit: a clock pin over 70 ps at SS gets its driver
+sized up, or, behind a driver at the largest size, a buffer of its own for the sinks
+more than 20 um away. A net whose load pins come within 5% of the slew limit, or whose
+driver is over its load limit, gets its driver at the largest size of its function, or
+a buffer halfway to its loads where the driver is already there. repair_design leaves
+such nets as they are: the r15b pin was an AND3x1 driving 24 um of wire to one flop, and
+in r16 an AOI21x1 26 um from its flop read 23.12 fF against 23.04 fF after the router
+had moved its neighbours. Hold is repaired at 3 ps of margin. Its touched nets are routed in the
+same way. Both stages rename nets apart from instances before they extract, since
+OpenSTA reads a SPEF node of a net named like an instance as a pin of that instance and
+drops the net's parasitics (1,000 clock nets of the r14 top), and every corner reads
+the SPEF, which the closure had read for one corner only.
+
 Partitions
 ==========
 

@@ -164,52 +164,85 @@ puts "eco: $clock_sized clock drivers sized up, $clock_split clock nets split at
 # routed again afterwards. Hold at 3 ps of margin; setup only where it is missed.
 repair_design -slew_margin 5 -cap_margin 5
 
-# A load pin that is still over its limit sits at the end of a long wire from a small driver
-# (r15b: an AND3x1 24 um from its flop, 0.3229 ns against 0.32), which repair_design leaves
-# as it is. Its driver goes to the largest size of its function and Vt.
-proc slew_violators {} {
-  set text [sta::redirect_string_begin; report_check_types -max_slew -violators -digits 4; sta::redirect_string_end]
+# Slew within 5% of its limit (the kit's 320 ps), and load over its limit. Such pins sit
+# at the end of long wires from small drivers (r15b: an AND3x1 24 um from its flop,
+# 0.3229 ns; r16: an AOI21x1 26 um from its flop, 23.12 fF against 23.04 after the
+# router moved its neighbours), which repair_design leaves as they are. The driver goes
+# to the largest size of its function and Vt; a driver already there gets a buffer
+# halfway to its loads. Each net is repaired once.
+proc violators {kind} {
+  set text [sta::redirect_string_begin; report_check_types -max_$kind -violators -digits 6; sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
     if {[string match "*(VIOLATED)*" $line]} {
       lappend pins [lindex $line 0]
     }
   }
-  return [lsort -unique $pins]
+  return $pins
 }
-set drivers_sized 0
-foreach pin_name [slew_violators] {
-  set pin [get_pins $pin_name]
-  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(.*)x[0-9p]+f?_ASAP7_75t_([LRS]L?)$} $master -> function vt]} {
-      continue
-    }
-    set largest $master
-    set largest_area [get_property [lindex [get_lib_cells */$master] 0] area]
-    foreach candidate [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
-      set name [get_property $candidate name]
-      set usable 1
-      foreach pattern $::dont_use_cells {
-        if {[string match $pattern $name]} {
-          set usable 0
-        }
-      }
-      if {$usable && [regexp {^(.*)x[0-9p]+f?_ASAP7_75t_} $name -> candidate_function] && $candidate_function eq $function
-          && [get_property $candidate area] > $largest_area} {
-        set largest $name
-        set largest_area [get_property $candidate area]
+proc largest_size {master} {
+  if {![regexp {^(.*)x[0-9p]+f?_ASAP7_75t_([LRS]L?)$} $master -> function vt]} {
+    return $master
+  }
+  set largest $master
+  set largest_area [get_property [lindex [get_lib_cells */$master] 0] area]
+  foreach candidate [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
+    set name [get_property $candidate name]
+    set usable 1
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $name]} {
+        set usable 0
       }
     }
-    if {$largest ne $master} {
-      puts "eco: $pin_name over its slew limit, driver [get_full_name $cell] from $master to $largest"
-      replace_cell $cell $largest
-      incr drivers_sized
+    if {$usable && [regexp {^(.*)x[0-9p]+f?_ASAP7_75t_} $name -> candidate_function] && $candidate_function eq $function
+        && [get_property $candidate area] > $largest_area} {
+      set largest $name
+      set largest_area [get_property $candidate area]
     }
   }
+  return $largest
 }
-puts "eco: $drivers_sized drivers of slow load pins sized up"
+set_max_transition [expr {0.95 * 320}] [current_design]
+set weak_nets {}
+foreach pin_name [concat [violators slew] [violators capacitance]] {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  dict set weak_nets [get_full_name $net] $pin_name
+}
+set_max_transition 320 [current_design]
+set drivers_sized 0
+set drivers_buffered 0
+dict for {net_name pin_name} $weak_nets {
+  set net [get_nets $net_name]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set larger [largest_size $master]
+  if {$larger ne $master} {
+    puts "eco: $pin_name, driver [get_full_name $cell] from $master to $larger"
+    replace_cell $cell $larger
+    incr drivers_sized
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [[sta::sta_to_db_inst $cell] getLocation] driver_x driver_y
+  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+  puts "eco: $pin_name, driver [get_full_name $cell] ($master) at its largest, buffer at $x $y"
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_load_buffer -net_name eco_load_net
+  incr drivers_buffered
+}
+puts "eco: $drivers_sized drivers of slow or loaded pins sized up, $drivers_buffered buffered"
 repair_timing -hold -hold_margin 3
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0
