@@ -116,77 +116,111 @@ Register map
 ============
 
 All registers are 8 bits. Multi-byte values are little endian (LO at the lower
-address). Reserved bits read zero.
+address), and reserved bits read zero. Reads of an address that the table does not
+list return zero and writes to it are ignored. The lane node sits at ring positions 1,
+2, 4 and 5, the denoiser node at 3 and the top node at 0 (hop count in the frame
+header, see the specification, Register ring).
 
-Lane node (ring positions 1, 2, 4 and 5)
-----------------------------------------
+========  =======  ============  ============================================  ======  =======
+node      addr     name          fields                                        access  reset
+========  =======  ============  ============================================  ======  =======
+lane      0x00     NODE_ID       [7:0] node type                               RO      0x1A
+lane      0x01     APPLY         [0] write 1: staging set to holding set,      W1/RO   0x00
+                                 read: apply pending
+lane      0x02     NUM_SYM       [2:0] symbols per resource, 1..4              RW      0x04
+lane      0x03-04  SEQ_LEN       [9:0] REs per symbol, even, 4..792            RW      792
+lane      0x05-06  ZC_LEN        [9:0] ZC sequence length N_ZC, 1..SEQ_LEN     RW      787
+lane      0x07     CS_REF        [3:0] reference cyclic shift, 0..11           RW      0x00
+lane      0x08-09  ZC_ROOT0      [9:0] ZC root of symbol 0, below N_ZC         RW      1
+lane      0x0A-0B  ZC_ROOT1      [9:0] symbol 1                                RW      1
+lane      0x0C-0D  ZC_ROOT2      [9:0] symbol 2                                RW      1
+lane      0x0E-0F  ZC_ROOT3      [9:0] symbol 3                                RW      1
+lane      0x10-11  P0_WIN_START  [9:0] port 0 window start tap                 RW      0
+lane      0x12-13  P0_WIN_LEN    [10:0] port 0 window length, 0..1024          RW      64
+lane      0x14-15  P1_WIN_START  [9:0] port 1 window start tap                 RW      512
+lane      0x16-17  P1_WIN_LEN    [10:0] port 1 window length, 0..1024          RW      64
+lane      0x18     THR_FACTOR    [7:0] noise threshold factor, unsigned Q4.4   RW      0x40
+lane      0x19     P0_CS         [3:0] port 0 cyclic shift relative to         RW      0x00
+                                 CS_REF, 0..11
+lane      0x1A     P1_CS         [3:0] port 1 cyclic shift, 0..11              RW      0x06
+lane      0x20     RES_COUNT     [7:0] resources completed, wraps              RO      0x00
+lane      0x21     DROP_COUNT    [7:0] resources dropped, saturates at 255     RO      0x00
+lane      0x22     STATUS        [0] estimate waiting for the denoiser         RO      0x00
+lane      0x3E     CONV_THR      [7:0] convergence threshold T, in units of    RW      0x40
+                                 2^-16 turn
+lane      0x3F     CONV_FLAG     [0] a correction of a last refinement         RO/W1C  0x00
+                                 exceeded T since the last clear. Write 1
+                                 to bit 0 to clear it
+denoiser  0x00     NODE_ID       [7:0] node type                               RO      0x2D
+denoiser  0x01     SCRATCH       [7:0] no function, for ring tests             RW      0x00
+denoiser  0x20     SERVED0       [7:0] estimates of stream 0 transformed,      RO      0x00
+                                 wraps
+denoiser  0x21     SERVED1       [7:0] stream 1                                RO      0x00
+denoiser  0x22     SERVED2       [7:0] stream 2                                RO      0x00
+denoiser  0x23     SERVED3       [7:0] stream 3                                RO      0x00
+denoiser  0x24     STATUS        [0] engine busy, [1] unload waiting for       RO      0x00
+                                 credit
+top       0x00     NODE_ID       [7:0] node type                               RO      0x3C
+top       0x01     SCRATCH       [7:0] no function, for ring tests             RW      0x00
+top       0x20     PORTS_SENT    [7:0] ports whose last beat left egress,      RO      0x00
+                                 wraps
+top       0x21     STATUS        [0] egress FIFO not empty, [1] eg_tvalid      RO      0x00
+                                 held by eg_tready
+========  =======  ============  ============================================  ======  =======
 
-=======  ==============  ======  =======  ==================================================
-addr     name            access  reset    function
-=======  ==============  ======  =======  ==================================================
-0x00     NODE_ID         RO      0x1A     lane node
-0x01     APPLY           W1/RO   0x00     write 1: staging to holding; read: bit 0 = apply pending
-0x02     NUM_SYM         RW      0x04     [2:0] symbols per resource, 1..4
-0x03-04  SEQ_LEN         RW      792      [9:0] REs per symbol, even, 4..792
-0x05-06  ZC_LEN          RW      787      [9:0] ZC sequence length N_ZC, 1..SEQ_LEN
-0x07     CS_REF          RW      0x00     [3:0] reference cyclic shift, 0..11
-0x08-09  ZC_ROOT0        RW      1        [9:0] ZC root of symbol 0, below N_ZC
-0x0A-0B  ZC_ROOT1        RW      1        symbol 1
-0x0C-0D  ZC_ROOT2        RW      1        symbol 2
-0x0E-0F  ZC_ROOT3        RW      1        symbol 3
-0x10-11  P0_WIN_START    RW      0        [9:0] port 0 window start tap
-0x12-13  P0_WIN_LEN      RW      64       [10:0] port 0 window length, 0..1024
-0x14-15  P1_WIN_START    RW      512      [9:0]
-0x16-17  P1_WIN_LEN      RW      64       [10:0]
-0x18     THR_FACTOR      RW      0x40     noise threshold factor, unsigned Q4.4
-0x19     P0_CS           RW      0x00     [3:0] port 0 cyclic shift relative to CS_REF, 0..11
-0x1A     P1_CS           RW      0x06     [3:0] port 1, 0..11
-0x20     RES_COUNT       RO      0x00     resources completed, wraps
-0x21     DROP_COUNT      RO      0x00     resources dropped, saturates at 255
-0x22     STATUS          RO      0x00     bit 0: estimate waiting for the denoiser
-0x3E     CONV_THR        RO      0x00     reserved for the convergence threshold, reads zero
-0x3F     CONV_FLAG       RO      0x00     reserved for the convergence flag, reads zero
-=======  ==============  ======  =======  ==================================================
+CONV_THR and CONV_FLAG belong to the convergence flag change. In the base design and
+in the rounding change alone, 0x3E and 0x3F read zero and ignore writes.
 
-Registers 0x02 to 0x1A are staging registers. All four ZC roots are range checked,
-whatever ``NUM_SYM`` is. A port with cyclic-shift offset cs appears in the delay
-profile around tap ``(-cs x 1024 / 12) mod 1024`` plus its channel delay (tap 512 for
-cs = 6), which is where software places its window. Reading one returns the staging value.
-The lane uses the holding set, which ``APPLY`` loads. Status registers 0x20 to 0x22
-are copied from the core when the lane takes a settings set, which it does when the
-last RE of a resource has been captured. ``RES_COUNT`` therefore lags by one resource
-until the next resource ends. A setting outside its stated range makes
-every resource mismatch, so it is dropped and counted.
+Lane registers 0x02 to 0x1A are staging registers. Reading one returns the staging
+value. The lane uses the holding set, which ``APPLY`` loads. All four ZC roots are
+range checked, whatever ``NUM_SYM`` is. A setting outside its stated range makes
+every resource mismatch, so it is dropped and counted. A port with cyclic-shift offset
+cs appears in the delay profile around tap ``(-cs x 1024 / 12) mod 1024`` plus its
+channel delay (tap 512 for cs = 6), which is where software places its window.
 
-Denoiser node (ring position 3)
--------------------------------
+The lane's status registers 0x20 to 0x22 are copied from the core when the lane takes
+a settings set, which it does when the last RE of a resource has been captured.
+``RES_COUNT`` therefore lags by one resource until the next resource ends. Status of
+the denoiser and the top is refreshed continuously, a few ring cycles behind the core.
 
-=======  ==============  ======  =======  ==================================================
-addr     name            access  reset    function
-=======  ==============  ======  =======  ==================================================
-0x00     NODE_ID         RO      0x2D     denoiser node
-0x01     SCRATCH         RW      0x00     no function, for ring tests
-0x20     SERVED0         RO      0x00     estimates of stream 0 transformed, wraps
-0x21     SERVED1         RO      0x00
-0x22     SERVED2         RO      0x00
-0x23     SERVED3         RO      0x00
-0x24     STATUS          RO      0x00     bit 0: engine busy, bit 1: unload waiting for credit
-=======  ==============  ======  =======  ==================================================
+Convergence flag
+----------------
 
-Top node (ring position 0)
---------------------------
+Each lane compares the corrections of its last refinement with ``CONV_THR``. When the
+CORDIC gives symbol s its correction ``phi_s`` in the second refinement (the third
+pass, see the specification, Correlation and phase update), the lane reads ``phi_s``
+as a two's-complement value from -32768 to 32767, so its magnitude ``|phi_s|`` runs
+from 0 to 32768 in units of 2^-16 turn (0.0055 degrees). The flag is set when
+``|phi_s| > CONV_THR`` for any symbol of the resource. "Exceeds" is strictly greater:
+a correction equal to the threshold does not set the flag. The corrections of the
+initial pass and of the first refinement are never compared, and a dropped resource
+has none.
 
-=======  ==============  ======  =======  ==================================================
-addr     name            access  reset    function
-=======  ==============  ======  =======  ==================================================
-0x00     NODE_ID         RO      0x3C     top node
-0x01     SCRATCH         RW      0x00     no function, for ring tests
-0x20     PORTS_SENT      RO      0x00     ports whose last beat left egress, wraps
-0x21     STATUS          RO      0x00     bit 0: egress FIFO not empty, bit 1: eg_tvalid held by eg_tready
-=======  ==============  ======  =======  ==================================================
+For example, ``CONV_THR`` = 0 flags every nonzero correction, and a resource whose
+correlation sums are all zero (phi = 0) never sets the flag. ``CONV_THR`` = 255 flags
+corrections above 1.40 degrees. The reset value 64 (0.35 degrees) lies above the largest
+last-refinement correction that the reference model gives on its 20 dB workload case
+(29) and near the median of its 0 dB case (55).
 
-Status of the denoiser and the top is refreshed continuously, a few ring cycles
-behind the core.
+The flag is sticky. Once set it stays set through any number of later resources until
+software writes 1 to bit 0 of ``CONV_FLAG`` or a core reset clears it. Writing 0 has
+no effect. To change the threshold, software writes ``CONV_THR`` and then clears the
+flag.
+
+The flag is a register in the core (clk) domain, and the lane node reads it through a
+two-flop synchronizer (``sync_2ff``), so a change shows on the ring 2 or 3 ring_clk
+cycles after it happens in the core. A resource's result is therefore readable by the
+time the lane has sent that resource's estimate to the denoiser. The clear travels the
+other way as a four-phase handshake (``handshake_request`` in the ring domain,
+``handshake_answer`` in the core, each with a two-flop synchronizer). The core clears
+the flag when it sees the request. The handshake stays open for 5 to 7 ring_clk cycles
+after the write, and ``CONV_FLAG`` reads zero while it is open, so a read in the frame
+after the clear returns zero. ``CONV_THR`` is a ring register, and each bit reaches the
+core through a two-flop synchronizer. The core uses a new value from 3 clk cycles after
+the write, long before a clear written in a later frame arrives there.
+
+A core reset alone clears the flag and keeps ``CONV_THR``. A ring reset alone restores
+``CONV_THR`` to 0x40 and leaves the flag as the core holds it.
 
 Where requests meet
 ===================
@@ -223,6 +257,21 @@ ring_rst_n during a frame                   the frame is lost; ring_out_valid st
                                             until the reset ends
 first cycle after a reset ends              the port is not yet ready; ``ingN_ready`` rises
                                             only after the lane has taken a settings set
+a correction exceeds ``CONV_THR`` while a   the flag is set again if the core compares the
+clear is open                               correction after it has seen the clear, and
+                                            reads 1 once the handshake has closed. Before
+                                            that, the clear wins
+two clears within 7 ring_clk cycles         the second one is merged with the first, so a
+                                            correction that exceeds between them leaves
+                                            the flag set
+``CONV_THR`` written while corrections of   a correction that leaves the CORDIC within 3 clk
+the last refinement leave the CORDIC        cycles of the write is compared with the old
+                                            value, the new one or a mix of their bits. The
+                                            clear that follows the write removes any flag
+                                            set that way
+rst_n while a clear is open                 the core answers the clear after the reset. The
+                                            flag reads zero either way
+ring_rst_n while a clear is open            the clear may or may not reach the core
 ==========================================  ===============================================
 
 Ring latency

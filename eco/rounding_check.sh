@@ -4,14 +4,14 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-trial=$PWD/build/eco_trial
-work=$trial/rounding_check
-source_file=$trial/tree/rtl/lane/lane_datapath.sv
+work=$PWD/build/eco_rtl/rounding_check
+source_file=$work/rtl/lane/lane_datapath.sv
 mkdir -p "$work"
 
 # The function under test comes out of the patched RTL. The bad input is the base truncation.
 case "${1:-}" in
     "")
+        eco/apply.sh rounding "$work" > /dev/null
         [ -f "$source_file" ] || { echo "rounding_check: $source_file is missing" >&2; exit 1; }
         sed -n '/^ *function automatic logic \[15:0\] round_saturate/,/^ *endfunction/p' "$source_file" \
             > "$work/function.sv"

@@ -278,6 +278,8 @@ class LaneResult:
     header: int = 0
     z_wraps: int = 0
     z_saturations: int = 0
+    z_rails: list = field(default_factory=lambda: [0, 0, 0, 0])
+    z_halves: list = field(default_factory=lambda: [0, 0])
 
 
 def run_lane(resource_words, settings, rounding=False):
@@ -303,10 +305,18 @@ def run_lane(resource_words, settings, rounding=False):
         zr_i = wrap(sum_i >> 10, 19)
         zr_q = wrap(sum_q >> 10, 19)
         if rounding:
-            z_i = saturate((zr_i >> 1) + (zr_i & 1))
-            z_q = saturate((zr_q >> 1) + (zr_q & 1))
-            overflow = (z_i != (zr_i >> 1) + (zr_i & 1)) | (z_q != (zr_q >> 1) + (zr_q & 1))
+            rounded_i = (zr_i >> 1) + (zr_i & 1)
+            rounded_q = (zr_q >> 1) + (zr_q & 1)
+            z_i = saturate(rounded_i)
+            z_q = saturate(rounded_q)
+            overflow = (z_i != rounded_i) | (z_q != rounded_q)
             result.z_saturations += int(np.count_nonzero(overflow))
+            for index, rounded in enumerate((rounded_i, rounded_q)):
+                result.z_rails[2 * index] += int(np.count_nonzero(rounded > 32767))
+                result.z_rails[2 * index + 1] += int(np.count_nonzero(rounded < -32768))
+                odd = (zr_i, zr_q)[index] & 1 == 1
+                result.z_halves[0] += int(np.count_nonzero(odd & (rounded > 0)))
+                result.z_halves[1] += int(np.count_nonzero(odd & (rounded <= 0)))
         else:
             z_i = wrap(zr_i >> 1, 16)
             z_q = wrap(zr_q >> 1, 16)
@@ -335,6 +345,19 @@ def run_lane(resource_words, settings, rounding=False):
     result.memory = bins.reshape(4, 256).T.copy()
     result.header = settings.header()
     return result
+
+
+# Convergence flag
+
+def correction_magnitude(phi):
+    """|phi| of a 16-bit correction read as two's complement, 0 to 32768."""
+    value = int(phi) & 0xFFFF
+    return 0x10000 - value if value & 0x8000 else value
+
+
+def convergence_exceeded(lane, threshold):
+    """True when a correction of the last refinement is strictly greater than the threshold."""
+    return any(correction_magnitude(phi) > threshold for phi in lane.corrections[2])
 
 
 def memory_beat(memory_row):

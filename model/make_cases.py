@@ -199,6 +199,101 @@ def mismatch(rng):
     return streams
 
 
+def rounding(rng):
+    """Each stream drives one rail of the rounding point, then a mixed full-scale resource."""
+    streams = []
+    for angle in (0.0, 180.0, 90.0, -90.0):
+        plan = []
+        settings = short_settings(rng, 2, 96)
+        channels = np.array([flat(angle, seq_len=96), flat(0.0, 0.0, seq_len=96)])
+        words, _ = channel.srs_resource(rng, settings, snr_db=50.0, level=28000.0,
+                                        cpe_step_deg=10.0, channels=channels)
+        plan.append((settings, words))
+        settings = short_settings(rng, 4, 96, port_cs=(0, 3), win_start=(1020, 760))
+        words, _ = channel.srs_resource(rng, settings, snr_db=40.0, level=30000.0,
+                                        cpe_step_deg=10.0)
+        plan.append((settings, words))
+        streams.append(plan)
+    return streams
+
+
+def magnitudes(words, settings):
+    """Last-refinement correction magnitudes with truncation and with rounding."""
+    return [sorted(((chest_model.correction_magnitude(phi), symbol) for symbol, phi in
+                    enumerate(chest_model.run_lane(words, settings, mode).corrections[2])),
+                   reverse=True)
+            for mode in (False, True)]
+
+
+def pick(rng, settings, accept, **options):
+    """First resource whose magnitudes meet accept under both rounding modes."""
+    for _ in range(400):
+        words, _ = channel.srs_resource(rng, settings, **options)
+        if all(accept(ranked) for ranked in magnitudes(words, settings)):
+            return words
+    raise RuntimeError("no resource met the condition")
+
+
+def flag(rng):
+    """Convergence flag steps. Every entry carries the threshold rule and whether the flag is
+    cleared before the resource. Each stream keeps one settings set, so no APPLY is needed
+    between the steps."""
+    streams = []
+    for stream in range(4):
+        settings = short_settings(rng, 4, 96)
+        plan = []
+
+        def converged(ranked):
+            return 1 <= ranked[0][0] <= 255
+
+        # only the stream's own symbol exceeds, by a threshold at the second largest magnitude
+        words = pick(rng, settings, lambda ranked: ranked[0][1] == stream and ranked[1][0] < ranked[0][0] <= 255,
+                     snr_db=20.0, cpe_step_deg=10.0)
+        plan.append((settings, words, ("second", 0, True)))
+
+        words = pick(rng, settings, converged, snr_db=25.0, cpe_step_deg=10.0)
+        plan.append((settings, words, ("largest", 0, True)))
+        words = pick(rng, settings, converged, snr_db=25.0, cpe_step_deg=10.0)
+        plan.append((settings, words, ("largest", -1, True)))
+
+        # threshold limits: 255 on a converged resource, 255 on a weak one, 0 on a silent one
+        if stream < 2:
+            words = pick(rng, settings, converged, snr_db=25.0, cpe_step_deg=10.0)
+        elif stream == 2:
+            words = pick(rng, settings, lambda ranked: ranked[0][0] > 255, snr_db=25.0, level=120.0,
+                         cpe_step_deg=10.0)
+        else:
+            words = pick(rng, settings, lambda ranked: ranked[0][0] == 0, level=0.0)
+        plan.append((settings, words, ("fixed", 0 if stream == 3 else 255, True)))
+
+        # sticky: the flag is kept through converged resources until it is cleared
+        words = pick(rng, settings, converged, snr_db=25.0, cpe_step_deg=10.0)
+        plan.append((settings, words, ("fixed", 0, True) if stream == 0 else ("fixed", 255, False)))
+        words = pick(rng, settings, converged, snr_db=25.0, cpe_step_deg=10.0)
+        plan.append((settings, words, ("fixed", 255, False)))
+        streams.append(plan)
+    return streams
+
+
+def flag_lines(streams, results):
+    """flag.hex: [7:0] threshold, [8] clear before the resource, [9] flag expected after it."""
+    lines = []
+    expected = [False] * 4
+    for index in range(len(streams[0])):
+        for stream in range(4):
+            kind, offset, clear = streams[stream][index][2]
+            lane = results[stream].lanes[index]
+            ranked = sorted((chest_model.correction_magnitude(phi) for phi in lane.corrections[2]),
+                            reverse=True)
+            threshold = {"second": ranked[1] if len(ranked) > 1 else 0,
+                         "largest": ranked[0]}.get(kind, 0) + offset
+            if not 0 <= threshold <= 255:
+                raise ValueError("stream %d step %d: threshold %d" % (stream, index, threshold))
+            expected[stream] = (expected[stream] and not clear) or chest_model.convergence_exceeded(lane, threshold)
+            lines.append("%08x" % (threshold | int(clear) << 8 | int(expected[stream]) << 9))
+    return lines
+
+
 CASES = {
     "workload": (workload, 101),
     "stalls": (stalls, 102),
@@ -206,7 +301,12 @@ CASES = {
     "fullscale": (fullscale, 104),
     "lowsnr": (lowsnr, 105),
     "mismatch": (mismatch, 106),
+    "rounding": (rounding, 107),
+    "flag": (flag, 108),
 }
+
+# Cases written for the rounding change expect it unless the command line says otherwise
+ROUNDED = {"rounding", "flag"}
 
 
 def render(streams, rounding=False):
@@ -226,9 +326,10 @@ def render(streams, rounding=False):
 
     re_counts = []
     beat_counts = []
+    results = []
     for stream, plan in enumerate(streams):
-        words, sym_flags, last_flags = channel.traffic([w for _, w in plan])
-        settings_list = [s for s, _ in plan]
+        words, sym_flags, last_flags = channel.traffic([entry[1] for entry in plan])
+        settings_list = [entry[0] for entry in plan]
         result = chest_model.run_stream(stream, words, sym_flags, last_flags, settings_list,
                                         rounding)
         files["ing%d.hex" % stream] = ["%09x" % ((int(l) << 33) | (int(s) << 32) | int(w))
@@ -237,20 +338,30 @@ def render(streams, rounding=False):
                                        for b in result.beats]
         re_counts.append(len(words))
         beat_counts.append(len(result.beats))
+        results.append(result)
 
         notes = []
         for resource, lane, denoised in zip(result.resources, result.lanes, result.denoisers):
             if resource.dropped:
                 notes.append("r%d dropped at RE %d" % (resource.index, resource.drop_position))
                 continue
-            notes.append("r%d S=%d N=%d thr=%d exp=%d/%d peak=%d/%d wraps=%d sat=%d" % (
+            note = "r%d S=%d N=%d thr=%d exp=%d/%d peak=%d/%d wraps=%d sat=%d" % (
                 resource.index, resource.settings.num_sym, resource.settings.seq_len,
                 denoised.threshold, denoised.ports[0].exponent, denoised.ports[1].exponent,
                 denoised.ports[0].peak, denoised.ports[1].peak, lane.z_wraps,
-                denoised.saturations))
+                denoised.saturations)
+            if rounding:
+                note += " rails=%s halves=%s" % ("/".join(map(str, lane.z_rails)),
+                                                 "/".join(map(str, lane.z_halves)))
+            if len(plan[resource.index]) > 2:
+                note += " phi=%s" % "/".join(str(chest_model.correction_magnitude(phi))
+                                             for phi in lane.corrections[2])
+            notes.append(note)
         summary.append("  stream %d: %s" % (stream, "; ".join(notes)))
 
     files["counts.hex"] = ["%08x" % value for value in [count] + re_counts + beat_counts]
+    if len(streams[0][0]) > 2:
+        files["flag.hex"] = flag_lines(streams, results)
     return {name: HEADER_LINE + "".join(line + "\n" for line in body)
             for name, body in files.items()}, summary
 
@@ -261,17 +372,21 @@ def main():
     parser.add_argument("--out", default=os.path.normpath(root))
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk instead of writing")
-    parser.add_argument("--rounding", action="store_true",
-                        help="expect the rounding change instead of the base truncation")
+    mode = parser.add_mutually_exclusive_group()
+    mode.add_argument("--rounding", action="store_true",
+                      help="expect the rounding change in every case")
+    mode.add_argument("--truncation", action="store_true",
+                      help="expect the base truncation in every case")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
 
     stale = []
     for name in args.cases:
         builder, seed = CASES[name]
-        files, summary = render(builder(np.random.default_rng(seed)), args.rounding)
+        rounding = args.rounding or (name in ROUNDED and not args.truncation)
+        files, summary = render(builder(np.random.default_rng(seed)), rounding)
         folder = os.path.join(args.out, name)
-        print(name)
+        print(name, "(rounding)" if rounding else "(truncation)")
         print("\n".join(summary))
         if not args.check:
             os.makedirs(folder, exist_ok=True)

@@ -90,7 +90,7 @@ def ref_forward(profile):
     return x
 
 
-def ref_lane(words, settings):
+def ref_lane(words, settings, rounding=False):
     symbols = settings.num_sym
     steps = [(settings.roots[s] << 32) // settings.zc_len for s in range(symbols)]
     step_cs = (settings.cs_ref << 32) // 12
@@ -124,7 +124,10 @@ def ref_lane(words, settings):
                 ui, uq = u[s][k]
                 zr_i = ref_wrap((ui * ct + uq * st) >> 10, 19)
                 zr_q = ref_wrap((uq * ct - ui * st) >> 10, 19)
-                z.append((ref_wrap(zr_i >> 1, 16), ref_wrap(zr_q >> 1, 16)))
+                if rounding:
+                    z.append((ref_sat((zr_i >> 1) + (zr_i & 1)), ref_sat((zr_q >> 1) + (zr_q & 1))))
+                else:
+                    z.append((ref_wrap(zr_i >> 1, 16), ref_wrap(zr_q >> 1, 16)))
             shift_avg = [0, 1, 2, 2][symbols - 1]
             hi = sum(v[0] for v in z) >> shift_avg
             hq = sum(v[1] for v in z) >> shift_avg
@@ -137,7 +140,7 @@ def ref_lane(words, settings):
         phis = [ref_cordic(ci, cq) for ci, cq in corr]
         if pass_index < 2:
             theta = [(t + p) & 0xFFFF for t, p in zip(theta, phis)]
-    return estimates
+    return estimates, phis
 
 
 def ref_cordic(ci, cq):
@@ -263,7 +266,7 @@ def check_lane(rng):
                                roots=channel.hopping_roots(rng, zc_len))
         words, _ = channel.srs_resource(rng, settings, snr_db=20.0, cpe_step_deg=20.0)
         lane = cm.run_lane(words, settings)
-        reference = ref_lane(words, settings)
+        reference, _ = ref_lane(words, settings)
         same = all(np.array_equal(lane.estimates[p][0], [v[0] for v in reference[p]])
                    and np.array_equal(lane.estimates[p][1], [v[1] for v in reference[p]])
                    for p in range(3))
@@ -291,6 +294,30 @@ def check_lane(rng):
     check("estimate memory layout",
           memory[5, 0] == cm.pack_word(h_i[5], h_q[5]) and memory[5, 3] == cm.pack_word(h_i[773], h_q[773])
           and memory[30, 3] == 0 and np.all(memory[24:, 3] == 0))
+
+
+def check_revisions(rng):
+    # rounding point on full-scale resources that reach both rails of I and Q
+    rails = np.zeros(4, dtype=np.int64)
+    for angle in (0.0, 180.0, 90.0, -90.0):
+        settings = cm.Settings(num_sym=2, seq_len=96, zc_len=89, roots=channel.hopping_roots(rng, 89))
+        channels = np.array([np.full(96, np.exp(1j * np.radians(angle))), np.zeros(96)])
+        words, _ = channel.srs_resource(rng, settings, snr_db=50.0, level=28000.0, channels=channels)
+        lane = cm.run_lane(words, settings, rounding=True)
+        reference, phis = ref_lane(words, settings, rounding=True)
+        same = all(np.array_equal(lane.estimates[p][0], [v[0] for v in reference[p]])
+                   and np.array_equal(lane.estimates[p][1], [v[1] for v in reference[p]])
+                   for p in range(3)) and list(lane.corrections[2]) == phis
+        check("rounded lane bit-exact with loop reference (%+.0f deg)" % angle, same)
+        rails += lane.z_rails
+    check("rounded lane reaches every rail", np.all(rails > 0), "I+ I- Q+ Q- %s" % rails)
+
+    # convergence flag: magnitudes read as two's complement, and strictly greater
+    magnitudes = [cm.correction_magnitude(phi) for phi in (0, 1, 0xFFFF, 0x7FFF, 0x8000, 0x8001)]
+    check("correction magnitudes", magnitudes == [0, 1, 1, 32767, 32768, 32767], str(magnitudes))
+    lane = cm.LaneResult(corrections=[np.zeros(2), np.zeros(2), np.array([0xFFF3, 9])])
+    flags = [cm.convergence_exceeded(lane, threshold) for threshold in (0, 12, 13, 255)]
+    check("flag only above the threshold", flags == [True, True, False, False], str(flags))
 
 
 def check_capture():
@@ -338,7 +365,15 @@ def main():
     parser.add_argument("--bad-twiddle", action="store_true",
                         help="negate the denoiser's twiddle sine first, so the transform checks "
                              "must fail and the script exit non-zero")
+    parser.add_argument("--bad-revisions", action="store_true",
+                        help="wrap instead of saturating and flag at the threshold itself, so "
+                             "the checks of the rounding and the flag must fail")
     args = parser.parse_args()
+    if args.bad_revisions:
+        cm.saturate = lambda value, bits=16: cm.wrap(value, bits)
+        magnitude = cm.correction_magnitude
+        cm.convergence_exceeded = lambda lane, threshold: any(
+            magnitude(phi) >= threshold for phi in lane.corrections[2])
     if args.bad_twiddle:
         good = cm.sin_cos
 
@@ -353,6 +388,7 @@ def main():
     check_transforms(rng)
     check_cordic(rng)
     check_lane(rng)
+    check_revisions(rng)
     check_capture()
     check_egress()
     failed = results.count(False)

@@ -493,9 +493,14 @@ module chest_tb;
   // Staging registers as software last wrote them
   logic [7:0] staging [4][32];
 
+  // With +convergence the lanes have CONV_THR at 0x3E and CONV_FLAG at 0x3F
+  bit convergence = 1'b0;
+  logic [7:0] conv_thr [4];
+
   function automatic void staging_defaults(int n);
     for (int a = 0; a < 32; a++)
       staging[n][a] = lane_default(a) & lane_mask(a);
+    conv_thr[n] = 8'h40;
   endfunction
 
   task automatic stage_set(int n, logic [255:0] set);
@@ -1481,6 +1486,8 @@ module chest_tb;
         continue;
       if (a <= 8'h1A)
         expected = a == 0 ? 8'h1A : a == 1 ? 8'h00 : staging[n][a];
+      else if (convergence && a == 8'h3E)
+        expected = conv_thr[n];
       else
         expected = 8'h00;
       ring_check(lane_hop(n), 8'(a), expected);
@@ -1605,7 +1612,9 @@ module chest_tb;
       ring_write(lane_hop(n), 8'h80, 8'hFF);
       ring_write(lane_hop(n), 8'h82, 8'hFF);
       ring_write(lane_hop(n), 8'hC2, 8'hFF);
+      conv_thr[n] = 8'h5A;
     end
+    conv_thr[0] = 8'hFF;
     check_other_map(0, 8'h3C, 8'hC3, 1'b1);
     check_other_map(3, 8'h2D, 8'h3C, 1'b1);
     for (int n = 0; n < 4; n++)
@@ -1883,10 +1892,97 @@ module chest_tb;
                    trial_count, trial_new, trial_deferred, trial_late));
   endtask
 
+  // Convergence flag: each step sets CONV_THR, may clear the flag, sends one resource per
+  // stream and reads the flag once the estimates have left egress
+  logic [31:0] flag_mem [0:4*MAX_RES-1];
+  bit flag_expected [4] = '{default: 1'b0};
+
+  task automatic flag_step(int k);
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] line;
+      line = flag_mem[k*4 + n];
+      ring_write(lane_hop(n), 8'h3E, line[7:0]);
+      conv_thr[n] = line[7:0];
+      if (line[8]) begin
+        ring_write(lane_hop(n), 8'h3F, 8'h01);
+        flag_expected[n] = 1'b0;
+      end
+      ring_check(lane_hop(n), 8'h3F, {7'd0, flag_expected[n]});
+      ring_check(lane_hop(n), 8'h3E, line[7:0]);
+    end
+    ring_idle();
+    for (int n = 0; n < 4; n++) begin
+      queue_case(n, k, k + 1);
+      drv_pause[n] = 1'b0;
+    end
+    while (!drivers_done() || !sb_empty())
+      wait_clk(64);
+    wait_ring(4);
+    for (int n = 0; n < 4; n++) begin
+      flag_expected[n] = flag_mem[k*4 + n][9];
+      ring_check(lane_hop(n), 8'h3F, {7'd0, flag_expected[n]});
+    end
+    ring_idle();
+    note($sformatf("flag step %0d: CONV_THR %0d %0d %0d %0d, clear %0b%0b%0b%0b, CONV_FLAG %0b%0b%0b%0b",
+                   k, conv_thr[0], conv_thr[1], conv_thr[2], conv_thr[3], flag_mem[k*4][8],
+                   flag_mem[k*4 + 1][8], flag_mem[k*4 + 2][8], flag_mem[k*4 + 3][8],
+                   flag_expected[0], flag_expected[1], flag_expected[2], flag_expected[3]));
+  endtask
+
+  task automatic test_flag();
+    convergence = 1'b1;
+    require_mapping();
+    for (int i = 0; i < 4 * res_total; i++)
+      flag_mem[i] = 'x;
+    $readmemh({"tests/cases/", case_name, "/flag.hex"}, flag_mem);
+    for (int i = 0; i < 4 * res_total; i++)
+      if ($isunknown(flag_mem[i])) begin
+        fail($sformatf("tests/cases/%s/flag.hex has no line %0d", case_name, i));
+        return;
+      end
+    start_run();
+    eg_mode = 1;
+    for (int n = 0; n < 4; n++) begin
+      ring_check(lane_hop(n), 8'h3E, 8'h40);
+      ring_check(lane_hop(n), 8'h3F, 8'h00);
+    end
+    for (int k = 0; k < res_total; k++)
+      flag_step(k);
+
+    // A core reset clears the flag and keeps CONV_THR
+    if (flag_expected.sum() with (int'(item)) == 0)
+      fail("flag.hex leaves no flag set before the core reset");
+    pulse_core_reset();
+    wait_lanes_ready("a core reset with the flags set");
+    for (int n = 0; n < 4; n++) begin
+      flag_expected[n] = 1'b0;
+      ring_check(lane_hop(n), 8'h3F, 8'h00);
+      ring_check(lane_hop(n), 8'h3E, conv_thr[n]);
+    end
+    ring_idle();
+
+    // The flag works after the core reset, and a ring reset alone restores CONV_THR only
+    flag_step(0);
+    ring_mon_on = 1'b0;
+    wait_ring(2);
+    #4.4;
+    pulse_ring_reset();
+    wait_ring(4);
+    ring_flush();
+    ring_mon_on = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      staging_defaults(n);
+      ring_check(lane_hop(n), 8'h3E, 8'h40);
+      ring_check(lane_hop(n), 8'h3F, {7'd0, flag_expected[n]});
+    end
+    ring_idle();
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    convergence = $test$plusargs("convergence");
     void'($urandom(seed));
     for (int n = 0; n < 4; n++)
       staging_defaults(n);
@@ -1901,7 +1997,7 @@ module chest_tb;
 
     case (test_name)
       "workload", "settings", "core_reset", "ring_reset", "reset_min": case_name = "workload";
-      "stalls", "short", "fullscale", "lowsnr", "mismatch": case_name = test_name;
+      "stalls", "short", "fullscale", "lowsnr", "mismatch", "rounding", "flag": case_name = test_name;
       "registers": case_name = "";
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1922,6 +2018,8 @@ module chest_tb;
       "fullscale": run_traffic(0, 0, 1'b0, 1'b0);
       "lowsnr": run_traffic(10, 0, 1'b0, 1'b0);
       "mismatch": run_traffic(10, 1, 1'b0, 1'b0);
+      "rounding": run_traffic(15, 1, 1'b0, 1'b0);
+      "flag": test_flag();
       "settings": test_settings();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
