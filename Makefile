@@ -143,7 +143,7 @@ ci:
 
 # Every level to GDS, sign-off on each and the project's own scripts (hours, outside CI)
 signoff:
-	THREADS=$(THREADS) scripts/signoff.sh
+	scripts/signoff.sh
 
 # The top's bump feed points for the drop analysis, from its floorplan (committed output)
 bump-sources:

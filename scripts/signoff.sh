@@ -4,7 +4,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
+# The thread counts of the runs of record: a stage repeats exactly only at the same count.
+partition_threads=${PARTITION_THREADS:-6}
+top_threads=${TOP_THREADS:-12}
 failures=()
 
 step() {
@@ -20,14 +22,14 @@ step() {
 }
 
 # Partitions side by side, then the top
-step build_lane make views LEVEL=lane THREADS=$((threads / 2)) &
+step build_lane make views LEVEL=lane THREADS=$partition_threads &
 lane_job=$!
-step build_denoiser make views LEVEL=denoiser THREADS=$((threads / 2))
+step build_denoiser make views LEVEL=denoiser THREADS=$partition_threads
 wait $lane_job || failures+=("build_lane")
-step build_chest make views LEVEL=chest THREADS="$threads"
+step build_chest make views LEVEL=chest THREADS=$top_threads
 
 for level in lane denoiser chest; do
-    step "signoff_$level" signoff run -j "$threads" signoff/$level.toml
+    step "signoff_$level" signoff run -j "$top_threads" signoff/$level.toml
 done
 
 step scan_shift_lane scripts/scan_shift.sh lane
