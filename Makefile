@@ -84,8 +84,12 @@ eco: closure
 	@$(STAGE) -s $(BUILD_DIR)/eco.stamp -l $(BUILD_DIR)/eco.log -o $(BUILD_DIR)/eco.odb \
 	  -i flow/lib/eco.tcl -i flow/lib/names.tcl $(addprefix -i ,$(wildcard flow/$(LEVEL)/eco.tcl) $(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/closure.odb $(PARTITION_LIBS)) \
 	  -i flow/lib/incremental.tcl -i flow/lib/incremental_route.sh -i flow/lib/incremental_route.tcl \
-	  -- sh -c 'for step in extract repair; do ECO_STEP=$$step openroad -no_splash -threads $(THREADS) -exit flow/lib/eco.tcl || exit 1; done; \
-	    flow/lib/incremental_route.sh eco'
+	  -- sh -c 'for round in closure:eco_1 eco_1:eco; do \
+	      for step in extract repair; do \
+	        ECO_FROM=$${round%:*} ECO_ROUND=$${round#*:} ECO_STEP=$$step openroad -no_splash -threads $(THREADS) -exit flow/lib/eco.tcl || exit 1; \
+	      done; \
+	      flow/lib/incremental_route.sh $${round#*:} || exit 1; \
+	    done'
 
 final: eco
 	@$(STAGE) -s $(BUILD_DIR)/final.stamp -l $(BUILD_DIR)/final.log \

@@ -3,12 +3,17 @@
 # a fraction of a picosecond) are repaired where they stand. Placement of every other cell,
 # the clock tree, pins and outline stay, and flow/lib/incremental_route.sh then routes only
 # the nets whose pins changed or moved. Extraction changes the database, so it runs in a
-# session of its own (ECO_STEP=extract, then ECO_STEP=repair).
+# session of its own (ECO_STEP=extract, then ECO_STEP=repair). Two rounds run, since the
+# first one's new clock buffers sit on estimated wires: in r16 a leaf split behind a lane
+# memory port's clock gate came out later once routed, and hold on its scan inputs
+# dropped from +3.3 to -7.8 ps. ECO_FROM names the database a round starts from, and
+# ECO_ROUND the stage name of its results.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set step $::env(ECO_STEP)
+set round $::env(ECO_ROUND)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/lib/platform.tcl
@@ -21,19 +26,19 @@ set top_layer [expr {$level eq "chest" ? "M7" : "M5"}]
 set clock_layers [expr {$level eq "chest" ? "M4-M7" : "M4-M5"}]
 
 if {$step eq "extract"} {
-  read_db $build_dir/closure.odb
+  read_db $build_dir/$::env(ECO_FROM).odb
   puts "eco: [rename_nets_apart [ord::get_db_block]] nets renamed apart from instances"
   # The database goes first, since extraction drops the router's patches
-  write_db $build_dir/eco_in.odb
+  write_db $build_dir/${round}_in.odb
   read_platform_libs SS
   set_platform_rc
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_in.spef
+  write_spef $build_dir/${round}_in.spef
   exit
 }
 
 # Repair
-read_db $build_dir/eco_in.odb
+read_db $build_dir/${round}_in.odb
 set block [ord::get_db_block]
 set partition_libs {}
 if {$level eq "chest"} {
@@ -51,7 +56,7 @@ set_propagated_clock [all_clocks]
 # One set of extraction rules serves every corner; each corner reads it, or the fast corner's
 # delays are calculated without it.
 foreach corner {SS TT FF} {
-  read_spef -corner $corner $build_dir/eco_in.spef
+  read_spef -corner $corner $build_dir/${round}_in.spef
 }
 set_dont_use $dont_use_cells
 set dbu [$block getDbUnitsPerMicron]
@@ -271,8 +276,8 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental -allow_congestion
 
-lassign [write_touched_nets $block $build_dir/eco_nets.txt] added changed nets
+lassign [write_touched_nets $block $build_dir/${round}_nets.txt] added changed nets
 puts "eco: $added cells added, $resized resized, $changed changed or moved in all, $nets nets to route again"
 eco_line "repaired, extracted nets and estimated changed ones"
-write_db $build_dir/eco_placed.odb
+write_db $build_dir/${round}_placed.odb
 puts "eco: repair [expr {[clock seconds] - $start}] s"
