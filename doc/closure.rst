@@ -72,6 +72,15 @@ Each skid buffer's registers now get a small tree of their own (a BUFx8 root and
 for every 20 registers), which is hung on the clock trunk beside its lane and padded
 there to the top's mean, as the lanes' own pins are.
 
+In r16 the closure's rule for late port registers made the top worse. It gave each
+late register behind no clock gate a BUFx4 tap of its own on the tree node above, and
+70 such taps went onto one BUFx16f in the west channel that also drove leaves; routed,
+that node's leaves came out up to 341 ps slow, the mean register arrival moved from 578
+to about 880 ps, and setup read -257.3 ps. The rule must move whole leaves and spread
+its taps. On the lane, the same kind of tap ahead of the estimate port's clock gate
+was split again by the ECO, and that port's 130 registers ended 77 ps after the mean.
+Both stay open (runs/r16_incremental_closure.rst).
+
 The tree stage now pads towards the all-register mean. The closure judges each delay
 buffer by every port register behind it through the rest of its chain, counting the
 buffers already taken out, and takes a buffer out only when no register then ends more

@@ -220,3 +220,14 @@ overflow at placement. Area is standard-cell area, taps included.
      - router, DRC and LVS pass
      - 5,140
      - r15_strip_at_six.rst
+   * - r16
+     - a768a67 to c4639de
+     - lane / denoiser / chest
+     - lane from floorplan, denoiser from closure, incremental closure and two-round ECO, full ``signoff`` (lane FAIL on clocks, denoiser PASS); chest routed and closed, no ECO or ``signoff``
+     - +7.6 / +23.3 / -257.3 (chest after closure)
+     - 0 / 0 / -82,110.7
+     - +3.6 / +4.8 / -194.4 (FF)
+     - 0 / 0 / 0
+     - lane and denoiser router, DRC and LVS pass
+     - 6,625 / 5,140 / \-
+     - r16_incremental_closure.rst

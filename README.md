@@ -10,25 +10,22 @@ partitions, one denoiser partition and the top `chest`.
 
 ![routed lane](runs/pictures/lane_route.png)
 
-The routed lane (run r15, M2 blue, M3 red, M4 green, M5 orange): the capture memories
+The routed lane (run r16, M2 blue, M3 red, M4 green, M5 orange): the capture memories
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
-**The design is not signed off.** In run r15 every partition was floorplanned again
-at one common height of 130.14 um, so the strip comes to 900.2 x 151.5 um (5.94:1,
-against 7.5:1 before). The lane and the denoiser were routed, closed and signed off in
-full at this height. The lane fails on 12 shorts of VSS to its estimate bus pins at the
-east edge (cause found and mended in the floorplan, not yet rebuilt) and one hold miss
-of 0.47 ps. The denoiser, closed again with slew and load margins (r15b), is `SIGNOFF
-OPEN` with 27 passed: one data pin 2.9 ps over the slew limit and one clock pin at
-96.8 ps remain. Their `rtl`, port skew and drop checks now pass.
-The top was built at the new outline and routed with 0 violations; its closure and
-`signoff` were not run in this session (extracted before closure: setup +6.4 ps, hold
--80.1 ps at FF, port skew 197.7 ps). Figures are from commit
-7429665 (the denoiser's closure from 54499bc) and the runs that the table names; runs/r15_strip_at_six.rst records them.
-The floorplan, tree and closure scripts changed after those runs (pins kept off via
-landings, the top's ingress trees, closure margins), so `make` builds every level again
-from its floorplan.
+**The design is not signed off.** In run r16 (commits a768a67 to c4639de, records in
+runs/r16_incremental_closure.rst) the closure routes only the nets it touched and a new
+ECO stage repairs what is left on the routed database. The denoiser is `SIGNOFF PASS`
+(29 passed, run from commit 77f8075; at c4639de the ECO stage's second round changes
+nothing, and its netlist, DEF and views are byte-identical). The lane, built again
+from its floorplan with the pins kept off via landings, passes every check but `clocks`:
+its shorts and hold miss of r15 are gone, and its port skew is 77.0 ps against 47.05 ps
+(130 of 174 port registers), most likely from the ECO's clock split ahead of the
+estimate port's clock gate. The top was built and routed again against these views, but its
+closure made it worse (setup -257.3 ps, hold -194.4 ps by its own extraction), because
+the rule that moves late port registers up the tree hung 70 taps on one node; the top
+has no `signoff` run at r16.
 
 ## Targets and results
 
@@ -37,29 +34,29 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS, 5% OCV | setup +4.7 ps | r15, `signoff` slack |
-| hold, lane | 8 ps uncertainty, SS and FF | -0.47 ps at FF (1 endpoint) | r15, `signoff` slack |
-| core clock, denoiser | 941 ps | setup +23.2 ps | r15b, `signoff` slack |
-| hold, denoiser | 8 ps uncertainty, SS and FF | +6.3 ps at FF | r15b, `signoff` slack |
-| core clock, top | 941 ps | +6.4 ps setup, -55.0 / -80.1 ps hold at SS / FF, routed and extracted before the closure (r15); flat on r14 with the corrected script: -1.3 ps in the lane, -79.0 ps at the top | r15 flow, own timing; flat timing script |
+| core clock, lane | 941 ps at SS, 5% OCV | setup +7.6 ps | r16, `signoff` slack |
+| hold, lane | 8 ps uncertainty, SS and FF | +3.6 ps at FF | r16, `signoff` slack |
+| core clock, denoiser | 941 ps | setup +23.3 ps | r16, `signoff` slack |
+| hold, denoiser | 8 ps uncertainty, SS and FF | +4.8 ps at FF | r16, `signoff` slack |
+| core clock, top | 941 ps | routed before the closure: setup +19.1 ps, hold -151.1 ps at FF; after it: -257.3 ps and -194.4 ps (r16); flat on r14 with the corrected script: -1.3 ps in the lane, -79.0 ps at the top | r16 flow, own extraction; flat timing script |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
 | rounding change | fits the frozen lane | 135 cells, +86.8 ps after `zr` at SS (placed trial) | eco/README.rst |
-| lane size | 23,000 cells planned | 43,164 logic cells, 50,348 placed | r15, `signoff` |
-| denoiser size | 21,000 cells planned | 34,249 logic cells, 39,205 placed | r15b, `signoff` |
+| lane size | 23,000 cells planned | 43,164 logic cells, 51,123 placed | r16, floorplan check |
+| denoiser size | 21,000 cells planned | 34,249 logic cells, 39,202 placed | r16, `signoff` |
 | top size | 10,000 cells planned | 6,702 logic cells | synthesis, r01 |
-| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | 45.6%, 45.9%; 58.8%, 55.8% with macros (`signoff`) | floorplan check on the routed levels, r15 |
+| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | 46.0%, 45.9%; 59.1%, 55.8% with macros | floorplan check on the routed levels, r16 |
 | outline | strip of about 6:1 | 900.180 x 151.470 um (5.94:1); lane 179.712 x 130.140 um, denoiser 130.464 x 130.140 um | r15, floorplan check |
-| router, DRC and LVS | none beyond a stock block's | denoiser pass; lane 12 shorts at the east edge | r15, `signoff` |
-| SLVT share | at most 28% | lane 0.5%, denoiser 1.1% (routed) | floorplan check, r15 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.23%, denoiser 0.29% (estimates); top 2.18% VSS, 1.81% VDD by the project's own analysis of the r15 trial, not by `signoff` | r15 |
-| port skew | 5% of the period (47.1 ps) | lane 46.8 ps, denoiser 21.9 ps; top open | r15, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 47.0 ps, denoiser 96.8 ps (1 pin, r15b) | r15, `signoff` clocks |
-| power | \- | lane 54.7 mW, denoiser 80.4 mW (estimates, memory powers of the limits) | r15, `signoff` power |
+| router, DRC and LVS | none beyond a stock block's | lane and denoiser pass | r16, `signoff` |
+| SLVT share | at most 28% | lane 0.6%, denoiser 1.1% (routed) | floorplan check, r16 |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.30% VSS, denoiser 0.29% / 0.17% (estimates, r16 `signoff`); top 2.18% VSS, 1.81% VDD by the project's own analysis of the r15 trial, not by `signoff` | r16, r15 |
+| port skew | 5% of the period (47.1 ps) | lane 77.0 ps (130 of 174 over), denoiser 23.6 ps; top open | r16, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 56.4 ps, denoiser 17.9 ps | r16, `signoff` clocks |
+| power | \- | lane 54.7 mW, denoiser 80.4 mW (estimates, memory powers of the limits) | r16, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
 | mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants |
-| CI | under 180 min | 31 min (1862 s) on a clean checkout of 7443b7c | `make ci` |
+| CI | under 180 min | 34 min (20 of 20 steps) on a clean clone of c4639de, 3 threads on a loaded machine | `.ci/run` |
 
 ## Using the repository
 
@@ -74,8 +71,9 @@ scripts' ASAP7 platform (`FLOW_HOME`), and the sign-off command `signoff`. Only
 | `make synth LEVEL=lane` | synthesis of one level (`lane`, `denoiser`, `chest`) |
 | `make place LEVEL=lane` | floorplan, scan swap, placement and stitching |
 | `make route LEVEL=lane` | clock tree, global route with repair, detailed route |
-| `make closure LEVEL=lane` | clock-driver sizing, port-register clock moves, slew, setup and hold repair on the extracted routed database, then the whole level routed again |
-| `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS, from the closure database |
+| `make closure LEVEL=lane` | clock-driver sizing, port-register clock moves, slew, setup and hold repair on the extracted routed database, then the touched nets routed again |
+| `make eco LEVEL=lane` | two rounds of repairs of what the closure leaves (slow clock pins, nets near the slew or over the load limit, hold), each routing only its touched nets |
+| `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS, from the ECO stage's database |
 | `make signoff` | every level to GDS, `signoff` on each, and the project's own scripts (hours) |
 | `make bump-sources` | the top's bump feed points for the drop analysis |
 | `LEVEL=lane CORNER=SS OUT=build/early/lane openroad -exit scripts/early_views.tcl` | early views of a partition from its tree stage, for trials of the top with `BUILD_DIR=build/early/chest` |
@@ -117,7 +115,7 @@ four-state power-up in both reset orders (and a broken clock gate, which must fa
 | tests/cases/ | test vectors written by the model |
 | constraints/ | SDC of each level, both modes |
 | flow/ | the Tcl flow: shared stages in flow/lib, settings and floorplan per level |
-| eco/ | the rounding change as a patch, its trial and checks |
+| eco/ | the two late changes as patches to a copy of the RTL, their trial, benches and checks |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | doc/ | specification, interface, floorplan and budgets, design review |
 | runs/ | run table, run records and layout pictures |
@@ -131,7 +129,14 @@ Closed:
 - The outline: every partition 130.14 um tall, the strip at 5.94:1, and the floorplan
   check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
 - Spare cells for both late changes in every level (doc/floorplan.rst).
-- The partitions' `rtl` check, port skew and drop; the lane's clock-pin slew.
+- The denoiser: `SIGNOFF PASS` at r16.
+- The lane's shorts at its east edge (pins kept off via landings), its hold miss, and
+  its `rtl` check and drop; everything in the lane's r16 run but `clocks`.
+- The closure routes only what it touched, and an ECO stage on the routed database
+  repairs the last slow clock pins, slew and load pins and hold misses (doc/closure.rst).
+- The late changes at RTL level: both patches, the released ring register map with the
+  convergence threshold and flag, the model's revisions and bench runs of each revision
+  (eco/README.rst).
 - Flow faults found at the r14 top: the partitions' `scan_en` left without a net,
   closure taking out whole delay-buffer chains, the tree padding towards the latest
   register, the unbuffered `test_mode` and raw resets, the partition reset crossings,
@@ -139,15 +144,19 @@ Closed:
   and fix. The flat timing script now applies each partition's own constraints.
 
 Open (each with its figure in signoff/pending):
-- Lane: 12 shorts of VSS to estimate bus pins at the east edge (routing, LVS and DRC),
-  cause not yet found; hold -0.47 ps on one scan path.
-- Denoiser: one data pin at 0.3229 ns against 0.32 ns and one clock pin at 96.8 ps at
-  TT, 40 um from its leaf driver. Both come out of the closure's reroute after its
-  repairs; an ECO stage on the routed database is the next step.
-- Top: routed at r15 but not closed and not signed off. Before the closure 105 of its
-  389 port registers lie more than 47 ps from the mean (egress, up to 198 ps), hold
-  misses by 80 ps at FF, and hold repair strings long buffer chains between the
-  channel registers, whose gated branches the tree builder balances coarsely.
-- Flat timing and the scan shift at the top, to be run on the r15 top.
-- The rounding change's netlist equivalence (DR-5); the two late changes as ECOs, the
-  hand-off views and the release.
+- Lane: port skew 77.0 ps against 47.05 ps (130 of 174 port registers, the estimate
+  port). The closure feeds a late clock gate from higher up through a tap buffer
+  halfway, and the ECO then sized that buffer and split its net ahead of the gate.
+- Top: the closure's rule for late port registers gives each ungated register a tap of
+  its own on the node above; at the top 70 taps went onto one node, whose leaves then
+  came out up to 341 ps slow (setup -257.3 ps, hold -194.4 ps, 89 slew pins after the
+  closure). The rule must move whole leaves and spread its taps. The tree builder also
+  legalizes its upper nodes into the west channel, so the east channel's leaves hang on
+  140 um wires across the denoiser. No ECO, final stage or `signoff` of the top at r16.
+- Flat timing and the scan shift at the top, which need the top's final database.
+- Incremental routing can stop on a pin without access (DRT-1231, seen on the lane's ECO
+  and the top's closure); the stage then routes again with that pin's net, which cost
+  one extra attempt each time in r16.
+- The netlist-against-RTL equivalence of both late changes (undecided after 30 minutes,
+  eco/README.rst) and the surviving `no_mask` mutant of the flag; the two late changes
+  as layout ECOs, the hand-off views and the release.
