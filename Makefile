@@ -42,12 +42,13 @@ synth:
 
 # Placement stages
 # Each reads the previous stage's database and writes its own. The top also reads the
-# partitions' abstracts and timing models.
+# partitions' abstracts and timing models. A level's own script for a stage, where the
+# stage has one (the top's tree stage), runs in place of the shared one and sources it.
 STAGE_HELPERS = flow/lib/platform.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(wildcard flow/$(LEVEL)/spares.tcl)
 PARTITIONS = $(if $(filter chest,$(LEVEL)),lane denoiser)
 openroad_stage = $(STAGE) -s $(BUILD_DIR)/$(1).stamp -l $(BUILD_DIR)/$(1).log -o $(BUILD_DIR)/$(1).odb \
   $(addprefix -i ,flow/lib/$(1).tcl $(wildcard flow/$(LEVEL)/$(1).tcl) $(STAGE_HELPERS) $(SDC) $(2)) \
-  -- openroad -no_splash -threads $(THREADS) -exit flow/lib/$(1).tcl
+  -- openroad -no_splash -threads $(THREADS) -exit $(or $(3),flow/lib/$(1).tcl)
 
 PARTITION_LEFS = $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef)
 PARTITION_LIBS = $(foreach part,$(PARTITIONS),$(foreach corner,SS TT FF,build/$(part)/views/$(part)_$(corner).lib))
@@ -60,7 +61,7 @@ place: floorplan
 	@$(call openroad_stage,place,$(BUILD_DIR)/floorplan.odb $(PARTITION_LIBS))
 
 cts: place
-	@$(call openroad_stage,cts,$(BUILD_DIR)/place.odb $(PARTITION_LIBS))
+	@$(call openroad_stage,cts,$(BUILD_DIR)/place.odb $(PARTITION_LIBS),$(wildcard flow/$(LEVEL)/cts.tcl))
 
 global_route: cts
 	@$(call openroad_stage,global_route,$(BUILD_DIR)/cts.odb $(PARTITION_LIBS))

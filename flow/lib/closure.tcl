@@ -162,13 +162,19 @@ puts "closure: $split clock nets split at their far sinks"
 # The registers on port paths must lie within 5% of the period (47 ps) of the mean clock
 # arrival over all registers, at every corner. They stand at the edges, so they come out
 # late, and the gated ones later still. The arrivals are read at SS before any net
-# changes, while every net has its extracted parasitics.
+# changes, while every net has its extracted parasitics. Each is taken midway between the
+# early and the late arrival, as the mean is; the late arrival alone read the lane's
+# estimate-port registers 24 ps later than sign-off does (r16).
+proc clock_latency {pin_name} {
+  set latency [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  return [expr {[dict get $latency clk SS] * 1e12}]
+}
 set mean [mean_clock_arrival clk SS]
 set arrivals {}
 foreach register [port_registers $block] {
   set pin [get_pins [[$register findITerm CLK] getName]]
   if {[get_name [get_property $pin clocks]] eq "clk"} {
-    dict set arrivals [$register getName] [get_property $pin arrival_max_rise]
+    dict set arrivals [$register getName] [clock_latency [get_full_name $pin]]
   }
 }
 proc clock_driver {iterm} {
@@ -240,26 +246,33 @@ dict for {name registers} $chain_registers {
   incr unpadded
 }
 
-# A clock gate whose port registers are still more than 30 ps late, after 30 ps for each
-# buffer taken out, is fed one level further up the tree, by a buffer of its own halfway
-# between the upper driver and the gate. A late port register behind no gate is moved up
-# the same way on its own.
-set gates {}
+# Port registers still more than 30 ps late, after 30 ps for each buffer taken out, are
+# fed from higher up the tree in groups: the registers behind one clock gate move with
+# the gate, and the late ungated registers of one leaf move together. Each group gets a
+# buffer of its own beside it, fed from the lowest tree net whose arrival brings the group
+# within 15 ps of the mean, counting 40 ps for the new buffer. At most four such buffers
+# go on one net. In r16 each late register got a buffer halfway to the node above its
+# leaf: the top hung 70 of them on one node and slowed every leaf below it, and on the
+# lane the estimate gate's long tap wire reached 113 ps of slew, whose repair then put
+# 67 ps in series.
+set groups {}
 foreach register [dict keys $arrivals] {
   set iterm [[$block findInst $register] findITerm CLK]
   set arrival [dict get $arrivals $register]
   if {[dict exists $taken_out $register]} {
     set arrival [expr {$arrival - 30 * [dict get $taken_out $register]}]
   }
-  set gated 0
+  if {$arrival <= $mean + 30} {
+    continue
+  }
+  set sink $iterm
+  set behind 0
   while {[set driver [clock_driver $iterm]] ne ""} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      if {$arrival > $mean + 30} {
-        dict set gates [$inst getName] BUFx12_ASAP7_75t_L
-      }
-      set gated 1
+      set sink [$inst findITerm CLK]
+      set behind [expr {$arrival - [clock_latency [$sink getName]]}]
       break
     }
     if {![regexp {^(BUF|INV)} $master]} {
@@ -267,35 +280,82 @@ foreach register [dict keys $arrivals] {
     }
     set iterm [$inst findITerm A]
   }
-  if {!$gated && $arrival > $mean + 30} {
-    dict set gates $register BUFx4_ASAP7_75t_L
+  # Keyed by the sink's net: a gate is its own group, ungated registers group by leaf
+  set key [expr {$sink eq [[$block findInst $register] findITerm CLK] ? [[$sink getNet] getName] : [[$sink getInst] getName]}]
+  if {[dict exists $groups $key]} {
+    lassign [dict get $groups $key] sinks worst
+    if {[lsearch -exact $sinks $sink] < 0} {
+      lappend sinks $sink
+    }
+    dict set groups $key [list $sinks [expr {max($worst, $behind)}]]
+  } else {
+    dict set groups $key [list [list $sink] $behind]
   }
 }
+set dbu [$block getDbUnitsPerMicron]
+set taps_on_net {}
 set retapped 0
-dict for {name tap_master} $gates {
-  set gate [$block findInst $name]
-  set clock_pin [$gate findITerm CLK]
-  set driver [clock_driver $clock_pin]
+set missed 0
+dict for {key group} $groups {
+  lassign $group sinks behind
+  set driver [clock_driver [lindex $sinks 0]]
   if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
+
+  # Lowest tree net that brings the group to the mean, or the one closest to it
+  set chosen ""
   set upper_pin [[$driver getInst] findITerm A]
-  set upper_driver [clock_driver $upper_pin]
-  if {$upper_driver eq ""} {
+  while {1} {
+    set upper_net [$upper_pin getNet]
+    set estimate [expr {[clock_latency [$upper_pin getName]] + 40 + $behind}]
+    set count [expr {[dict exists $taps_on_net [$upper_net getName]] ? [dict get $taps_on_net [$upper_net getName]] : 0}]
+    if {$count < 4 && ($chosen eq "" || abs($estimate - $mean) < abs($chosen_estimate - $mean))} {
+      set chosen $upper_net
+      set chosen_estimate $estimate
+    }
+    if {$count < 4 && $estimate <= $mean + 15} {
+      break
+    }
+    set upper_driver [clock_driver $upper_pin]
+    if {$upper_driver eq "" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper_pin [[$upper_driver getInst] findITerm A]
+  }
+  if {$chosen eq ""} {
+    incr missed
     continue
   }
-  lassign [[$upper_driver getInst] getLocation] x1 y1
-  lassign [$gate getLocation] x2 y2
-  $clock_pin disconnect
-  $clock_pin connect [$upper_pin getNet]
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $tap_master -load_pins [get_pins [$clock_pin getName]] \
-    -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+  dict incr taps_on_net [$chosen getName]
+
+  # The buffer at the centre of its sinks, so that its own wire stays short
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $sink disconnect
+    $sink connect $chosen
+    lappend pins [get_pins [$sink getName]]
+  }
+  set tap_master [expr {[llength $sinks] == 1 ? "BUFx4_ASAP7_75t_L" : ([llength $sinks] <= 8 ? "BUFx8_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L")}]
+  insert_buffer -buffer_cell $tap_master -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $sinks] / double($dbu)}] [expr {$sum_y / [llength $sinks] / double($dbu)}]] \
     -buffer_name clock_tap -net_name clock_tap
+  puts [format "closure: %s, %d sinks fed from %s, estimated %.1f ps against the mean %.1f ps" \
+    $key [llength $sinks] [$chosen getName] $chosen_estimate $mean]
   incr retapped
 }
-puts [format "closure: mean clock arrival %.1f ps at SS, %d port registers, %d delay buffers taken out, %d clock gates and registers fed from higher up" \
-  $mean [dict size $arrivals] $unpadded $retapped]
+foreach net [$block getNets] {
+  if {[string match clock_tap* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+puts [format "closure: mean clock arrival %.1f ps at SS, %d port registers, %d delay buffers taken out, %d clock gates and leaf groups fed from higher up, %d left" \
+  $mean [dict size $arrivals] $unpadded $retapped $missed]
 
 # Repairs of a level's own
 if {[file exists $flow_dir/$level/closure.tcl]} {

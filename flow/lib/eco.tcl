@@ -110,6 +110,7 @@ proc eco_next_size {master} {
 }
 set clock_sized 0
 set clock_split 0
+set clock_moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -151,7 +152,16 @@ foreach net [$block getNets] {
       incr sum_y $y
     }
   }
-  if {[llength $far]} {
+  # Where every sink is far, a split would only put a buffer in series (67 ps ahead of
+  # the lane's estimate gate in r16), so the driver itself moves next to its sinks.
+  if {[llength $far] && [llength $far] == [llength [$net getITerms]] - 1} {
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    puts "eco: driver [$driver getName] moved to its sinks at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+    incr clock_moved
+  } elseif {[llength $far]} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $far \
       -location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]] \
       -buffer_name eco_clock_split -net_name eco_clock_split
@@ -163,7 +173,7 @@ foreach net [$block getNets] {
     $net setSigType CLOCK
   }
 }
-puts "eco: $clock_sized clock drivers sized up, $clock_split clock nets split at their far sinks"
+puts "eco: $clock_sized clock drivers sized up, $clock_split clock nets split at their far sinks, $clock_moved drivers moved to them"
 
 # Slew and load: only the pins within 5% of their limits, since the changed nets are
 # routed again afterwards. Hold at 3 ps of margin; setup only where it is missed.
