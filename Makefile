@@ -153,3 +153,8 @@ signoff:
 # The top's bump feed points for the drop analysis, from its floorplan (committed output)
 bump-sources:
 	DB=build/chest/floorplan.odb OUT=signoff/chest.bumps.toml openroad -no_splash -exit scripts/bump_sources.tcl
+
+# Hand-off views of one variant (base, rounding, flag or flag_base) into build/handoff/VARIANT
+.PHONY: handoff
+handoff:
+	scripts/handoff.sh $(or $(VARIANT),base)
