@@ -95,6 +95,198 @@ synthesized again, so the cells of the rounding point mapped on its own are the 
 guide to an incremental change. Slack into ``zr`` and the WNS move with the placement
 (the patch does not touch those paths).
 
+Layout ECO of the rounding
+==========================
+
+The rounding change is also made as an ECO on the routed lane, so that the floorplan,
+pins, macros, power grid and clock tree stay as they are. ``eco/layout_rounding.tcl``
+reads the routed lane, moves the loads of ``z`` from the ``zr`` flops onto new logic that
+computes the patched ``round_saturate``, and leaves a placed database and a list of nets
+for the flow's own incremental route (``flow/lib/incremental_route.sh``). The flow's final
+stage (``flow/lib/final.tcl``) then writes the netlist, DEF, database and SPEF::
+
+   make -f eco/rules.mk eco-layout-rounding
+
+The target reads ``build/lane/final.odb`` and writes everything to ``build/lane_rounding``.
+``ECO_LAYOUT_BASE`` names another base and ``ECO_LAYOUT_DIR`` another folder. It also
+streams the GDS, times both modes at SS and FF from its own extraction
+(``flow/lib/final_timing.tcl`` and ``eco/layout_slack.tcl``), and synthesizes the patched
+lane with the committed flow in a tree of its own. That netlist and the design file
+written by ``eco/layout_design.py`` (the lane's, with the patched sources) are what the
+sign-off configuration ``signoff/lane_rounding.toml`` compares the layout with.
+
+How the script works
+--------------------
+
+SDFHx1 has only QN, so each ``zr`` bit is a QN net plus the net of the inverter that the
+keep attribute holds. Synthesis absorbed the inversion, and most loads of ``z`` sit on the
+QN nets. A load belongs to ``z`` when its fan-out reaches registers other than ``zr``
+through their functional inputs. The scan chain and the hold mux of ``zr`` itself stay on
+the flops. Synthesis also shared one NOR2 per bit between that hold mux and the four
+correlation buffer flops of the bit (behind a hold buffer on some bits), so the script
+clones such a gate for the buffer flops and feeds the clone from the new logic. It looks
+through buffers and inverters on the way.
+
+``eco/layout_map.tcl`` maps the function, taken from the patched RTL that
+``eco/apply.sh rounding`` writes, as ``rounding_cells.tcl`` does, with the lane's ABC
+script, dont_use list and LVT cells. Its inputs are the QN nets, and each output is one bit
+of ``z`` in the polarity that its loads read. Each mapped cell is then placed at the mean of
+the pins it connects. An unused spare of the same master within 15 um takes a cell, nearest
+pairs first, and keeps its place and dont_touch. The other cells are new and are legalized
+by ``detailed_placement`` with every other cell locked. Fill is taken out around the new
+cells and put back wherever no new cell landed. The nets whose pins changed, the new nets
+and the nets of new cells are listed for the route.
+
+Results
+-------
+
+The base was a copy of the routed lane of the run before the current rebuild, equal to
+``build/lane/final.odb`` at the time (by ``cmp``). The stage commands were first run one by
+one into ``build/lane_rounding``. The make target, run on the same copy as below, then gave
+the same netlist and DEF byte for byte and the same timing, and its GDS was copied to
+``build/lane_rounding``::
+
+   make -f eco/rules.mk eco-layout-rounding ECO_LAYOUT_DIR=build/lane_rounding_dev/make \
+     ECO_LAYOUT_BASE=build/lane_rounding_dev/base/final.odb
+
+The counts come from ``reports/eco_rounding.txt`` and the script's log.
+
+==================================================  ======
+figure                                              count
+==================================================  ======
+load pins of ``z`` moved onto the new logic         244
+load pins left on ``zr`` (scan chain, hold mux)     32
+cells mapped from the function                      125
+gates cloned for the correlation buffer             32
+spare cells used, connections only                  63
+new cells, legalized beside the path                94
+largest legalizing move                             1.9 um
+fill cells given up                                 108
+nets listed for the route                           244
+nets rerouted (sign-off ``frozen``)                 342
+==================================================  ======
+
+The 342 rerouted nets include neighbours that the router moved. The route took 68 minutes
+on two threads (755, 216, 189, 3 and 0 violations over its iterations), since every
+iteration sweeps the whole die, and its antenna check found nothing. Its fill step put 70
+fill cells back.
+
+=======================  ======  =====  ===
+cell                     mapped  spare  new
+=======================  ======  =====  ===
+AND2x2                   4       2      2
+AND3x1                   6       6      0
+AO21x1                   7       7      0
+AOI21x1                  11      0      11
+BUFx2                    7       6      1
+INVx1                    3       2      1
+NAND2x1                  10      8      2
+NOR2x1 (with clones)     44      6      38
+NOR3x1                   2       0      2
+OA21x2                   14      4      10
+OAI21x1                  6       4      2
+OR2x2                    7       4      3
+OR3x1                    11      0      11
+OR4x1                    6       0      6
+OR5x1                    2       0      2
+XNOR2x2                  9       6      3
+XOR2x2                   8       8      0
+=======================  ======  =====  ===
+
+The mapping uses no AND4 and no AO32, so those spares stay free. With the QN nets as
+inputs ABC builds the saturation test from OR gates, of which the cluster has none.
+
+Slack was read from the ECO's own extraction (``final.spef`` of ``flow/lib/final.tcl``),
+with propagated clocks, one corner a session, by
+``BUILD_DIR=DIR CORNER=SS openroad -exit eco/layout_slack.tcl`` on the base copy and on
+``build/lane_rounding``. The whole-lane lines come from ``flow/lib/final_timing.tcl``.
+In picoseconds:
+
+======================================  ========  ================
+figure                                  base      ECO
+======================================  ========  ================
+SS setup after ``zr``                   +246.2    -162.0
+SS setup, ``zr`` to the buffer          +678.6    +306.1
+SS setup into ``zr``                    +215.8    +217.4
+SS hold after ``zr``                    +39.6     +43.1
+SS worst setup                          +3.8      -162.0
+SS total negative setup slack           0         -665.0
+SS worst hold                           +29.8     +30.0
+FF setup after ``zr``                   +563.7    +352.8
+FF hold after ``zr``                    +11.5     +12.7
+FF worst setup                          +153.5    +154.0
+FF worst hold                           +3.6      +3.6
+shift mode, SS worst setup and hold     \         +3493.1, +32.6
+shift mode, FF worst setup and hold     \         +3562.1, +10.3
+======================================  ========  ================
+
+The ECO misses setup at SS. On the worst path (``zr_i[0]`` to ``u_correlator/sum_i[17]``)
+the rounding logic takes 387 ps from the flop's QN to the first correlator gate (OR5, BUF,
+OR4, NOR3, OA21, two BUFs and an AOI21), and QN itself now takes 104 ps with seven loads.
+The base has 246 ps there. ABC rated the mapped logic at 322 ps with ideal wires, and at
+261 ps with a tighter delay target, so the target alone cannot close it. The trial's
+160 ps came from a lane synthesized again, where ABC merged the rounding into the
+correlator's adders.
+
+Equivalence and sign-off
+------------------------
+
+Every run read ``build/lane_rounding`` and took the base copy as the start of ``frozen``
+(``-D base=build/lane_rounding_dev/base/final.odb``), with ``-j 2``. The first two runs
+ended in SIGNOFF FAIL on ``frozen``, and the other two in SIGNOFF PARTIAL, which is what a
+run with ``--only`` gives when all it ran passed.
+
+===================================================  ============================================
+``signoff run signoff/lane_rounding.toml ...``       result
+===================================================  ============================================
+``--only frozen,equiv``, before ``frozen.except``    equiv PASS, 6 of 6. 141 outputs, 4,475
+was filled in                                        registers (next state, clock, reset and
+                                                     set) and 695 macro inputs are proved
+                                                     equal to the patched lane synthesized by
+                                                     the committed flow (46,805 cells), with
+                                                     ``scan_en`` and ``test_mode`` at 0.
+                                                     frozen FAIL in netlist only, 401 changes
+``--only frozen``, with the existing nets also       frozen FAIL, 87 names that match no change
+listed                                               (the check names cells only)
+``--only rtl,structure``                             rtl PASS, 7 of 7. 141 outputs, 695 macro
+                                                     inputs and the clocks and resets of 4,474
+                                                     registers proved equal to the patched
+                                                     RTL, and 4,112 of 4,550 next states. The
+                                                     other 438 compare points (correlator
+                                                     ``ii_high``, as in the lane's own) rest on 64
+                                                     random runs of 20,000 cycles, with no
+                                                     difference. structure PASS, 6 of 6
+``--only frozen``, as committed                      frozen PASS, 8 of 8. Ports, netlist,
+                                                     clock tree, placement, pins, pin order and
+                                                     outline unchanged, 401 changes allowed,
+                                                     94 cells added, none removed, resized or
+                                                     moved, 342 nets rerouted
+===================================================  ============================================
+
+The 401 changes are the 94 new cells, the 63 spares and the 244 cells whose inputs moved
+(116 correlator gates and the 128 correlation buffer flops). ``frozen.except`` names them,
+the new cells and nets by ``eco_rounding_*``. The 87 existing nets whose pins changed (the
+QN nets, seven ``zr`` nets, the seven tie nets of the cluster, and the nets of the shared
+gates and hold buffers) are the nets of those cells and are not named, since the check
+refuses a name that matches no change.
+
+Still open
+----------
+
+* Setup at SS is missed by 162 ps after ``zr`` (665 ps in total). Swapping the 94 new cells
+  to SLVT in a scratch session on the routed result gave -127 ps, so Vt alone does not
+  close it.
+  The rounding has to be mapped together with the correlator's sum and buffer cones, as in
+  the trial, which is a larger ECO than this one.
+* The names in ``frozen.except`` come from the base netlist. The rebuilt lane needs a new
+  run and a new list.
+* Not run on this result: the function group (the sign-off's bench reads the committed
+  cases, which truncate, so it cannot pass on the rounded RTL), timing, layout, the decks
+  and the lock.
+* The route took 68 minutes on two threads for 244 nets, because each router iteration
+  sweeps the whole die. Holding the untouched nets as special wires in a scratch session
+  would bound it, which ``flow/lib/incremental_route.tcl`` does not do.
+
 Convergence flag change
 =======================
 

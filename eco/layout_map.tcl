@@ -1,0 +1,49 @@
+# Rounding logic of the layout ECO, mapped as the lane flow maps it:
+# yosys -c eco/layout_map.tcl, from the project's root, with FUNCTION, OUTPUTS and OUT set
+yosys -import
+source flow/lane/setup.tcl
+
+# Wrapper
+# The inputs are the zr flops' QN nets, since SDFHx1 has no Q. Each output is one bit of z in
+# the polarity that its loads read, so the mapping carries no inverter that nothing uses.
+set wrapper $::env(OUT).sv
+set out [open $wrapper w]
+set ports {}
+foreach output $::env(OUTPUTS) {
+  lappend ports "output logic $output"
+}
+puts $out "module rounding_point (input logic \[18:0\] zrn_i, input logic \[18:0\] zrn_q,"
+puts $out "  [join $ports ",\n  "]);"
+puts $out [exec cat $::env(FUNCTION)]
+puts $out "  logic \[15:0\] z_i, z_q;"
+puts $out "  assign z_i = round_saturate(~zrn_i);"
+puts $out "  assign z_q = round_saturate(~zrn_q);"
+foreach output $::env(OUTPUTS) {
+  if {![regexp {^z_([iq])_([0-9]+)_(true|inverted)$} $output -> side bit polarity]} {
+    error "layout_map: output $output is not z_SIDE_BIT_POLARITY"
+  }
+  set invert [expr {$polarity eq "inverted" ? "~" : ""}]
+  puts $out "  assign $output = ${invert}z_${side}\[$bit\];"
+}
+puts $out "endmodule"
+close $out
+
+# Synthesis and mapping
+foreach lib [liberty_files $base_vt SS] { read_liberty -lib $lib }
+read_slang --top rounding_point $wrapper
+synth -top rounding_point -flatten -noabc -booth \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+set dont_use_args {}
+foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
+set constraints [open $::env(OUT).constr w]
+puts $constraints "set_driving_cell $abc_driver"
+puts $constraints "set_load $abc_load_ff"
+close $constraints
+set abc_libs {}
+foreach lib [lrange [liberty_files $base_vt SS] 0 end-1] { lappend abc_libs -liberty $lib }
+abc -D $abc_delay -constr $::env(OUT).constr -script $abc_script {*}$abc_libs {*}$dont_use_args
+opt_clean -purge
+
+tee -o $::env(OUT).stat stat
+write_blif -noalias $::env(OUT)
