@@ -78,15 +78,34 @@ late register behind no clock gate a BUFx4 tap of its own on the tree node above
 that node's leaves came out up to 341 ps slow, the mean register arrival moved from 578
 to about 880 ps, and setup read -257.3 ps. The rule must move whole leaves and spread
 its taps. On the lane, the same kind of tap ahead of the estimate port's clock gate
-was split again by the ECO, and that port's 130 registers ended 77 ps after the mean.
-Both stay open (runs/r16_incremental_closure.rst).
+was split again by the ECO, and that port's 130 registers ended 77 ps after the mean
+(runs/r16_incremental_closure.rst).
 
 The tree stage now pads towards the all-register mean. The closure judges each delay
 buffer by every port register behind it through the rest of its chain, counting the
 buffers already taken out, and takes a buffer out only when no register then ends more
-than 15 ps early. A late port register behind no clock gate is moved one level up the
-tree on a buffer of its own, as late gates already were. Open until the top is routed
-again.
+than 15 ps early.
+
+Since r17 the closure reads each register's arrival midway between its early and late
+arrival, as the mean is taken. The late arrival alone had read the lane's estimate-port
+registers 24 ps later than sign-off reads them. Late port registers are moved in
+groups: the registers behind one clock gate move with the gate, and the late ungated
+registers of one leaf move together. Each group gets one buffer placed beside it, fed
+from the lowest tree net whose arrival, plus 40 ps for the new buffer, brings the group
+within 15 ps of the mean, and no net takes more than four such buffers. The buffer's own
+wire is then short, so the ECO stage has no slow clock pin to split, and where every sink
+of a slow clock net is far from its driver, the ECO moves the driver to them instead of
+putting a buffer in series. On the lane the closure moved only the estimate gate, and
+``signoff`` read the lane's port skew at 31.7 ps (r17, from 77.0 ps).
+
+At the top the tree builder legalized the register tree's upper nodes into the west
+channel, because the denoiser covers the middle of the strip. The egress leaves in the
+south band hung on one 200 um net from there (222 ps of wire delay at SS, routed r16),
+and the east channel's leaves on 140 um wires across the denoiser, which also gave the
+top's worst hold miss (-138.1 ps at FF into ``u_channel2``). The top's tree stage now
+moves every upper node to the centre of its loads, from the lowest level up, before the
+tree is legalized. On the r16 placement, at global route, the port registers more than
+100 ps after the mean went from 53 to 8.
 
 Static drop with the bump sources
 ---------------------------------

@@ -231,3 +231,14 @@ overflow at placement. Area is standard-cell area, taps included.
      - lane and denoiser router, DRC and LVS pass
      - 6,625 / 5,140 / \-
      - r16_incremental_closure.rst
+   * - r17
+     - 6964fae to 295d461
+     - lane / denoiser / chest (trial)
+     - lane and denoiser from closure, full ``signoff`` (both PASS); chest trials from the r16 placement to the ECO stage, not a record
+     - +5.0 / +23.3 / +22.8 (chest trial after closure)
+     - 0 / 0 / 0
+     - +3.4 / +5.0 / -47.2 (FF)
+     - 0 / 0 / 0
+     - lane and denoiser router, DRC and LVS pass
+     - 6,632 / 5,139 / \-
+     - r17_port_register_groups.rst

@@ -1,29 +1,29 @@
 name,figure,value
 denoiser,bench_resource_cycles,15892
-denoiser,cell_area_um2,5139.8
+denoiser,cell_area_um2,5139.39
 denoiser,core_area_um2,16908.1
 denoiser,die_area_um2,16978.6
 denoiser,excepted_endpoints,12904
 denoiser,exceptions,15
-denoiser,hold_slack_ns,0.004825
+denoiser,hold_slack_ns,0.005014
 denoiser,max_delays_ns,10.941
 denoiser,period_ns,0.941
-denoiser,power_mw,80.414
+denoiser,power_mw,80.4007
 denoiser,setup_slack_ns,0.023273
 denoiser,synth_cells,36983
 denoiser,timed_endpoints,17098
-denoiser,wire_length_um,274626
+denoiser,wire_length_um,274595
 lane,bench_resource_cycles,15892
-lane,cell_area_um2,6624.95
+lane,cell_area_um2,6632.38
 lane,core_area_um2,23290.7
 lane,die_area_um2,23387.7
 lane,excepted_endpoints,18598
 lane,exceptions,17
-lane,hold_slack_ns,0.003619
+lane,hold_slack_ns,0.003379
 lane,max_delays_ns,10.941
 lane,period_ns,0.941
-lane,power_mw,54.7252
-lane,setup_slack_ns,0.007584
+lane,power_mw,54.6429
+lane,setup_slack_ns,0.00504
 lane,synth_cells,46721
 lane,timed_endpoints,24120
-lane,wire_length_um,299260
+lane,wire_length_um,298862

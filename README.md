@@ -14,18 +14,16 @@ The routed lane (run r16, M2 blue, M3 red, M4 green, M5 orange): the capture mem
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
-**The design is not signed off.** In run r16 (commits a768a67 to c4639de, records in
-runs/r16_incremental_closure.rst) the closure routes only the nets it touched and a new
-ECO stage repairs what is left on the routed database. The denoiser is `SIGNOFF PASS`
-(29 passed, run from commit 77f8075; at c4639de the ECO stage's second round changes
-nothing, and its netlist, DEF and views are byte-identical). The lane, built again
-from its floorplan with the pins kept off via landings, passes every check but `clocks`:
-its shorts and hold miss of r15 are gone, and its port skew is 77.0 ps against 47.05 ps
-(130 of 174 port registers), most likely from the ECO's clock split ahead of the
-estimate port's clock gate. The top was built and routed again against these views, but its
-closure made it worse (setup -257.3 ps, hold -194.4 ps by its own extraction), because
-the rule that moves late port registers up the tree hung 70 taps on one node; the top
-has no `signoff` run at r16.
+**The design is not signed off.** In run r17 (commits 6964fae to 295d461, records in
+runs/r17_port_register_groups.rst) both partitions are `SIGNOFF PASS` from commit 295d461:
+the lane with 29 passed, its port skew down from 77.0 ps to 31.7 ps since the closure
+now moves a late clock gate, or a late leaf's port registers, as one group through a
+buffer beside it, and the denoiser with 29 passed and the same figures as in r16. The top
+was not built again for the record. Trials of the top from its r16 placement, with the
+tree's upper nodes moved to their loads, read setup +22.8 ps and hold -47.2 ps after the
+closure (r16: -257.3 ps and -194.4 ps), but port skew of 88.3 ps (248 of 389 port
+registers), so the top has no `signoff` run. Later commits change only documents, the
+rounding ECO's files under eco/ and the top's rows of signoff/pending.
 
 ## Targets and results
 
@@ -34,26 +32,26 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS, 5% OCV | setup +7.6 ps | r16, `signoff` slack |
-| hold, lane | 8 ps uncertainty, SS and FF | +3.6 ps at FF | r16, `signoff` slack |
-| core clock, denoiser | 941 ps | setup +23.3 ps | r16, `signoff` slack |
-| hold, denoiser | 8 ps uncertainty, SS and FF | +4.8 ps at FF | r16, `signoff` slack |
-| core clock, top | 941 ps | routed before the closure: setup +19.1 ps, hold -151.1 ps at FF; after it: -257.3 ps and -194.4 ps (r16); flat on r14 with the corrected script: -1.3 ps in the lane, -79.0 ps at the top | r16 flow, own extraction; flat timing script |
+| core clock, lane | 941 ps at SS, 5% OCV | setup +5.0 ps | r17, `signoff` slack |
+| hold, lane | 8 ps uncertainty, SS and FF | +3.4 ps at FF | r17, `signoff` slack |
+| core clock, denoiser | 941 ps | setup +23.3 ps | r17, `signoff` slack |
+| hold, denoiser | 8 ps uncertainty, SS and FF | +5.0 ps at FF | r17, `signoff` slack |
+| core clock, top | 941 ps | r17 trial after the closure: setup +22.8 ps, hold -47.2 ps at FF (r16: -257.3 ps and -194.4 ps); flat on r14 with the corrected script: -1.3 ps in the lane, -79.0 ps at the top | r17 trial and r16 flow, own extraction; flat timing script |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
-| rounding change | fits the frozen lane | 135 cells, +86.8 ps after `zr` at SS (placed trial) | eco/README.rst |
-| lane size | 23,000 cells planned | 43,164 logic cells, 51,123 placed | r16, floorplan check |
-| denoiser size | 21,000 cells planned | 34,249 logic cells, 39,202 placed | r16, `signoff` |
+| rounding change | fits the frozen lane | resynthesized and placed trial: 135 cells, +86.8 ps after `zr` at SS; layout ECO on the r16 lane: 94 new cells and 63 spares, equivalent and frozen-clean, but -162.0 ps after `zr` at SS | eco/README.rst, own extraction |
+| lane size | 23,000 cells planned | 43,164 logic cells, 51,235 placed | r17, `signoff` |
+| denoiser size | 21,000 cells planned | 34,249 logic cells, 39,198 placed | r17, `signoff` |
 | top size | 10,000 cells planned | 6,702 logic cells | synthesis, r01 |
-| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | 46.0%, 45.9%; 59.1%, 55.8% with macros | floorplan check on the routed levels, r16 |
+| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | 46.0%, 45.9%; 59.1%, 55.8% with macros | floorplan check on the routed levels, r17 and r16 |
 | outline | strip of about 6:1 | 900.180 x 151.470 um (5.94:1); lane 179.712 x 130.140 um, denoiser 130.464 x 130.140 um | r15, floorplan check |
-| router, DRC and LVS | none beyond a stock block's | lane and denoiser pass | r16, `signoff` |
-| SLVT share | at most 28% | lane 0.6%, denoiser 1.1% (routed) | floorplan check, r16 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.30% VSS, denoiser 0.29% / 0.17% (estimates, r16 `signoff`); top 2.18% VSS, 1.81% VDD by the project's own analysis of the r15 trial, not by `signoff` | r16, r15 |
-| port skew | 5% of the period (47.1 ps) | lane 77.0 ps (130 of 174 over), denoiser 23.6 ps; top open | r16, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 56.4 ps, denoiser 17.9 ps | r16, `signoff` clocks |
-| power | \- | lane 54.7 mW, denoiser 80.4 mW (estimates, memory powers of the limits) | r16, `signoff` power |
+| router, DRC and LVS | none beyond a stock block's | lane and denoiser pass | r17, `signoff` |
+| SLVT share | at most 28% | lane 0.6%, denoiser 1.1% (routed) | floorplan check, r17 and r16 |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.27% VSS, denoiser 0.29% / 0.17% (estimates, r17 `signoff`); top 2.18% VSS, 1.81% VDD by the project's own analysis of the r15 trial, not by `signoff` | r17, r15 |
+| port skew | 5% of the period (47.1 ps) | lane 31.7 ps, denoiser 21.4 ps; top 88.3 ps in the r17 trial after the closure | r17, `signoff` clocks; top by own extraction |
+| clock-pin slew | 60 ps at TT | lane 30.1 ps, denoiser 17.9 ps | r17, `signoff` clocks |
+| power | \- | lane 54.6 mW, denoiser 80.4 mW (estimates, memory powers of the limits) | r17, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
 | mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants |
 | CI | under 180 min | 34 min (20 of 20 steps) on a clean clone of c4639de, 3 threads on a loaded machine | `.ci/run` |
@@ -129,11 +127,10 @@ Closed:
 - The outline: every partition 130.14 um tall, the strip at 5.94:1, and the floorplan
   check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
 - Spare cells for both late changes in every level (doc/floorplan.rst).
-- The denoiser: `SIGNOFF PASS` at r16.
-- The lane's shorts at its east edge (pins kept off via landings), its hold miss, and
-  its `rtl` check and drop; everything in the lane's r16 run but `clocks`.
-- The closure routes only what it touched, and an ECO stage on the routed database
-  repairs the last slow clock pins, slew and load pins and hold misses (doc/closure.rst).
+- The lane and the denoiser: `SIGNOFF PASS` at r17, from commit 295d461.
+- The closure routes only what it touched, moves late port registers up the tree by
+  gate or leaf group, and an ECO stage on the routed database repairs the last slow
+  clock pins, slew and load pins and hold misses (doc/closure.rst).
 - The late changes at RTL level: both patches, the released ring register map with the
   convergence threshold and flag, the model's revisions and bench runs of each revision
   (eco/README.rst).
@@ -142,21 +139,24 @@ Closed:
   register, the unbuffered `test_mode` and raw resets, the partition reset crossings,
   and the grid and bump faults behind 18.87% of drop. doc/closure.rst gives each cause
   and fix. The flat timing script now applies each partition's own constraints.
+- Integration notes (doc/integration.rst) and `make handoff`, which copies and writes the
+  views of a variant with a manifest; run on the denoiser only so far.
 
 Open (each with its figure in signoff/pending):
-- Lane: port skew 77.0 ps against 47.05 ps (130 of 174 port registers, the estimate
-  port). The closure feeds a late clock gate from higher up through a tap buffer
-  halfway, and the ECO then sized that buffer and split its net ahead of the gate.
-- Top: the closure's rule for late port registers gives each ungated register a tap of
-  its own on the node above; at the top 70 taps went onto one node, whose leaves then
-  came out up to 341 ps slow (setup -257.3 ps, hold -194.4 ps, 89 slew pins after the
-  closure). The rule must move whole leaves and spread its taps. The tree builder also
-  legalizes its upper nodes into the west channel, so the east channel's leaves hang on
-  140 um wires across the denoiser. No ECO, final stage or `signoff` of the top at r16.
+- Top: not built for the record since r16. The r17 trials (upper tree nodes at their
+  loads, closure by groups) reach setup +22.8 ps and hold -47.2 ps after the closure,
+  but port skew stays at 88.3 ps. The ingress skid buffers' registers end 50 to 66 ps
+  early, for which the closure has no rule yet (a trial of one is in
+  runs/r17_port_register_groups.rst), and some egress groups end 50 to 88 ps late. The
+  ECO stage stops on a load-limit pin that is a port (`scan_out[1]`), as a trial showed.
+  The shared script is mended when the top is built again, since the change makes the
+  partitions' ECO stage run again.
 - Flat timing and the scan shift at the top, which need the top's final database.
-- Incremental routing can stop on a pin without access (DRT-1231, seen on the lane's ECO
-  and the top's closure); the stage then routes again with that pin's net, which cost
-  one extra attempt each time in r16.
-- The netlist-against-RTL equivalence of both late changes (undecided after 30 minutes,
-  eco/README.rst) and the surviving `no_mask` mutant of the flag; the two late changes
-  as layout ECOs, the hand-off views and the release.
+- Incremental routing stops on pins without access (DRT-1231). In r17 both of the lane's
+  ECO rounds stopped twice and routed every net again at the third attempt (59 and 52
+  minutes), and the second round's full route is not checked by a further round.
+- The rounding layout ECO misses setup after `zr` by 162 ps at SS and ran on the r16
+  lane. The convergence flag has no layout ECO yet. The netlist-against-RTL equivalence
+  of the flag is undecided after 30 minutes (eco/README.rst), and the flag's `no_mask`
+  mutant survives. The hand-off of the lane, the top and the revisions, and the release,
+  are not done.
