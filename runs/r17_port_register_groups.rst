@@ -110,8 +110,12 @@ where the limit of four buffers per net sent them to a net that was not the best
 
 A second trial adds an early rule to the closure (BUFx2 delay buffers ahead of an early leaf,
 18 ps each) on a copy of the flow. It put 1 to 3 buffers ahead of each of the 15 ingress
-leaves. Its route stopped once on a pin without access and was still running when this
-record was written.
+leaves. Its route stopped once on a pin without access and finished at the second attempt
+(86 minutes at 3 threads). Read on its own extraction after the closure, port skew fell
+from 248 registers over the limit to 6, the worst 84.9 ps late at
+``u_egress/u_fifo/read_select[7]`` and the earliest 64.5 ps early at
+``u_egress/u_fifo/read_pointer[4]`` (mean 565.0 ps). The rule is not in the committed
+flow yet, since it changes the closure of the signed-off partitions.
 
 The ECO stage stopped at the top on a load-limit pin that is a port (``scan_out[1]``),
 where it looks the name up as a pin (STA-2204). The trial ran on a corrected copy. The

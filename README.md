@@ -146,8 +146,9 @@ Open (each with its figure in signoff/pending):
 - Top: not built for the record since r16. The r17 trials (upper tree nodes at their
   loads, closure by groups) reach setup +22.8 ps and hold -47.2 ps after the closure,
   but port skew stays at 88.3 ps. The ingress skid buffers' registers end 50 to 66 ps
-  early, for which the closure has no rule yet (a trial of one is in
-  runs/r17_port_register_groups.rst), and some egress groups end 50 to 88 ps late. The
+  early, for which the committed closure has no rule yet. A trial of one (delay buffers
+  ahead of early leaves) left 6 port registers over the limit, at 84.9 ps
+  (runs/r17_port_register_groups.rst). Some egress groups end 50 to 88 ps late. The
   ECO stage stops on a load-limit pin that is a port (`scan_out[1]`), as a trial showed.
   The shared script is mended when the top is built again, since the change makes the
   partitions' ECO stage run again.
