@@ -1,0 +1,204 @@
+# Closure repairs of the top, sourced by flow/lib/closure.tcl after its port-register
+# passes and before its slew, setup and hold repairs. It shares that script's variables
+# (block, dbu, mean, arrivals, groups, taken_out) and procedures (clock_latency,
+# clock_driver).
+#
+# The port registers must lie within 47 ps of the mean clock arrival. At the top the shared
+# passes leave two kinds of miss, both seen on the r16 placement with the r17 tree stage
+# (trial runs, not records): groups fed from higher up that still come out late, because
+# the nets that would bring them to the mean already carry four taps (three egress groups
+# estimated 604 to 616 ps against a mean of 561.8 ps), or early, because the net above
+# was the closest one left (two groups at 513 and 530 ps); and ingress skid registers on
+# the leaves in the east channel, 50 to 66 ps early after routing, which the shared
+# passes do not handle at all, since a partition has no early port register (in r17 none
+# was 30 ps early in the lane or the denoiser).
+
+# The passes above changed the tree, and a new pin has no arrival until timing is found
+# again.
+proc fresh_latency {pin_name} {
+  sta::worst_slack_cmd max
+  return [clock_latency $pin_name]
+}
+
+# Estimated arrival of the registers behind a tap buffer fed from the pin's net
+set tap_behind {}
+dict for {key group} $groups {
+  lassign $group sinks behind
+  foreach sink $sinks {
+    dict set tap_behind $sink $behind
+  }
+}
+proc tap_sinks {tap} {
+  set sinks {}
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+set taps {}
+set taps_on {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap* [$inst getName]]} {
+    lappend taps $inst
+    dict incr taps_on [[[$inst findITerm A] getNet] getName]
+  }
+}
+
+# Late taps move further up the tree, to the lowest net that brings them within 15 ps of
+# the mean, with at most eight taps on a net; early taps get BUFx2 delay buffers ahead of
+# them (about 18 ps each at SS), up to 15 ps short of the mean.
+set moved 0
+set delayed 0
+foreach tap $taps {
+  set behind 0
+  foreach sink [tap_sinks $tap] {
+    if {[dict exists $tap_behind $sink]} {
+      set behind [expr {max($behind, [dict get $tap_behind $sink])}]
+    }
+  }
+  set pin [$tap findITerm A]
+  set estimate [expr {[fresh_latency [$pin getName]] + 40 + $behind}]
+  if {$estimate > $mean + 30} {
+    set chosen ""
+    set upper_pin $pin
+    while {[set upper_driver [clock_driver $upper_pin]] ne ""
+           && [string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
+      set upper_pin [[$upper_driver getInst] findITerm A]
+      set upper_net [$upper_pin getNet]
+      set upper_estimate [expr {[fresh_latency [$upper_pin getName]] + 40 + $behind}]
+      set count [expr {[dict exists $taps_on [$upper_net getName]] ? [dict get $taps_on [$upper_net getName]] : 0}]
+      if {$count < 8 && abs($upper_estimate - $mean) < abs($estimate - $mean)} {
+        set chosen $upper_net
+        set chosen_estimate $upper_estimate
+        if {$upper_estimate <= $mean + 15} {
+          break
+        }
+      }
+    }
+    if {$chosen ne ""} {
+      set old_net [$pin getNet]
+      dict incr taps_on [$old_net getName] -1
+      dict incr taps_on [$chosen getName]
+      $pin disconnect
+      $pin connect $chosen
+      puts [format "closure: %s moved from %s to %s, estimated %.1f ps (was %.1f) against the mean %.1f ps" \
+        [$tap getName] [$old_net getName] [$chosen getName] $chosen_estimate $estimate $mean]
+      incr moved
+    } else {
+      puts [format "closure: %s left at %.1f ps, no net higher up is closer to the mean %.1f ps" \
+        [$tap getName] $estimate $mean]
+    }
+  } elseif {$estimate < $mean - 30} {
+    set count [expr {int(floor(($mean - 15 - $estimate) / 18.0))}]
+    lassign [$tap getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$pin getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name port_clock_delay -net_name port_clock_delay
+    }
+    puts [format "closure: %s early at %.1f ps against the mean %.1f ps, %d delay buffers ahead" \
+      [$tap getName] $estimate $mean $count]
+    incr delayed
+  }
+}
+
+# Early port registers: a chain of BUFx2 ahead of each early leaf (or ahead of the early
+# sinks alone where the leaf also drives others), up to 15 ps short of the mean.
+set early_groups {}
+foreach register [dict keys $arrivals] {
+  set arrival [dict get $arrivals $register]
+  if {$arrival >= $mean - 30} {
+    continue
+  }
+  set iterm [[$block findInst $register] findITerm CLK]
+  dict lappend early_groups [[$iterm getNet] getName] [list $iterm $arrival]
+}
+set padded 0
+dict for {net_name members} $early_groups {
+  set net [$block findNet $net_name]
+  set latest -1e9
+  set pins {}
+  foreach member $members {
+    lassign $member iterm arrival
+    set latest [expr {max($latest, $arrival)}]
+    lappend pins $iterm
+  }
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver [clock_driver [lindex $pins 0]]
+  if {$loads == [llength $pins] && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set pins [list [[$driver getInst] findITerm A]]
+  }
+  set count [expr {int(floor(($mean - 15 - $latest) / 18.0))}]
+  if {$count < 1} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [lmap pin $pins {get_pins [$pin getName]}] \
+      -location $location -buffer_name port_clock_delay -net_name port_clock_delay
+  }
+  puts [format "closure: %s, %d early sinks, %d delay buffers (latest %.1f ps)" $net_name [llength $pins] $count $latest]
+  incr padded
+}
+foreach net [$block getNets] {
+  if {[string match port_clock_delay* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+puts [format "closure: top, %d late taps moved up, %d early taps delayed, %d early leaves delayed" $moved $delayed $padded]
+
+# Output ports: the driver of a port whose slew or load is within 10% of its limit goes
+# to its largest size now. The ECO rounds judge slew against 95% of the limit, and in a
+# trial the scan-out port buffers (BUFx2) were their only violators that are ports.
+set_max_transition [expr {0.9 * 320}] [current_design]
+set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators -digits 6; sta::redirect_string_end]
+set_max_transition 320 [current_design]
+set ports_sized 0
+foreach line [split $text "\n"] {
+  if {![string match "*(VIOLATED)*" $line]} {
+    continue
+  }
+  set name [lindex $line 0]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || $bterm eq "" || [get_pins -quiet $name] ne ""} {
+    continue
+  }
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    puts "closure: input port $name near its slew or load limit, left to repair_design"
+    continue
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    puts "closure: output port $name has no driving pin, left"
+    continue
+  }
+  set cell [get_cells [[$driver getInst] getName]]
+  set master [get_property $cell ref_name]
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(.*)$} $master -> vt] && ![string match BUFx24_* $master]} {
+    replace_cell $cell BUFx12f_ASAP7_75t_$vt
+    puts "closure: output port $name, driver [get_full_name $cell] from $master to BUFx12f_ASAP7_75t_$vt"
+    incr ports_sized
+  } else {
+    puts "closure: output port $name, driver [get_full_name $cell] ($master) left"
+  }
+}
+puts "closure: top, $ports_sized output port drivers sized up"
