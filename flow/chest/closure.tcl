@@ -161,20 +161,50 @@ foreach net [$block getNets] {
 }
 puts [format "closure: top, %d late taps moved up, %d early taps delayed, %d early leaves delayed" $moved $delayed $padded]
 
-# Output ports: the driver of a port whose slew or load is within 10% of its limit goes
-# to its largest size now. The ECO rounds judge slew against 95% of the limit, and in a
-# trial the scan-out port buffers (BUFx2) were their only violators that are ports.
+# Ports and partition pins near their limits
+# A pin whose slew or load is within 10% of its limit is mended now, since the ECO rounds
+# judge slew against 95% of the limit and handle neither kind well. The driver of an
+# output port goes to a large buffer (the scan-out port buffers were BUFx2). A net driven
+# by a partition's output gets a buffer beside that pin: the ECO places its buffer
+# halfway from the partition's origin, which can be 100 um from the pin (the ring and
+# scan nets between lanes in the trial).
 set_max_transition [expr {0.9 * 320}] [current_design]
 set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators -digits 6; sta::redirect_string_end]
 set_max_transition 320 [current_design]
 set ports_sized 0
+set partition_nets_buffered 0
+set buffered_nets {}
 foreach line [split $text "\n"] {
   if {![string match "*(VIOLATED)*" $line]} {
     continue
   }
   set name [lindex $line 0]
   set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL" || $bterm eq "" || [get_pins -quiet $name] ne ""} {
+  if {$bterm eq "NULL" || $bterm eq ""} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || [dict exists $buffered_nets [get_full_name $net]]} {
+      continue
+    }
+    set driver_iterm [sta::sta_to_db_pin $driver]
+    if {![[[$driver_iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$driver_iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$driver_iterm getInst] getLocation] x y
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name partition_pin_buffer -net_name partition_pin_net
+    puts "closure: [get_full_name $net], driven by [get_full_name $driver], buffer beside the pin for $name"
+    dict set buffered_nets [get_full_name $net] 1
+    incr partition_nets_buffered
     continue
   }
   if {[$bterm getIoType] ne "OUTPUT"} {
@@ -201,4 +231,4 @@ foreach line [split $text "\n"] {
     puts "closure: output port $name, driver [get_full_name $cell] ($master) left"
   }
 }
-puts "closure: top, $ports_sized output port drivers sized up"
+puts "closure: top, $ports_sized output port drivers sized up, $partition_nets_buffered partition output nets buffered"
