@@ -13,11 +13,32 @@
 # passes do not handle at all, since a partition has no early port register (in r17 none
 # was 30 ps early in the lane or the denoiser).
 
-# The passes above changed the tree, and a new pin has no arrival until timing is found
-# again.
-proc fresh_latency {pin_name} {
+# Arrival on a tree net at a given place, read at the existing load nearest to it. The
+# passes above changed the tree, so timing is found again first. A new pin has no
+# parasitics and reads the driver's own arrival, 82 ps early on the root net in r18.
+proc net_latency_near {net x y} {
   sta::worst_slack_cmd max
-  return [clock_latency $pin_name]
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![$iterm isInputSignal] || [string match clock_tap* $name] || [string match port_clock_delay* $name]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set nearest $iterm
+      }
+    }
+  }
+  return [clock_latency [$nearest getName]]
 }
 
 # Estimated arrival of the registers behind a tap buffer fed from the pin's net
@@ -59,7 +80,8 @@ foreach tap $taps {
     }
   }
   set pin [$tap findITerm A]
-  set estimate [expr {[fresh_latency [$pin getName]] + 40 + $behind}]
+  lassign [$tap getLocation] tap_x tap_y
+  set estimate [expr {[net_latency_near [$pin getNet] $tap_x $tap_y] + 40 + $behind}]
   if {$estimate > $mean + 30} {
     set chosen ""
     set upper_pin $pin
@@ -67,7 +89,7 @@ foreach tap $taps {
            && [string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
       set upper_pin [[$upper_driver getInst] findITerm A]
       set upper_net [$upper_pin getNet]
-      set upper_estimate [expr {[fresh_latency [$upper_pin getName]] + 40 + $behind}]
+      set upper_estimate [expr {[net_latency_near $upper_net $tap_x $tap_y] + 40 + $behind}]
       set count [expr {[dict exists $taps_on [$upper_net getName]] ? [dict get $taps_on [$upper_net getName]] : 0}]
       if {$count < 8 && abs($upper_estimate - $mean) < abs($estimate - $mean)} {
         set chosen $upper_net
@@ -92,10 +114,9 @@ foreach tap $taps {
     }
   } elseif {$estimate < $mean - 30} {
     set count [expr {int(floor(($mean - 15 - $estimate) / 18.0))}]
-    lassign [$tap getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$pin getName]] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
         -buffer_name port_clock_delay -net_name port_clock_delay
     }
     puts [format "closure: %s early at %.1f ps against the mean %.1f ps, %d delay buffers ahead" \
@@ -160,6 +181,30 @@ foreach net [$block getNets] {
   }
 }
 puts [format "closure: top, %d late taps moved up, %d early taps delayed, %d early leaves delayed" $moved $delayed $padded]
+
+# Wire delay to the taps
+# A tap's input pin has no parasitics until it is routed, so the registers behind it read
+# up to 90 ps early (the egress groups on the root net in r18), and the setup and hold
+# repairs below would act on that. Each tap's input gets the wire delay of the existing
+# load nearest to it, as an annotation of this session only.
+foreach tap $taps {
+  set pin [$tap findITerm A]
+  while {[set driver [clock_driver $pin]] ne "" && [string match port_clock_delay* [[$driver getInst] getName]]} {
+    set pin [[$driver getInst] findITerm A]
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set net [$pin getNet]
+  lassign [$tap getLocation] tap_x tap_y
+  set wire [expr {[net_latency_near $net $tap_x $tap_y] - [clock_latency [$driver getName]]}]
+  if {$wire > 0} {
+    foreach corner {SS FF} {
+      set_assigned_delay -corner $corner -net -from [get_pins [$driver getName]] -to [get_pins [$pin getName]] $wire
+    }
+    puts [format "closure: %s, %.1f ps of wire assumed from %s" [$pin getName] $wire [$driver getName]]
+  }
+}
 
 # Ports and partition pins near their limits
 # A pin whose slew or load is within 10% of its limit is mended now, since the ECO rounds
