@@ -220,7 +220,18 @@ proc largest_size {master} {
 set_max_transition [expr {0.95 * 320}] [current_design]
 set weak_nets {}
 foreach pin_name [concat [violators slew] [violators capacitance]] {
-  set net [get_nets -of_objects [get_pins $pin_name]]
+  set pin [get_pins -quiet $pin_name]
+  if {$pin ne ""} {
+    set net [get_nets -of_objects $pin]
+  } else {
+    # A port: its net comes from the database, since STA gives none for a port
+    set bterm [[ord::get_db_block] findBTerm $pin_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      puts "eco: $pin_name is neither a pin nor a port with a net, left"
+      continue
+    }
+    set net [get_nets [[$bterm getNet] getName]]
+  }
   dict set weak_nets [get_full_name $net] $pin_name
 }
 set_max_transition 320 [current_design]
@@ -242,6 +253,10 @@ dict for {net_name pin_name} $weak_nets {
     continue
   }
   set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {![llength $loads]} {
+    puts "eco: $pin_name, driver [get_full_name $cell] ($master) at its largest and the net has no load pin, left"
+    continue
+  }
   set sum_x 0
   set sum_y 0
   foreach load $loads {
@@ -249,7 +264,15 @@ dict for {net_name pin_name} $weak_nets {
     incr sum_x $x
     incr sum_y $y
   }
+  # A partition's or a macro's origin can lie 100 um from its pin: take the pin's place
   lassign [[sta::sta_to_db_inst $cell] getLocation] driver_x driver_y
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found pin_x pin_y
+    if {$found} {
+      set driver_x $pin_x
+      set driver_y $pin_y
+    }
+  }
   set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
   set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
   puts "eco: $pin_name, driver [get_full_name $cell] ($master) at its largest, buffer at $x $y"
