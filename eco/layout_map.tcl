@@ -1,4 +1,4 @@
-# Rounding logic of the layout ECO, mapped as the lane flow maps it:
+# Rounding logic of the layout ECO, mapped by the lane's ABC script:
 # yosys -c eco/layout_map.tcl, from the project's root, with FUNCTION, OUTPUTS and OUT set
 yosys -import
 source flow/lane/setup.tcl
@@ -29,20 +29,24 @@ puts $out "endmodule"
 close $out
 
 # Synthesis and mapping
-foreach lib [liberty_files $base_vt SS] { read_liberty -lib $lib }
+# The rounding sits in front of the correlator's adders on the lane's worst paths, so it is
+# mapped to SLVT with a tight target. AND and OR gates are left out: from the QN inputs ABC
+# built the all-ones test of the saturation from OR4 and OR5, and the NAND and NOR trees that
+# it builds without them were about 20 ps faster on the logic mapped alone.
+foreach lib [liberty_files SLVT SS] { read_liberty -lib $lib }
 read_slang --top rounding_point $wrapper
 synth -top rounding_point -flatten -noabc -booth \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 set dont_use_args {}
-foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
+foreach pattern [concat $dont_use {OR?x* AND?x*}] { lappend dont_use_args -dont_use $pattern }
 set constraints [open $::env(OUT).constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
 set abc_libs {}
-foreach lib [lrange [liberty_files $base_vt SS] 0 end-1] { lappend abc_libs -liberty $lib }
-abc -D $abc_delay -constr $::env(OUT).constr -script $abc_script {*}$abc_libs {*}$dont_use_args
+foreach lib [lrange [liberty_files SLVT SS] 0 end-1] { lappend abc_libs -liberty $lib }
+abc -D 60 -constr $::env(OUT).constr -script $abc_script {*}$abc_libs {*}$dont_use_args
 opt_clean -purge
 
 tee -o $::env(OUT).stat stat

@@ -1,6 +1,6 @@
 # Rounding change as a layout ECO on the routed lane. The loads of z move from the zr flops to
-# new logic mapped from the patched round_saturate. Spare cells of the rounding cluster take
-# what they can, the rest are new cells legalized beside the path with every other cell locked.
+# new logic mapped from the patched round_saturate, placed beside its pins with every other
+# cell locked, and sized and buffered for setup on estimated wires.
 # Writes eco_placed.odb and eco_nets.txt for flow/lib/incremental_route.sh.
 
 set build_dir $::env(BUILD_DIR)
@@ -349,8 +349,10 @@ proc spread {} {
 spread
 
 # Spare cells
-# An unused spare of the mapped cell's master within 15 um of its place takes the cell, the
-# nearest pairs first. Its inputs leave their tie net.
+# An unused spare of the mapped cell's master within 3 um of its place takes the cell, the
+# nearest pairs first. Its inputs leave their tie net. In r16, with a reach of 15 um, four
+# of the eight cells on the worst path were spares. The SLVT cells of the mapping have no
+# spare twin, so in practice only the LVT clones find one.
 set spares {}
 foreach inst [$block getInsts] {
   if {![string match spare_rounding_* [$inst getName]] || [string match *_tie_* [$inst getName]]} {
@@ -371,7 +373,7 @@ foreach cell $cells index [lsearch -all $cells *] {
   foreach spare [dict get $spares $master] {
     lassign [centre $spare] spare_x spare_y
     set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
-    if {$distance <= 15 * $dbu} {
+    if {$distance <= 3 * $dbu} {
       lappend pairs [list $distance $index $spare]
     }
   }
@@ -477,6 +479,112 @@ foreach net [$block getNets] {
 }
 
 # New cells legalized beside the path
+detailed_placement
+check_placement -verbose
+
+# Setup repair of the new logic
+# repair_timing sees the paths from zr only, on estimated wires, and with dont_touch on every
+# other cell and on every net that the change leaves alone, so it can only size the new cells
+# and buffer the nets that they and the zr flops drive. The flags set here are taken off again.
+read_platform_libs SS
+set_platform_rc
+set ::clock_tree_built 1
+read_sdc constraints/lane.sdc
+set_propagated_clock [all_clocks]
+set_false_path -from [all_inputs]
+set other_starts {}
+foreach cell [all_registers] {
+  if {![string match u_datapath/zr_* [get_full_name $cell]]} {
+    lappend other_starts $cell
+  }
+}
+set_false_path -from $other_starts
+estimate_parasitics -placement
+set_dont_use $dont_use_cells
+write_touched_nets $block $build_dir/eco_nets.txt
+set free_nets {}
+set in [open $build_dir/eco_nets.txt]
+foreach name [split [read $in] "\n"] {
+  dict set free_nets $name 1
+}
+close $in
+set free_cells {}
+foreach inst $created {
+  dict set free_cells [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+# The margin covers the estimate, which was 20 ps early against the routed r16 ECO, and the
+# detours of the reroute
+puts [format "layout_rounding: setup from zr before repair %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+repair_timing -setup -setup_margin 90 -verbose
+puts [format "layout_rounding: setup from zr after repair %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# Buffer chains
+# Rebuffering can leave chains of two to four buffers, each driving only the next, on loads
+# that are not critical. Each buffer that only a repair buffer drives is taken out.
+set repair_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $snapshot_cells [$inst getName]] && ![dict exists $free_cells [$inst getName]]} {
+    dict set repair_buffers [$inst getName] $inst
+  }
+}
+set chained 1
+while {$chained} {
+  set chained 0
+  dict for {name inst} $repair_buffers {
+    set input [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {[llength [$input getITerms]] != 2 || ![dict exists $repair_buffers $driver]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    dict unset repair_buffers $name
+    set chained 1
+    break
+  }
+}
+estimate_parasitics -placement
+puts [format "layout_rounding: %d repair buffers kept, setup from zr %.1f ps" [dict size $repair_buffers] \
+  [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
+# Cells and nets added by the repair take the change's names
+dict for {name inst} $repair_buffers {
+  $inst rename eco_rounding_[incr added]
+  lappend created $inst
+}
+foreach net [$block getNets] {
+  if {![dict exists $snapshot_nets [$net getName]] && ![string match eco_rounding_* [$net getName]]} {
+    $net rename eco_rounding_net_[incr net_index]
+  }
+}
 detailed_placement
 check_placement -verbose
 set lost_fill 0
