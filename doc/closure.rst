@@ -107,6 +107,33 @@ moves every upper node to the centre of its loads, from the lowest level up, bef
 tree is legalized. On the r16 placement, at global route, the port registers more than
 100 ps after the mean went from 53 to 8.
 
+The shared rule left two kinds of miss at the top, which the top's own closure hook
+(flow/chest/closure.tcl) handles after it. Groups whose best net already carried four
+taps came out late, and groups hung on a net far above them came out early. A tap's
+input has no parasitics until it is routed, so its arrival is read at the existing load
+of its net nearest to it, and that wire delay is assumed on the tap's input for the rest
+of the closure session (``set_assigned_delay``). Read at the driver instead, the r18 taps
+on the root net looked 90 ps early, and the setup repair then acted on paths that the
+route would not have. A late tap moves further up with at most eight taps on a net, and
+an early one gets BUFx2 delay buffers ahead of it (about 18 ps each at SS) up to 15 ps
+short of the mean. The ingress skid registers on the east channel's leaves, which end
+50 to 66 ps early after routing, get such a chain ahead of their leaf. A partition has no
+early port register (none was 30 ps early in r17), so the rule stays with the top.
+
+Partition pins and ports at the top
+-----------------------------------
+
+The ring and scan nets between partitions are short (the lane's ``ring_out`` and the
+next lane's ``ring_in`` stand 20 um apart on the south edge), but the partitions' own
+drivers behind those pins are weak, so the pins came within 10% of the slew limit at the
+top. The ECO buffered such a net halfway between the partition's origin and the load,
+up to 100 um from the pin, and 19 slew pins were left after its first round in a trial.
+The top's closure now buffers each net driven by a partition output near its limit with
+a BUFx8 beside the pin (25 nets in r18), and sizes up output-port drivers near theirs
+(the scan-out buffers were BUFx2). The shared ECO script stopped with STA-2204 when a
+port was on its slew list, since STA has no pin of that name. It now finds the port's
+net in the database and places a partition's buffer halfway from its pin.
+
 Static drop with the bump sources
 ---------------------------------
 

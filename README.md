@@ -14,16 +14,18 @@ The routed lane (run r16, M2 blue, M3 red, M4 green, M5 orange): the capture mem
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
-**The design is not signed off.** In run r17 (commits 6964fae to 295d461, records in
-runs/r17_port_register_groups.rst) both partitions are `SIGNOFF PASS` from commit 295d461:
-the lane with 29 passed, its port skew down from 77.0 ps to 31.7 ps since the closure
-now moves a late clock gate, or a late leaf's port registers, as one group through a
-buffer beside it, and the denoiser with 29 passed and the same figures as in r16. The top
-was not built again for the record. Trials of the top from its r16 placement, with the
-tree's upper nodes moved to their loads, read setup +22.8 ps and hold -47.2 ps after the
-closure (r16: -257.3 ps and -194.4 ps), but port skew of 88.3 ps (248 of 389 port
-registers), so the top has no `signoff` run. Later commits change only documents, the
-rounding ECO's files under eco/ and the top's rows of signoff/pending.
+**The design is not signed off.** Both partitions are `SIGNOFF PASS` from commit 295d461
+(run r17, records in runs/r17_port_register_groups.rst). In run r18 the top was built for
+the record for the first time since r16 and signed off in full from commit 7e4a9d7
+(runs/r18_top_record_build.rst). It ends in `SIGNOFF FAIL` on `rtl`, where the sign-off's
+reader stops on the lane's real-valued parameter once the lane is a black box (a tool
+fault, shown by tests/tool/real_parameter), and on `record`, which needs a run with
+`--record`. Its open rows are setup (-65.6 ps at SS on the reset and `eg_tready` paths),
+port skew at TT and FF (54.3 and 62.6 ps against 47.05; 41.9 ps at SS) and three unbuffered
+scan inputs with one slew pin. Structure, equivalence, crossings, gate simulation, IR
+drop, DRC and LVS pass at the top. The scan shift passes on all four chains of the top.
+Commit b4c6546 changed the shared ECO script, so the partitions' ECO stage runs again at
+their next build; their r17 databases were built with the script before it.
 
 ## Targets and results
 
@@ -36,22 +38,22 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | hold, lane | 8 ps uncertainty, SS and FF | +3.4 ps at FF | r17, `signoff` slack |
 | core clock, denoiser | 941 ps | setup +23.3 ps | r17, `signoff` slack |
 | hold, denoiser | 8 ps uncertainty, SS and FF | +5.0 ps at FF | r17, `signoff` slack |
-| core clock, top | 941 ps | r17 trial after the closure: setup +22.8 ps, hold -47.2 ps at FF (r16: -257.3 ps and -194.4 ps); flat on r14 with the corrected script: -1.3 ps in the lane, -79.0 ps at the top | r17 trial and r16 flow, own extraction; flat timing script |
+| core clock, top | 941 ps | setup -65.6 ps at SS (103 endpoints), hold +3.6 ps at FF | r18, `signoff` slack |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
 | rounding change | fits the frozen lane | resynthesized and placed trial: 135 cells, +86.8 ps after `zr` at SS; layout ECO on the r16 lane: 94 new cells and 63 spares, equivalent and frozen-clean, but -162.0 ps after `zr` at SS | eco/README.rst, own extraction |
 | lane size | 23,000 cells planned | 43,164 logic cells, 51,235 placed | r17, `signoff` |
 | denoiser size | 21,000 cells planned | 34,249 logic cells, 39,198 placed | r17, `signoff` |
-| top size | 10,000 cells planned | 6,702 logic cells | synthesis, r01 |
+| top size | 10,000 cells planned | 6,703 logic cells, 18,431 placed | r18, `signoff` |
 | utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | 46.0%, 45.9%; 59.1%, 55.8% with macros | floorplan check on the routed levels, r17 and r16 |
 | outline | strip of about 6:1 | 900.180 x 151.470 um (5.94:1); lane 179.712 x 130.140 um, denoiser 130.464 x 130.140 um | r15, floorplan check |
-| router, DRC and LVS | none beyond a stock block's | lane and denoiser pass | r17, `signoff` |
-| SLVT share | at most 28% | lane 0.6%, denoiser 1.1% (routed) | floorplan check, r17 and r16 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.27% VSS, denoiser 0.29% / 0.17% (estimates, r17 `signoff`); top 2.18% VSS, 1.81% VDD by the project's own analysis of the r15 trial, not by `signoff` | r17, r15 |
-| port skew | 5% of the period (47.1 ps) | lane 31.7 ps, denoiser 21.4 ps; top 88.3 ps in the r17 trial after the closure | r17, `signoff` clocks; top by own extraction |
-| clock-pin slew | 60 ps at TT | lane 30.1 ps, denoiser 17.9 ps | r17, `signoff` clocks |
-| power | \- | lane 54.6 mW, denoiser 80.4 mW (estimates, memory powers of the limits) | r17, `signoff` power |
+| router, DRC and LVS | none beyond a stock block's | lane, denoiser and top pass | r17 and r18, `signoff` |
+| SLVT share | at most 28% | lane 0.6%, denoiser 1.1%, top 1.0% (routed) | floorplan check, r17, r16 and r18 |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.27% VSS, denoiser 0.29% / 0.17%, top 1.52% / 1.70% with the bump sources (estimates) | r17 and r18, `signoff` ir |
+| port skew | 5% of the period (47.1 ps) | lane 31.7 ps, denoiser 21.4 ps; top 41.9 ps at SS, 54.3 ps at TT, 62.6 ps at FF | r17 and r18, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 30.1 ps, denoiser 17.9 ps, top 46.5 ps | r17 and r18, `signoff` clocks |
+| power | \- | lane 54.6 mW, denoiser 80.4 mW; top 303.4 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r18, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
 | mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants |
 | CI | under 180 min | 34 min (20 of 20 steps) on a clean clone of c4639de, 3 threads on a loaded machine | `.ci/run` |
