@@ -134,6 +134,23 @@ a BUFx8 beside the pin (25 nets in r18), and sizes up output-port drivers near t
 port was on its slew list, since STA has no pin of that name. It now finds the port's
 net in the database and places a partition's buffer halfway from its pin.
 
+Reset and egress paths after the ECO
+------------------------------------
+
+The r18 top, the first since r16 to reach ``signoff``, misses setup by 65.6 ps at SS on two
+groups of paths. One runs from the core reset synchronizer's last stage
+(``u_core_reset/late``) to the synchronous resets of the channel registers at both ends of
+the strip, the other from ``eg_tready`` to the egress registers. Both carry hold buffers,
+3,181 from the closure and 1,332 from the first ECO round, because at FF the capturing
+registers are clocked 60 ps and more after the launching ones. The ECO rounds repair setup
+on placement estimates of their new nets, and the routed result came out 117 ps and then
+66 ps worse than the estimate, since the hold buffers' nets were routed with detours.
+
+Port skew passes at SS (41.9 ps) but not at TT and FF (54.3 and 62.6 ps). The egress taps
+that hang on the register tree's root net are reached through long wires and BUFx2 delay
+chains. Wire delay shrinks less than cell delay from SS to FF, so registers placed at the
+mean at SS end late at the faster corners. Both are open (runs/r18_top_record_build.rst).
+
 Static drop with the bump sources
 ---------------------------------
 

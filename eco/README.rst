@@ -101,19 +101,33 @@ Layout ECO of the rounding
 The rounding change is also made as an ECO on the routed lane, so that the floorplan,
 pins, macros, power grid and clock tree stay as they are. ``eco/layout_rounding.tcl``
 reads the routed lane, moves the loads of ``z`` from the ``zr`` flops onto new logic that
-computes the patched ``round_saturate``, and leaves a placed database and a list of nets
-for the flow's own incremental route (``flow/lib/incremental_route.sh``). The flow's final
-stage (``flow/lib/final.tcl``) then writes the netlist, DEF, database and SPEF::
+computes the patched ``round_saturate``, sizes and buffers that logic for setup, and
+leaves a placed database and a list of nets for the flow's own incremental route
+(``flow/lib/incremental_route.sh``). The flow's final stage (``flow/lib/final.tcl``) then
+writes the netlist, DEF, database and SPEF::
 
-   make -f eco/rules.mk eco-layout-rounding
+   make -f eco/rules.mk eco-layout-rounding ECO_LAYOUT_THREADS=3
 
 The target reads ``build/lane/final.odb`` and writes everything to ``build/lane_rounding``.
 ``ECO_LAYOUT_BASE`` names another base and ``ECO_LAYOUT_DIR`` another folder. It also
 streams the GDS, times both modes at SS and FF from its own extraction
 (``flow/lib/final_timing.tcl`` and ``eco/layout_slack.tcl``), and synthesizes the patched
 lane with the committed flow in a tree of its own. That netlist and the design file
-written by ``eco/layout_design.py`` (the lane's, with the patched sources) are what the
-sign-off configuration ``signoff/lane_rounding.toml`` compares the layout with.
+written by ``eco/layout_design.py`` (the lane's, with the patched sources and the bench
+below) are what the sign-off configuration ``signoff/lane_rounding.toml`` compares the
+layout with.
+
+The sign-off runs the top's testbench from the project's root, and the testbench opens its
+cases under ``tests/cases`` there. Those were written by the model for the truncating lane,
+so the rounded lane needs cases of its own. ``eco-layout-bench`` has the model write the six
+cases of the base bench again with ``model/make_cases.py --rounding`` into
+``build/lane_rounding/bench/cases``, which is how ``eco/bench.sh rounding`` writes them
+too. Next to them it puts a copy of ``tb/chest_tb.sv`` in which the case path
+``tests/cases/`` is replaced by that folder. The copy differs in those three lines only
+(``chest_tb.diff`` beside it), and the target stops if the path is not found. The design
+file names the copy and the folder in place of ``tb/*.sv`` and ``tests/cases``, so the
+committed testbench and cases keep serving the base lane unchanged. ``eco-layout-design``
+writes the design file after the bench and can be run on its own.
 
 How the script works
 --------------------
@@ -128,164 +142,242 @@ clones such a gate for the buffer flops and feeds the clone from the new logic. 
 through buffers and inverters on the way.
 
 ``eco/layout_map.tcl`` maps the function, taken from the patched RTL that
-``eco/apply.sh rounding`` writes, as ``rounding_cells.tcl`` does, with the lane's ABC
-script, dont_use list and LVT cells. Its inputs are the QN nets, and each output is one bit
-of ``z`` in the polarity that its loads read. Each mapped cell is then placed at the mean of
-the pins it connects. An unused spare of the same master within 15 um takes a cell, nearest
-pairs first, and keeps its place and dont_touch. The other cells are new and are legalized
-by ``detailed_placement`` with every other cell locked. Fill is taken out around the new
-cells and put back wherever no new cell landed. The nets whose pins changed, the new nets
-and the nets of new cells are listed for the route.
+``eco/apply.sh rounding`` writes, with the lane's ABC script and dont_use list. Its inputs
+are the QN nets, and each output is one bit of ``z`` in the polarity that its loads read.
+Three settings differ from the lane's own mapping, because the rounding sits at the head
+of the lane's worst paths: SLVT cells, a delay target of 60 ps instead of 600, and no AND
+or OR gates. Each mapped cell is placed at the mean of the pins it connects. An unused
+spare of the same master within 3 um takes a cell, nearest pairs first, and keeps its
+place and dont_touch. The rounding cluster holds LVT spares only, so in practice only the
+cloned NOR2 gates find one. The other cells are new and are legalized by
+``detailed_placement`` with every other cell locked. Fill is taken out around the new
+cells and put back wherever no new cell landed.
+
+The script then runs ``repair_timing -setup`` with a margin of 90 ps on placement
+estimates. In that session every start point other than the ``zr`` flops is set false,
+and every existing cell and every net that the change leaves alone is held by dont_touch,
+so the repair can only size the new cells and buffer the nets that they and the ``zr``
+flops drive. The flags are taken off again afterwards. Rebuffering can leave chains of
+buffers that each drive only the next one, and such a chain is cut back to its first
+buffer. The repair's cells and nets are renamed ``eco_rounding_*`` and legalized with the
+other new cells. The nets whose pins changed, the new nets and the nets of new cells are
+listed for the route.
+
+Setup after zr
+--------------
+
+The first version of this ECO, made on the r16 lane, missed setup at SS by 162 ps. Its
+worst path ran from ``zr_i[0]`` into ``u_correlator/sum_i[17]``, and the rounding logic
+took 387 ps of it::
+
+   7    8.7   94.3  103.9  431.9 v u_datapath/zr_i[0]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+   1    0.8   23.5   64.1  496.0 v eco_rounding_1/Y (OR5x1_ASAP7_75t_L)
+   8    9.0   46.4   43.6  539.6 v spare_rounding_92/Y (BUFx2_ASAP7_75t_L)
+   3    3.7   44.6   67.2  606.7 v eco_rounding_6/Y (OR4x1_ASAP7_75t_L)
+   2    2.4   49.6   28.6  635.3 ^ eco_rounding_7/Y (NOR3x1_ASAP7_75t_L)
+   1    1.8   19.5   36.5  671.8 ^ spare_rounding_49/Y (OA21x2_ASAP7_75t_L)
+   8    8.4   56.6   42.9  714.8 ^ spare_rounding_96/Y (BUFx2_ASAP7_75t_L)
+  10   12.7   82.5   62.1  776.9 ^ spare_rounding_95/Y (BUFx2_ASAP7_75t_L)
+   3    4.1   55.5   41.9  818.7 v eco_rounding_64/Y (AOI21x1_ASAP7_75t_L)
+
+The low bits of ``z`` matter most, because they start the carry chains of the averaging
+adders. In the r17 base at SS the slack behind ``z[0]`` is +244.7 ps, behind ``z[3]``
++298.3 ps, behind ``z[7]`` +392.2 ps and behind ``z[15]`` +560.4 ps (I side, all into
+``sum_i``). Yet ``z[0]`` depends on all 19 bits of ``zr`` through the saturation, so the
+all-ones test of ``zr[15:0]`` and the select into the 16 output gates lie on every one of
+these paths. In the first version that test was built from LVT OR5 and OR4 gates, the
+select went through two BUFx2 in series, and four of the eight cells on the path were
+spares, which the script took up to 15 um from their place.
+
+The fix is in the mapping and in a bounded repair, as described above. With SLVT cells and
+spares only within 3 um, the placed ECO on the r17 lane came to an estimated -17.9 ps.
+Without AND and OR gates ABC builds NAND and NOR trees instead, and the repair then put 14
+buffers in front of the less critical loads of five QN nets and of some inner nets of the
+new logic. Before the route this was estimated at +87.8 ps. The routed result has five
+new gates on its worst path, 160 ps from QN::
+
+   6    6.4   88.9   97.0  418.9 ^ u_datapath/zr_i[9]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+   2    2.7   44.4   29.5  448.4 v eco_rounding_9/Y (NOR2x1_ASAP7_75t_SL)
+   3    5.9   73.0   45.8  494.2 ^ eco_rounding_11/Y (NAND2x1_ASAP7_75t_SL)
+   3    4.0   41.3   30.0  524.2 v eco_rounding_15/Y (NOR3x2_ASAP7_75t_SL)
+   3    2.2   37.5   21.5  545.6 ^ eco_rounding_17/Y (AOI21x1_ASAP7_75t_SL)
+   3    3.9   27.2   33.3  578.9 ^ eco_rounding_148/Y (OA22x2_ASAP7_75t_SL)
+
+The figures before the route take the base's extraction for every unchanged net and
+placement estimates for the changed ones. That method gave -142.0 ps for the first
+version against its routed -162.0 ps, and +87.8 ps for this one against its routed
++75.1 ps, so it runs 13 to 20 ps early.
 
 Results
 -------
 
-The base was a copy of the routed lane of the run before the current rebuild, equal to
-``build/lane/final.odb`` at the time (by ``cmp``). The stage commands were first run one by
-one into ``build/lane_rounding``. The make target, run on the same copy as below, then gave
-the same netlist and DEF byte for byte and the same timing, and its GDS was copied to
-``build/lane_rounding``::
+The base is the routed lane of run r17 (``build/lane/final.odb``), on commit 22267ef. The
+make target above ran into ``build/lane_rounding``, and the counts come from
+``reports/eco_rounding.txt``, the script's log and the sign-off's ``frozen`` check. The
+first version's figures are from the r16 lane.
 
-   make -f eco/rules.mk eco-layout-rounding ECO_LAYOUT_DIR=build/lane_rounding_dev/make \
-     ECO_LAYOUT_BASE=build/lane_rounding_dev/base/final.odb
+==================================================  =============  ===========
+figure                                              first version  this ECO
+==================================================  =============  ===========
+load pins of ``z`` moved onto the new logic         244            244
+load pins left on ``zr`` (scan chain, hold mux)     32             32
+cells mapped from the function                      125            152
+gates cloned for the correlation buffer             32             32
+buffers of the setup repair, kept of inserted       \              14 of 18
+spare cells used, connections only                  63             2
+new cells                                           94             196
+largest legalizing move                             1.9 um         3.1 um
+fill cells given up                                 108            246
+nets listed for the route                           244            279
+nets rerouted (sign-off ``frozen``)                 342            473
+==================================================  =============  ===========
 
-The counts come from ``reports/eco_rounding.txt`` and the script's log.
+The route took 56 minutes on three threads (806, 455, 421, 5, 2 and 0 violations over its
+iterations), its antenna check found nothing, and its fill step put 145 fill cells back.
 
-==================================================  ======
-figure                                              count
-==================================================  ======
-load pins of ``z`` moved onto the new logic         244
-load pins left on ``zr`` (scan chain, hold mux)     32
-cells mapped from the function                      125
-gates cloned for the correlation buffer             32
-spare cells used, connections only                  63
-new cells, legalized beside the path                94
-largest legalizing move                             1.9 um
-fill cells given up                                 108
-nets listed for the route                           244
-nets rerouted (sign-off ``frozen``)                 342
-==================================================  ======
+=======================  ======  ======  =====  ===
+cell                     mapped  repair  spare  new
+=======================  ======  ======  =====  ===
+AO21x1                   5                      5
+AOI21x1                  4                      4
+BUFx2                    8       10             18
+BUFx3                            2              2
+BUFx6f                   2       2              4
+INVx1                    8                      8
+NAND2x1                  18                     18
+NAND2x2                  2                      2
+NAND3x1                  2                      2
+NAND3x2                  2                      2
+NOR2x1 (with clones)     55              2      53
+NOR2x2                   3                      3
+NOR3x1                   7                      7
+NOR3x2                   4                      4
+OA21x2                   3                      3
+OA22x2                   29                     29
+OAI21x1                  1                      1
+OAI22x1                  5                      5
+XNOR2x2                  11                     11
+XOR2x2                   15                     15
+=======================  ======  ======  =====  ===
 
-The 342 rerouted nets include neighbours that the router moved. The route took 68 minutes
-on two threads (755, 216, 189, 3 and 0 violations over its iterations), since every
-iteration sweeps the whole die, and its antenna check found nothing. Its fill step put 70
-fill cells back.
+The mapped cells are SLVT. The 32 clones keep the base's NOR2x1 in LVT, and 12 of the 14
+repair buffers are LVT. The repair resized no existing cell and moved none.
 
-=======================  ======  =====  ===
-cell                     mapped  spare  new
-=======================  ======  =====  ===
-AND2x2                   4       2      2
-AND3x1                   6       6      0
-AO21x1                   7       7      0
-AOI21x1                  11      0      11
-BUFx2                    7       6      1
-INVx1                    3       2      1
-NAND2x1                  10      8      2
-NOR2x1 (with clones)     44      6      38
-NOR3x1                   2       0      2
-OA21x2                   14      4      10
-OAI21x1                  6       4      2
-OR2x2                    7       4      3
-OR3x1                    11      0      11
-OR4x1                    6       0      6
-OR5x1                    2       0      2
-XNOR2x2                  9       6      3
-XOR2x2                   8       8      0
-=======================  ======  =====  ===
+Slack was read from the ECO's own extraction (``final.spef`` of ``flow/lib/final.tcl``)
+with propagated clocks, one corner a session, by ``eco/layout_slack.tcl``, and the
+whole-lane lines by ``flow/lib/final_timing.tcl``. The base's lines come from the same
+commands on its own database and SPEF. The memories have a typical view only, so every slack figure
+here is an estimate. In picoseconds:
 
-The mapping uses no AND4 and no AO32, so those spares stay free. With the QN nets as
-inputs ABC builds the saturation test from OR gates, of which the cluster has none.
+======================================  ==============  ==============  ==============
+figure                                  base (r17)      first version   this ECO
+======================================  ==============  ==============  ==============
+SS setup after ``zr``                   +244.7          -162.0          +75.1
+SS setup, ``zr`` to the buffer          +683.2          +306.1          +494.0
+SS setup into ``zr``                    +185.0          +217.4          +184.3
+SS hold after ``zr``                    +38.2           +43.1           +38.2
+SS worst setup                          +5.0            -162.0          +5.8
+SS total negative setup slack           0               -665.0          0
+SS worst hold                           +26.1           +30.0           +25.2
+FF setup after ``zr``                   +563.4          +352.8          +468.7
+FF hold after ``zr``                    +10.4           +12.7           +9.6
+FF worst setup                          +145.9          +154.0          +146.4
+FF worst hold                           +3.4            +3.6            +3.7
+shift mode, SS worst setup and hold     +3493.1, +32.6  +3493.1, +32.6  +3493.1, +32.6
+shift mode, FF worst setup and hold     +3561.6, +10.4  +3562.1, +10.3  +3561.7, +9.6
+======================================  ==============  ==============  ==============
 
-Slack was read from the ECO's own extraction (``final.spef`` of ``flow/lib/final.tcl``),
-with propagated clocks, one corner a session, by
-``BUILD_DIR=DIR CORNER=SS openroad -exit eco/layout_slack.tcl`` on the base copy and on
-``build/lane_rounding``. The whole-lane lines come from ``flow/lib/final_timing.tcl``.
-In picoseconds:
-
-======================================  ========  ================
-figure                                  base      ECO
-======================================  ========  ================
-SS setup after ``zr``                   +246.2    -162.0
-SS setup, ``zr`` to the buffer          +678.6    +306.1
-SS setup into ``zr``                    +215.8    +217.4
-SS hold after ``zr``                    +39.6     +43.1
-SS worst setup                          +3.8      -162.0
-SS total negative setup slack           0         -665.0
-SS worst hold                           +29.8     +30.0
-FF setup after ``zr``                   +563.7    +352.8
-FF hold after ``zr``                    +11.5     +12.7
-FF worst setup                          +153.5    +154.0
-FF worst hold                           +3.6      +3.6
-shift mode, SS worst setup and hold     \         +3493.1, +32.6
-shift mode, FF worst setup and hold     \         +3562.1, +10.3
-======================================  ========  ================
-
-The ECO misses setup at SS. On the worst path (``zr_i[0]`` to ``u_correlator/sum_i[17]``)
-the rounding logic takes 387 ps from the flop's QN to the first correlator gate (OR5, BUF,
-OR4, NOR3, OA21, two BUFs and an AOI21), and QN itself now takes 104 ps with seven loads.
-The base has 246 ps there. ABC rated the mapped logic at 322 ps with ideal wires, and at
-261 ps with a tighter delay target, so the target alone cannot close it. The trial's
-160 ps came from a lane synthesized again, where ABC merged the rounding into the
-correlator's adders.
+The worst hold after ``zr`` is on the scan chain (QN into the next flop's SI), as in the
+base. The new logic only adds delay to the functional paths. No pin is over its slew or
+load limit.
 
 Equivalence and sign-off
 ------------------------
 
-Every run read ``build/lane_rounding`` and took the base copy as the start of ``frozen``
-(``-D base=build/lane_rounding_dev/base/final.odb``), with ``-j 2``. The first two runs
-ended in SIGNOFF FAIL on ``frozen``, and the other two in SIGNOFF PARTIAL, which is what a
-run with ``--only`` gives when all it ran passed.
+``signoff run -j 3 signoff/lane_rounding.toml --record`` ran every check on
+``build/lane_rounding`` in 57 minutes and ended in SIGNOFF PASS, with 29 checks passed and
+five not applicable. Its report is in ``build/signoff/lane_rounding``, and a copy (with the
+console output as ``console.log``) in ``build/lane_rounding_signoff``.
 
-===================================================  ============================================
-``signoff run signoff/lane_rounding.toml ...``       result
-===================================================  ============================================
-``--only frozen,equiv``, before ``frozen.except``    equiv PASS, 6 of 6. 141 outputs, 4,475
-was filled in                                        registers (next state, clock, reset and
-                                                     set) and 695 macro inputs are proved
-                                                     equal to the patched lane synthesized by
-                                                     the committed flow (46,805 cells), with
-                                                     ``scan_en`` and ``test_mode`` at 0.
-                                                     frozen FAIL in netlist only, 401 changes
-``--only frozen``, with the existing nets also       frozen FAIL, 87 names that match no change
-listed                                               (the check names cells only)
-``--only rtl,structure``                             rtl PASS, 7 of 7. 141 outputs, 695 macro
-                                                     inputs and the clocks and resets of 4,474
-                                                     registers proved equal to the patched
-                                                     RTL, and 4,112 of 4,550 next states. The
-                                                     other 438 compare points (correlator
-                                                     ``ii_high``, as in the lane's own) rest on 64
-                                                     random runs of 20,000 cycles, with no
-                                                     difference. structure PASS, 6 of 6
-``--only frozen``, as committed                      frozen PASS, 8 of 8. Ports, netlist,
-                                                     clock tree, placement, pins, pin order and
-                                                     outline unchanged, 401 changes allowed,
-                                                     94 cells added, none removed, resized or
-                                                     moved, 342 nets rerouted
-===================================================  ============================================
+The first run failed ``bench`` and ``gatesim``, and ``coverage``, ``mutants``, ``power``
+and ``ir`` could not run, because the bench read the committed cases of the truncating
+lane. In the workload, stream 0 gave ``15901432133813a4`` where the case expected
+``15961432133e13a6``. With the cases of ``eco-layout-bench`` every run passes. Between
+the two runs only the design file and the bench copy it names changed, and the layout, the
+netlists and the patched RTL are the same files:
 
-The 401 changes are the 94 new cells, the 63 spares and the 244 cells whose inputs moved
+==============  ===================================  ===================================
+check           committed cases                      cases written with the rounding
+==============  ===================================  ===================================
+``bench``       FAIL, 5 of 15                        PASS, 15 of 15
+``gatesim``     FAIL, 2 of 22                        PASS, 22 of 22
+``coverage``    ERROR, the workload run fails        PASS, lines 99.8 % (1,847 of 1,851),
+                                                     branches 99.7 % (1,377 of 1,381)
+``mutants``     ERROR, the workload run fails        PASS, 27 of 30 over all modules and
+                                                     19 of 20 in control logic
+``power``       ERROR, the workload run fails        PASS, 54.68 mW on the workload at TT
+``ir``          ERROR, the workload run fails        PASS, worst static drop 2.39 mV
+                                                     (0.34 %) on VDD and 1.87 mV (0.27 %)
+                                                     on VSS, against 0.6 %
+``record``      ERROR, no row for ``lane_rounding``  N/A, 14 figures written to the record
+==============  ===================================  ===================================
+
+Of the power, 44.97 mW is the memories' and 2.24 mW the clock's, and the memories have a
+typical view only, so power and IR drop are estimates. The four surviving mutants are in
+``lane_estimate_control``, the issue valid of ``lane.sv``, a clock gate and the range
+check of ``lane_core_settings``, and none of them is in the rounding logic. Among the
+bench's cases only ``fullscale`` drives ``z`` onto its rails (``eco/bench.sh rounding``
+counts 3,284, 244, 4,065 and 155 saturations in it).
+
+The record run wrote 14 rows for ``lane_rounding`` to the run record and compared none of
+them. ``signoff run signoff/lane_rounding.toml --only size,placement,record`` then found
+its four figures (``synth_cells`` and the die, core and cell areas) within 2 % of
+those rows. The other checks are the same as in the first run:
+
+=================================================  ================================================
+check                                              result
+=================================================  ================================================
+``equiv``                                          PASS, 6 of 6. 141 outputs, 4,475 registers and
+                                                   695 macro inputs proved equal to the patched
+                                                   lane synthesized by the committed flow (46,805
+                                                   cells), with ``scan_en`` and ``test_mode`` at 0
+``rtl``                                            PASS, 7 of 7. 439 of 14,334 compare points
+                                                   (correlator ``ii_high``, as in the lane's own)
+                                                   rest on 64 random runs of 20,000 cycles
+``frozen``                                         PASS, 8 of 8. 442 changes allowed, 196 cells
+                                                   added, none removed, resized or moved, 473 nets
+                                                   rerouted
+``slack``                                          PASS, 36 of 36. Worst setup +5.8 ps (SS), worst
+                                                   hold +3.7 ps (FF)
+``electrical``, ``parasitics``, ``corners``,       PASS
+``clocks``, ``sdc``, ``constrained``,
+``exceptions``
+``placement``, ``grid``, ``macros``,               PASS. The DRC deck ran on 51 of the die's 252
+``routing``, ``lvs``, ``drc``                      windows
+``lock``, ``design``, ``size``, ``structure``,     PASS
+``crossings``, ``goals``
+``antenna``, ``rebuilt``, ``levels``, ``faults``   N/A
+=================================================  ================================================
+
+The 442 changes are the 196 new cells, the two spares and the 244 cells whose inputs moved
 (116 correlator gates and the 128 correlation buffer flops). ``frozen.except`` names them,
-the new cells and nets by ``eco_rounding_*``. The 87 existing nets whose pins changed (the
-QN nets, seven ``zr`` nets, the seven tie nets of the cluster, and the nets of the shared
-gates and hold buffers) are the nets of those cells and are not named, since the check
-refuses a name that matches no change.
+the new cells and nets by ``eco_rounding_*``. The 81 existing nets whose pins changed (the
+38 QN nets and three buffered branches of them, the outputs of the 32 shared gates, seven
+``zr`` nets and one tie net of the spares) are the nets of those cells and are not named,
+since the check refuses a name that matches no change.
 
 Still open
 ----------
 
-* Setup at SS is missed by 162 ps after ``zr`` (665 ps in total). Swapping the 94 new cells
-  to SLVT in a scratch session on the routed result gave -127 ps, so Vt alone does not
-  close it.
-  The rounding has to be mapped together with the correlator's sum and buffer cones, as in
-  the trial, which is a larger ECO than this one.
-* The names in ``frozen.except`` come from the base netlist. The rebuilt lane needs a new
-  run and a new list.
-* Not run on this result: the function group (the sign-off's bench reads the committed
-  cases, which truncate, so it cannot pass on the rounded RTL), timing, layout, the decks
-  and the lock.
-* The route took 68 minutes on two threads for 244 nets, because each router iteration
-  sweeps the whole die. Holding the untouched nets as special wires in a scratch session
-  would bound it, which ``flow/lib/incremental_route.tcl`` does not do.
+* The new rows of the run record are not committed yet.
+* The pending list's row for ``lane_rounding`` still describes the first version. Nothing
+  of ``lane_rounding`` fails now, so the row has to go.
+* The sign-off's bench is the copy that ``eco-layout-bench`` makes of ``tb/chest_tb.sv``.
+  A later change to the testbench reaches it only when that target runs again.
+* The sign-off runs the eleven tests of the base bench. The ``rounding`` test, which
+  reaches both rails of I and Q, runs in ``eco/bench.sh rounding`` only.
+* The route took 56 minutes on three threads for 279 listed nets, because each router
+  iteration sweeps the whole die.
 
 Convergence flag change
 =======================

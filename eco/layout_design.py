@@ -1,21 +1,35 @@
-"""Design file of the rounded lane for the sign-off: the lane's, with the patched RTL.
+"""Design file of the rounded lane for the sign-off: the lane's, with the patched RTL and bench.
 
-python3 eco/layout_design.py RTL_DIR OUT
+python3 eco/layout_design.py RTL_DIR BENCH_DIR OUT
 """
+import glob
 import json
+import os
 import sys
 
-rtl_dir, out = sys.argv[1:3]
+rtl_dir, bench_dir, out = sys.argv[1:4]
 with open("designs/lane.json") as source:
     design = json.load(source)
 
-# Only the lane's own sources move to the patched copy; the bench keeps the committed ones.
+# Lane sources from the patched copy
 patched = []
 for pattern in design["files"]:
     if not pattern.startswith("rtl/"):
         sys.exit(f"layout_design: unexpected source {pattern}")
     patched.append(f"{rtl_dir}/{pattern[len('rtl/'):]}")
 design["files"] = patched
+
+# The testbench opens tests/cases relative to the folder it runs in, and the sign-off runs it
+# from the project's root, so the rounded cases are read through the bench copy that
+# eco-layout-bench writes. The rest of the top stays on the committed sources.
+bench = design["bench"]
+if bench["data"] != ["tests/cases"] or "tb/*.sv" not in bench["files"] or glob.glob("tb/*.sv") != ["tb/chest_tb.sv"]:
+    sys.exit("layout_design: the lane's bench no longer reads tb/*.sv and tests/cases")
+testbench = f"{bench_dir}/chest_tb.sv"
+if not os.path.isfile(testbench):
+    sys.exit(f"layout_design: {testbench} is missing")
+bench["files"] = [testbench if pattern == "tb/*.sv" else pattern for pattern in bench["files"]]
+bench["data"] = [f"{bench_dir}/cases"]
 
 with open(out, "w") as target:
     json.dump(design, target, indent=2)

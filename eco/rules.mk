@@ -62,18 +62,20 @@ ECO_LAYOUT_STAGE = flow/lib/stage.sh
 ECO_LAYOUT_ENV = LEVEL=lane BUILD_DIR=$(ECO_LAYOUT_DIR) THREADS=$(ECO_LAYOUT_THREADS)
 ECO_LAYOUT_RTL = $(ECO_LAYOUT_DIR)/patched/rtl
 
-.PHONY: eco-layout-rounding eco-layout-place eco-layout-final eco-layout-gds eco-layout-timing eco-layout-synth
+.PHONY: eco-layout-rounding eco-layout-place eco-layout-final eco-layout-gds eco-layout-timing eco-layout-synth \
+  eco-layout-bench eco-layout-design
 
-eco-layout-rounding: eco-layout-gds eco-layout-timing eco-layout-synth
+eco-layout-rounding: eco-layout-gds eco-layout-timing eco-layout-synth eco-layout-design
 
 $(ECO_LAYOUT_RTL)/lane/lane_datapath.sv: eco/rounding.patch eco/apply.sh
 	eco/apply.sh rounding $(ECO_LAYOUT_DIR)/patched
 
-# Insertion, legalization and the reroute of the touched nets
+# Insertion, legalization, setup repair and the reroute of the touched nets
 eco-layout-place: $(ECO_LAYOUT_RTL)/lane/lane_datapath.sv
 	@$(ECO_LAYOUT_STAGE) -s $(ECO_LAYOUT_DIR)/eco.stamp -l $(ECO_LAYOUT_DIR)/eco.log -o $(ECO_LAYOUT_DIR)/eco.odb \
 	  -i eco/layout_rounding.tcl -i eco/layout_map.tcl -i flow/lib/incremental.tcl -i flow/lib/incremental_route.sh \
 	  -i flow/lib/incremental_route.tcl -i flow/lib/platform.tcl -i flow/lib/setup.tcl -i flow/lane/setup.tcl \
+	  -i constraints/lane.sdc \
 	  -i $(ECO_LAYOUT_BASE) -i $(ECO_LAYOUT_RTL)/lane/lane_datapath.sv \
 	  -- sh -c '$(ECO_LAYOUT_ENV) ECO_BASE=$(ECO_LAYOUT_BASE) ECO_RTL=$(ECO_LAYOUT_RTL) \
 	    openroad -no_splash -threads $(ECO_LAYOUT_THREADS) -exit eco/layout_rounding.tcl \
@@ -112,8 +114,8 @@ eco-layout-timing: eco-layout-final
 	done
 	@cat $(ECO_LAYOUT_DIR)/reports/final_timing_*.txt $(ECO_LAYOUT_DIR)/reports/eco_slack_*.txt
 
-# Synthesized netlist and design file of the patched lane, for the sign-off's equiv and rtl
-# checks. The committed flow runs in a tree of its own, since it takes its sources from rtl/.
+# Synthesized netlist of the patched lane, for the sign-off's equiv and rtl checks. The
+# committed flow runs in a tree of its own, since it takes its sources from rtl/.
 eco-layout-synth: $(ECO_LAYOUT_RTL)/lane/lane_datapath.sv
 	@rm -rf $(ECO_LAYOUT_DIR)/synth_tree
 	@mkdir -p $(ECO_LAYOUT_DIR)/synth_tree
@@ -122,5 +124,25 @@ eco-layout-synth: $(ECO_LAYOUT_RTL)/lane/lane_datapath.sv
 	@cd $(ECO_LAYOUT_DIR)/synth_tree && env -u BUILD_DIR -u LEVEL $(MAKE) -f Makefile synth LEVEL=lane THREADS=1 \
 	  > ../synth.log 2>&1 || { tail -20 ../synth.log; exit 1; }
 	@cp $(ECO_LAYOUT_DIR)/synth_tree/build/lane/synth.v $(ECO_LAYOUT_DIR)/synth.v
-	@python3 eco/layout_design.py $(ECO_LAYOUT_RTL) $(ECO_LAYOUT_DIR)/design.json
 	@grep -h 'cells' $(ECO_LAYOUT_DIR)/synth_tree/build/lane/synth_stat.txt | head -3
+
+# Bench cases of the rounded lane, written by the model with the rounding. The testbench reads
+# tests/cases from the folder it runs in, and the sign-off runs it from the project's root, so
+# the bench copy here has that path replaced by the folder of these cases.
+ECO_LAYOUT_BENCH = $(ECO_LAYOUT_DIR)/bench
+ECO_LAYOUT_CASES = workload stalls short fullscale lowsnr mismatch
+
+eco-layout-bench:
+	@rm -rf $(ECO_LAYOUT_BENCH)
+	@mkdir -p $(ECO_LAYOUT_BENCH)
+	python3 model/make_cases.py --rounding --out $(ECO_LAYOUT_BENCH)/cases $(ECO_LAYOUT_CASES) \
+	  > $(ECO_LAYOUT_BENCH)/cases.log
+	@sed 's|"tests/cases/|"$(ECO_LAYOUT_BENCH)/cases/|' tb/chest_tb.sv > $(ECO_LAYOUT_BENCH)/chest_tb.sv
+	@if grep -q 'tests/cases' $(ECO_LAYOUT_BENCH)/chest_tb.sv || cmp -s tb/chest_tb.sv $(ECO_LAYOUT_BENCH)/chest_tb.sv; then \
+	  echo "eco-layout-bench: the testbench's case path was not replaced"; exit 1; \
+	fi
+	@diff tb/chest_tb.sv $(ECO_LAYOUT_BENCH)/chest_tb.sv > $(ECO_LAYOUT_BENCH)/chest_tb.diff || true
+
+# Design file of the patched lane and its bench
+eco-layout-design: $(ECO_LAYOUT_RTL)/lane/lane_datapath.sv eco-layout-bench
+	python3 eco/layout_design.py $(ECO_LAYOUT_RTL) $(ECO_LAYOUT_BENCH) $(ECO_LAYOUT_DIR)/design.json

@@ -242,3 +242,14 @@ overflow at placement. Area is standard-cell area, taps included.
      - lane and denoiser router, DRC and LVS pass
      - 6,632 / 5,139 / \-
      - r17_port_register_groups.rst
+   * - r18
+     - 9e75ff7 to 7e4a9d7
+     - chest
+     - top from placement to GDS at 12 threads, full ``signoff`` (FAIL on rtl and record; open slack, clocks, electrical)
+     - -65.6 (chest)
+     - -3,031
+     - +3.6 (FF)
+     - 0
+     - top router, DRC and LVS pass
+     - 2,382 (top's own cells)
+     - r18_top_record_build.rst

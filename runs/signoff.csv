@@ -27,3 +27,17 @@ lane,setup_slack_ns,0.00504
 lane,synth_cells,46721
 lane,timed_endpoints,24120
 lane,wire_length_um,298862
+lane_rounding,bench_resource_cycles,15892
+lane_rounding,cell_area_um2,6655.39
+lane_rounding,core_area_um2,23290.7
+lane_rounding,die_area_um2,23387.7
+lane_rounding,excepted_endpoints,18598
+lane_rounding,exceptions,17
+lane_rounding,hold_slack_ns,0.003687
+lane_rounding,max_delays_ns,10.941
+lane_rounding,period_ns,0.941
+lane_rounding,power_mw,54.6841
+lane_rounding,setup_slack_ns,0.005821
+lane_rounding,synth_cells,46805
+lane_rounding,timed_endpoints,24120
+lane_rounding,wire_length_um,299906
