@@ -75,24 +75,12 @@ reason = "status held by the core while the request is up and copied by the ring
 [frozen]
 start = "$base"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "rounding ECO after zr, with the new rounding and saturation logic and its nets, the spare cells it takes, the loads of z moved onto it and the correlation buffer flops behind the gates cloned for it. The existing nets whose pins changed belong to these cells, and the check names cells only"
+reason = "rounding ECO after zr: the new rounding and saturation logic with the buffers of its setup repair and their nets, the two spare NOR2 cells it takes, the 116 correlator gates whose z inputs moved onto it and the 128 correlation buffer flops behind the gates cloned for it. The repair sized and buffered new cells only, so no existing cell is resized or moved. The 81 existing nets whose pins changed (the 38 zr QN nets and three buffered branches of them, the outputs of the 32 shared gates, seven zr nets and one tie net of the spares) belong to these cells, and the check names cells only"
 except = [
-  # new cells and nets
+  # new cells and nets, the repair's buffers among them
   "eco_rounding_*",
   # spare cells taken
-  "spare_rounding_2", "spare_rounding_3", "spare_rounding_4", "spare_rounding_5", "spare_rounding_6",
-  "spare_rounding_7", "spare_rounding_8", "spare_rounding_9", "spare_rounding_28", "spare_rounding_29",
-  "spare_rounding_32", "spare_rounding_33", "spare_rounding_37", "spare_rounding_38", "spare_rounding_39",
-  "spare_rounding_46", "spare_rounding_47", "spare_rounding_48", "spare_rounding_49", "spare_rounding_50",
-  "spare_rounding_51", "spare_rounding_52", "spare_rounding_53", "spare_rounding_54", "spare_rounding_55",
-  "spare_rounding_56", "spare_rounding_57", "spare_rounding_58", "spare_rounding_59", "spare_rounding_60",
-  "spare_rounding_61", "spare_rounding_62", "spare_rounding_63", "spare_rounding_64", "spare_rounding_65",
-  "spare_rounding_66", "spare_rounding_67", "spare_rounding_68", "spare_rounding_69", "spare_rounding_70",
-  "spare_rounding_71", "spare_rounding_72", "spare_rounding_73", "spare_rounding_74", "spare_rounding_75",
-  "spare_rounding_76", "spare_rounding_77", "spare_rounding_78", "spare_rounding_79", "spare_rounding_80",
-  "spare_rounding_81", "spare_rounding_82", "spare_rounding_83", "spare_rounding_84", "spare_rounding_85",
-  "spare_rounding_88", "spare_rounding_89", "spare_rounding_92", "spare_rounding_93", "spare_rounding_94",
-  "spare_rounding_95", "spare_rounding_96", "spare_rounding_97",
+  "spare_rounding_59", "spare_rounding_63",
   # loads of z, now on the new logic
   "u_datapath/_55608_", "u_datapath/_55611_", "u_datapath/_55612_", "u_datapath/_55614_", "u_datapath/_55615_",
   "u_datapath/_55617_", "u_datapath/_55618_", "u_datapath/_55620_", "u_datapath/_55621_", "u_datapath/_55622_",
