@@ -93,6 +93,12 @@ placed / logic cells               18,431 / 6,703, SLVT 1.0%
 power                              303.4 mW, 299.0 mW of it in the partitions
 =================================  ======================================
 
+The ``rtl`` row was then put into signoff/pending as a ``tool:`` row with the small case,
+and ``signoff run -j 8 signoff/chest.toml --record`` from commit 1879a72 wrote the top's
+figures into runs/signoff.csv::
+
+   SIGNOFF OPEN chest (not signed off): 25 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 Structure, equivalence, crossings, constrained, gatesim, IR, LVS and routing pass at the top
 for the first time. r14 had failed them on the partitions' undriven ``scan_en``, the
 reset crossings and the grid.

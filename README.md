@@ -17,15 +17,17 @@ estimate memory towards the east edge.
 **The design is not signed off.** Both partitions are `SIGNOFF PASS` from commit 295d461
 (run r17, records in runs/r17_port_register_groups.rst). In run r18 the top was built for
 the record for the first time since r16 and signed off in full from commit 7e4a9d7
-(runs/r18_top_record_build.rst). It ends in `SIGNOFF FAIL` on `rtl`, where the sign-off's
-reader stops on the lane's real-valued parameter once the lane is a black box (a tool
-fault, shown by tests/tool/real_parameter), and on `record`, which needs a run with
-`--record`. Its open rows are setup (-65.6 ps at SS on the reset and `eg_tready` paths),
-port skew at TT and FF (54.3 and 62.6 ps against 47.05; 41.9 ps at SS) and three unbuffered
-scan inputs with one slew pin. Structure, equivalence, crossings, gate simulation, IR
+(runs/r18_top_record_build.rst). It ends in `SIGNOFF OPEN` (25 passed) from commit 1879a72.
+The `rtl` check is open on a tool fault: the sign-off's reader stops on the lane's
+real-valued parameter once the lane is a black box (tests/tool/real_parameter shows it).
+The other open rows are setup (-65.6 ps at SS on the reset and `eg_tready`
+paths), port skew at TT and FF (54.3 and 62.6 ps against 47.05; 41.9 ps at SS) and three
+unbuffered scan inputs with one slew pin. Structure, equivalence, crossings, gate simulation, IR
 drop, DRC and LVS pass at the top. The scan shift passes on all four chains of the top.
-Commit b4c6546 changed the shared ECO script, so the partitions' ECO stage runs again at
-their next build; their r17 databases were built with the script before it.
+The rounding layout ECO on the r17 lane is `SIGNOFF PASS`. Commit b4c6546 changed the
+shared ECO script. The denoiser's ECO stage, run again with it, gave the same database
+byte for byte; the lane's (two hours) has not been run again, so `make` would rebuild
+the lane from its ECO stage.
 
 ## Targets and results
 
