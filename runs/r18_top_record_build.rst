@@ -122,4 +122,30 @@ What is left
   black-boxed, as the check does at the top. The case in tests/tool/real_parameter shows
   it on a two-module design. The lane's own ``rtl`` check passes.
 
-SCAN_AND_FLAT
+Scan shift and flat timing
+==========================
+
+``scripts/scan_shift.sh chest`` on the final netlists passed on every chain: lengths 7,357,
+7,356, 7,356 and 1,333 (ring clock), through all five partitions.
+
+``scripts/flat_timing.sh`` read both netlists of every level with each level's own
+parasitics, from the sign-off folders of the lane and the denoiser (r17) and of the top
+(r18). In picoseconds:
+
+=====================  ==============  ==============  ==============  ==============
+level                  setup SS        own setup       hold FF         own hold
+=====================  ==============  ==============  ==============  ==============
+chest                  -65.6           -65.6           -44.8           +3.6
+lane 0 to 2            +3.0            +5.0            +3.4            +3.4
+lane 3                 -114.9          +5.0            +3.4            +3.4
+denoiser               +9.2            +23.3           +1.0            +5.0
+=====================  ==============  ==============  ==============  ==============
+
+Lane 3's miss runs from the top's ``scan_en`` port to the lane's capture memories in the
+functional mode, where ``scan_en`` is timed in one period. It reaches lane 3's pin at 475
+ps (a BUFx2 at the end of the top's chain drives 23.5 fF at 120 ps of slew), and the
+lane's own buffers take another 526 ps to the memory's enable. The top's own run reads the
+same pin through the lane's view at +141 ps. The top's hold miss runs from the denoiser's
+``est_grant[2]`` to ``u_switch/waiting[2]``, whose clock arrives 118 ps after the
+denoiser's register at FF. The top's own run reads it 48 ps better through the
+denoiser's view, so the view's clock-to-output at FF is 48 ps longer than the flat path.

@@ -40,7 +40,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | hold, lane | 8 ps uncertainty, SS and FF | +3.4 ps at FF | r17, `signoff` slack |
 | core clock, denoiser | 941 ps | setup +23.3 ps | r17, `signoff` slack |
 | hold, denoiser | 8 ps uncertainty, SS and FF | +5.0 ps at FF | r17, `signoff` slack |
-| core clock, top | 941 ps | setup -65.6 ps at SS (103 endpoints), hold +3.6 ps at FF | r18, `signoff` slack |
+| core clock, top | 941 ps | setup -65.6 ps at SS (103 endpoints), hold +3.6 ps at FF; flat: -114.9 ps inside lane 3, hold -44.8 ps at FF | r18, `signoff` slack; flat timing script |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
@@ -161,7 +161,9 @@ Open (each with its figure in signoff/pending):
   check of the top's RTL against its netlist stands in yet. The partitions' ECO stage is
   stale after the ECO fix of b4c6546 and runs again at their next build, after which all
   three levels are to be signed off from one commit.
-- Flat timing on the r18 top (FLAT_PLACEHOLDER).
+- Flat timing (r18): setup -114.9 ps at SS inside lane 3, from the top's `scan_en` port
+  to the lane's capture memories, and hold -44.8 ps at FF from the denoiser into
+  `u_switch`, which the top's own run reads 48 ps better through the denoiser's view.
 - Incremental routing stops on pins without access (DRT-1231). In r17 both of the lane's
   ECO rounds stopped twice and routed every net again at the third attempt (59 and 52
   minutes), and the second round's full route is not checked by a further round.
