@@ -122,6 +122,12 @@ What is left
   black-boxed, as the check does at the top. The case in tests/tool/real_parameter shows
   it on a two-module design. The lane's own ``rtl`` check passes.
 
+A third ECO round, run as a trial on a copy of the final database at 4 threads (not a
+stage of the flow), read -65.6 ps and repaired 5 cells added and 30 resized to an estimate
+of +0.9 ps. Routed (66 minutes) and read by the ECO's own extraction, it gave setup
+-22.2 ps at SS (TNS -62.7 ps), hold +3.6 ps at FF and two slew pins. A further round
+helps, but the paths need fewer hold buffers in the first place.
+
 Scan shift and flat timing
 ==========================
 
