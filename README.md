@@ -58,7 +58,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | power | \- | lane 54.6 mW, denoiser 80.4 mW; top 303.4 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r18, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
 | mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants |
-| CI | under 180 min | 34 min (20 of 20 steps) on a clean clone of c4639de, 3 threads on a loaded machine | `.ci/run` |
+| CI | under 180 min | 32 min (20 of 20 steps) on a clean clone of f91547e, 8 threads beside other runs | `.ci/run` |
 
 ## Using the repository
 
@@ -160,7 +160,8 @@ Open (each with its figure in signoff/pending):
   `rtl` check cannot read the top (a `tool:` row, tests/tool/real_parameter), and no own
   check of the top's RTL against its netlist stands in yet. The partitions' ECO stage is
   stale after the ECO fix of b4c6546 and runs again at their next build, after which all
-  three levels are to be signed off from one commit.
+  three levels are to be signed off from one commit. A third ECO round, tried on a copy
+  of the top, took setup to -22.2 ps.
 - Flat timing (r18): setup -114.9 ps at SS inside lane 3, from the top's `scan_en` port
   to the lane's capture memories, and hold -44.8 ps at FF from the denoiser into
   `u_switch`, which the top's own run reads 48 ps better through the denoiser's view.
@@ -170,4 +171,5 @@ Open (each with its figure in signoff/pending):
 - The convergence flag has no layout ECO yet. The netlist-against-RTL equivalence of the
   flag is undecided after 30 minutes (eco/README.rst), and the flag's `no_mask` mutant
   survives. The top with the rounded lanes, the hand-off of the lane, the top and the
-  revisions, and the release, are not done.
+  revisions, and the release, are not done. `make handoff` of the base refuses the lane
+  while its ECO stage is stale (its stamp check names flow/lib/eco.tcl).
