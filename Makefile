@@ -80,12 +80,15 @@ closure: route
 	    flow/lib/incremental_route.sh closure'
 
 # ECO on the closed database: the last violations repaired where they stand, and only the
-# touched nets routed again
+# touched nets routed again. The top takes a third round, since its hold buffers route with
+# detours that each round's estimates miss (r18: -117.1 ps after round 2, -22.2 ps after a
+# third).
+ECO_ROUNDS = $(if $(filter chest,$(LEVEL)),closure:eco_1 eco_1:eco_2 eco_2:eco,closure:eco_1 eco_1:eco)
 eco: closure
 	@$(STAGE) -s $(BUILD_DIR)/eco.stamp -l $(BUILD_DIR)/eco.log -o $(BUILD_DIR)/eco.odb \
 	  -i flow/lib/eco.tcl -i flow/lib/names.tcl $(addprefix -i ,$(wildcard flow/$(LEVEL)/eco.tcl) $(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/closure.odb $(PARTITION_LIBS)) \
 	  -i flow/lib/incremental.tcl -i flow/lib/incremental_route.sh -i flow/lib/incremental_route.tcl \
-	  -- sh -c 'for round in closure:eco_1 eco_1:eco; do \
+	  -- sh -c 'for round in $(ECO_ROUNDS); do \
 	      for step in extract repair; do \
 	        ECO_FROM=$${round%:*} ECO_ROUND=$${round#*:} ECO_STEP=$$step openroad -no_splash -threads $(THREADS) -exit flow/lib/eco.tcl || exit 1; \
 	      done; \

@@ -35,6 +35,7 @@ done
 step scan_shift_lane scripts/scan_shift.sh lane
 step scan_shift_denoiser scripts/scan_shift.sh denoiser
 step scan_shift_chest scripts/scan_shift.sh chest
+step rtl_registers_chest scripts/rtl_registers.sh
 step four_state_aligned scripts/four_state.sh --order aligned
 step four_state_together scripts/four_state.sh --order together
 step flat_timing scripts/flat_timing.sh

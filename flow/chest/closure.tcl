@@ -13,10 +13,27 @@
 # passes do not handle at all, since a partition has no early port register (in r17 none
 # was 30 ps early in the lane or the denoiser).
 
+# Both corners
+# The shared passes judge the port registers at SS alone. A tap that hangs on a long tree
+# wire then lands near the mean at SS and late at TT and FF, since the wire's delay stays
+# while the cells' shrinks (the egress registers in r18: 41.9 ps at SS, 54.3 at TT and
+# 62.6 at FF). Every choice below therefore weighs the offsets from the mean at SS and FF
+# together, and cell delays at FF are taken as the ratio of the two means.
+set mean_fast [mean_clock_arrival clk FF]
+set fast_ratio [expr {$mean_fast / $mean}]
+proc clock_latency_at {pin_name corner} {
+  set latency [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  return [expr {[dict get $latency clk $corner] * 1e12}]
+}
+proc corner_offset {slow fast} {
+  return [expr {max(abs($slow - $::mean), abs($fast - $::mean_fast))}]
+}
+puts [format "closure: mean clock arrival %.1f ps at FF, %.3f of SS" $mean_fast $fast_ratio]
+
 # Arrival on a tree net at a given place, read at the existing load nearest to it. The
 # passes above changed the tree, so timing is found again first. A new pin has no
 # parasitics and reads the driver's own arrival, 82 ps early on the root net in r18.
-proc net_latency_near {net x y} {
+proc net_latency_near {net x y {corner SS}} {
   sta::worst_slack_cmd max
   set nearest ""
   foreach iterm [$net getITerms] {
@@ -38,7 +55,7 @@ proc net_latency_near {net x y} {
       }
     }
   }
-  return [clock_latency [$nearest getName]]
+  return [clock_latency_at [$nearest getName] $corner]
 }
 
 # Estimated arrival of the registers behind a tap buffer fed from the pin's net
@@ -67,9 +84,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Delay buffers for an early group: the count of BUFx2 (about 18 ps each at SS) that
+# leaves the larger of the two corners' offsets smallest
+proc delay_count {slow fast} {
+  set best 0
+  set best_offset [corner_offset $slow $fast]
+  for {set count 1} {$count <= 12} {incr count} {
+    set offset [corner_offset [expr {$slow + 18.0 * $count}] [expr {$fast + 18.0 * $::fast_ratio * $count}]]
+    if {$offset < $best_offset} {
+      set best $count
+      set best_offset $offset
+    }
+  }
+  return $best
+}
+
 # Late taps move further up the tree, to the lowest net that brings them within 15 ps of
-# the mean, with at most eight taps on a net; early taps get BUFx2 delay buffers ahead of
-# them (about 18 ps each at SS), up to 15 ps short of the mean.
+# the mean at both corners, with at most eight taps on a net; early taps get BUFx2 delay
+# buffers ahead of them.
 set moved 0
 set delayed 0
 foreach tap $taps {
@@ -81,20 +113,28 @@ foreach tap $taps {
   }
   set pin [$tap findITerm A]
   lassign [$tap getLocation] tap_x tap_y
-  set estimate [expr {[net_latency_near [$pin getNet] $tap_x $tap_y] + 40 + $behind}]
-  if {$estimate > $mean + 30} {
+  set below [expr {40 + $behind}]
+  set estimate [expr {[net_latency_near [$pin getNet] $tap_x $tap_y] + $below}]
+  set fast_estimate [expr {[net_latency_near [$pin getNet] $tap_x $tap_y FF] + $fast_ratio * $below}]
+  set offset [corner_offset $estimate $fast_estimate]
+  if {$offset > 30 && ($estimate > $mean || $fast_estimate > $mean_fast)} {
     set chosen ""
+    set chosen_offset $offset
     set upper_pin $pin
     while {[set upper_driver [clock_driver $upper_pin]] ne ""
            && [string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
       set upper_pin [[$upper_driver getInst] findITerm A]
       set upper_net [$upper_pin getNet]
-      set upper_estimate [expr {[net_latency_near $upper_net $tap_x $tap_y] + 40 + $behind}]
+      set upper_estimate [expr {[net_latency_near $upper_net $tap_x $tap_y] + $below}]
+      set upper_fast [expr {[net_latency_near $upper_net $tap_x $tap_y FF] + $fast_ratio * $below}]
+      set upper_offset [corner_offset $upper_estimate $upper_fast]
       set count [expr {[dict exists $taps_on [$upper_net getName]] ? [dict get $taps_on [$upper_net getName]] : 0}]
-      if {$count < 8 && abs($upper_estimate - $mean) < abs($estimate - $mean)} {
+      if {$count < 8 && $upper_offset < $chosen_offset} {
         set chosen $upper_net
         set chosen_estimate $upper_estimate
-        if {$upper_estimate <= $mean + 15} {
+        set chosen_fast $upper_fast
+        set chosen_offset $upper_offset
+        if {$upper_offset <= 15} {
           break
         }
       }
@@ -105,45 +145,52 @@ foreach tap $taps {
       dict incr taps_on [$chosen getName]
       $pin disconnect
       $pin connect $chosen
-      puts [format "closure: %s moved from %s to %s, estimated %.1f ps (was %.1f) against the mean %.1f ps" \
-        [$tap getName] [$old_net getName] [$chosen getName] $chosen_estimate $estimate $mean]
+      puts [format "closure: %s moved from %s to %s, estimated %.1f / %.1f ps at SS / FF (was %.1f / %.1f) against the means %.1f / %.1f ps" \
+        [$tap getName] [$old_net getName] [$chosen getName] $chosen_estimate $chosen_fast $estimate $fast_estimate $mean $mean_fast]
       incr moved
+      set estimate $chosen_estimate
+      set fast_estimate $chosen_fast
     } else {
-      puts [format "closure: %s left at %.1f ps, no net higher up is closer to the mean %.1f ps" \
-        [$tap getName] $estimate $mean]
+      puts [format "closure: %s left at %.1f / %.1f ps, no net higher up is closer to the means %.1f / %.1f ps" \
+        [$tap getName] $estimate $fast_estimate $mean $mean_fast]
     }
-  } elseif {$estimate < $mean - 30} {
-    set count [expr {int(floor(($mean - 15 - $estimate) / 18.0))}]
+  }
+  set count [delay_count $estimate $fast_estimate]
+  if {$count > 0 && [corner_offset $estimate $fast_estimate] > 30} {
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$pin getName]] \
         -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
         -buffer_name port_clock_delay -net_name port_clock_delay
     }
-    puts [format "closure: %s early at %.1f ps against the mean %.1f ps, %d delay buffers ahead" \
-      [$tap getName] $estimate $mean $count]
+    puts [format "closure: %s early at %.1f / %.1f ps against the means %.1f / %.1f ps, %d delay buffers ahead" \
+      [$tap getName] $estimate $fast_estimate $mean $mean_fast $count]
     incr delayed
   }
 }
 
 # Early port registers: a chain of BUFx2 ahead of each early leaf (or ahead of the early
-# sinks alone where the leaf also drives others), up to 15 ps short of the mean.
+# sinks alone where the leaf also drives others).
+sta::worst_slack_cmd max
 set early_groups {}
 foreach register [dict keys $arrivals] {
   set arrival [dict get $arrivals $register]
-  if {$arrival >= $mean - 30} {
+  set iterm [[$block findInst $register] findITerm CLK]
+  set fast_arrival [clock_latency_at [$iterm getName] FF]
+  if {$arrival >= $mean - 30 && $fast_arrival >= $mean_fast - 30} {
     continue
   }
-  set iterm [[$block findInst $register] findITerm CLK]
-  dict lappend early_groups [[$iterm getNet] getName] [list $iterm $arrival]
+  dict lappend early_groups [[$iterm getNet] getName] [list $iterm $arrival $fast_arrival]
 }
 set padded 0
 dict for {net_name members} $early_groups {
   set net [$block findNet $net_name]
   set latest -1e9
+  set fast_latest -1e9
   set pins {}
   foreach member $members {
-    lassign $member iterm arrival
+    lassign $member iterm arrival fast_arrival
     set latest [expr {max($latest, $arrival)}]
+    set fast_latest [expr {max($fast_latest, $fast_arrival)}]
     lappend pins $iterm
   }
   set loads 0
@@ -156,7 +203,7 @@ dict for {net_name members} $early_groups {
   if {$loads == [llength $pins] && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set pins [list [[$driver getInst] findITerm A]]
   }
-  set count [expr {int(floor(($mean - 15 - $latest) / 18.0))}]
+  set count [delay_count $latest $fast_latest]
   if {$count < 1} {
     continue
   }
@@ -172,7 +219,7 @@ dict for {net_name members} $early_groups {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [lmap pin $pins {get_pins [$pin getName]}] \
       -location $location -buffer_name port_clock_delay -net_name port_clock_delay
   }
-  puts [format "closure: %s, %d early sinks, %d delay buffers (latest %.1f ps)" $net_name [llength $pins] $count $latest]
+  puts [format "closure: %s, %d early sinks, %d delay buffers (latest %.1f / %.1f ps at SS / FF)" $net_name [llength $pins] $count $latest $fast_latest]
   incr padded
 }
 foreach net [$block getNets] {
@@ -197,12 +244,12 @@ foreach tap $taps {
   }
   set net [$pin getNet]
   lassign [$tap getLocation] tap_x tap_y
-  set wire [expr {[net_latency_near $net $tap_x $tap_y] - [clock_latency [$driver getName]]}]
-  if {$wire > 0} {
-    foreach corner {SS FF} {
+  foreach corner {SS FF} {
+    set wire [expr {[net_latency_near $net $tap_x $tap_y $corner] - [clock_latency_at [$driver getName] $corner]}]
+    if {$wire > 0} {
       set_assigned_delay -corner $corner -net -from [get_pins [$driver getName]] -to [get_pins [$pin getName]] $wire
+      puts [format "closure: %s, %.1f ps of wire assumed from %s at %s" [$pin getName] $wire [$driver getName] $corner]
     }
-    puts [format "closure: %s, %.1f ps of wire assumed from %s" [$pin getName] $wire [$driver getName]]
   }
 }
 

@@ -126,3 +126,31 @@ proc build_spine {port_name master pitch_microns} {
 foreach port_name {rst_n ring_rst_n test_mode} {
   build_spine $port_name $spine_master $spine_pitch
 }
+
+# Scan-in port buffers
+# The stitching buffers each chain's scan-out pin but not its scan-in pin, and the top
+# repairs no ports, so chains 0 to 2 ran from the pin straight into a lane (r18). Each
+# scan-in pin now drives one buffer beside it.
+set scan_in_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*\]} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads [lmap iterm $iterms {get_pins [$iterm getName]}]
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
+    -location [list [expr {$x / double($dbu) + 2.0}] [expr {$y / double($dbu)}]] \
+    -buffer_name scan_in_buffer -net_name scan_in_net
+  incr scan_in_buffers
+}
+puts "place: $scan_in_buffers scan-in port buffers"
