@@ -4,8 +4,9 @@ Floorplan, clocks and budgets
 
 The block is a strip between the front-end FFT and RE demapper on its north edge and
 the beam-management processor on its south edge. Both long edges abut those
-neighbours, so every data port sits on a long edge, and only the register ring,
-scan and the resets enter from the west end.
+neighbours, so every data port sits on a long edge, and only the register ring, the
+scan data, the test mode and the ring reset enter from the west end. The core clock,
+core reset and scan enable enter at the north centre.
 
 Strip and partitions
 ====================
@@ -283,8 +284,8 @@ inverted output, so each stage inverts and a pattern comes out inverted after an
 number of stages. The chain order is written to ``scan_chains.txt`` in the level's
 build folder. At the top the chains already run through the partitions in strip order
 (lane 0, lane 1, the denoiser, lane 2, lane 3), and the top's own registers are added
-between lane 3 and the ``scan_out`` pins. Lane 3 is at the east end and the scan pins
-are on the west edge, so each top chain takes every third top register in the
+between lane 3 and the ``scan_out`` pins. Lane 3 is at the east end and the scan data
+pins are on the west edge, so each top chain takes every third top register in the
 serpentine, east to west, and ends beside its pin.
 
 The scan enable reaches about 4,500 pins in a lane. Repair alone strung its buffers

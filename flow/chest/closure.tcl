@@ -324,3 +324,14 @@ foreach line [split $text "\n"] {
   }
 }
 puts "closure: top, $ports_sized output port drivers sized up, $partition_nets_buffered partition output nets buffered"
+
+# Partition outputs at FF
+# The partitions' views read 21 to 26 ps late on their clock-to-output arcs at the top: each
+# view holds one table, taken from the late arrival, which the top's early derate then
+# scales, and the view still carries the clock port's driving cell (set_drive 0 keeps it).
+# A hold check from a partition output therefore reads that much better than flat timing
+# with the same arcs (trial on the r18 databases). The hold repair below takes the
+# partitions' arcs 15% short for this session, which covers it on every pin that was
+# sampled.
+set_timing_derate -early -cell_delay 0.85 [get_cells {u_lane0 u_lane1 u_lane2 u_lane3 u_denoiser}]
+puts "closure: partition arcs derated to 0.85 for hold"
