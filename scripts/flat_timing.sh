@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 inputs=build/signoff
 out=build/flat_timing
 bad_spef=0
+bad_boundary=0
 jobs=${FLAT_JOBS:-3}
 time_limit=${FLAT_TIME_LIMIT:-3600}
 while [ $# -gt 0 ]; do
@@ -13,9 +14,11 @@ while [ $# -gt 0 ]; do
         --inputs) inputs=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --bad-spef) bad_spef=1; shift ;;
-        *) echo "usage: flat_timing.sh [--inputs SIGNOFF_DIR] [--out DIR] [--bad-spef]" >&2; exit 2 ;;
+        --bad-boundary) bad_boundary=1; shift ;;
+        *) echo "usage: flat_timing.sh [--inputs SIGNOFF_DIR] [--out DIR] [--bad-spef | --bad-boundary]" >&2; exit 2 ;;
     esac
 done
+[ $((bad_spef + bad_boundary)) -le 1 ] || { echo "flat_timing: give --bad-spef or --bad-boundary, not both" >&2; exit 2; }
 levels="lane denoiser chest"
 corners="SS FF"
 sessions="func:SS func:FF shift:SS shift:FF"
@@ -62,31 +65,51 @@ for level in ("lane", "denoiser"):
 sys.exit(failed)
 EOF
 
-# Bad input
-# The lane's SPEF is cut after half of its nets, at a net boundary so that it still parses.
-# The run must then stop on the lane instances' unannotated nets.
-if [ $bad_spef = 1 ]; then
-    bad=$out/bad_spef
+# Bad inputs
+# Each runs on a copy of the inputs with the SPEF of one level cut, and must stop on the
+# nets that lost their parasitics. --bad-spef keeps the first half of the lane's nets, cut
+# at a net boundary so that it still parses. --bad-boundary drops the denoiser's part of
+# the est_grant[2] net, so that the joined net lacks its driver.
+bad_copy() {
+    local level=$1 bad=$2 filter=$3 name item corner spef
     rm -rf "$bad"
-    for level in $levels; do
-        mkdir -p "$bad/$level/parasitics"
+    for name in $levels; do
+        mkdir -p "$bad/$name/parasitics"
         for item in report.json layout timing; do
-            ln -s "$(realpath "$inputs/$level/$item")" "$bad/$level/$item"
+            ln -s "$(realpath "$inputs/$name/$item")" "$bad/$name/$item"
         done
         for corner in $corners; do
-            ln -s "$(realpath "$inputs/$level/parasitics/$corner.spef")" "$bad/$level/parasitics/$corner.spef"
+            ln -s "$(realpath "$inputs/$name/parasitics/$corner.spef")" "$bad/$name/parasitics/$corner.spef"
         done
     done
     for corner in $corners; do
-        spef=$inputs/lane/parasitics/$corner.spef
-        rm "$bad/lane/parasitics/$corner.spef"
-        nets=$(grep -c '^\*D_NET' "$spef")
-        awk -v keep=$((nets / 2)) '/^\*D_NET/ { if (++count > keep) exit } { print }' \
-            "$spef" > "$bad/lane/parasitics/$corner.spef"
+        spef=$inputs/$level/parasitics/$corner.spef
+        rm "$bad/$level/parasitics/$corner.spef"
+        $filter "$spef" > "$bad/$level/parasitics/$corner.spef"
+        cmp -s "$spef" "$bad/$level/parasitics/$corner.spef" && fail "$filter left $spef unchanged"
     done
-    echo "flat_timing: bad input, $bad/lane/parasitics keeps half of each corner's nets"
     inputs=$bad
     out=$bad
+}
+half_of_nets() {
+    awk -v keep=$(( $(grep -c '^\*D_NET' "$1") / 2 )) '/^\*D_NET/ { if (++count > keep) exit } { print }' "$1"
+}
+without_est_grant() {
+    awk '/^\*D_NET/ { inside = 1; block = ""; drop = 0 }
+         inside {
+             block = block $0 "\n"
+             if (/^\*P est_grant\[2\] /) drop = 1
+             if (/^\*END/) { if (!drop) printf "%s", block; inside = 0 }
+             next
+         }
+         { print }' "$1"
+}
+if [ $bad_spef = 1 ]; then
+    bad_copy lane "$out/bad_spef" half_of_nets
+    echo "flat_timing: bad input, $out/lane/parasitics keeps half of each corner's nets"
+elif [ $bad_boundary = 1 ]; then
+    bad_copy denoiser "$out/bad_boundary" without_est_grant
+    echo "flat_timing: bad input, $out/denoiser/parasitics has no net at the est_grant[2] port"
 fi
 mkdir -p "$out"
 
@@ -106,6 +129,23 @@ for corner in $corners; do
     done
 done
 
+# Boundary nets
+# The nets that cross partition pins, each joined from the top's part and every partition
+# copy's part, one SPEF a corner
+boundary=$out/boundary
+mkdir -p "$boundary"
+for corner in $corners; do
+    python3 scripts/flat_spef.py --top "$inputs/chest/parasitics/$corner.spef" \
+        --partition u_lane0="$inputs/lane/parasitics/$corner.spef" \
+        --partition u_lane1="$inputs/lane/parasitics/$corner.spef" \
+        --partition u_lane2="$inputs/lane/parasitics/$corner.spef" \
+        --partition u_lane3="$inputs/lane/parasitics/$corner.spef" \
+        --partition u_denoiser="$inputs/denoiser/parasitics/$corner.spef" \
+        --out "$boundary/$corner.spef" > "$boundary/$corner.log" 2>&1 \
+        || fail "no joined boundary nets for $corner, see $boundary/$corner.log"
+    sed "s/^/flat_timing: $corner boundary, /" "$boundary/$corner.log"
+done
+
 # Sessions
 # One corner a session, because with several corners loaded the clock latencies mix.
 run_session() {
@@ -113,7 +153,8 @@ run_session() {
     local name=$out/${mode}_$corner
     rm -f "$name.txt" "$name.status" "$name.paths"
     SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_INPUTS=$inputs FLAT_LIBERTY=$liberty FLAT_RESULTS=$name.txt \
-        timeout "$time_limit" sta -no_splash -exit scripts/flat_timing.tcl > "$name.log" 2>&1
+        FLAT_BOUNDARY=$boundary/$corner.spef \
+        timeout "$time_limit" sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$name.log" 2>&1
     echo $? > "$name.status"
 }
 start=$(date +%s)
@@ -135,8 +176,8 @@ for session in $sessions; do
         echo "flat_timing: $session timed out after $time_limit s, see $name.log" >&2
         failed=1
     elif awk '$1 == "annotation" && ($4 != 0 || $5 != 0) { found = 1 } END { exit !found }' "$name.txt" 2> /dev/null; then
-        awk '$1 == "annotation" { printf "flat_timing: %s annotates %s of %s nets, %s without and %s partly without parasitics\n", session, $2 + $6, $3, $4, $5 }
-             $1 == "unannotated" { print "  " $2 }' session="$session" "$name.txt" >&2
+        awk '$1 == "annotation" { printf "flat_timing: %s annotates %s of %s nets, %s without and %s partly without parasitics (%s boundary nets)\n", session, $2, $3, $4, $5, $6 }
+             $1 == "unannotated" { print "  " $2 ($3 == "" ? "" : " (" $3 " net)") }' session="$session" "$name.txt" >&2
         failed=1
     elif [ "$status" != 0 ] || grep -q '^Error' "$name.log"; then
         echo "flat_timing: $session failed (exit $status), see $name.log:" >&2
@@ -176,7 +217,7 @@ table=$out/flat_timing.txt
     echo "Own figures are each level's sign-off session (timing/MODE/CORNER/sta.tsv). The difference is flat minus"
     echo "own, so a negative difference is a loss in the flat run. The last column names the figures that are negative."
     echo
-    echo "Parasitics"
+    echo "Parasitics (boundary: nets across a partition pin, read as joined from both levels' parts in boundary/CORNER.spef)"
     printf '%-6s %-6s %10s %10s %10s %12s %8s\n' mode corner total complete boundary unannotated partial
     for session in $sessions; do
         awk -v mode=${session%:*} -v corner=${session#*:} '$1 == "annotation" {

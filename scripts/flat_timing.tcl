@@ -1,5 +1,6 @@
 # Flat timing of the top with every level's signed-off netlist and parasitics, one mode and corner a session
-# sta -no_splash -exit scripts/flat_timing.tcl, with SIGNOFF_MODE, FLAT_CORNER, FLAT_INPUTS, FLAT_LIBERTY and FLAT_RESULTS set
+# sta -no_splash -exit scripts/flat_timing.tcl, with SIGNOFF_MODE, FLAT_CORNER, FLAT_INPUTS, FLAT_LIBERTY,
+# FLAT_BOUNDARY and FLAT_RESULTS set
 set root [file dirname [file dirname [file normalize [info script]]]]
 set mode $::env(SIGNOFF_MODE)
 set inputs $::env(FLAT_INPUTS)
@@ -46,18 +47,24 @@ dict for {instance level} $partitions {
 }
 
 # Parasitics
+# A net that crosses a partition pin has its top part in the top's SPEF, up to the instance pin,
+# and its partition part in the partition's SPEF, from the port on. read_spef applies neither to
+# the flat net, so the joined nets that flat_timing.sh writes for the session's corner are read
+# last and replace both parts.
+set boundary_spef $::env(FLAT_BOUNDARY)
 foreach {instance level} $partitions {
   read_spef -path $instance $inputs/$level/parasitics/$analysis_corner.spef
 }
 read_spef $inputs/chest/parasitics/$analysis_corner.spef
+read_spef $boundary_spef
 
 set out [open $results w]
 puts $out "session $mode $analysis_corner"
 
 # Annotation
-# A driver with no load needs no parasitics, so it is left out of both counts. OpenSTA keeps
-# one network for each level's part of a net that crosses a partition pin, so such a driver
-# misses the loads on the other side. Those nets are counted apart as boundary nets.
+# A driver with no load needs no parasitics, so it is left out of both counts. A net whose
+# cells or ports lie in more than one level is counted as a boundary net as well. Its driver
+# is complete only when the joined net reaches every load from it.
 set annotation_file [file rootname $results].annotation
 report_parasitic_annotation -report_unannotated > $annotation_file
 set stream [open $annotation_file]
@@ -98,44 +105,55 @@ proc has_load {pin} {
 set section ""
 set dangling 0
 set unannotated {}
-set boundary {}
 set partial {}
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
     set section [expr {$part eq "" ? "none" : "part"}]
     continue
   }
-  if {[string trim $line] eq ""} continue
+  if {[string trim $line] eq "" || [string match "  *" $line]} continue
   set name [string trim $line]
-  if {$section eq "none"} {
-    set pin [find_pin $name]
-    if {[llength $pin] && ![has_load $pin]} {
-      incr dangling
-    } else {
-      lappend unannotated $name
-    }
-  } elseif {[string match "  *" $line]} {
-    if {[region_of $name] ne [region_of $driver]} {
-      dict set boundary $driver 1
-    } else {
-      dict set partial $driver 1
-    }
+  if {$section eq "part"} {
+    dict set partial $name 1
+  } elseif {[llength [set pin [find_pin $name]]] && ![has_load $pin]} {
+    incr dangling
   } else {
-    set driver $name
+    lappend unannotated $name
   }
 }
-dict for {driver value} $partial {
-  if {[dict exists $boundary $driver]} { dict unset partial $driver }
+
+# Boundary nets
+set boundary {}
+dict for {instance level} $partitions {
+  foreach pin [get_pins -of_objects [get_cells $instance]] {
+    set regions {}
+    set driver ""
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_top_level_port]} {
+        if {[sta::pin_direction $other] eq "input"} { set driver [get_full_name $other] }
+      } elseif {[$other is_leaf]} {
+        if {[$other is_driver]} { set driver [get_full_name $other] }
+      } else {
+        continue
+      }
+      dict set regions [region_of [get_full_name $other]] 1
+    }
+    $connected finish
+    if {$driver ne "" && [dict size $regions] > 1} { dict set boundary $driver 1 }
+  }
 }
+
 set drivers [llength [all_inputs]]
 foreach pin [get_pins -hierarchical -quiet -filter "direction == output" *] {
   if {[$pin is_leaf]} { incr drivers }
 }
 set total [expr {$drivers - $dangling}]
-set complete [expr {$total - [llength $unannotated] - [dict size $boundary] - [dict size $partial]}]
+set complete [expr {$total - [llength $unannotated] - [dict size $partial]}]
 puts $out "annotation $complete $total [llength $unannotated] [dict size $partial] [dict size $boundary]"
 foreach name [lrange [concat $unannotated [dict keys $partial]] 0 19] {
-  puts $out "unannotated $name"
+  puts $out "unannotated $name[expr {[dict exists $boundary $name] ? " boundary" : ""}]"
 }
 if {[llength $unannotated] || [dict size $partial]} {
   close $out
@@ -289,8 +307,9 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # The SDC's set_load on the ports reaches the delay calculation only once the top's
-# parasitics are read again.
+# parasitics are read again. The joined nets follow, as above.
 read_spef $inputs/chest/parasitics/$analysis_corner.spef
+read_spef $boundary_spef
 
 # Undriven partition inputs
 # The case analysis above holds the partitions' test pins as their own runs do, so a pin that
