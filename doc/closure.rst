@@ -151,6 +151,66 @@ that hang on the register tree's root net are reached through long wires and BUF
 chains. Wire delay shrinks less than cell delay from SS to FF, so registers placed at the
 mean at SS end late at the faster corners. Both are open (runs/r18_top_record_build.rst).
 
+Register clock tree of the top
+------------------------------
+
+The top's own registers were clocked over a wide spread in r18: from 432 to 725 ps at SS
+after routing (egress 432 to 621 ps, the channel registers beside the denoiser about 700
+ps, the mean 582 ps). That spread, not the data paths, is why the closure needed about
+3,000 hold buffers. The core reset synchronizer was clocked at 354 ps at FF and the
+channel registers it resets at 547 ps, so every short reset path needed hold buffers, and
+their routed detours then missed setup.
+
+The tree stage moved the tree builder's upper nodes to the centre of their loads. At the
+top that centre falls on the denoiser, and legalization put each node north or south of
+it as it came, so a path to a register crossed the strip up to three times. One node
+also kept four leaves that had moved 312 um away (355 ps of wire at SS). Horizontal hops
+across the denoiser are slow on the top's layers (141 um took 72 ps, a vertical hop of
+136 um took 17 to 22 ps). A tree stage that rebuilds the upper levels by pairing nodes
+with distances that go round the partitions, places them top-down beside the partition
+they serve, feeds far leaves through repeaters and then pads early leaves to the mean
+at both corners brought every register of the r19 placement within 40 ps of the mean at
+SS and FF at global route (596 to 658 ps at SS, 363 to 422 ps at FF, 464 clock buffers
+against 401). It also held on two other placements. It is tried in r20.
+
+Partition views at the fast corner
+----------------------------------
+
+The partitions' timing views read 21 to 26 ps late on their clock-to-output arcs at the
+top, measured on the r18 databases against each partition's own timing at the same load.
+About 10 ps of it is the clock port's driving cell, which the view session was meant to
+drop with ``set_drive 0``. OpenSTA keeps a ``set_driving_cell`` under ``set_drive``, so
+the view still holds a BUFx4 in every arc. The rest comes from the view holding one table
+per arc, taken from the late arrival, which the top's early derate then scales by 0.95
+instead of taking the early arrival. Hold from a partition's output therefore reads better
+at the top than it is. From r19 the top's closure repairs hold with the partitions' arcs
+derated to 0.85, which covers every sampled pin. Writing the views from constraints without
+the driving cell is still to do, and needs every level built again.
+
+Flat timing across partition pins
+---------------------------------
+
+Flat timing reads each level's own SPEF for each copy. A net that crosses a partition pin
+is described in two parts, the top's up to the pin and the partition's from its port to its
+cells, and once the netlist was flattened neither part reached the joined net. 1,019 nets,
+among them every partition's clock entry, were timed without wire. The r18 flat hold of
+-44.8 ps from the denoiser into ``u_switch`` was mostly that: with both parts the same path
+reads +28.6 ps. scripts/flat_spef.py now joins the two parts at the pin into one net per
+corner, checks that the joined capacitance equals the parts, and the run fails when any net
+is only partly annotated (``--bad-boundary`` shows it). Setup into lanes 2 and 3 and the
+denoiser got worse with the joined wires (-201.6 ps in lane 3 on the r18 inputs), because
+the resistance of the top's long ``scan_en`` wire now reaches the loads in the partitions.
+
+Scan enable at the top
+----------------------
+
+``scan_en`` entered at the west edge and reached lane 3's pin at 475 ps (r18), a long chain
+of BUFx16f repeaters ending in a BUFx2. Inside the lane the same signal takes 526 ps to the
+capture memories' enables, so the whole path missed the one-period bound in flat timing.
+The top's own read passes it, because the lane's view turns the internal path into a setup
+arc that counts the lane's clock latency, which the bound ignores. From r19 the pin is at the
+north centre beside ``rst_n``, so no partition is more than about 360 um away.
+
 Static drop with the bump sources
 ---------------------------------
 

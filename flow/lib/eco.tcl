@@ -157,8 +157,10 @@ foreach net [$block getNets] {
   if {[llength $far] && [llength $far] == [llength [$net getITerms]] - 1} {
     set x [expr {$sum_x / [llength $far]}]
     set y [expr {$sum_y / [llength $far]}]
-    $driver setLocation $x $y
+    # A driver added by an earlier round stays LOCKED from that round's legalization, and
+    # odb refuses to move it (ODB-0359, r19 top)
     $driver setPlacementStatus PLACED
+    $driver setLocation $x $y
     puts "eco: driver [$driver getName] moved to its sinks at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
     incr clock_moved
   } elseif {[llength $far]} {
