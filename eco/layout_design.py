@@ -1,13 +1,21 @@
-"""Design file of the rounded lane for the sign-off: the lane's, with the patched RTL and bench.
+"""Design file of a patched lane for the sign-off: the lane's, with the patched RTL and bench.
 
-python3 eco/layout_design.py RTL_DIR BENCH_DIR OUT
+python3 eco/layout_design.py RTL_DIR BENCH_DIR OUT [--option PLUSARG]... [--test PLUSARGS]...
 """
+import argparse
 import glob
 import json
 import os
 import sys
 
-rtl_dir, bench_dir, out = sys.argv[1:4]
+parser = argparse.ArgumentParser()
+parser.add_argument("rtl_dir")
+parser.add_argument("bench_dir")
+parser.add_argument("out")
+parser.add_argument("--option", action="append", default=[], help="plusarg added to every test")
+parser.add_argument("--test", action="append", default=[], help="plusargs of a test added to the bench")
+arguments = parser.parse_args()
+rtl_dir, bench_dir, out = arguments.rtl_dir, arguments.bench_dir, arguments.out
 with open("designs/lane.json") as source:
     design = json.load(source)
 
@@ -30,6 +38,7 @@ if not os.path.isfile(testbench):
     sys.exit(f"layout_design: {testbench} is missing")
 bench["files"] = [testbench if pattern == "tb/*.sv" else pattern for pattern in bench["files"]]
 bench["data"] = [f"{bench_dir}/cases"]
+bench["plusargs"] = [" ".join([line] + arguments.option) for line in bench["plusargs"] + arguments.test]
 
 with open(out, "w") as target:
     json.dump(design, target, indent=2)

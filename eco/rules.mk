@@ -146,3 +146,104 @@ eco-layout-bench:
 # Design file of the patched lane and its bench
 eco-layout-design: $(ECO_LAYOUT_RTL)/lane/lane_datapath.sv eco-layout-bench
 	python3 eco/layout_design.py $(ECO_LAYOUT_RTL) $(ECO_LAYOUT_BENCH) $(ECO_LAYOUT_DIR)/design.json
+
+# Layout ECO of the convergence flag on the rounded lane
+# The base is the routed database of the rounding ECO, and the change is counted against it.
+# The flops' names come from the patched lane synthesized by the committed flow, so that
+# target runs first.
+ECO_FLAG_BASE ?= build/lane_rounding/final.odb
+ECO_FLAG_DIR ?= build/lane_flag
+ECO_FLAG_CHAINS ?= build/lane/scan_chains.txt
+ECO_FLAG_ENV = LEVEL=lane BUILD_DIR=$(ECO_FLAG_DIR) THREADS=$(ECO_LAYOUT_THREADS)
+ECO_FLAG_RTL = $(ECO_FLAG_DIR)/patched/rtl
+ECO_FLAG_SDC = constraints/lane.sdc eco/flag_crossings.sdc
+
+.PHONY: eco-layout-flag eco-layout-flag-place eco-layout-flag-final eco-layout-flag-gds eco-layout-flag-timing \
+  eco-layout-flag-synth eco-layout-flag-bench eco-layout-flag-design eco-layout-flag-compare
+
+eco-layout-flag: eco-layout-flag-gds eco-layout-flag-timing eco-layout-flag-synth eco-layout-flag-design
+
+$(ECO_FLAG_RTL)/lane/lane_settings.sv: eco/rounding.patch eco/flag.patch eco/apply.sh
+	eco/apply.sh flag $(ECO_FLAG_DIR)/patched
+
+# Synthesized netlist of the patched lane, for the flops' names and the sign-off's equiv and rtl
+# checks, by the committed flow in a tree of its own
+$(ECO_FLAG_DIR)/synth.v: $(ECO_FLAG_RTL)/lane/lane_settings.sv
+	@rm -rf $(ECO_FLAG_DIR)/synth_tree
+	@mkdir -p $(ECO_FLAG_DIR)/synth_tree
+	@git archive HEAD Makefile flow constraints | tar -x -C $(ECO_FLAG_DIR)/synth_tree
+	@cp -r $(ECO_FLAG_RTL) $(ECO_FLAG_DIR)/synth_tree/rtl
+	@cd $(ECO_FLAG_DIR)/synth_tree && env -u BUILD_DIR -u LEVEL $(MAKE) -f Makefile synth LEVEL=lane THREADS=1 \
+	  > ../synth.log 2>&1 || { tail -20 ../synth.log; exit 1; }
+	@cp $(ECO_FLAG_DIR)/synth_tree/build/lane/synth.v $@
+	@grep -h 'cells' $(ECO_FLAG_DIR)/synth_tree/build/lane/synth_stat.txt | head -3
+
+eco-layout-flag-synth: $(ECO_FLAG_DIR)/synth.v
+
+# Insertion, legalization, repair of the new cells and the reroute of the touched nets
+eco-layout-flag-place: $(ECO_FLAG_DIR)/synth.v
+	@$(ECO_LAYOUT_STAGE) -s $(ECO_FLAG_DIR)/eco.stamp -l $(ECO_FLAG_DIR)/eco.log -o $(ECO_FLAG_DIR)/eco.odb \
+	  -o $(ECO_FLAG_DIR)/scan_chains.txt \
+	  -i eco/layout_flag.tcl -i eco/layout_flag_map.tcl -i eco/layout_flag_nets.py -i eco/cell_functions.py \
+	  -i flow/lib/incremental.tcl \
+	  -i flow/lib/incremental_route.sh -i flow/lib/incremental_route.tcl -i flow/lib/platform.tcl \
+	  -i flow/lib/setup.tcl -i flow/lane/setup.tcl $(foreach sdc,$(ECO_FLAG_SDC),-i $(sdc)) \
+	  -i $(ECO_FLAG_BASE) -i $(ECO_FLAG_CHAINS) -i $(ECO_FLAG_DIR)/synth.v \
+	  -i $(ECO_FLAG_RTL)/lane/lane_settings.sv -i $(ECO_FLAG_RTL)/lane/lane_datapath.sv \
+	  -- sh -c '$(ECO_FLAG_ENV) ECO_BASE=$(ECO_FLAG_BASE) ECO_RTL=$(ECO_FLAG_RTL) ECO_SYNTH=$(ECO_FLAG_DIR)/synth.v \
+	    ECO_CHAINS=$(ECO_FLAG_CHAINS) openroad -no_splash -threads $(ECO_LAYOUT_THREADS) -exit eco/layout_flag.tcl \
+	    && $(ECO_FLAG_ENV) flow/lib/incremental_route.sh eco'
+
+# Netlist, DEF, database and SPEF by the flow's own final stage
+eco-layout-flag-final: eco-layout-flag-place
+	@$(ECO_LAYOUT_STAGE) -s $(ECO_FLAG_DIR)/final.stamp -l $(ECO_FLAG_DIR)/final.log \
+	  -o $(ECO_FLAG_DIR)/final.odb -o $(ECO_FLAG_DIR)/final.v -o $(ECO_FLAG_DIR)/final.spef -o $(ECO_FLAG_DIR)/final.def \
+	  -i flow/lib/final.tcl -i flow/lib/names.tcl -i $(ECO_FLAG_DIR)/eco.odb \
+	  -- env $(ECO_FLAG_ENV) openroad -no_splash -threads $(ECO_LAYOUT_THREADS) -exit flow/lib/final.tcl
+
+eco-layout-flag-gds: eco-layout-flag-final
+	@$(ECO_LAYOUT_STAGE) -s $(ECO_FLAG_DIR)/gds.stamp -l $(ECO_FLAG_DIR)/gds.log -o $(ECO_FLAG_DIR)/final.gds \
+	  -i flow/lib/gds.sh -i $(ECO_FLAG_DIR)/final.def \
+	  -- flow/lib/gds.sh $(ECO_FLAG_DIR) lane
+
+# Timing from the ECO's own extraction, with the crossings of the flag constrained, one mode
+# and corner a session
+eco-layout-flag-timing: eco-layout-flag-final
+	@for run in $(ECO_LAYOUT_TIMING); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  $(ECO_LAYOUT_STAGE) -s $(ECO_FLAG_DIR)/timing_$$run.stamp -l $(ECO_FLAG_DIR)/timing_$$run.log \
+	    -o $(ECO_FLAG_DIR)/reports/flag_timing_$$run.txt \
+	    -i eco/layout_flag_timing.tcl $(foreach sdc,$(ECO_FLAG_SDC),-i $(sdc)) \
+	    -i $(ECO_FLAG_DIR)/final.odb -i $(ECO_FLAG_DIR)/final.spef \
+	    -- env $(ECO_FLAG_ENV) SIGNOFF_MODE=$$mode CORNER=$$corner openroad -no_splash -threads 1 -exit eco/layout_flag_timing.tcl \
+	    > /dev/null || exit 1; \
+	done
+	@cat $(ECO_FLAG_DIR)/reports/flag_timing_*.txt
+
+# Bench cases of the flagged lane: the base bench's six and the flag's own, written by the model
+# with the rounding, and the testbench copy that reads them (see eco-layout-bench)
+ECO_FLAG_BENCH = $(ECO_FLAG_DIR)/bench
+ECO_FLAG_CASES = $(ECO_LAYOUT_CASES) flag
+
+eco-layout-flag-bench:
+	@rm -rf $(ECO_FLAG_BENCH)
+	@mkdir -p $(ECO_FLAG_BENCH)
+	python3 model/make_cases.py --rounding --out $(ECO_FLAG_BENCH)/cases $(ECO_FLAG_CASES) > $(ECO_FLAG_BENCH)/cases.log
+	@sed 's|"tests/cases/|"$(ECO_FLAG_BENCH)/cases/|' tb/chest_tb.sv > $(ECO_FLAG_BENCH)/chest_tb.sv
+	@if grep -q 'tests/cases' $(ECO_FLAG_BENCH)/chest_tb.sv || cmp -s tb/chest_tb.sv $(ECO_FLAG_BENCH)/chest_tb.sv; then \
+	  echo "eco-layout-flag-bench: the testbench's case path was not replaced"; exit 1; \
+	fi
+	@diff tb/chest_tb.sv $(ECO_FLAG_BENCH)/chest_tb.sv > $(ECO_FLAG_BENCH)/chest_tb.diff || true
+
+# Design file of the flagged lane. Every test runs with +convergence, since the registers test
+# otherwise expects CONV_THR to read zero, and the flag's own test is added.
+eco-layout-flag-design: $(ECO_FLAG_RTL)/lane/lane_settings.sv eco-layout-flag-bench
+	python3 eco/layout_design.py $(ECO_FLAG_RTL) $(ECO_FLAG_BENCH) $(ECO_FLAG_DIR)/design.json \
+	  --option +convergence --test '+test=flag +seed=17'
+
+# Register by register against the base and against the patched lane's synthesis, on random
+# states. The sign-off's equiv check is the proof; this one runs in a minute.
+eco-layout-flag-compare: eco-layout-flag-final
+	python3 eco/layout_compare.py $(ECO_FLAG_BASE:.odb=.v) $(ECO_FLAG_DIR)/final.v > $(ECO_FLAG_DIR)/reports/compare_base.txt
+	python3 eco/layout_compare.py $(ECO_FLAG_DIR)/synth.v $(ECO_FLAG_DIR)/final.v > $(ECO_FLAG_DIR)/reports/compare_synth.txt
+	@head -2 $(ECO_FLAG_DIR)/reports/compare_base.txt $(ECO_FLAG_DIR)/reports/compare_synth.txt
