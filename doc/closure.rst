@@ -171,7 +171,10 @@ with distances that go round the partitions, places them top-down beside the par
 they serve, feeds far leaves through repeaters and then pads early leaves to the mean
 at both corners brought every register of the r19 placement within 40 ps of the mean at
 SS and FF at global route (596 to 658 ps at SS, 363 to 422 ps at FF, 464 clock buffers
-against 401). It also held on two other placements. It is tried in r20.
+against 401). It also held on two other placements. In r20 the top built with it reached its closure
+with hold at -45.4 ps after routing (r19 -132.5 ps), 483 hold buffers (r19 1,038) and an
+estimate of +21.5 / +8.0 ps after the repair (runs/r20_top_register_tree.rst). Its ECO
+stage and ``signoff`` are still to run.
 
 Partition views at the fast corner
 ----------------------------------
@@ -209,7 +212,12 @@ of BUFx16f repeaters ending in a BUFx2. Inside the lane the same signal takes 52
 capture memories' enables, so the whole path missed the one-period bound in flat timing.
 The top's own read passes it, because the lane's view turns the internal path into a setup
 arc that counts the lane's clock latency, which the bound ignores. From r19 the pin is at the
-north centre beside ``rst_n``, so no partition is more than about 360 um away.
+north centre beside ``rst_n``, so no partition is more than about 360 um away. With the
+boundary parasitics joined, r19's flat read still misses by 144.2 ps in lane 0, 109.8 ps in
+lane 1, 34.0 ps in lane 3 and 51.0 ps in the denoiser (lane 2 +8.1 ps). The wire from the
+top's last buffer to each pin is long and unbuffered inside the lane's pin area, and the
+top's repair sees only the view's pin, whose setup arc counts the lane's clock latency.
+Open: the bound needs a budget at the partition pins that the top's repair can act on.
 
 Static drop with the bump sources
 ---------------------------------

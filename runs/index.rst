@@ -253,3 +253,25 @@ overflow at placement. Area is standard-cell area, taps included.
      - top router, DRC and LVS pass
      - 2,382 (top's own cells)
      - r18_top_record_build.rst
+   * - r19
+     - 8bdfb68 to cfd9b08
+     - chest (lane, denoiser, lane_rounding and lane_flag signed off)
+     - top from floorplan to GDS at 8 threads, third ECO round by hand after ODB-0359, full ``signoff`` (OPEN on rtl, slack, clocks, electrical); partitions and the rounded lane signed off again on r17 databases (PASS); flag ECO routed and signed off (PASS)
+     - -68.3 (chest)
+     - -2,716
+     - -20.3 (FF)
+     - 0
+     - top router, DRC and LVS pass; flag ECO 0
+     - 2,059 (top's own cells)
+     - r19_top_fixes_on_the_old_tree.rst
+   * - r20
+     - 6ca6f6b
+     - chest
+     - top with the rebuilt register tree, from synthesis to closure at 4 threads; ECO stage and ``signoff`` not yet run
+     - +19.4 routed, +21.5 closure estimate
+     - 0
+     - -45.4 routed, +8.0 closure estimate (FF)
+     - 0
+     - \-
+     - \-
+     - r20_top_register_tree.rst

@@ -1,18 +1,18 @@
 name,figure,value
 chest,bench_resource_cycles,15892
-chest,cell_area_um2,2381.54
+chest,cell_area_um2,2059.48
 chest,core_area_um2,134019
 chest,die_area_um2,136350
 chest,excepted_endpoints,9640
 chest,exceptions,17
-chest,hold_slack_ns,0.003645
+chest,hold_slack_ns,-0.020296
 chest,max_delays_ns,10.941
 chest,period_ns,0.941
-chest,power_mw,303.407
-chest,setup_slack_ns,-0.065598
+chest,power_mw,303.268
+chest,setup_slack_ns,-0.068346
 chest,synth_cells,7439
 chest,timed_endpoints,12732
-chest,wire_length_um,253893
+chest,wire_length_um,240542
 denoiser,bench_resource_cycles,15892
 denoiser,cell_area_um2,5139.39
 denoiser,core_area_um2,16908.1
@@ -41,6 +41,20 @@ lane,setup_slack_ns,0.00504
 lane,synth_cells,46721
 lane,timed_endpoints,24120
 lane,wire_length_um,298862
+lane_flag,bench_resource_cycles,15892
+lane_flag,cell_area_um2,6676.59
+lane_flag,core_area_um2,23290.7
+lane_flag,die_area_um2,23387.7
+lane_flag,excepted_endpoints,18706
+lane_flag,exceptions,25
+lane_flag,hold_slack_ns,0.003385
+lane_flag,max_delays_ns,10.941
+lane_flag,period_ns,0.941
+lane_flag,power_mw,54.712
+lane_flag,setup_slack_ns,0.005735
+lane_flag,synth_cells,47097
+lane_flag,timed_endpoints,24248
+lane_flag,wire_length_um,302630
 lane_rounding,bench_resource_cycles,15892
 lane_rounding,cell_area_um2,6655.39
 lane_rounding,core_area_um2,23290.7

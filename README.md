@@ -14,20 +14,19 @@ The routed lane (run r16, M2 blue, M3 red, M4 green, M5 orange): the capture mem
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
-**The design is not signed off.** Both partitions are `SIGNOFF PASS` from commit 295d461
-(run r17, records in runs/r17_port_register_groups.rst). In run r18 the top was built for
-the record for the first time since r16 and signed off in full from commit 7e4a9d7
-(runs/r18_top_record_build.rst). It ends in `SIGNOFF OPEN` (25 passed) from commit 1879a72.
-The `rtl` check is open on a tool fault: the sign-off's reader stops on the lane's
-real-valued parameter once the lane is a black box (tests/tool/real_parameter shows it).
-The other open rows are setup (-65.6 ps at SS on the reset and `eg_tready`
-paths), port skew at TT and FF (54.3 and 62.6 ps against 47.05; 41.9 ps at SS) and three
-unbuffered scan inputs with one slew pin. Structure, equivalence, crossings, gate simulation, IR
-drop, DRC and LVS pass at the top. The scan shift passes on all four chains of the top.
-The rounding layout ECO on the r17 lane is `SIGNOFF PASS`. Commit b4c6546 changed the
-shared ECO script. The denoiser's ECO stage, run again with it, gave the same database
-byte for byte; the lane's (two hours) has not been run again, so `make` would rebuild
-the lane from its ECO stage.
+**The design is not signed off.** The lane, the denoiser and the rounded lane are
+`SIGNOFF PASS` from commit 1d85dc3 (run r19, on their r17 databases, with the figures of
+r17), and the convergence flag, made as a layout ECO on the rounded lane, is `SIGNOFF PASS`
+from commit cfd9b08 (run r19). The top is `SIGNOFF OPEN` in run r19 (commit cfd9b08, 25
+passed): setup -68.3 ps, hold -20.3 ps at FF, port skew up to 82.0 ps and one clock pin at
+394 ps of slew (runs/r19_top_fixes_on_the_old_tree.rst). Those misses come from the top's
+register clock tree, which spread the top's registers over 290 ps, so the closure needed
+thousands of hold buffers whose detours cost setup. Commit 6ca6f6b rebuilds that tree, and
+run r20 has taken the top with it through closure (global-route hold -22.3 ps against
+-269.4 ps, closure estimate +21.5 / +8.0 ps) but not yet through the ECO stage or
+`signoff`. The `rtl` check is open on a tool fault at the top, and
+scripts/rtl_registers.sh stands in for it. The lane's ECO stage is stale after the ECO
+script's fixes and has not been run again, so `make` rebuilds the lane from that stage.
 
 ## Targets and results
 
@@ -36,26 +35,27 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS, 5% OCV | setup +5.0 ps | r17, `signoff` slack |
-| hold, lane | 8 ps uncertainty, SS and FF | +3.4 ps at FF | r17, `signoff` slack |
-| core clock, denoiser | 941 ps | setup +23.3 ps | r17, `signoff` slack |
-| hold, denoiser | 8 ps uncertainty, SS and FF | +5.0 ps at FF | r17, `signoff` slack |
-| core clock, top | 941 ps | setup -65.6 ps at SS (103 endpoints), hold +3.6 ps at FF; flat: -114.9 ps inside lane 3, hold -44.8 ps at FF | r18, `signoff` slack; flat timing script |
+| core clock, lane | 941 ps at SS, 5% OCV | setup +5.0 ps | r17, and r19 from 1d85dc3, `signoff` slack |
+| hold, lane | 8 ps uncertainty, SS and FF | +3.4 ps at FF | r17 and r19, `signoff` slack |
+| core clock, denoiser | 941 ps | setup +23.3 ps | r17 and r19, `signoff` slack |
+| hold, denoiser | 8 ps uncertainty, SS and FF | +5.0 ps at FF | r17 and r19, `signoff` slack |
+| core clock, top | 941 ps | setup -68.3 ps at SS (87 endpoints), hold -20.3 ps at FF (81 endpoints); flat (joined boundary parasitics): setup -144.2 ps at SS inside lane 0 on the top's `scan_en` wire, hold -41.9 ps at FF at the top | r19, `signoff` slack; flat timing script |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
-| rounding change | fits the frozen lane | layout ECO on the r17 lane: 196 cells added, 2 spares used, 473 nets rerouted; `SIGNOFF PASS` (29 passed) with setup +5.8 ps at SS (+75.1 ps after `zr`), hold +3.7 ps at FF | r18, `signoff` on signoff/lane_rounding.toml; eco/README.rst |
+| rounding change | fits the frozen lane | layout ECO on the r17 lane: 196 cells added, 2 spares used, 473 nets rerouted; `SIGNOFF PASS` (29 passed) with setup +5.8 ps at SS (+75.1 ps after `zr`), hold +3.7 ps at FF | r18, and r19 from 1d85dc3, `signoff` on signoff/lane_rounding.toml; eco/README.rst |
+| convergence flag | fits the frozen rounded lane | layout ECO on the rounded lane: 163 cells added (34 flops), 14 spares used, 254 nets rerouted, no cell moved; `SIGNOFF PASS` (29 passed) with setup +5.7 ps at SS, hold +3.4 ps at FF | r19 from cfd9b08, `signoff` on signoff/lane_flag.toml; eco/README.rst |
 | lane size | 23,000 cells planned | 43,164 logic cells, 51,235 placed | r17, `signoff` |
 | denoiser size | 21,000 cells planned | 34,249 logic cells, 39,198 placed | r17, `signoff` |
-| top size | 10,000 cells planned | 6,703 logic cells, 18,431 placed | r18, `signoff` |
+| top size | 10,000 cells planned | 6,703 logic cells, 2,059.5 um2 of cells (2,381.5 in r18) | r19, `signoff` |
 | utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | 46.0%, 45.9%; 59.1%, 55.8% with macros | floorplan check on the routed levels, r17 and r16 |
 | outline | strip of about 6:1 | 900.180 x 151.470 um (5.94:1); lane 179.712 x 130.140 um, denoiser 130.464 x 130.140 um | r15, floorplan check |
-| router, DRC and LVS | none beyond a stock block's | lane, denoiser and top pass | r17 and r18, `signoff` |
+| router, DRC and LVS | none beyond a stock block's | every level and both revisions pass | r17, r18 and r19, `signoff` |
 | SLVT share | at most 28% | lane 0.6%, denoiser 1.1%, top 1.0% (routed) | floorplan check, r17, r16 and r18 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.27% VSS, denoiser 0.29% / 0.17%, top 1.52% / 1.70% with the bump sources (estimates) | r17 and r18, `signoff` ir |
-| port skew | 5% of the period (47.1 ps) | lane 31.7 ps, denoiser 21.4 ps; top 41.9 ps at SS, 54.3 ps at TT, 62.6 ps at FF | r17 and r18, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 30.1 ps, denoiser 17.9 ps, top 46.5 ps | r17 and r18, `signoff` clocks |
-| power | \- | lane 54.6 mW, denoiser 80.4 mW; top 303.4 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r18, `signoff` power |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.27% VSS, denoiser 0.29% / 0.17%, top 1.52% / 1.70% with the bump sources (estimates) | r17 and r19, `signoff` ir |
+| port skew | 5% of the period (47.1 ps) | lane 31.7 ps, denoiser 21.4 ps; top 75.1 ps at SS, 80.6 ps at TT, 82.0 ps at FF (9 of 389 over) | r17 and r19, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 30.1 ps, denoiser 17.9 ps, top 358.5 ps on one pin (`u_channel0/lane_grant`) | r17 and r19, `signoff` clocks |
+| power | \- | lane 54.6 mW (rounded 54.7, flagged 54.7), denoiser 80.4 mW; top 303.3 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r19, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
 | mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants |
 | CI | under 180 min | 32 min (20 of 20 steps) on a clean clone of f91547e, 8 threads beside other runs | `.ci/run` |
@@ -95,9 +95,11 @@ The project's own scripts cover what `signoff` does not check:
 | scripts/four_state.sh | power-up from all X in Icarus: no control output and no register with a reset value unknown after reset |
 | scripts/flat_timing.sh | every level's netlist and parasitics together in OpenSTA, per mode and corner |
 | scripts/check_floorplan.tcl | utilization, keep-outs, orientation, pin sides, layers, grid, taps, guides, chains, SLVT share |
+| scripts/rtl_registers.sh | the top's own RTL register bits against the flops of its synthesized and routed netlists, standing in for `signoff`'s `rtl` check at the top |
 
 Each was seen to fail on a bad input: a cut chain, a clock gate without its reset
-enable, a truncated SPEF and a turned macro.
+enable, a truncated SPEF or a net without the partition's part of its parasitics, a turned
+macro and a renamed flop.
 
 `make ci` runs the model's own test, checks the committed cases against the model,
 runs `signoff` on the lock, design rules, testbench, coverage and mutants at the top
@@ -131,7 +133,8 @@ Closed:
 - The outline: every partition 130.14 um tall, the strip at 5.94:1, and the floorplan
   check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
 - Spare cells for both late changes in every level (doc/floorplan.rst).
-- The lane and the denoiser: `SIGNOFF PASS` at r17, from commit 295d461.
+- The lane and the denoiser: `SIGNOFF PASS` at r17, from commit 295d461, and again from
+  commit 1d85dc3 (r19) with the same figures.
 - The closure routes only what it touched, moves late port registers up the tree by
   gate or leaf group, and an ECO stage on the routed database repairs the last slow
   clock pins, slew and load pins and hold misses (doc/closure.rst).
@@ -145,7 +148,14 @@ Closed:
   and fix. The flat timing script now applies each partition's own constraints.
 - The rounding change as a layout ECO on the signed-off r17 lane (r18): `SIGNOFF PASS`
   on signoff/lane_rounding.toml with [frozen] against the base, 196 cells added and 2
-  spares used (eco/README.rst).
+  spares used (eco/README.rst), signed off again from commit 1d85dc3 (r19).
+- The convergence flag as a layout ECO on the rounded lane (r19): 163 cells added, 14
+  spares used (9 flops, 5 gates), 254 nets rerouted, no existing cell moved or resized,
+  signed off on signoff/lane_flag.toml with [frozen] against the rounded lane
+  (eco/README.rst).
+- Flat timing joins the top's and each partition's parasitics of every net that crosses
+  a partition pin (1,019 nets had none before), and scripts/rtl_registers.sh checks the
+  top's register names in place of the `rtl` row's tool fault.
 - The top built by `make` to GDS and signed off in full (r18): structure, equivalence,
   crossings, gate simulation, IR drop (1.52% / 1.70%), DRC and LVS pass, and the scan
   shift passes on all four chains through the five partitions.
@@ -153,23 +163,28 @@ Closed:
   views of a variant with a manifest; run on the denoiser only so far.
 
 Open (each with its figure in signoff/pending):
-- Top (r18): setup -65.6 ps at SS on the core reset and `eg_tready` paths, whose hold
-  buffers were routed with detours after the ECO had repaired them on estimates; port
-  skew at TT and FF (54.3 and 62.6 ps), from egress taps on the register tree's root net
-  through long wires; one slew pin; no port buffer on `scan_in[0]` to `scan_in[2]`. The
-  `rtl` check cannot read the top (a `tool:` row, tests/tool/real_parameter), and no own
-  check of the top's RTL against its netlist stands in yet. The partitions' ECO stage is
-  stale after the ECO fix of b4c6546 and runs again at their next build, after which all
-  three levels are to be signed off from one commit. A third ECO round, tried on a copy
-  of the top, took setup to -22.2 ps.
-- Flat timing (r18): setup -114.9 ps at SS inside lane 3, from the top's `scan_en` port
-  to the lane's capture memories, and hold -44.8 ps at FF from the denoiser into
-  `u_switch`, which the top's own run reads 48 ps better through the denoiser's view.
+- Top (r19): setup -68.3 ps at SS on the `eg_tready` paths, hold -20.3 ps at FF from the
+  channel registers into `u_switch`, port skew 75.1 to 82.0 ps on nine egress registers and
+  394 ps of slew on the clock pin of `u_channel0/lane_grant`. All of it goes back to the
+  top's register tree (doc/closure.rst). The rebuilt tree stage of commit 6ca6f6b is built
+  in r20 up to its closure stage, and its ECO stage and `signoff` are the next step.
+- Flat timing (r19, with both levels' parasitics on the 1,019 nets across partition pins):
+  setup at SS -144.2, -109.8 and -34.0 ps inside lanes 0, 1 and 3 and -51.0 ps in the
+  denoiser, each from the top's `scan_en` port to the capture memories' enables, since the
+  one-period bound ignores the partitions' clock latency that their views credit; hold
+  -41.9 ps at FF at the top, 21.6 ps worse than the top's own read through the views.
+- The `rtl` check cannot read the top (a `tool:` row, tests/tool/real_parameter, still
+  failing on signoff 1.6d). scripts/rtl_registers.sh stands in.
+- The partitions' timing views read clock-to-output 21 to 26 ps late at FF: the view
+  session's `set_drive 0` leaves the SDC's driving cell in every arc, and the view holds
+  one table from the late arrival. The top's closure derates the partitions' arcs to 0.85
+  for hold since r19. Writing the views without the driving cell needs every level built
+  again.
+- The lane's ECO stage is stale after the ECO script's fixes (b4c6546, 052e760). Its run
+  again was stopped by the machine's memory limit in r19 and not repeated, so `make`
+  rebuilds the lane from that stage and `make handoff` of the base still refuses the lane.
 - Incremental routing stops on pins without access (DRT-1231). In r17 both of the lane's
   ECO rounds stopped twice and routed every net again at the third attempt (59 and 52
   minutes), and the second round's full route is not checked by a further round.
-- The convergence flag has no layout ECO yet. The netlist-against-RTL equivalence of the
-  flag is undecided after 30 minutes (eco/README.rst), and the flag's `no_mask` mutant
-  survives. The top with the rounded lanes, the hand-off of the lane, the top and the
-  revisions, and the release, are not done. `make handoff` of the base refuses the lane
-  while its ECO stage is stale (its stamp check names flow/lib/eco.tcl).
+- The top with the rounded and flagged lanes, the hand-off of the lane, the top and the
+  revisions, and the release, are not done.
