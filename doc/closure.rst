@@ -172,8 +172,9 @@ they serve, feeds far leaves through repeaters and then pads early leaves to the
 at both corners brought every register of the r19 placement within 40 ps of the mean at
 SS and FF at global route (596 to 658 ps at SS, 363 to 422 ps at FF, 464 clock buffers
 against 401). It also held on two other placements. In r20 the top built with it reached its closure
-with hold at -45.4 ps after routing (r19 -132.5 ps), 483 hold buffers (r19 1,038) and an
-estimate of +21.5 / +8.0 ps after the repair (runs/r20_top_register_tree.rst). Its ECO
+with hold at -45.4 ps after routing (r19 -132.5 ps) and 483 hold buffers (r19 1,038), and
+the closed database reads setup +29.3 ps and hold +3.5 ps by its own extraction (r19 -21.1
+and -9.5 ps, runs/r20_top_register_tree.rst). Its ECO
 stage and ``signoff`` are still to run.
 
 Partition views at the fast corner

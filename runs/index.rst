@@ -268,9 +268,9 @@ overflow at placement. Area is standard-cell area, taps included.
      - 6ca6f6b
      - chest
      - top with the rebuilt register tree, from synthesis to closure at 4 threads; ECO stage and ``signoff`` not yet run
-     - +19.4 routed, +21.5 closure estimate
+     - +29.3 closed (+19.4 routed before closure)
      - 0
-     - -45.4 routed, +8.0 closure estimate (FF)
+     - +3.5 closed (-45.4 routed before closure) (FF)
      - 0
      - \-
      - \-

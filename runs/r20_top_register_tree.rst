@@ -55,11 +55,21 @@ routed, setup SS / hold FF (ps)     +49.6 / -132.5   +19.4 / -45.4
 closure hold buffers                1,038            483
 closure cells added                 2,212            593
 closure estimate, setup / hold      -50.7 / +8.0     +21.5 / +8.0
+closed, setup SS / hold FF (ps)     -21.1 / -9.5     +29.3 / +3.5
 ==================================  ===============  ===============
 
 The route took 71 minutes and the closure's own route 55 minutes, both at 4 threads.
 
+The ECO stage's first round was then started by hand on the closed database, with the
+Makefile's commands, for its read of the routed result by its own extraction::
+
+   eco: closed database, setup 29.3 ps (tns 0.0), hold 3.5 ps, slew violations 4, load violations 0
+
+r19 read -21.1 ps and -9.5 ps at the same point. The round's repair and route, and the
+rounds after it, were not run.
+
 Not done
 ========
 
-The ECO stage, the final views and ``signoff`` of r20, and a flat timing run on it.
+The ECO stage as a stage of the flow, the final views and ``signoff`` of r20, and a flat
+timing run on it.

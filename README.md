@@ -22,9 +22,9 @@ passed): setup -68.3 ps, hold -20.3 ps at FF, port skew up to 82.0 ps and one cl
 394 ps of slew (runs/r19_top_fixes_on_the_old_tree.rst). Those misses come from the top's
 register clock tree, which spread the top's registers over 290 ps, so the closure needed
 thousands of hold buffers whose detours cost setup. Commit 6ca6f6b rebuilds that tree, and
-run r20 has taken the top with it through closure (global-route hold -22.3 ps against
--269.4 ps, closure estimate +21.5 / +8.0 ps) but not yet through the ECO stage or
-`signoff`. The `rtl` check is open on a tool fault at the top, and
+run r20 has taken the top with it through closure: the closed database reads setup
++29.3 ps and hold +3.5 ps by its own extraction, with four slew pins (r19: -21.1 and -9.5
+ps at the same point). Its ECO stage and `signoff` have not run yet. The `rtl` check is open on a tool fault at the top, and
 scripts/rtl_registers.sh stands in for it. The lane's ECO stage is stale after the ECO
 script's fixes and has not been run again, so `make` rebuilds the lane from that stage.
 
@@ -167,7 +167,8 @@ Open (each with its figure in signoff/pending):
   channel registers into `u_switch`, port skew 75.1 to 82.0 ps on nine egress registers and
   394 ps of slew on the clock pin of `u_channel0/lane_grant`. All of it goes back to the
   top's register tree (doc/closure.rst). The rebuilt tree stage of commit 6ca6f6b is built
-  in r20 up to its closure stage, and its ECO stage and `signoff` are the next step.
+  in r20 up to its closure stage (setup +29.3 ps, hold +3.5 ps and four slew pins on the
+  closed database), and its ECO stage and `signoff` are the next step.
 - Flat timing (r19, with both levels' parasitics on the 1,019 nets across partition pins):
   setup at SS -144.2, -109.8 and -34.0 ps inside lanes 0, 1 and 3 and -51.0 ps in the
   denoiser, each from the top's `scan_en` port to the capture memories' enables, since the
