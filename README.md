@@ -24,8 +24,8 @@ register clock tree, which spread the top's registers over 290 ps, so the closur
 thousands of hold buffers whose detours cost setup. Commit 6ca6f6b rebuilds that tree, and
 run r20 has taken the top with it through closure: the closed database reads setup
 +29.3 ps and hold +3.5 ps by its own extraction, with four slew pins (r19: -21.1 and -9.5
-ps at the same point). Its ECO stage and `signoff` have not run yet. The `rtl` check is open on a tool fault at the top, and
-scripts/rtl_registers.sh stands in for it. The lane's ECO stage is stale after the ECO
+ps at the same point). Its ECO stage and `signoff` have not run yet. The `rtl` check is
+open on a tool fault at the top, and scripts/rtl_registers.sh stands in for it. The lane's ECO stage is stale after the ECO
 script's fixes and has not been run again, so `make` rebuilds the lane from that stage.
 
 ## Targets and results
@@ -74,7 +74,7 @@ scripts' ASAP7 platform (`FLOW_HOME`), and the sign-off command `signoff`. Only
 | `make place LEVEL=lane` | floorplan, scan swap, placement and stitching |
 | `make route LEVEL=lane` | clock tree, global route with repair, detailed route |
 | `make closure LEVEL=lane` | clock-driver sizing, port-register clock moves, slew, setup and hold repair on the extracted routed database, then the touched nets routed again |
-| `make eco LEVEL=lane` | two rounds of repairs of what the closure leaves (slow clock pins, nets near the slew or over the load limit, hold), each routing only its touched nets |
+| `make eco LEVEL=lane` | two rounds (three at the top) of repairs of what the closure leaves (slow clock pins, nets near the slew or over the load limit, hold), each routing only its touched nets |
 | `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS, from the ECO stage's database |
 | `make signoff` | every level to GDS, `signoff` on each, and the project's own scripts (hours) |
 | `make bump-sources` | the top's bump feed points for the drop analysis |
