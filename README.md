@@ -184,6 +184,10 @@ Open (each with its figure in signoff/pending):
 - The lane's ECO stage is stale after the ECO script's fixes (b4c6546, 052e760). Its run
   again was stopped by the machine's memory limit in r19 and not repeated, so `make`
   rebuilds the lane from that stage and `make handoff` of the base still refuses the lane.
+  The denoiser's ECO stage is stale against 052e760 only, a branch its rounds never reach.
+- The flag's layout ECO leaves four mutants alive in base logic (listed in its `signoff`
+  run), and the scan insertion's synchronizer name test misses `u_threshold_sync`, so a full
+  flow run on the flag RTL would chain the threshold's first stages (eco/README.rst).
 - Incremental routing stops on pins without access (DRT-1231). In r17 both of the lane's
   ECO rounds stopped twice and routed every net again at the third attempt (59 and 52
   minutes), and the second round's full route is not checked by a further round.
