@@ -58,7 +58,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | power | \- | lane 54.6 mW (rounded 54.7, flagged 54.7), denoiser 80.4 mW; top 303.3 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r19, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
 | mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants |
-| CI | under 180 min | 32 min (20 of 20 steps) on a clean clone of f91547e, 8 threads beside other runs | `.ci/run` |
+| CI | under 180 min | 30 min (20 of 20 steps) on a clean clone of 0ffe8af, 8 threads beside other runs | `.ci/run` |
 
 ## Using the repository
 
