@@ -247,3 +247,69 @@ eco-layout-flag-compare: eco-layout-flag-final
 	python3 eco/layout_compare.py $(ECO_FLAG_BASE:.odb=.v) $(ECO_FLAG_DIR)/final.v > $(ECO_FLAG_DIR)/reports/compare_base.txt
 	python3 eco/layout_compare.py $(ECO_FLAG_DIR)/synth.v $(ECO_FLAG_DIR)/final.v > $(ECO_FLAG_DIR)/reports/compare_synth.txt
 	@head -2 $(ECO_FLAG_DIR)/reports/compare_base.txt $(ECO_FLAG_DIR)/reports/compare_synth.txt
+
+# Top with a revised lane
+# The lane's outline, pins and LEF are frozen, so a variant top keeps the base top's routed
+# database and takes the revised lane's GDS and Liberty views. Each is assembled in
+# build/chest_VARIANT, where scripts/handoff.sh and the sign-off expect it.
+ECO_TOP_BASE ?= build/chest
+
+.PHONY: eco-chest-rounding eco-chest-flag eco-layout-flag-views
+
+# TT view of the rounded lane, from the same timing runs as its SS and FF views. The flag's
+# timing runs take TT as well.
+ECO_LAYOUT_TIMING += func_TT
+
+# Views of the flagged lane, written with the flag's timing by the flow's own timing script in
+# the functional mode, one corner a session. That script reads constraints/lane.sdc alone, so
+# the slack lines it writes beside the views leave the flag's crossings unbounded. The
+# crossings lie inside the lane and do not reach the views' port arcs, and the flag's timing
+# is that of eco/layout_flag_timing.tcl.
+ECO_FLAG_VIEWS = SS TT FF
+eco-layout-flag-timing: eco-layout-flag-views
+eco-layout-flag-views: eco-layout-flag-final
+	@for corner in $(ECO_FLAG_VIEWS); do \
+	  $(ECO_LAYOUT_STAGE) -s $(ECO_FLAG_DIR)/views_$$corner.stamp -l $(ECO_FLAG_DIR)/views_$$corner.log \
+	    -o $(ECO_FLAG_DIR)/views/lane_$$corner.lib \
+	    -i flow/lib/final_timing.tcl -i flow/lib/platform.tcl -i constraints/lane.sdc \
+	    -i $(ECO_FLAG_DIR)/final.odb -i $(ECO_FLAG_DIR)/final.spef \
+	    -- env LEVEL=lane BUILD_DIR=$(ECO_FLAG_DIR) SIGNOFF_MODE=func CORNER=$$corner \
+	    openroad -no_splash -threads 1 -exit flow/lib/final_timing.tcl \
+	    > /dev/null || exit 1; \
+	done
+	@ls $(ECO_FLAG_DIR)/views
+
+# Design file of the top on the revised lane: the lane's patched sources and its bench, with
+# the committed denoiser and top
+ECO_TOP_DESIGN = \
+  if (.files | index("rtl/lane/*.sv")) == null or (.bench.files | index("tb/*.sv")) == null \
+  then error("design.json no longer names rtl/lane/*.sv and tb/*.sv") else . end \
+  | .files = $$lane[0].files + (.files - ["rtl/common/*.sv", "rtl/lane/*.sv"]) \
+  | .bench.files |= map(if . == "tb/*.sv" then ($$lane[0].bench.files | map(select(endswith("/chest_tb.sv"))))[] else . end) \
+  | .bench.data = $$lane[0].bench.data \
+  | .bench.plusargs = $$lane[0].bench.plusargs
+
+# Variant top, $(1) the revision and $(2) its lane's folder. The top's database, netlist, DEF
+# and SPEF are copied rather than linked, so that a rerun of the base top in its own folder
+# cannot change them under a running sign-off or hand-off. The stage compares contents, so
+# the next run copies a new base again.
+define eco_chest
+	@cmp -s $(2)/views/lane.lef build/lane/views/lane.lef || { \
+	  echo "eco-chest-$(1): $(2)/views/lane.lef differs from build/lane/views/lane.lef, and a variant top needs the frozen LEF"; \
+	  exit 1; }
+	@$(ECO_LAYOUT_STAGE) -s build/chest_$(1)/final.stamp -l build/chest_$(1)/final.log \
+	  $(foreach file,odb v def spef,-o build/chest_$(1)/final.$(file) -i $(ECO_TOP_BASE)/final.$(file)) \
+	  -- cp $(foreach file,odb v def spef,$(ECO_TOP_BASE)/final.$(file)) build/chest_$(1)/
+	@$(ECO_LAYOUT_STAGE) -s build/chest_$(1)/gds.stamp -l build/chest_$(1)/gds.log -o build/chest_$(1)/final.gds \
+	  -i flow/lib/gds.sh -i build/chest_$(1)/final.def -i build/lane/views/lane.lef -i build/denoiser/views/denoiser.lef \
+	  -i $(2)/final.gds -i build/denoiser/final.gds \
+	  -- flow/lib/gds.sh build/chest_$(1) chest $(2)/final.gds build/denoiser/final.gds
+	jq --slurpfile lane $(2)/design.json '$(ECO_TOP_DESIGN)' design.json > build/chest_$(1)/design.json
+	@ls build/chest_$(1)
+endef
+
+eco-chest-rounding: eco-layout-gds eco-layout-timing eco-layout-design
+	$(call eco_chest,rounding,$(ECO_LAYOUT_DIR))
+
+eco-chest-flag: eco-layout-flag-gds eco-layout-flag-timing eco-layout-flag-design
+	$(call eco_chest,flag,$(ECO_FLAG_DIR))
