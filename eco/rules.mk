@@ -167,16 +167,20 @@ $(ECO_FLAG_RTL)/lane/lane_settings.sv: eco/rounding.patch eco/flag.patch eco/app
 	eco/apply.sh flag $(ECO_FLAG_DIR)/patched
 
 # Synthesized netlist of the patched lane, for the flops' names and the sign-off's equiv and rtl
-# checks, by the committed flow in a tree of its own
+# checks, by the committed flow in a tree of its own. The stage lists what the tree's synthesis
+# reads, so that the hand-off check can follow the flag's ECO back to its sources. The tree's
+# make is called by name and without the caller's flags, since a $(MAKE) line would run even
+# under make -n and empty the tree.
+ECO_FLAG_SYNTH_FLOW = Makefile flow/lib/synth.tcl flow/lib/setup.tcl flow/lane/setup.tcl flow/lane/files.txt
+ECO_FLAG_SYNTH_RTL = $(foreach pattern,$(shell cat flow/lane/files.txt),$(sort $(wildcard $(patsubst rtl/%,$(ECO_FLAG_RTL)/%,$(pattern)))))
 $(ECO_FLAG_DIR)/synth.v: $(ECO_FLAG_RTL)/lane/lane_settings.sv
-	@rm -rf $(ECO_FLAG_DIR)/synth_tree
-	@mkdir -p $(ECO_FLAG_DIR)/synth_tree
-	@git archive HEAD Makefile flow constraints | tar -x -C $(ECO_FLAG_DIR)/synth_tree
-	@cp -r $(ECO_FLAG_RTL) $(ECO_FLAG_DIR)/synth_tree/rtl
-	@cd $(ECO_FLAG_DIR)/synth_tree && env -u BUILD_DIR -u LEVEL $(MAKE) -f Makefile synth LEVEL=lane THREADS=1 \
-	  > ../synth.log 2>&1 || { tail -20 ../synth.log; exit 1; }
-	@cp $(ECO_FLAG_DIR)/synth_tree/build/lane/synth.v $@
-	@grep -h 'cells' $(ECO_FLAG_DIR)/synth_tree/build/lane/synth_stat.txt | head -3
+	@$(ECO_LAYOUT_STAGE) -s $(ECO_FLAG_DIR)/synth.stamp -l $(ECO_FLAG_DIR)/synth.log -o $@ \
+	  $(addprefix -i ,$(ECO_FLAG_SYNTH_FLOW) $(ECO_FLAG_SYNTH_RTL)) \
+	  -- sh -c 'rm -rf $(ECO_FLAG_DIR)/synth_tree && mkdir -p $(ECO_FLAG_DIR)/synth_tree \
+	    && git archive HEAD Makefile flow constraints | tar -x -C $(ECO_FLAG_DIR)/synth_tree \
+	    && cp -r $(ECO_FLAG_RTL) $(ECO_FLAG_DIR)/synth_tree/rtl \
+	    && cd $(ECO_FLAG_DIR)/synth_tree && env -u BUILD_DIR -u LEVEL -u LANE_RATE -u MAKEFLAGS make -f Makefile synth LEVEL=lane THREADS=1 \
+	    && cd $(CURDIR) && cp $(ECO_FLAG_DIR)/synth_tree/build/lane/synth.v $@'
 
 eco-layout-flag-synth: $(ECO_FLAG_DIR)/synth.v
 

@@ -38,6 +38,11 @@ def committed_digest(path):
     return committed[path]
 
 
+# A stage removes its stamp while it runs again, so its log also shows that a folder has it.
+def has_stage(folder, stage):
+    return (folder / f"{stage}.stamp").is_file() or (folder / f"{stage}.log").is_file()
+
+
 def stamp_of(path):
     """The stamp of the stage that writes a file in a level's build folder, or None."""
     folder, name = path.parent, path.name
@@ -51,7 +56,13 @@ def stamp_of(path):
         return None
     corner = CORNER_VIEW.match(relative)
     if corner:
+        views = f"views_{corner.group(1)}"
+        if has_stage(folder, views):
+            return folder / f"{views}.stamp"
         return folder / f"timing_func_{corner.group(1)}.stamp"
+    # Scan chains come from the place stage, or from the eco stage in a revision, which has none.
+    if name == "scan_chains.txt":
+        return folder / ("place.stamp" if has_stage(folder, "place") else "eco.stamp")
     if relative.startswith("views/") or name in ("final.v", "final.spef", "final.def", "final.odb"):
         return folder / "final.stamp"
     if name == "final.gds":
