@@ -1,19 +1,21 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a placed or routed netlist
-# usage: scripts/scan_shift.sh LEVEL [--break-chain] [--chain-root DIR] [NETLIST...]
+# usage: scripts/scan_shift.sh LEVEL [--break-chain] [--chain-root DIR] [--out DIR] [NETLIST...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-level=${1:?usage: scripts/scan_shift.sh lane|denoiser|chest [--break-chain] [--chain-root DIR] [NETLIST...]}
+level=${1:?usage: scripts/scan_shift.sh lane|denoiser|chest [--break-chain] [--chain-root DIR] [--out DIR] [NETLIST...]}
 shift
 break_chain=
 chain_root=build
+out=
 netlists=()
 while [[ $# -gt 0 ]]; do
     case $1 in
         --break-chain) break_chain=--break-chain ;;
         --chain-root) chain_root=${2:?--chain-root needs a folder}; shift ;;
+        --out) out=${2:?--out needs a folder}; shift ;;
         -*) echo "unknown option $1" >&2; exit 2 ;;
         *) netlists+=("$1") ;;
     esac
@@ -25,6 +27,13 @@ case $level in
     chest) parts=(lane denoiser) ;;
     *) echo "LEVEL must be lane, denoiser or chest" >&2; exit 2 ;;
 esac
+
+# The output folder is emptied first, so a folder named by --out must lie under build/
+out=${out:-build/scan_shift/$level${break_chain:+_broken}}
+if [[ $out != build/[[:alnum:]_]* || $out == *..* ]]; then
+    echo "--out must be a folder under build/" >&2
+    exit 2
+fi
 
 # Netlists and chain files
 # At the top, partition netlists not named are taken at the same stage as the top's.
@@ -41,7 +50,6 @@ for path in "${netlists[@]}" "${chains[@]}"; do
     [[ -f $path ]] || { echo "FAIL missing input $path"; exit 1; }
 done
 
-out=build/scan_shift/$level${break_chain:+_broken}
 rm -rf "$out"
 mkdir -p "$out"
 start=$(date +%s)
