@@ -1,18 +1,18 @@
 name,figure,value
 chest,bench_resource_cycles,15892
-chest,cell_area_um2,2059.48
+chest,cell_area_um2,1927.02
 chest,core_area_um2,134019
 chest,die_area_um2,136350
 chest,excepted_endpoints,9640
 chest,exceptions,17
-chest,hold_slack_ns,-0.020296
+chest,hold_slack_ns,0.006399
 chest,max_delays_ns,10.941
 chest,period_ns,0.941
-chest,power_mw,303.268
-chest,setup_slack_ns,-0.068346
+chest,power_mw,303.522
+chest,setup_slack_ns,0.010893
 chest,synth_cells,7439
 chest,timed_endpoints,12732
-chest,wire_length_um,240542
+chest,wire_length_um,239879
 denoiser,bench_resource_cycles,15892
 denoiser,cell_area_um2,5139.39
 denoiser,core_area_um2,16908.1
