@@ -172,24 +172,29 @@ they serve, feeds far leaves through repeaters and then pads early leaves to the
 at both corners brought every register of the r19 placement within 40 ps of the mean at
 SS and FF at global route (596 to 658 ps at SS, 363 to 422 ps at FF, 464 clock buffers
 against 401). It also held on two other placements. In r20 the top built with it reached its closure
-with hold at -45.4 ps after routing (r19 -132.5 ps) and 483 hold buffers (r19 1,038), and
-the closed database reads setup +29.3 ps and hold +3.5 ps by its own extraction (r19 -21.1
-and -9.5 ps, runs/r20_top_register_tree.rst). Its ECO
-stage and ``signoff`` are still to run.
+with hold at -45.4 ps after routing (r19 -132.5 ps) and 483 hold buffers (r19 1,038). After
+the ECO stage ``signoff`` reads setup +10.9 ps at SS and hold +6.4 ps at FF, port skew 37.5
+ps at SS with no port register over, and 46.9 ps of clock-pin slew at TT (r19 -68.3 ps,
+-20.3 ps, 82.0 ps and 358.5 ps, runs/r20_top_register_tree.rst). The top's slack, clocks
+and electrical rows are closed by r20.
 
 Partition views at the fast corner
 ----------------------------------
 
 The partitions' timing views read 21 to 26 ps late on their clock-to-output arcs at the
 top, measured on the r18 databases against each partition's own timing at the same load.
-About 10 ps of it is the clock port's driving cell, which the view session was meant to
-drop with ``set_drive 0``. OpenSTA keeps a ``set_driving_cell`` under ``set_drive``, so
-the view still holds a BUFx4 in every arc. The rest comes from the view holding one table
-per arc, taken from the late arrival, which the top's early derate then scales by 0.95
-instead of taking the early arrival. Hold from a partition's output therefore reads better
-at the top than it is. From r19 the top's closure repairs hold with the partitions' arcs
-derated to 0.85, which covers every sampled pin. Writing the views from constraints without
-the driving cell is still to do, and needs every level built again.
+The view session was meant to drop the clock port's driving cell with ``set_drive 0``, but
+OpenSTA keeps a ``set_driving_cell`` under ``set_drive``, so the view still holds a BUFx4
+in every arc. Hold from a partition's output therefore reads better at the top than it is.
+From r19 the top's closure repairs hold with the partitions' arcs derated to 0.85, which
+covers every sampled pin, and r20 meets hold when read flat.
+
+A trial on the lane's r17 database at FF wrote the view with the driving-cell calls held
+back while the constraints were read. Against the view of record, clock-to-output moved by
+-15.9 ps (median of 145 arcs), the clock tree paths by -8.9 ps, hold constraints by -7.8 ps
+and setup constraints by +7.4 ps. Taking the derates out as well left the view unchanged,
+so the view holds underated delays and the top's own derates apply to it as they should.
+Writing the views that way changes every partition view and needs the top built again.
 
 Flat timing across partition pins
 ---------------------------------
@@ -215,10 +220,12 @@ The top's own read passes it, because the lane's view turns the internal path in
 arc that counts the lane's clock latency, which the bound ignores. From r19 the pin is at the
 north centre beside ``rst_n``, so no partition is more than about 360 um away. With the
 boundary parasitics joined, r19's flat read still misses by 144.2 ps in lane 0, 109.8 ps in
-lane 1, 34.0 ps in lane 3 and 51.0 ps in the denoiser (lane 2 +8.1 ps). The wire from the
-top's last buffer to each pin is long and unbuffered inside the lane's pin area, and the
-top's repair sees only the view's pin, whose setup arc counts the lane's clock latency.
-Open: the bound needs a budget at the partition pins that the top's repair can act on.
+lane 1, 34.0 ps in lane 3 and 51.0 ps in the denoiser (lane 2 +8.1 ps), and r20 by 151.4,
+139.2, 38.0 and 55.6 ps. The lane times ``scan_en`` from its registers' mean clock arrival
+(364.6 ps at SS in r17, the denoiser 273.5 ps), so it leaves the top only that long to bring
+the signal to its pin. The top's own bound runs to the pin over the whole period, and in r20
+lane 0's pin is reached after about 540 ps. Open: a bound of the top's own at each
+partition's pin, within the partition's share, so that its repair acts on the wire.
 
 Static drop with the bump sources
 ---------------------------------

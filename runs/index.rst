@@ -265,13 +265,13 @@ overflow at placement. Area is standard-cell area, taps included.
      - 2,059 (top's own cells)
      - r19_top_fixes_on_the_old_tree.rst
    * - r20
-     - 6ca6f6b
-     - chest
-     - top with the rebuilt register tree, from synthesis to closure at 4 threads; ECO stage and ``signoff`` not yet run
-     - +29.3 closed (+19.4 routed before closure)
+     - 6ca6f6b to c525b74
+     - chest (lane and denoiser ECO stages run again, identical databases)
+     - top with the rebuilt register tree, from synthesis to GDS at 4 threads, full ``signoff`` (slack, clocks and electrical pass); tops with the rounded and the flagged lane assembled
+     - +10.9 (chest)
      - 0
-     - +3.5 closed (-45.4 routed before closure) (FF)
+     - +6.4 (FF)
      - 0
-     - \-
-     - \-
+     - top router, DRC and LVS pass
+     - 1,927 (top's own cells)
      - r20_top_register_tree.rst

@@ -15,18 +15,15 @@ of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
 **The design is not signed off.** The lane, the denoiser and the rounded lane are
-`SIGNOFF PASS` from commit 1d85dc3 (run r19, on their r17 databases, with the figures of
-r17), and the convergence flag, made as a layout ECO on the rounded lane, is `SIGNOFF PASS`
-from commit cfd9b08 (run r19). The top is `SIGNOFF OPEN` in run r19 (commit cfd9b08, 25
-passed): setup -68.3 ps, hold -20.3 ps at FF, port skew up to 82.0 ps and one clock pin at
-394 ps of slew (runs/r19_top_fixes_on_the_old_tree.rst). Those misses come from the top's
-register clock tree, which spread the top's registers over 290 ps, so the closure needed
-thousands of hold buffers whose detours cost setup. Commit 6ca6f6b rebuilds that tree, and
-run r20 has taken the top with it through closure: the closed database reads setup
-+29.3 ps and hold +3.5 ps by its own extraction, with four slew pins (r19: -21.1 and -9.5
-ps at the same point). Its ECO stage and `signoff` have not run yet. The `rtl` check is
-open on a tool fault at the top, and scripts/rtl_registers.sh stands in for it. The lane's ECO stage is stale after the ECO
-script's fixes and has not been run again, so `make` rebuilds the lane from that stage.
+`SIGNOFF PASS` from commit 1d85dc3 (run r19, on their r17 databases), and the convergence
+flag, made as a layout ECO on the rounded lane, is `SIGNOFF PASS` from commit cfd9b08 (run
+r19). Run r20 rebuilt the top with a new register clock tree. Its `signoff` passes every
+timing, clock, electrical, drop, DRC and LVS check (setup +10.9 ps, hold +6.4 ps, port skew
+37.5 ps, runs/r20_top_register_tree.rst), and only the `rtl` check stays open, on a tool
+fault for which scripts/rtl_registers.sh stands in. Flat timing still misses on the top's
+scan enable into the capture memories (-151.4 ps in lane 0), because the lane leaves the
+top 364.6 ps to reach its pin and the top takes about 540 ps. The lane's and the
+denoiser's ECO stages ran again in r20 and gave their r17 databases unchanged.
 
 ## Targets and results
 
@@ -39,7 +36,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | hold, lane | 8 ps uncertainty, SS and FF | +3.4 ps at FF | r17 and r19, `signoff` slack |
 | core clock, denoiser | 941 ps | setup +23.3 ps | r17 and r19, `signoff` slack |
 | hold, denoiser | 8 ps uncertainty, SS and FF | +5.0 ps at FF | r17 and r19, `signoff` slack |
-| core clock, top | 941 ps | setup -68.3 ps at SS (87 endpoints), hold -20.3 ps at FF (81 endpoints); flat (joined boundary parasitics): setup -144.2 ps at SS inside lane 0 on the top's `scan_en` wire, hold -41.9 ps at FF at the top | r19, `signoff` slack; flat timing script |
+| core clock, top | 941 ps | setup +10.9 ps at SS, hold +6.4 ps at FF; flat (joined boundary parasitics): setup -151.4 ps at SS inside lane 0 on the top's `scan_en` wire, hold meets (+3.4 ps in the lanes, +6.4 ps at the top) | r20, `signoff` slack; flat timing script |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
@@ -47,15 +44,15 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | convergence flag | fits the frozen rounded lane | layout ECO on the rounded lane: 163 cells added (34 flops), 14 spares used, 254 nets rerouted, no cell moved; `SIGNOFF PASS` (29 passed) with setup +5.7 ps at SS, hold +3.4 ps at FF | r19 from cfd9b08, `signoff` on signoff/lane_flag.toml; eco/README.rst |
 | lane size | 23,000 cells planned | 43,164 logic cells, 51,235 placed | r17, `signoff` |
 | denoiser size | 21,000 cells planned | 34,249 logic cells, 39,198 placed | r17, `signoff` |
-| top size | 10,000 cells planned | 6,703 logic cells, 2,059.5 um2 of cells (2,381.5 in r18) | r19, `signoff` |
+| top size | 10,000 cells planned | 6,703 logic cells, 1,927.0 um2 of cells (2,059.5 in r19) | r20, `signoff` |
 | utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | 46.0%, 45.9%; 59.1%, 55.8% with macros | floorplan check on the routed levels, r17 and r16 |
 | outline | strip of about 6:1 | 900.180 x 151.470 um (5.94:1); lane 179.712 x 130.140 um, denoiser 130.464 x 130.140 um | r15, floorplan check |
-| router, DRC and LVS | none beyond a stock block's | every level and both revisions pass | r17, r18 and r19, `signoff` |
+| router, DRC and LVS | none beyond a stock block's | every level and both revisions pass | r17, r19 and r20, `signoff` |
 | SLVT share | at most 28% | lane 0.6%, denoiser 1.1%, top 1.0% (routed) | floorplan check, r17, r16 and r18 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.27% VSS, denoiser 0.29% / 0.17%, top 1.52% / 1.70% with the bump sources (estimates) | r17 and r19, `signoff` ir |
-| port skew | 5% of the period (47.1 ps) | lane 31.7 ps, denoiser 21.4 ps; top 75.1 ps at SS, 80.6 ps at TT, 82.0 ps at FF (9 of 389 over) | r17 and r19, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 30.1 ps, denoiser 17.9 ps, top 358.5 ps on one pin (`u_channel0/lane_grant`) | r17 and r19, `signoff` clocks |
-| power | \- | lane 54.6 mW (rounded 54.7, flagged 54.7), denoiser 80.4 mW; top 303.3 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r19, `signoff` power |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.27% VSS, denoiser 0.29% / 0.17%, top 1.52% / 1.70% with the bump sources (estimates) | r17 and r20, `signoff` ir |
+| port skew | 5% of the period (47.1 ps) | lane 31.7 ps, denoiser 21.4 ps; top 37.5 ps at SS, 28.5 ps at TT, 24.2 ps at FF (0 of 389 over) | r17 and r20, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 30.1 ps, denoiser 17.9 ps, top 46.9 ps | r17 and r20, `signoff` clocks |
+| power | \- | lane 54.6 mW (rounded 54.7, flagged 54.7), denoiser 80.4 mW; top 303.5 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r20, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
 | mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants |
 | CI | under 180 min | 30 min (20 of 20 steps) on a clean clone of 0ffe8af, 8 threads beside other runs | `.ci/run` |
@@ -156,40 +153,44 @@ Closed:
 - Flat timing joins the top's and each partition's parasitics of every net that crosses
   a partition pin (1,019 nets had none before), and scripts/rtl_registers.sh checks the
   top's register names in place of the `rtl` row's tool fault.
-- The top built by `make` to GDS and signed off in full (r18): structure, equivalence,
-  crossings, gate simulation, IR drop (1.52% / 1.70%), DRC and LVS pass, and the scan
-  shift passes on all four chains through the five partitions.
+- The top (r20): the rebuilt register tree stage puts every register within 40 ps of the
+  mean at SS and FF, and `signoff` passes slack (+10.9 / +6.4 ps), clocks (port skew 37.5
+  ps, clock-pin slew 46.9 ps), electrical, IR drop (1.52% / 1.70%), DRC, LVS and every
+  other check but `rtl`. The scan shift passes on all four chains through the five
+  partitions, and flat hold meets at SS and FF.
+- The lane's and the denoiser's ECO stages ran again with the committed ECO script and
+  reproduced their r17 databases, so every level's stages are current.
+- The tops with the rounded and the flagged lane (signoff/chest_rounding.toml,
+  signoff/chest_flag.toml, with [frozen] against the base top), built by
+  `make -f eco/rules.mk eco-chest-rounding` and `eco-chest-flag`.
 - Integration notes (doc/integration.rst) and `make handoff`, which copies and writes the
-  views of a variant with a manifest; run on the denoiser only so far.
+  views of a variant with a manifest; the base and the rounding are handed off from r20.
+- `make signoff` builds and signs off both revisions and their tops as well, and fails a
+  step unless its verdict is `SIGNOFF PASS`.
 
 Open (each with its figure in signoff/pending):
-- Top (r19): setup -68.3 ps at SS on the `eg_tready` paths, hold -20.3 ps at FF from the
-  channel registers into `u_switch`, port skew 75.1 to 82.0 ps on nine egress registers and
-  394 ps of slew on the clock pin of `u_channel0/lane_grant`. All of it goes back to the
-  top's register tree (doc/closure.rst). The rebuilt tree stage of commit 6ca6f6b is built
-  in r20 up to its closure stage (setup +29.3 ps, hold +3.5 ps and four slew pins on the
-  closed database), and its ECO stage and `signoff` are the next step.
-- Flat timing (r19, with both levels' parasitics on the 1,019 nets across partition pins):
-  setup at SS -144.2, -109.8 and -34.0 ps inside lanes 0, 1 and 3 and -51.0 ps in the
-  denoiser, each from the top's `scan_en` port to the capture memories' enables, since the
-  one-period bound ignores the partitions' clock latency that their views credit; hold
-  -41.9 ps at FF at the top, 21.6 ps worse than the top's own read through the views.
+- Flat timing (r20, with both levels' parasitics on the 1,019 nets across partition pins):
+  setup at SS -151.4, -139.2 and -38.0 ps inside lanes 0, 1 and 3 and -55.6 ps in the
+  denoiser, each from the top's `scan_en` port to the capture memories' enables. Each
+  partition times `scan_en` from its own mean clock arrival and so leaves the top 364.6 ps
+  (lane) or 273.5 ps (denoiser), while the top's bound runs over the whole period. The fix
+  is a bound of the top's own at each partition pin, which needs the top built again.
 - The `rtl` check cannot read the top (a `tool:` row, tests/tool/real_parameter, still
   failing on signoff 1.6d). scripts/rtl_registers.sh stands in.
-- The partitions' timing views read clock-to-output 21 to 26 ps late at FF: the view
-  session's `set_drive 0` leaves the SDC's driving cell in every arc, and the view holds
-  one table from the late arrival. The top's closure derates the partitions' arcs to 0.85
-  for hold since r19. Writing the views without the driving cell needs every level built
-  again.
-- The lane's ECO stage is stale after the ECO script's fixes (b4c6546, 052e760). Its run
-  again was stopped by the machine's memory limit in r19 and not repeated, so `make`
-  rebuilds the lane from that stage and `make handoff` of the base still refuses the lane.
-  The denoiser's ECO stage is stale against 052e760 only, a branch its rounds never reach.
+- The partitions' timing views still count the SDC's driving cell (`set_drive 0` leaves
+  it in place): a trial on the lane at FF moved clock-to-output by -15.9 ps without it.
+  The top's closure derates the partitions' arcs to 0.85 for hold since r19. Writing the
+  views without the driving cell changes every view and needs the top built again.
+- The flagged lane cannot be handed off yet: its synthesized netlist was made before the
+  flag's synthesis was a stage, so it has no stage record, and yosys names its internal
+  nets differently from run to run, so the record needs the flag's ECO run again.
+- The lane, the denoiser and the lane revisions were last signed off from 1d85dc3 and
+  cfd9b08, on the same databases; a sign-off of every level from one commit is still to run.
 - The flag's layout ECO leaves four mutants alive in base logic (listed in its `signoff`
   run), and the scan insertion's synchronizer name test misses `u_threshold_sync`, so a full
   flow run on the flag RTL would chain the threshold's first stages (eco/README.rst).
 - Incremental routing stops on pins without access (DRT-1231). In r17 both of the lane's
   ECO rounds stopped twice and routed every net again at the third attempt (59 and 52
   minutes), and the second round's full route is not checked by a further round.
-- The top with the rounded and flagged lanes, the hand-off of the lane, the top and the
-  revisions, and the release, are not done.
+- The sign-off of the tops with the revised lanes, the flag's hand-off and the release are
+  not done.
