@@ -103,6 +103,13 @@ set partition_static [get_pins {u_lane*/rst_n u_lane*/ring_rst_n u_lane*/scan_en
 set_max_delay -ignore_clock_latency $clk_period -to $partition_static
 # Asynchronous and static partition pins, see above
 set_false_path -hold -to $partition_static
+# Scan enable at the partition pins
+# Read flat, the scan enable must reach the farthest memory enable within one period of the
+# port. At the top the path ends at the partition's pin, whose setup arc in the view is the
+# partition's own delay less its clock insertion at the load (about 287 ps in the lane and
+# 283 ps in the denoiser at SS in r17). The bound to the pin is therefore the period less
+# that insertion, less 14 ps for the pin's own net.
+set_max_delay -ignore_clock_latency 640 -from [get_ports scan_en] -to [get_pins {u_lane*/scan_en u_denoiser/scan_en}]
 
 # Status handshake of the top node
 set crossing_bound [expr {min($clk_period, $ring_period)}]

@@ -194,7 +194,8 @@ back while the constraints were read. Against the view of record, clock-to-outpu
 -15.9 ps (median of 145 arcs), the clock tree paths by -8.9 ps, hold constraints by -7.8 ps
 and setup constraints by +7.4 ps. Taking the derates out as well left the view unchanged,
 so the view holds underated delays and the top's own derates apply to it as they should.
-Writing the views that way changes every partition view and needs the top built again.
+From r21 on, the timing stage writes each view that way. It changes every
+partition view, so the top is built again in r21.
 
 Flat timing across partition pins
 ---------------------------------
@@ -224,8 +225,17 @@ lane 1, 34.0 ps in lane 3 and 51.0 ps in the denoiser (lane 2 +8.1 ps), and r20 
 139.2, 38.0 and 55.6 ps. The lane times ``scan_en`` from its registers' mean clock arrival
 (364.6 ps at SS in r17, the denoiser 273.5 ps), so it leaves the top only that long to bring
 the signal to its pin. The top's own bound runs to the pin over the whole period, and in r20
-lane 0's pin is reached after about 540 ps. Open: a bound of the top's own at each
-partition's pin, within the partition's share, so that its repair acts on the wire.
+lane 0's pin is reached after about 540 ps.
+
+From r21 the top bounds the wire to each partition's ``scan_en`` pin. At the top the path
+ends at the pin's setup arc in the view, which is the partition's own delay to the load less
+its clock insertion there (about 287 ps in the lane and 283 ps in the denoiser at SS), so
+the bound is the period less that insertion, 640 ps with 14 ps kept for the pin's net. With
+the port still at the north centre the r21 trial missed the bound by 83.9 ps at lane 0 after
+global routing, since the wire crossed the strip and ran along the south band, where every
+partition takes the pin. With the port at the south centre every pin met it (lane 3 +4.4
+ps, lane 0 +10.8 ps, global-route parasitics). Open: r21 through closure, ECO and flat
+timing.
 
 Static drop with the bump sources
 ---------------------------------

@@ -5,8 +5,9 @@ Floorplan, clocks and budgets
 The block is a strip between the front-end FFT and RE demapper on its north edge and
 the beam-management processor on its south edge. Both long edges abut those
 neighbours, so every data port sits on a long edge, and only the register ring, the
-scan data, the test mode and the ring reset enter from the west end. The core clock,
-core reset and scan enable enter at the north centre.
+scan data, the test mode and the ring reset enter from the west end. The core clock and
+core reset enter at the north centre, and the scan enable at the south centre, in the
+middle of the egress pins, since every partition takes it at the middle of its south edge.
 
 Strip and partitions
 ====================

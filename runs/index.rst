@@ -275,3 +275,14 @@ overflow at placement. Area is standard-cell area, taps included.
      - top router, DRC and LVS pass
      - 1,927 (top's own cells)
      - r20_top_register_tree.rst
+   * - r21
+     - 937f893 and the next commit
+     - chest (partitions' views only)
+     - trials of the views without the driving cell and of the top's ``scan_en`` bound and pin, to global route at 4 threads; top rebuild at 8 threads started
+     - -61.0 (global route)
+     - -1,985
+     - -8.7 (FF)
+     - 0
+     - \-
+     - \-
+     - r21_views_and_scan_enable.rst

@@ -53,7 +53,7 @@ set rules {
   chest {
     utilization {} max_layer M7 max_supply_layer M9 halo 2.0 height {} aspect {5.5 6.5}
     guides {}
-    sides {clk north rst_n north scan_en north ing* north eg_* south ring_* west scan_* west
+    sides {clk north rst_n north scan_en south ing* north eg_* south ring_* west scan_* west
       ring_rst_n west test_mode west}
     centred {clk rst_n}
   }

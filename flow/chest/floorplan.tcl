@@ -63,25 +63,27 @@ if {$x - $channel > $width - $margin_x + 1e-6} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo
 
-# Pins: each stream's ingress above its lane, the clock, core reset and scan enable at the
-# north centre, the egress under the denoiser and the ring, scan data and test pins on the
-# west edge
+# Pins: each stream's ingress above its lane, the clock and core reset at the north centre,
+# the egress and the scan enable under the denoiser, and the ring, scan data and test pins on
+# the west edge
 set middle [expr {$width / 2}]
 spread_pins clk north [expr {$middle - 0.24}] [expr {$middle - 0.24}]
 spread_pins rst_n north [expr {$middle + 0.24}] [expr {$middle + 0.24}]
-# The scan enable reaches every partition's capture memories within one period in the
-# functional mode. From the west edge it came to lane 3's pin at 475 ps (r18), which left
-# the lane's own 526 ps no room, so it starts at the centre as the reset does.
-spread_pins scan_en north [expr {$middle + 0.72}] [expr {$middle + 0.72}]
 foreach lane $lanes stream {0 1 2 3} {
   set centre [expr {$partition_x([$lane getName]) + $lane_width / 2}]
   set ports [ports_matching [list ing${stream}_*]]
   set span [expr {0.48 * ([llength $ports] - 1) / 2}]
   spread_pins $ports north [expr {$centre - $span}] [expr {$centre + $span}]
 }
+# The scan enable must reach every partition's capture memories within one period in the
+# functional mode, and every partition takes it at the middle of its south edge. From the
+# north centre it crossed the strip and came to lane 0's pin after 540 ps (r20), so it
+# enters at the south centre, in the middle of the egress group.
 set denoiser_x $partition_x([$denoiser getName])
-spread_pins [ports_matching {eg_*}] south [expr {$denoiser_x + 2.0}] \
-  [expr {$denoiser_x + $denoiser_width - 2.0}]
+set egress [ports_matching {eg_*}]
+set half [expr {[llength $egress] / 2}]
+spread_pins [concat [lrange $egress 0 [expr {$half - 1}]] scan_en [lrange $egress $half end]] south \
+  [expr {$denoiser_x + 2.0}] [expr {$denoiser_x + $denoiser_width - 2.0}]
 set west [ports_matching {ring_* scan_in* scan_out* test_mode}]
 spread_pins $west west [expr {$partition_y + 2.0}] \
   [expr {$partition_y + 2.0 + 0.96 * ([llength $west] - 1)}]

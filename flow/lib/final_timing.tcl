@@ -20,10 +20,30 @@ if {$level eq "chest"} {
 read_db $build_dir/final.odb
 read_platform_libs $corner $partition_libs
 set ::clock_tree_built 1
+
+# Port driving cells held back
+# A partition's timing view must not count the SDC's port driving cell, since the top's own
+# buffers drive its pins and the top times them. OpenSTA has no command that removes a
+# driving cell, so the calls are kept aside while the constraints are read, the view is
+# written, and then they are made.
+set driving_cells {}
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  lappend ::driving_cells $args
+}
 read_sdc [file dirname $flow_dir]/constraints/$level.sdc
 set_propagated_clock [all_clocks]
 # Read after the constraints, since a port load set later is timed wrongly until then
 read_spef $build_dir/final.spef
+
+# Timing view of a partition, functional mode
+if {$level ne "chest" && $mode eq "func"} {
+  write_timing_model -library_name ${level}_$corner $build_dir/views/${level}_$corner.lib
+}
+
+foreach arguments $driving_cells {
+  sdc_set_driving_cell {*}$arguments
+}
 
 set report $report_dir/final_${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
@@ -39,10 +59,3 @@ puts "final timing: $line"
 set out [open $report_dir/final_timing_${mode}_$corner.txt w]
 puts $out $line
 close $out
-
-# Timing view of a partition, from the functional constraints without the port driving cell,
-# which the model would otherwise count into every arc
-if {$level ne "chest" && $mode eq "func"} {
-  set_drive 0 [all_inputs]
-  write_timing_model -library_name ${level}_$corner $build_dir/views/${level}_$corner.lib
-}

@@ -173,14 +173,16 @@ Open (each with its figure in signoff/pending):
   setup at SS -151.4, -139.2 and -38.0 ps inside lanes 0, 1 and 3 and -55.6 ps in the
   denoiser, each from the top's `scan_en` port to the capture memories' enables. Each
   partition times `scan_en` from its own mean clock arrival and so leaves the top 364.6 ps
-  (lane) or 273.5 ps (denoiser), while the top's bound runs over the whole period. The fix
-  is a bound of the top's own at each partition pin, which needs the top built again.
+  (lane) or 273.5 ps (denoiser), while the top's bound runs over the whole period. The
+  bound at each partition pin is in the r21 flow (see below).
 - The `rtl` check cannot read the top (a `tool:` row, tests/tool/real_parameter, still
   failing on signoff 1.6d). scripts/rtl_registers.sh stands in.
-- The partitions' timing views still count the SDC's driving cell (`set_drive 0` leaves
-  it in place): a trial on the lane at FF moved clock-to-output by -15.9 ps without it.
-  The top's closure derates the partitions' arcs to 0.85 for hold since r19. Writing the
-  views without the driving cell changes every view and needs the top built again.
+- Run r21 is under way. The timing stage now writes the partitions' views without the
+  SDC's driving cell (clock-to-output -15.9 ps at FF in the lane), and the top bounds the
+  wire to each partition's `scan_en` pin and takes `scan_en` at the south centre, which met
+  the bound at every pin after global routing (runs/r21_views_and_scan_enable.rst). The
+  top is being built again with both, so at HEAD `make` rebuilds the top and the
+  partitions' timing views, and the figures above are r20's.
 - The flagged lane cannot be handed off yet: its synthesized netlist was made before the
   flag's synthesis was a stage, so it has no stage record, and yosys names its internal
   nets differently from run to run, so the record needs the flag's ECO run again.
