@@ -112,7 +112,9 @@ registers), and ``scripts/rtl_registers.sh`` matched 2,363 of 2,363 register bit
 synthesized and the final netlist.
 
 The pending rows were removed and the figures recorded (commits 249aba5 and c525b74), and
-the sign-off was run again from the commit that records them.
+the sign-off run again from c525b74 gave::
+
+   SIGNOFF OPEN chest (not signed off): 29 passed; open: rtl; not applicable: frozen, antenna, rebuilt, faults
 
 Flat timing
 ===========

@@ -17,10 +17,10 @@ estimate memory towards the east edge.
 **The design is not signed off.** The lane, the denoiser and the rounded lane are
 `SIGNOFF PASS` from commit 1d85dc3 (run r19, on their r17 databases), and the convergence
 flag, made as a layout ECO on the rounded lane, is `SIGNOFF PASS` from commit cfd9b08 (run
-r19). Run r20 rebuilt the top with a new register clock tree. Its `signoff` passes every
-timing, clock, electrical, drop, DRC and LVS check (setup +10.9 ps, hold +6.4 ps, port skew
-37.5 ps, runs/r20_top_register_tree.rst), and only the `rtl` check stays open, on a tool
-fault for which scripts/rtl_registers.sh stands in. Flat timing still misses on the top's
+r19). Run r20 rebuilt the top with a new register clock tree, and the top is `SIGNOFF OPEN`
+from commit c525b74 with 29 checks passed (setup +10.9 ps, hold +6.4 ps, port skew 37.5 ps,
+runs/r20_top_register_tree.rst). Only the `rtl` check is open, on a tool fault for which
+scripts/rtl_registers.sh stands in. Flat timing still misses on the top's
 scan enable into the capture memories (-151.4 ps in lane 0), because the lane leaves the
 top 364.6 ps to reach its pin and the top takes about 540 ps. The lane's and the
 denoiser's ECO stages ran again in r20 and gave their r17 databases unchanged.
