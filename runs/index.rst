@@ -276,12 +276,12 @@ overflow at placement. Area is standard-cell area, taps included.
      - 1,927 (top's own cells)
      - r20_top_register_tree.rst
    * - r21
-     - 937f893 and the next commit
+     - 2ad3e34
      - chest (partitions' views only)
-     - trials of the views without the driving cell and of the top's ``scan_en`` bound and pin, to global route at 4 threads; top rebuild at 8 threads started
-     - -61.0 (global route)
-     - -1,985
-     - -8.7 (FF)
+     - trials of the views without the driving cell and of the top's ``scan_en`` bound and pin, to global route at 4 threads; top rebuilt at 8 threads and routed, closure started
+     - +4.1 routed (-61.0 global route)
+     - 0
+     - -4.1 routed (FF)
      - 0
      - \-
      - \-

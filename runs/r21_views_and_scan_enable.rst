@@ -66,11 +66,20 @@ registers (-44.4 ps), which r20 closed after routing.
 Rebuild
 =======
 
-``make closure LEVEL=chest THREADS=8`` was started from the commit that holds both changes
-and the partitions' new views. It had not finished when this record was written.
+``make closure LEVEL=chest THREADS=8`` was started with both changes and the partitions'
+new views (the flow files of commit 2ad3e34). At 8 threads global route gave the same
+figures as at 4 (-61.0 ps, hold -8.7 ps). The detailed route took 47 minutes, and the
+closure's own extraction of it reads::
+
+   closure: routed, worst slack 4.1 ps, tns 0.0 ps, hold -4.1 ps
+   closure: 426 cells added, 14 resized, 14 changed or moved in all, 856 nets to route again
+   closure: repaired, extracted nets and estimated new ones, worst slack 4.2 ps, tns 0.0 ps, hold 8.0 ps
+
+r20 read +19.4 ps and -45.4 ps at the same point and added 593 cells. The closure's route
+had not finished when this record was written.
 
 Not done
 ========
 
-The top's routing, closure, ECO stage and ``signoff``, flat timing on it, and the views of
-the partitions in their own build folders (the trials used copies).
+The top's closure route, ECO stage and ``signoff``, flat timing on it, and the views of the
+partitions in their own build folders (the trials used copies of them).
