@@ -55,7 +55,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | power | \- | lane 54.6 mW (rounded 54.7, flagged 54.7), denoiser 80.4 mW; top 303.5 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r20, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
 | mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants |
-| CI | under 180 min | 30 min (20 of 20 steps) on a clean clone of 0ffe8af, 8 threads beside other runs | `.ci/run` |
+| CI | under 180 min | 38 min (20 of 20 steps) on a clean clone of 2ad3e34, 8 threads beside other runs | `.ci/run` |
 
 ## Using the repository
 
@@ -194,5 +194,8 @@ Open (each with its figure in signoff/pending):
 - Incremental routing stops on pins without access (DRT-1231). In r17 both of the lane's
   ECO rounds stopped twice and routed every net again at the third attempt (59 and 52
   minutes), and the second round's full route is not checked by a further round.
-- The sign-off of the tops with the revised lanes, the flag's hand-off and the release are
-  not done.
+- The tops with the rounded and the flagged lane: their first `signoff` (from 249aba5 on
+  the r20 top) passed 29 checks each and failed only `record`, which had no figures of them
+  yet, with `rtl` open. The figures are recorded now (f82bd9f), and the run again from that
+  commit had not finished when this README was written. The flag's hand-off and the
+  release are not done.
