@@ -191,6 +191,12 @@ Open (each with its figure in signoff/pending):
 - The flag's layout ECO leaves four mutants alive in base logic (listed in its `signoff`
   run), and the scan insertion's synchronizer name test misses `u_threshold_sync`, so a full
   flow run on the flag RTL would chain the threshold's first stages (eco/README.rst).
+- The top's ECO rounds in r20 routed 44, 22 and 16 nets in 46, 51 and 52 minutes, since the
+  detailed router's first iteration covers the whole die. The second round buffered slow
+  ring pins with BUFx4, which the third round then sized up to BUFx24.
+- The timing stage now makes the driving-cell calls after it reads the SPEF, which moved the
+  denoiser's own TT setup report from 186.3 to 186.6 ps (no sign-off corner changed, and
+  `signoff` times the levels itself).
 - Incremental routing stops on pins without access (DRT-1231). In r17 both of the lane's
   ECO rounds stopped twice and routed every net again at the third attempt (59 and 52
   minutes), and the second round's full route is not checked by a further round.
