@@ -76,10 +76,10 @@ closure's own extraction of it reads::
    closure: repaired, extracted nets and estimated new ones, worst slack 4.2 ps, tns 0.0 ps, hold 8.0 ps
 
 r20 read +19.4 ps and -45.4 ps at the same point and added 593 cells. The closure's route
-had not finished when this record was written.
+stopped once on a pin without access and finished at its second attempt (30 minutes).
 
 Not done
 ========
 
-The top's closure route, ECO stage and ``signoff``, flat timing on it, and the views of the
-partitions in their own build folders (the trials used copies of them).
+The top's ECO stage and ``signoff``, flat timing on it, and the views of the partitions in
+their own build folders (the trials used copies of them).

@@ -20,7 +20,8 @@ flag, made as a layout ECO on the rounded lane, is `SIGNOFF PASS` from commit cf
 r19). Run r20 rebuilt the top with a new register clock tree, and the top is `SIGNOFF OPEN`
 from commit c525b74 with 29 checks passed (setup +10.9 ps, hold +6.4 ps, port skew 37.5 ps,
 runs/r20_top_register_tree.rst). Only the `rtl` check is open, on a tool fault for which
-scripts/rtl_registers.sh stands in. Flat timing still misses on the top's
+scripts/rtl_registers.sh stands in. The tops with the rounded and with the flagged lane
+are `SIGNOFF OPEN` in the same way, from commit f82bd9f. Flat timing still misses on the top's
 scan enable into the capture memories (-151.4 ps in lane 0), because the lane leaves the
 top 364.6 ps to reach its pin and the top takes about 540 ps. The lane's and the
 denoiser's ECO stages ran again in r20 and gave their r17 databases unchanged.
@@ -162,7 +163,9 @@ Closed:
   reproduced their r17 databases, so every level's stages are current.
 - The tops with the rounded and the flagged lane (signoff/chest_rounding.toml,
   signoff/chest_flag.toml, with [frozen] against the base top), built by
-  `make -f eco/rules.mk eco-chest-rounding` and `eco-chest-flag`.
+  `make -f eco/rules.mk eco-chest-rounding` and `eco-chest-flag`: both `SIGNOFF OPEN` from
+  commit f82bd9f on the r20 top, 30 checks passed each (frozen 27 of 27), open only on the
+  `rtl` tool row.
 - Integration notes (doc/integration.rst) and `make handoff`, which copies and writes the
   views of a variant with a manifest; the base and the rounding are handed off from r20.
 - `make signoff` builds and signs off both revisions and their tops as well, and fails a
@@ -200,8 +203,4 @@ Open (each with its figure in signoff/pending):
 - Incremental routing stops on pins without access (DRT-1231). In r17 both of the lane's
   ECO rounds stopped twice and routed every net again at the third attempt (59 and 52
   minutes), and the second round's full route is not checked by a further round.
-- The tops with the rounded and the flagged lane: their first `signoff` (from 249aba5 on
-  the r20 top) passed 29 checks each and failed only `record`, which had no figures of them
-  yet, with `rtl` open. The figures are recorded now (f82bd9f), and the run again from that
-  commit had not finished when this README was written. The flag's hand-off and the
-  release are not done.
+- The flag's hand-off and the release are not done.
