@@ -1978,6 +1978,110 @@ module chest_tb;
     ring_idle();
   endtask
 
+  // Settings out of range on resources that match them in every other way, then a train of
+  // short resources that takes one SERVED count past 64. Each estimate costs the denoiser
+  // about 4000 cycles whatever its length, so the train runs on one stream only.
+  // Runs after the short case's traffic, with the counts of that run still standing.
+  localparam int TRAIN_LENGTH = 64;
+  localparam int TRAIN_STREAM = 3;
+
+  function automatic int find_resource(int n, int symbols);
+    int best;
+    best = -1;
+    for (int r = 0; r < res_total; r++)
+      if (int'(settings_mem[r*4 + n][8*2 +: 3]) == symbols &&
+          (best < 0 || res_first[n][r + 1] - res_first[n][r] < res_first[n][best + 1] - res_first[n][best]))
+        best = r;
+    return best;
+  endfunction
+
+  function automatic int shortest_resource(int n);
+    int best;
+    best = 0;
+    for (int r = 1; r < res_total; r++)
+      if (res_first[n][r + 1] - res_first[n][r] < res_first[n][best + 1] - res_first[n][best])
+        best = r;
+    return best;
+  endfunction
+
+  // The lane takes the holding set at the primer's in_last, and the primer itself is dropped
+  task automatic range_trial(int n, int res, logic [255:0] set, bit valid);
+    entry_t primer;
+    lock_ring();
+    stage_set(n, set);
+    apply_set(n);
+    unlock_ring();
+    primer.res = 0;
+    primer.first = re_count[n];
+    primer.last = re_count[n] + 1;
+    primer.scored = 1'b0;
+    play_q[n].push_back(primer);
+    play_q[n].push_back(make_entry(n, res, res_first[n][res], valid));
+    exp_drops[n] += valid ? 1 : 2;
+    while (drv_active[n] || play_q[n].size() != 0)
+      wait_clk(16);
+  endtask
+
+  task automatic range_lane(int n);
+    int one_symbol;
+    int two_symbols;
+    int four_symbols;
+    int shortest;
+    logic [255:0] set;
+    one_symbol = find_resource(n, 1);
+    two_symbols = find_resource(n, 2);
+    four_symbols = find_resource(n, 4);
+    shortest = shortest_resource(n);
+    if (one_symbol < 0 || four_symbols < 0) begin
+      fail($sformatf("case %s has no resource of one and of four symbols on stream %0d", case_name, n));
+      return;
+    end
+
+    // NUM_SYM of 0, 5 and 6 wrap to four, one and two symbols after the decrement
+    set = settings_mem[four_symbols*4 + n];
+    set[8*2 +: 8] = 8'h00;
+    range_trial(n, four_symbols, set, 1'b0);
+    set = settings_mem[one_symbol*4 + n];
+    set[8*2 +: 8] = 8'h05;
+    range_trial(n, one_symbol, set, 1'b0);
+    if (two_symbols >= 0) begin
+      set = settings_mem[two_symbols*4 + n];
+      set[8*2 +: 8] = 8'h06;
+      range_trial(n, two_symbols, set, 1'b0);
+    end
+    for (int variant = 2; variant < 12; variant++)
+      range_trial(n, one_symbol, make_invalid(settings_mem[one_symbol*4 + n], variant), 1'b0);
+
+    // A valid set on the same lane, then the train on the same set
+    range_trial(n, shortest, settings_mem[shortest*4 + n], 1'b1);
+    if (n == TRAIN_STREAM)
+      for (int i = 0; i < TRAIN_LENGTH; i++)
+        play_q[n].push_back(make_entry(n, shortest, res_first[n][shortest], 1'b1));
+  endtask
+
+  task automatic limit_checks();
+    for (int n = 0; n < 4; n++)
+      if (slot_total[n] != res_total)
+        fail($sformatf("stream %0d of case %s drops resources, the range checks need every one", n, case_name));
+    eg_mode = 0;
+    for (int n = 0; n < 4; n++) begin
+      keeper_on[n] = 1'b0;
+      set_ok[n] = 1'b1;
+      ing_mem[n*MAX_RE + re_count[n]] = {4'b0011, 32'h0123_4567};
+      drop_slack[n] = 1'b1;
+    end
+    fork
+      range_lane(0);
+      range_lane(1);
+      range_lane(2);
+      range_lane(3);
+    join
+    finish_traffic();
+    if (sb_served[TRAIN_STREAM] < 64)
+      fail($sformatf("stream %0d served only %0d resources", TRAIN_STREAM, sb_served[TRAIN_STREAM]));
+    check_status();
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2009,12 +2113,16 @@ module chest_tb;
       if (!case_loaded)
         end_run();
     end
-    watchdog(case_name == "" ? 400000.0 : 80000.0 + 40000.0 * res_total * (test_name == "settings" ? 3.0 : 1.0));
+    watchdog(case_name == "" ? 400000.0 : 80000.0 + 40000.0 * res_total * (test_name == "settings" ? 3.0 : 1.0) +
+             (test_name == "short" ? 300000.0 : 0.0));
 
     case (test_name)
       "workload": run_traffic(0, 0, 1'b1, 1'b0);
       "stalls": run_traffic(20, 1, 1'b0, 1'b1);
-      "short": run_traffic(15, 1, 1'b0, 1'b0);
+      "short": begin
+        run_traffic(15, 1, 1'b0, 1'b0);
+        limit_checks();
+      end
       "fullscale": run_traffic(0, 0, 1'b0, 1'b0);
       "lowsnr": run_traffic(10, 0, 1'b0, 1'b0);
       "mismatch": run_traffic(10, 1, 1'b0, 1'b0);
