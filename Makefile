@@ -29,7 +29,7 @@ SOURCE_LEVELS = $(LEVEL) $(if $(filter chest,$(LEVEL)),lane denoiser)
 FILE_LISTS = $(foreach level,$(SOURCE_LEVELS),flow/$(level)/files.txt)
 RTL = $(foreach pattern,$(shell cat $(FILE_LISTS)),$(sort $(wildcard $(pattern))))
 
-.PHONY: synth floorplan place cts global_route route closure eco final timing gds views ci-flow synth-timing early ci signoff bump-sources
+.PHONY: synth floorplan place cts global_route route closure eco fix final timing gds views ci-flow synth-timing early ci signoff bump-sources
 
 # Synthesis
 synth:
@@ -95,10 +95,23 @@ eco: closure
 	      flow/lib/incremental_route.sh $${round#*:} || exit 1; \
 	    done'
 
-final: eco
+# Last repairs of the top at every corner, on the extraction of flow/lib/eco.tcl's own step.
+# The partitions go from their ECO stage straight to the final stage.
+ROUTED = $(if $(filter chest,$(LEVEL)),fix,eco)
+fix: eco
+ifeq ($(LEVEL),chest)
+	@$(STAGE) -s $(BUILD_DIR)/fix.stamp -l $(BUILD_DIR)/fix.log -o $(BUILD_DIR)/fix.odb \
+	  -i flow/lib/fix.tcl -i flow/lib/eco.tcl -i flow/lib/names.tcl -i flow/lib/port_registers.tcl \
+	  $(addprefix -i ,$(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/eco.odb $(PARTITION_LIBS)) \
+	  -i flow/lib/incremental.tcl -i flow/lib/incremental_route.sh -i flow/lib/incremental_route.tcl \
+	  -- sh -c 'ECO_FROM=eco ECO_ROUND=fix ECO_STEP=extract openroad -no_splash -threads $(THREADS) -exit flow/lib/eco.tcl \
+	    && openroad -no_splash -threads $(THREADS) -exit flow/lib/fix.tcl && flow/lib/incremental_route.sh fix'
+endif
+
+final: fix
 	@$(STAGE) -s $(BUILD_DIR)/final.stamp -l $(BUILD_DIR)/final.log \
 	  -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.spef -o $(BUILD_DIR)/final.def \
-	  -i flow/lib/final.tcl -i flow/lib/names.tcl $(addprefix -i ,$(STAGE_HELPERS) $(BUILD_DIR)/eco.odb) \
+	  -i flow/lib/final.tcl -i flow/lib/names.tcl $(addprefix -i ,$(STAGE_HELPERS) $(BUILD_DIR)/$(ROUTED).odb) \
 	  -- openroad -no_splash -threads $(THREADS) -exit flow/lib/final.tcl
 
 # Timing of the routed level in each mode and corner, one session each, and the partition's

@@ -14,7 +14,8 @@ if {$level eq "chest"} {
     dict lappend partition_libs SS [file dirname $build_dir]/$partition/views/${partition}_SS.lib
   }
 }
-read_db $build_dir/eco.odb
+# The top's routed database comes from its fix stage, a partition's from its ECO stage
+read_db $build_dir/[expr {$level eq "chest" ? "fix" : "eco"}].odb
 read_platform_libs SS $partition_libs
 set_platform_rc
 
