@@ -237,6 +237,24 @@ partition takes the pin. With the port at the south centre every pin met it (lan
 ps, lane 0 +10.8 ps, global-route parasitics). Open: r21 through closure, ECO and flat
 timing.
 
+Input buffers and port registers after the top's closure
+--------------------------------------------------------
+
+The first sign-off of r21 failed on three small items that the top's closure and ECO rounds
+left. Hold repair had hung its buffer on one load of ``ing1_valid`` and of ``ing3_valid`` and
+left the others on the port, so both ports met logic without a buffer. The closure's clock
+split for one slow pin had taken a leaf buffer along as a far sink, which put
+``u_egress/ports_sent[0]`` 50.2 ps after the mean at TT, and the closure judges port
+registers at SS alone. Setup from ``eg_tready`` read -0.8 ps, 1.2 ps below the rounds' own
+estimate.
+
+The top now has a fix stage after its ECO rounds (flow/lib/fix.tcl). On the extracted
+database it buffers every data input whose net reaches logic directly, moves each port
+register more than 40 ps from the mean at any corner to the nearest leaf whose registers
+all lie within 15 ps of it, and repairs setup to 5 ps, and then routes only the touched
+nets. In r21 it added two port buffers and moved nine port registers. The split itself
+should leave clock buffers out of its far sinks, which is still to be done in the closure.
+
 Static drop with the bump sources
 ---------------------------------
 

@@ -78,6 +78,64 @@ closure's own extraction of it reads::
 r20 read +19.4 ps and -45.4 ps at the same point and added 593 cells. The closure's route
 stopped once on a pin without access and finished at its second attempt (30 minutes).
 
+ECO stage and views
+===================
+
+``make views LEVEL=chest THREADS=8`` ran the ECO stage's three rounds on the closed
+database and wrote the views and the GDS. Each round's own extraction reads:
+
+=====  ================================  =====================  ==========  ============
+round  repairs                           setup / hold after     nets        route
+=====  ================================  =====================  ==========  ============
+start  \-                                -1.0 / -6.3 ps         \-          \-
+1      1 clock driver and 17 slow or     +0.9 / +3.0 ps         50          29 min
+       loaded drivers sized, 6 cells
+2      7 ring pins of lane 3 buffered    +1.1 / +2.8 ps         14          35 min
+3      5 of those buffers sized up,      +0.4 / +3.0 ps (flow   14          35 min
+       1 more buffer                     report, SS / FF)
+=====  ================================  =====================  ==========  ============
+
+Rounds 1 and 2 stopped once each on ``u_egress/u_fifo/g_entry[14].entry[56]`` (DRT-1231,
+a pin without access) and finished at their second attempt with that net's wire taken
+out. Round 2 again buffered lane 3's ring inputs with BUFx4, which round 3 then sized up to
+BUFx24, as in r20. The flow's final report reads setup +0.4 ps at SS, +104.6 ps at TT and
++152.2 ps at FF, and hold +10.8 ps at SS and +3.0 ps at FF.
+
+First sign-off
+==============
+
+``signoff`` on that database (commit 714f686, stopped once the results below were in)
+failed three checks, each by a few picoseconds, with the rest passing as far as it had run
+(bench, coverage, gate-level simulation, routing, LVS, drop and power among them)::
+
+   FAIL  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between: ing1_valid, ing3_valid
+   FAIL  slack        fail setup/func/SS: -0.000764 ns, eg_tready to u_egress/eg_tuser[6]$_SDFFE_PP0P_/D
+   FAIL  clocks       fail port_skew/func/TT/clk: 0.050224 ns (at most 0.04705), u_egress/ports_sent[0]$_SDFFE_PP0P_/CLK
+                      fail port_skew/func/FF/clk: 0.050963 ns
+
+The closure's hold repair had put a buffer on one load of each of the two ``valid`` inputs
+and left the other two loads on the port. The late register sits on a leaf that the
+closure's clock split (``clock_split5455``, for one slow pin of ``u_channel0``) took along
+as a far sink, so the leaf came to hang behind a BUFx8 of its own, and the closure had judged
+the port registers at SS alone. The setup miss is 1.2 ps below the flow's own reading of the
+same path.
+
+Fix stage
+=========
+
+A stage of the top's own, ``fix`` (flow/lib/fix.tcl), now runs between the ECO stage and the
+final stage on the ECO stage's extracted database. It puts a buffer at every data input
+whose net reaches logic directly, moves each port register more than 40 ps from the mean
+arrival at any corner to the nearest leaf whose registers all lie within 15 ps of it at
+every corner, repairs setup to 5 ps and hold to 3 ps, and routes the touched nets::
+
+   fix: routed database, setup 0.4 ps (tns 0.0), hold 3.0 ps, slew violations 0, load violations 0
+   fix: 2 port buffers, 9 port registers moved, 8 cells added, 1 resized, 22 nets to route again
+   fix: repaired, extracted nets and estimated changed ones, setup 2.6 ps (tns 0.0), hold 3.0 ps
+
+Besides ``ports_sent[0]`` it moved eight registers of ``u_ingress0`` that read 42.8 to 43.1
+ps off the mean.
+
 Not done
 ========
 
