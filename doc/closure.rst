@@ -234,8 +234,9 @@ the bound is the period less that insertion, 640 ps with 14 ps kept for the pin'
 the port still at the north centre the r21 trial missed the bound by 83.9 ps at lane 0 after
 global routing, since the wire crossed the strip and ran along the south band, where every
 partition takes the pin. With the port at the south centre every pin met it (lane 3 +4.4
-ps, lane 0 +10.8 ps, global-route parasitics). Open: r21 through closure, ECO and flat
-timing.
+ps, lane 0 +10.8 ps, global-route parasitics). The routed r21 top meets the bound at every
+pin in ``signoff`` (lane 0 +17.6 ps at SS), and its flat read meets setup everywhere: +8.1
+ps in every lane and +23.3 ps in the denoiser, where r20 read -151.4 ps and -55.6 ps.
 
 Input buffers and port registers after the top's closure
 --------------------------------------------------------

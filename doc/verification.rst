@@ -113,5 +113,6 @@ denoiser    reset_sync.sv:27, ``test_mode`` inverted          survives: the late
 
 "Equivalent" here is our reading of the RTL, not a proof by ``signoff``, which set these
 aside only where its own proof finished. The flagged lane shows the lane's four at its
-patched line numbers. The mutants check itself was run again with the range trials in the
-sign-off runs of the levels named in the repository overview.
+patched line numbers. With the range trials in the bench, the sign-off runs of r21 caught
+20 of 20 control mutants in the lane (19 before) and 28 of 30 mutants over all modules at
+the top (27 before), and left the other survivors above as they were.

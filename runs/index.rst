@@ -276,13 +276,13 @@ overflow at placement. Area is standard-cell area, taps included.
      - 1,927 (top's own cells)
      - r20_top_register_tree.rst
    * - r21
-     - 2ad3e34
-     - chest (partitions' views only)
-     - trials of the views without the driving cell and of the top's ``scan_en`` bound and pin, to global route at 4 threads; top rebuilt at 8 threads and routed, closure started
-     - +4.1 routed (-61.0 global route)
+     - 2ad3e34, c18be09
+     - chest (partitions' views, and every level and revision signed off again)
+     - trials of the views without the driving cell and of the top's ``scan_en`` bound and pin, to global route at 4 threads; top rebuilt at 8 threads to GDS with a new fix stage, full ``signoff`` (only ``rtl`` open), flat timing met; lane, denoiser and both revisions ``SIGNOFF PASS`` from 244740c
+     - +4.1 (chest)
      - 0
-     - -4.1 routed (FF)
+     - +3.0 (FF)
      - 0
-     - \-
-     - \-
+     - top router, DRC and LVS pass
+     - 1,806 (top's own cells)
      - r21_views_and_scan_enable.rst

@@ -4,8 +4,9 @@ r21: partition views and the top's scan enable
 
 Two faults that r20 left open both change the top's inputs, so they go into one rebuild of
 the top. This record covers the trials that chose the fixes, judged at the tree stage and
-at global route with 4 threads, and the start of the rebuild at 8 threads. Slack rests on
-the SRAMs' typical-only views, so every slack figure is an estimate.
+at global route with 4 threads, the rebuild at 8 threads through a new fix stage, its
+sign-off and flat timing, and the sign-off of every level and revision around it. Slack
+rests on the SRAMs' typical-only views, so every slack figure is an estimate.
 
 Partition views
 ===============
@@ -136,8 +137,95 @@ every corner, repairs setup to 5 ps and hold to 3 ps, and routes the touched net
 Besides ``ports_sent[0]`` it moved eight registers of ``u_ingress0`` that read 42.8 to 43.1
 ps off the mean.
 
+Sign-off
+========
+
+``signoff run --record`` on the fixed database from commit c18be09 (8 cores)::
+
+   SIGNOFF OPEN chest (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+======================================  ==========================  ==========================
+figure                                  r20                         r21
+======================================  ==========================  ==========================
+setup at SS                             +10.9 ps                    +4.1 ps (eg_tready to
+                                                                    ``u_egress/eg_tuser[6]``)
+hold at FF                              +6.4 ps                     +3.0 ps
+port skew, SS / TT / FF                 37.5 / 28.5 / 24.2 ps       35.0 / 23.6 / 20.9 ps
+clock-pin slew at TT                    46.9 ps                     56.3 ps
+                                                                    (``u_channel0/bus_data[118]``)
+worst data slew                         303.2 ps                    285.8 ps
+drop VDD / VSS, bump sources            1.52% / 1.70%               1.52% / 1.70%
+power on the workload at TT             303.5 mW                    303.6 mW
+top cells (area), placed cells          1,927.0 um2, 11,783         1,805.7 um2, 11,286
+wire length                             239,879 um                  224,475 um
+mutants, all / control                  90% / 80%                   93.3% / 80%
+======================================  ==========================  ==========================
+
+The run wrote its figures to runs/signoff.csv, since the top's cell area moved by more
+than the record's 2%. Only the ``rtl`` check is open, on the tool fault of the pending
+list. scripts/rtl_registers.sh matched 2,363 of 2,363 register bits in synth.v and final.v,
+and scripts/scan_shift.sh passed on all four chains (7,357, 7,356, 7,356 and 1,333 stages).
+
+Flat timing
+===========
+
+``FLAT_JOBS=4 scripts/flat_timing.sh`` on the sign-off runs of the top, the lane and the
+denoiser (1,019 boundary nets joined, none without parasitics):
+
+=============  ==============  ==============  ==================
+instance       setup at SS     hold at FF      r20 setup at SS
+=============  ==============  ==============  ==================
+chest          +4.1 ps         +0.6 ps         +10.9 ps
+u_lane0        +8.1 ps         +3.4 ps         -151.4 ps
+u_lane1        +8.1 ps         +3.4 ps         -139.2 ps
+u_lane2        +8.1 ps         +3.4 ps         +8.1 ps
+u_lane3        +8.1 ps         +3.4 ps         -38.0 ps
+u_denoiser     +23.3 ps        +5.0 ps         -55.6 ps
+=============  ==============  ==============  ==================
+
+The shift mode meets as well (setup +3,903.9 ps, hold +12.6 ps at SS and +0.6 ps at FF).
+Every ``scan_en`` path now meets flat, so the scan enable's bound at the partition pins
+and the south pin close the flat row. The top's worst flat hold is 2.4 ps below its own
+read, from lane 0's ``u_estimate_port/data[10]`` into ``u_channel0/bus_data[10]``::
+
+   70.4  276.7 ^ u_lane0/clock_tap8429/Y (BUFx4_ASAP7_75t_L)
+  ...
+        423.3   data arrival time
+        422.7   data required time
+          0.6   slack (MET)
+
+Levels and revisions
+====================
+
+The range trials of the testbench (doc/verification.rst) change every bench, so each level
+and revision was signed off again on its unchanged database:
+
+================  ==========  =======================================================
+level             commit      verdict
+================  ==========  =======================================================
+lane              244740c     ``SIGNOFF PASS``, 29 passed (setup +5.0 ps, hold +3.4 ps)
+denoiser          244740c     ``SIGNOFF PASS``, 29 passed (setup +23.3 ps, hold +5.0 ps)
+lane, rounding    244740c     ``SIGNOFF PASS``, 30 passed
+lane, flag        244740c     ``SIGNOFF PASS``, 30 passed
+chest             c18be09     ``SIGNOFF OPEN``, 28 passed, open only on ``rtl``
+================  ==========  =======================================================
+
+Between these commits only the flow files, the documents and this record changed, and none
+of them is read by those checks. The flag's ECO stage ran again to give its synthesis a
+stage record, and wrote the same database as before. The partitions' final stages ran again
+for the new final script and wrote the same database, netlist, DEF and views.
+
+Hand-offs
+=========
+
+``make handoff`` wrote the base (37 stage records hold) and the rounding (43) from r21. The
+flag's stops on its synthesis record, which lists the Makefile, and the Makefile changed for
+the fix stage after the flag's synthesis ran. Yosys names the flag lane's internal nets
+differently from run to run, so a new record means the flag's ECO and sign-off again.
+
 Not done
 ========
 
-The top's ECO stage and ``signoff``, flat timing on it, and the views of the partitions in
-their own build folders (the trials used copies of them).
+The closure's clock split still takes clock buffers along as far sinks; the fix stage
+repairs the result. The flag's hand-off, and the tops with the revised lanes on r21 if
+their runs did not finish (see the repository overview).

@@ -1,18 +1,18 @@
 name,figure,value
 chest,bench_resource_cycles,15892
-chest,cell_area_um2,1927.02
+chest,cell_area_um2,1805.73
 chest,core_area_um2,134019
 chest,die_area_um2,136350
-chest,excepted_endpoints,9640
-chest,exceptions,17
-chest,hold_slack_ns,0.006399
-chest,max_delays_ns,10.941
+chest,excepted_endpoints,9645
+chest,exceptions,18
+chest,hold_slack_ns,0.003005
+chest,max_delays_ns,11.581
 chest,period_ns,0.941
-chest,power_mw,303.522
-chest,setup_slack_ns,0.010893
+chest,power_mw,303.556
+chest,setup_slack_ns,0.004103
 chest,synth_cells,7439
 chest,timed_endpoints,12732
-chest,wire_length_um,239879
+chest,wire_length_um,224475
 chest_flag,bench_resource_cycles,15892
 chest_flag,cell_area_um2,1927.02
 chest_flag,core_area_um2,134019

@@ -14,17 +14,14 @@ The routed lane (run r16, M2 blue, M3 red, M4 green, M5 orange): the capture mem
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
-**The design is not signed off.** The lane, the denoiser and the rounded lane are
-`SIGNOFF PASS` from commit 1d85dc3 (run r19, on their r17 databases), and the convergence
-flag, made as a layout ECO on the rounded lane, is `SIGNOFF PASS` from commit cfd9b08 (run
-r19). Run r20 rebuilt the top with a new register clock tree, and the top is `SIGNOFF OPEN`
-from commit c525b74 with 29 checks passed (setup +10.9 ps, hold +6.4 ps, port skew 37.5 ps,
-runs/r20_top_register_tree.rst). Only the `rtl` check is open, on a tool fault for which
-scripts/rtl_registers.sh stands in. The tops with the rounded and with the flagged lane
-are `SIGNOFF OPEN` in the same way, from commit f82bd9f. Flat timing still misses on the top's
-scan enable into the capture memories (-151.4 ps in lane 0), because the lane leaves the
-top 364.6 ps to reach its pin and the top takes about 540 ps. The lane's and the
-denoiser's ECO stages ran again in r20 and gave their r17 databases unchanged.
+**The design is not signed off, because the top's `rtl` check is open on a tool fault.**
+The lane, the denoiser, the rounded lane and the flagged lane are `SIGNOFF PASS` from commit
+244740c (run r21, on their r17, r18 and r19 databases). The top of run r21 is `SIGNOFF OPEN`
+from commit c18be09 with 28 checks passed and only `rtl` open (setup +4.1 ps, hold +3.0 ps,
+port skew 35.0 ps, runs/r21_views_and_scan_enable.rst), and scripts/rtl_registers.sh stands
+in for the open check. Flat timing of the whole block now meets at SS and FF in both modes
+(worst setup +4.1 ps, worst hold +0.6 ps), since the top bounds its scan enable at each
+partition pin and brings it in at the south centre. The tops with the rounded and the flagged lane were last signed off on the r20 top (`SIGNOFF OPEN` from f82bd9f, open only on `rtl`), and their sign-off on the r21 top is under way.
 
 ## Targets and results
 
@@ -33,29 +30,29 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS, 5% OCV | setup +5.0 ps | r17, and r19 from 1d85dc3, `signoff` slack |
-| hold, lane | 8 ps uncertainty, SS and FF | +3.4 ps at FF | r17 and r19, `signoff` slack |
-| core clock, denoiser | 941 ps | setup +23.3 ps | r17 and r19, `signoff` slack |
-| hold, denoiser | 8 ps uncertainty, SS and FF | +5.0 ps at FF | r17 and r19, `signoff` slack |
-| core clock, top | 941 ps | setup +10.9 ps at SS, hold +6.4 ps at FF; flat (joined boundary parasitics): setup -151.4 ps at SS inside lane 0 on the top's `scan_en` wire, hold meets (+3.4 ps in the lanes, +6.4 ps at the top) | r20, `signoff` slack; flat timing script |
+| core clock, lane | 941 ps at SS, 5% OCV | setup +5.0 ps | r17, signed off again in r21 from 244740c, `signoff` slack |
+| hold, lane | 8 ps uncertainty, SS and FF | +3.4 ps at FF | r17 and r21, `signoff` slack |
+| core clock, denoiser | 941 ps | setup +23.3 ps | r17 and r21, `signoff` slack |
+| hold, denoiser | 8 ps uncertainty, SS and FF | +5.0 ps at FF | r17 and r21, `signoff` slack |
+| core clock, top | 941 ps | setup +4.1 ps at SS, hold +3.0 ps at FF; flat (joined boundary parasitics): setup +4.1 ps at SS (lanes +8.1, denoiser +23.3), hold +0.6 ps at FF at the top (+3.4 ps in the lanes), shift mode met | r21, `signoff` slack; flat timing script |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
-| rounding change | fits the frozen lane | layout ECO on the r17 lane: 196 cells added, 2 spares used, 473 nets rerouted; `SIGNOFF PASS` (29 passed) with setup +5.8 ps at SS (+75.1 ps after `zr`), hold +3.7 ps at FF | r18, and r19 from 1d85dc3, `signoff` on signoff/lane_rounding.toml; eco/README.rst |
-| convergence flag | fits the frozen rounded lane | layout ECO on the rounded lane: 163 cells added (34 flops), 14 spares used, 254 nets rerouted, no cell moved; `SIGNOFF PASS` (29 passed) with setup +5.7 ps at SS, hold +3.4 ps at FF | r19 from cfd9b08, `signoff` on signoff/lane_flag.toml; eco/README.rst |
+| rounding change | fits the frozen lane | layout ECO on the r17 lane: 196 cells added, 2 spares used, 473 nets rerouted; `SIGNOFF PASS` (30 passed) with setup +5.8 ps at SS (+75.1 ps after `zr`), hold +3.7 ps at FF | r18, and r21 from 244740c, `signoff` on signoff/lane_rounding.toml; eco/README.rst |
+| convergence flag | fits the frozen rounded lane | layout ECO on the rounded lane: 163 cells added (34 flops), 14 spares used, 254 nets rerouted, no cell moved; `SIGNOFF PASS` (30 passed) with setup +5.7 ps at SS, hold +3.4 ps at FF | r19, run again in r21 (same database), and r21 from 244740c, `signoff` on signoff/lane_flag.toml; eco/README.rst |
 | lane size | 23,000 cells planned | 43,164 logic cells, 51,235 placed | r17, `signoff` |
 | denoiser size | 21,000 cells planned | 34,249 logic cells, 39,198 placed | r17, `signoff` |
-| top size | 10,000 cells planned | 6,703 logic cells, 1,927.0 um2 of cells (2,059.5 in r19) | r20, `signoff` |
+| top size | 10,000 cells planned | 6,703 logic cells, 1,805.7 um2 of cells, 11,286 placed (r20 1,927.0 um2) | r21, `signoff` |
 | utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | 46.0%, 45.9%; 59.1%, 55.8% with macros | floorplan check on the routed levels, r17 and r16 |
 | outline | strip of about 6:1 | 900.180 x 151.470 um (5.94:1); lane 179.712 x 130.140 um, denoiser 130.464 x 130.140 um | r15, floorplan check |
-| router, DRC and LVS | none beyond a stock block's | every level and both revisions pass | r17, r19 and r20, `signoff` |
-| SLVT share | at most 28% | lane 0.6%, denoiser 1.1%, top 1.0% (routed) | floorplan check, r17, r16 and r18 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.27% VSS, denoiser 0.29% / 0.17%, top 1.52% / 1.70% with the bump sources (estimates) | r17 and r20, `signoff` ir |
-| port skew | 5% of the period (47.1 ps) | lane 31.7 ps, denoiser 21.4 ps; top 37.5 ps at SS, 28.5 ps at TT, 24.2 ps at FF (0 of 389 over) | r17 and r20, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 30.1 ps, denoiser 17.9 ps, top 46.9 ps | r17 and r20, `signoff` clocks |
-| power | \- | lane 54.6 mW (rounded 54.7, flagged 54.7), denoiser 80.4 mW; top 303.5 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r20, `signoff` power |
-| coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.6%; denoiser 99.3% / 99.1% | `signoff` coverage |
-| mutants | 85% | top 90%, denoiser 86.7%, lane 90% | `signoff` mutants |
+| router, DRC and LVS | none beyond a stock block's | every level and both revisions pass | r17, r21, `signoff` |
+| SLVT share | at most 28% | lane 0.6%, denoiser 1.1%, top 2.7% (routed) | floorplan check, r17, r16 and r21 |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.27% VSS, denoiser 0.29% / 0.17%, top 1.52% / 1.70% with the bump sources (estimates) | r17 and r21, `signoff` ir |
+| port skew | 5% of the period (47.1 ps) | lane 31.7 ps, denoiser 21.4 ps; top 35.0 ps at SS, 23.6 ps at TT, 20.9 ps at FF (0 of 389 over) | r17 and r21, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 30.1 ps, denoiser 17.9 ps, top 56.3 ps | r17 and r21, `signoff` clocks |
+| power | \- | lane 54.6 mW (rounded 54.7, flagged 54.7), denoiser 80.4 mW; top 303.6 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r21, `signoff` power |
+| coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.7%; denoiser 99.3% / 99.1% | r21, `signoff` coverage |
+| mutants | 85% | top 93.3%, denoiser 86.7%, lane 90% (control 80%, 95%, 100%); survivors read in doc/verification.rst | r21, `signoff` mutants |
 | CI | under 180 min | 38 min (20 of 20 steps) on a clean clone of 2ad3e34, 8 threads beside other runs | `.ci/run` |
 
 ## Using the repository
@@ -73,7 +70,8 @@ scripts' ASAP7 platform (`FLOW_HOME`), and the sign-off command `signoff`. Only
 | `make route LEVEL=lane` | clock tree, global route with repair, detailed route |
 | `make closure LEVEL=lane` | clock-driver sizing, port-register clock moves, slew, setup and hold repair on the extracted routed database, then the touched nets routed again |
 | `make eco LEVEL=lane` | two rounds (three at the top) of repairs of what the closure leaves (slow clock pins, nets near the slew or over the load limit, hold), each routing only its touched nets |
-| `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS, from the ECO stage's database |
+| `make fix LEVEL=chest` | the top's last repairs on its extracted ECO database: a buffer at each data input that reaches logic directly, port registers over 40 ps from the mean at any corner moved to a leaf near it, setup to 5 ps |
+| `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS, from the ECO stage's database (the top's from its fix stage) |
 | `make signoff` | every level, both lane revisions and their tops to GDS, `signoff` on each, and the project's own scripts (hours) |
 | `make bump-sources` | the top's bump feed points for the drop analysis |
 | `LEVEL=lane CORNER=SS OUT=build/early/lane openroad -exit scripts/early_views.tcl` | early views of a partition from its tree stage, for trials of the top with `BUILD_DIR=build/early/chest` |
@@ -131,11 +129,13 @@ Closed:
 - The outline: every partition 130.14 um tall, the strip at 5.94:1, and the floorplan
   check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
 - Spare cells for both late changes in every level (doc/floorplan.rst).
-- The lane and the denoiser: `SIGNOFF PASS` at r17, from commit 295d461, and again from
-  commit 1d85dc3 (r19) with the same figures.
+- The lane, the denoiser, the rounded lane and the flagged lane: `SIGNOFF PASS` from commit
+  244740c (r21), with the testbench's range trials.
 - The closure routes only what it touched, moves late port registers up the tree by
   gate or leaf group, and an ECO stage on the routed database repairs the last slow
-  clock pins, slew and load pins and hold misses (doc/closure.rst).
+  clock pins, slew and load pins and hold misses. At the top a fix stage then buffers
+  data inputs that reach logic directly, moves port registers that lie over 40 ps from the
+  mean at any corner, and repairs setup to 5 ps (doc/closure.rst).
 - The late changes at RTL level: both patches, the released ring register map with the
   convergence threshold and flag, the model's revisions and bench runs of each revision
   (eco/README.rst).
@@ -143,64 +143,51 @@ Closed:
   closure taking out whole delay-buffer chains, the tree padding towards the latest
   register, the unbuffered `test_mode` and raw resets, the partition reset crossings,
   and the grid and bump faults behind 18.87% of drop. doc/closure.rst gives each cause
-  and fix. The flat timing script now applies each partition's own constraints.
-- The rounding change as a layout ECO on the signed-off r17 lane (r18): `SIGNOFF PASS`
-  on signoff/lane_rounding.toml with [frozen] against the base, 196 cells added and 2
-  spares used (eco/README.rst), signed off again from commit 1d85dc3 (r19).
-- The convergence flag as a layout ECO on the rounded lane (r19): 163 cells added, 14
-  spares used (9 flops, 5 gates), 254 nets rerouted, no existing cell moved or resized,
-  signed off on signoff/lane_flag.toml with [frozen] against the rounded lane
-  (eco/README.rst).
-- Flat timing joins the top's and each partition's parasitics of every net that crosses
-  a partition pin (1,019 nets had none before), and scripts/rtl_registers.sh checks the
-  top's register names in place of the `rtl` row's tool fault.
-- The top (r20): the rebuilt register tree stage puts every register within 40 ps of the
-  mean at SS and FF, and `signoff` passes slack (+10.9 / +6.4 ps), clocks (port skew 37.5
-  ps, clock-pin slew 46.9 ps), electrical, IR drop (1.52% / 1.70%), DRC, LVS and every
-  other check but `rtl`. The scan shift passes on all four chains through the five
-  partitions, and flat hold meets at SS and FF.
-- The lane's and the denoiser's ECO stages ran again with the committed ECO script and
-  reproduced their r17 databases, so every level's stages are current.
-- The tops with the rounded and the flagged lane (signoff/chest_rounding.toml,
-  signoff/chest_flag.toml, with [frozen] against the base top), built by
-  `make -f eco/rules.mk eco-chest-rounding` and `eco-chest-flag`: both `SIGNOFF OPEN` from
-  commit f82bd9f on the r20 top, 30 checks passed each (frozen 27 of 27), open only on the
-  `rtl` tool row.
+  and fix.
+- The rounding change as a layout ECO on the signed-off r17 lane (r18) and the convergence
+  flag as a layout ECO on the rounded lane (r19), each with [frozen] against its base
+  (eco/README.rst). The flag's ECO ran again in r21 to give its synthesis a stage record,
+  and wrote the same database.
+- Partition views are written without the SDC's driving cell, one corner a session.
+- The top (r21): every check but `rtl` passes, the scan shift passes on all four chains
+  through the five partitions, and scripts/rtl_registers.sh matches 2,363 of 2,363
+  register bits.
+- Flat timing (joined parasitics on the 1,019 nets across partition pins) meets at SS and
+  FF in both modes. The r20 misses of -151.4 ps on the scan enable are gone, since the top
+  bounds the wire to each partition's `scan_en` pin at 640 ps and takes `scan_en` at the
+  south centre.
+- The testbench's range trials catch the two mutant survivors that a short test reaches,
+  and the fourteen others are read against the RTL in doc/verification.rst.
 - Integration notes (doc/integration.rst) and `make handoff`, which copies and writes the
-  views of a variant with a manifest; the base and the rounding are handed off from r20.
+  views of a variant with a manifest; the base and the rounding are handed off from r21
+  (runs/handoff/).
 - `make signoff` builds and signs off both revisions and their tops as well, and fails a
   step unless its verdict is `SIGNOFF PASS`.
 
-Open (each with its figure in signoff/pending):
-- Flat timing (r20, with both levels' parasitics on the 1,019 nets across partition pins):
-  setup at SS -151.4, -139.2 and -38.0 ps inside lanes 0, 1 and 3 and -55.6 ps in the
-  denoiser, each from the top's `scan_en` port to the capture memories' enables. Each
-  partition times `scan_en` from its own mean clock arrival and so leaves the top 364.6 ps
-  (lane) or 273.5 ps (denoiser), while the top's bound runs over the whole period. The
-  bound at each partition pin is in the r21 flow (see below).
+Open (each `signoff` item with its figure in signoff/pending):
 - The `rtl` check cannot read the top (a `tool:` row, tests/tool/real_parameter, still
-  failing on signoff 1.6d). scripts/rtl_registers.sh stands in.
-- Run r21 is under way. The timing stage now writes the partitions' views without the
-  SDC's driving cell (clock-to-output -15.9 ps at FF in the lane), and the top bounds the
-  wire to each partition's `scan_en` pin and takes `scan_en` at the south centre, which met
-  the bound at every pin after global routing (runs/r21_views_and_scan_enable.rst). The
-  top is being built again with both, so at HEAD `make` rebuilds the top and the
-  partitions' timing views, and the figures above are r20's.
-- The flagged lane cannot be handed off yet: its synthesized netlist was made before the
-  flag's synthesis was a stage, so it has no stage record, and yosys names its internal
-  nets differently from run to run, so the record needs the flag's ECO run again.
-- The lane, the denoiser and the lane revisions were last signed off from 1d85dc3 and
-  cfd9b08, on the same databases; a sign-off of every level from one commit is still to run.
-- The flag's layout ECO leaves four mutants alive in base logic (listed in its `signoff`
-  run), and the scan insertion's synchronizer name test misses `u_threshold_sync`, so a full
-  flow run on the flag RTL would chain the threshold's first stages (eco/README.rst).
-- The top's ECO rounds in r20 routed 44, 22 and 16 nets in 46, 51 and 52 minutes, since the
-  detailed router's first iteration covers the whole die. The second round buffered slow
-  ring pins with BUFx4, which the third round then sized up to BUFx24.
-- The timing stage now makes the driving-cell calls after it reads the SPEF, which moved the
-  denoiser's own TT setup report from 186.3 to 186.6 ps (no sign-off corner changed, and
-  `signoff` times the levels itself).
-- Incremental routing stops on pins without access (DRT-1231). In r17 both of the lane's
-  ECO rounds stopped twice and routed every net again at the third attempt (59 and 52
-  minutes), and the second round's full route is not checked by a further round.
-- The flag's hand-off and the release are not done.
+  failing on signoff 1.6d and tried again in r21). scripts/rtl_registers.sh stands in. So the
+  top and its variants are `SIGNOFF OPEN`, and the release bars, which allow nothing open,
+  are not run.
+- The tops with the rounded and the flagged lane: their sign-off on the r21 top is under way
+  (on the r20 top both were `SIGNOFF OPEN` from f82bd9f, open only on `rtl`).
+- The flagged lane cannot be handed off: its synthesis stage records the Makefile, which
+  changed for the top's fix stage after that stage ran, and yosys names the flag lane's
+  internal nets differently from run to run, so a new record needs the flag's ECO (about
+  80 minutes) and its sign-off again.
+- The lane and its revisions were signed off from 244740c and the top from c18be09. The
+  commits between them change only the flow, documents and records, which those checks do
+  not read, but no single commit has all of them.
+- The closure's clock split takes clock buffers along as far sinks, which put a port
+  register 50.2 ps late at TT in r21. The fix stage repaired it, but the split itself is not
+  changed yet.
+- The top's flat hold is +0.6 ps at FF (lane 0's estimate port into `u_channel0`), 2.4 ps
+  below what the top reads through the lane's view. The lanes keep their 3.4 ps.
+- The scan insertion's synchronizer name test misses `u_threshold_sync`, so a full flow run
+  on the flag RTL would chain the threshold's first stages (eco/README.rst).
+- The top's ECO rounds route 14 to 50 nets in 29 to 35 minutes each, since the detailed
+  router's first iteration covers the whole die, and the second round buffers slow ring pins
+  with BUFx4, which the third round then sizes up to BUFx24 (r20 and r21).
+- Incremental routing stops on pins without access (DRT-1231). The top's first two ECO
+  rounds in r21 stopped once each and routed at the second attempt, and in r17 both of the
+  lane's rounds routed every net again at the third attempt.
