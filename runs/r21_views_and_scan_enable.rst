@@ -208,6 +208,10 @@ denoiser          244740c     ``SIGNOFF PASS``, 29 passed (setup +23.3 ps, hold 
 lane, rounding    244740c     ``SIGNOFF PASS``, 30 passed
 lane, flag        244740c     ``SIGNOFF PASS``, 30 passed
 chest             c18be09     ``SIGNOFF OPEN``, 28 passed, open only on ``rtl``
+chest, rounding   c18be09     ``SIGNOFF OPEN``, 29 passed, open only on ``rtl``, frozen
+                              27 of 27
+chest, flag       c18be09     ``SIGNOFF OPEN``, 29 passed, open only on ``rtl``, frozen
+                              27 of 27
 ================  ==========  =======================================================
 
 Between these commits only the flow files, the documents and this record changed, and none
@@ -226,6 +230,7 @@ differently from run to run, so a new record means the flag's ECO and sign-off a
 Not done
 ========
 
-The closure's clock split still takes clock buffers along as far sinks; the fix stage
-repairs the result. The flag's hand-off, and the tops with the revised lanes on r21 if
-their runs did not finish (see the repository overview).
+The closure's clock split still takes clock buffers along as far sinks, and the fix stage
+repairs the result. The flag's hand-off needs its ECO and sign-off once more. The three
+top-level runs wrote the record (``--record``), and none was repeated to compare its
+figures with it.

@@ -14,33 +14,33 @@ chest,synth_cells,7439
 chest,timed_endpoints,12732
 chest,wire_length_um,224475
 chest_flag,bench_resource_cycles,15892
-chest_flag,cell_area_um2,1927.02
+chest_flag,cell_area_um2,1805.73
 chest_flag,core_area_um2,134019
 chest_flag,die_area_um2,136350
-chest_flag,excepted_endpoints,9640
-chest_flag,exceptions,17
-chest_flag,hold_slack_ns,0.006399
-chest_flag,max_delays_ns,10.941
+chest_flag,excepted_endpoints,9645
+chest_flag,exceptions,18
+chest_flag,hold_slack_ns,0.003005
+chest_flag,max_delays_ns,11.581
 chest_flag,period_ns,0.941
-chest_flag,power_mw,303.798
-chest_flag,setup_slack_ns,0.010893
+chest_flag,power_mw,303.832
+chest_flag,setup_slack_ns,0.004103
 chest_flag,synth_cells,7439
 chest_flag,timed_endpoints,12732
-chest_flag,wire_length_um,239879
+chest_flag,wire_length_um,224475
 chest_rounding,bench_resource_cycles,15892
-chest_rounding,cell_area_um2,1927.02
+chest_rounding,cell_area_um2,1805.73
 chest_rounding,core_area_um2,134019
 chest_rounding,die_area_um2,136350
-chest_rounding,excepted_endpoints,9640
-chest_rounding,exceptions,17
-chest_rounding,hold_slack_ns,0.006399
-chest_rounding,max_delays_ns,10.941
+chest_rounding,excepted_endpoints,9645
+chest_rounding,exceptions,18
+chest_rounding,hold_slack_ns,0.003005
+chest_rounding,max_delays_ns,11.581
 chest_rounding,period_ns,0.941
-chest_rounding,power_mw,303.686
-chest_rounding,setup_slack_ns,0.010893
+chest_rounding,power_mw,303.721
+chest_rounding,setup_slack_ns,0.004103
 chest_rounding,synth_cells,7439
 chest_rounding,timed_endpoints,12732
-chest_rounding,wire_length_um,239879
+chest_rounding,wire_length_um,224475
 denoiser,bench_resource_cycles,15892
 denoiser,cell_area_um2,5139.39
 denoiser,core_area_um2,16908.1

@@ -14,6 +14,11 @@ The routed lane (run r16, M2 blue, M3 red, M4 green, M5 orange): the capture mem
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
+![routed top](runs/pictures/chest_route.png)
+
+The routed top (run r21, M2 to M7): lanes 0 and 1, the denoiser in the middle with the
+egress pins under it, and lanes 2 and 3, with the top's own logic in the bands and channels.
+
 **The design is not signed off, because the top's `rtl` check is open on a tool fault.**
 The lane, the denoiser, the rounded lane and the flagged lane are `SIGNOFF PASS` from commit
 244740c (run r21, on their r17, r18 and r19 databases). The top of run r21 is `SIGNOFF OPEN`
@@ -21,7 +26,9 @@ from commit c18be09 with 28 checks passed and only `rtl` open (setup +4.1 ps, ho
 port skew 35.0 ps, runs/r21_views_and_scan_enable.rst), and scripts/rtl_registers.sh stands
 in for the open check. Flat timing of the whole block now meets at SS and FF in both modes
 (worst setup +4.1 ps, worst hold +0.6 ps), since the top bounds its scan enable at each
-partition pin and brings it in at the south centre. The tops with the rounded and the flagged lane were last signed off on the r20 top (`SIGNOFF OPEN` from f82bd9f, open only on `rtl`), and their sign-off on the r21 top is under way.
+partition pin and brings it in at the south centre. The tops with the rounded and the
+flagged lane, assembled on the r21 top, are `SIGNOFF OPEN` from c18be09 in the same way,
+with 29 checks passed each and [frozen] 27 of 27 against the base top.
 
 ## Targets and results
 
@@ -53,7 +60,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | power | \- | lane 54.6 mW (rounded 54.7, flagged 54.7), denoiser 80.4 mW; top 303.6 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r21, `signoff` power |
 | coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.7%; denoiser 99.3% / 99.1% | r21, `signoff` coverage |
 | mutants | 85% | top 93.3%, denoiser 86.7%, lane 90% (control 80%, 95%, 100%); survivors read in doc/verification.rst | r21, `signoff` mutants |
-| CI | under 180 min | 38 min (20 of 20 steps) on a clean clone of 2ad3e34, 8 threads beside other runs | `.ci/run` |
+| CI | under 180 min | 30 min (20 of 20 steps) on a clean clone of 0f8762f, 8 threads beside two sign-off runs | `.ci/run` |
 
 ## Using the repository
 
@@ -151,7 +158,9 @@ Closed:
 - Partition views are written without the SDC's driving cell, one corner a session.
 - The top (r21): every check but `rtl` passes, the scan shift passes on all four chains
   through the five partitions, and scripts/rtl_registers.sh matches 2,363 of 2,363
-  register bits.
+  register bits. The tops with the rounded and the flagged lane on it
+  (signoff/chest_rounding.toml, signoff/chest_flag.toml) pass every check but `rtl` too,
+  with [frozen] 27 of 27 against the base top.
 - Flat timing (joined parasitics on the 1,019 nets across partition pins) meets at SS and
   FF in both modes. The r20 misses of -151.4 ps on the scan enable are gone, since the top
   bounds the wire to each partition's `scan_en` pin at 640 ps and takes `scan_en` at the
@@ -169,8 +178,6 @@ Open (each `signoff` item with its figure in signoff/pending):
   failing on signoff 1.6d and tried again in r21). scripts/rtl_registers.sh stands in. So the
   top and its variants are `SIGNOFF OPEN`, and the release bars, which allow nothing open,
   are not run.
-- The tops with the rounded and the flagged lane: their sign-off on the r21 top is under way
-  (on the r20 top both were `SIGNOFF OPEN` from f82bd9f, open only on `rtl`).
 - The flagged lane cannot be handed off: its synthesis stage records the Makefile, which
   changed for the top's fix stage after that stage ran, and yosys names the flag lane's
   internal nets differently from run to run, so a new record needs the flag's ECO (about
