@@ -9,58 +9,75 @@ partition_threads=${PARTITION_THREADS:-6}
 top_threads=${TOP_THREADS:-8}
 rounding_threads=3
 flag_threads=2
-failures=()
 
-# A failed step also returns 1, because a step run in the background adds to its own copy of
-# the failures list.
+# Steps run side by side in the background, so each one keeps its console in build/signoff/steps
+# and a failed step adds its name to a file rather than to a shell variable.
+mkdir -p build/signoff/steps
+failed_steps=build/signoff/failed_steps.txt
+: > "$failed_steps"
+
 step() {
     local name=$1
     shift
-    echo "== $name"
-    if "$@"; then
-        echo "== $name: pass"
+    echo "$(date -u +%H:%M) start $name"
+    if "$@" > build/signoff/steps/$name.log 2>&1; then
+        echo "$(date -u +%H:%M) pass  $name"
     else
-        echo "== $name: FAIL"
-        failures+=("$name")
+        echo "$(date -u +%H:%M) FAIL  $name (build/signoff/steps/$name.log)"
+        echo "$name" >> "$failed_steps"
         return 1
     fi
 }
 
 # The verdict line goes to the console only, and a run empties its own folder first, so the
 # console is kept beside that folder in build/signoff/NAME.log. An OPEN or PARTIAL verdict
-# also exits 0, so only the PASS line passes the step.
-signoff_jobs=${SIGNOFF_JOBS:-8}
+# also exits 0, so only the PASS line passes the step. Runs beside a build take fewer jobs,
+# to keep the machine within its cores.
 signoff_run() {
     local name=$1
-    mkdir -p build/signoff
-    signoff run -j "$signoff_jobs" signoff/$name.toml | tee build/signoff/$name.log || return 1
+    local jobs=$2
+    signoff run -j "$jobs" signoff/$name.toml | tee build/signoff/$name.log || return 1
     grep -q "^SIGNOFF PASS" build/signoff/$name.log
 }
 
-# Partitions side by side, then the top
+# Partitions side by side
+# The denoiser's sign-off runs while the lane is still building.
 step build_lane make views LEVEL=lane THREADS=$partition_threads &
 lane_job=$!
-step build_denoiser make views LEVEL=denoiser THREADS=$partition_threads
-wait $lane_job || failures+=("build_lane")
-step build_chest make views LEVEL=chest THREADS=$top_threads
+{ step build_denoiser make views LEVEL=denoiser THREADS=$partition_threads \
+    && step signoff_denoiser signoff_run denoiser 3; } &
+denoiser_job=$!
+wait $lane_job
+wait $denoiser_job
 
-# Sign-off of the base levels
-for level in lane denoiser chest; do
-    step "signoff_$level" signoff_run $level
-done
-
-# Lane revisions and their tops
+# Top, the lane's sign-off and the lane revisions side by side
 # ECO_LAYOUT_THREADS is part of every ECO stage's command, so it is passed even where it
 # equals the default, to avoid picking up another count from the environment.
-step build_lane_rounding make -f eco/rules.mk eco-layout-rounding ECO_LAYOUT_THREADS=$rounding_threads
-step build_lane_flag make -f eco/rules.mk eco-layout-flag ECO_LAYOUT_THREADS=$flag_threads
-step build_chest_rounding make -f eco/rules.mk eco-chest-rounding ECO_LAYOUT_THREADS=$rounding_threads
-step build_chest_flag make -f eco/rules.mk eco-chest-flag ECO_LAYOUT_THREADS=$flag_threads
+step build_chest make views LEVEL=chest THREADS=$top_threads &
+chest_job=$!
+{ step signoff_lane signoff_run lane 4; } &
+lane_signoff_job=$!
+{ step build_lane_rounding make -f eco/rules.mk eco-layout-rounding ECO_LAYOUT_THREADS=$rounding_threads \
+    && step build_lane_flag make -f eco/rules.mk eco-layout-flag ECO_LAYOUT_THREADS=$flag_threads; } &
+revisions_job=$!
+wait $lane_signoff_job
+wait $revisions_job
+step signoff_lane_rounding signoff_run lane_rounding 4
+step signoff_lane_flag signoff_run lane_flag 4
+wait $chest_job
 
-# A top's levels check reads its lane's run, so the lanes go first
-for revision in lane_rounding lane_flag chest_rounding chest_flag; do
-    step "signoff_$revision" signoff_run $revision
+# Tops of the revisions
+# A top's levels check reads its lanes' runs, so the lanes are signed off first.
+step build_chest_rounding make -f eco/rules.mk eco-chest-rounding ECO_LAYOUT_THREADS=$rounding_threads &
+chest_rounding_job=$!
+step build_chest_flag make -f eco/rules.mk eco-chest-flag ECO_LAYOUT_THREADS=$flag_threads
+wait $chest_rounding_job
+
+# Sign-off of the three tops side by side
+for name in chest chest_rounding chest_flag; do
+    step "signoff_$name" signoff_run $name 5 &
 done
+wait
 
 # The chain check takes the level from the name of the chain file's folder, so the flagged
 # lane's order file is linked into a folder named lane.
@@ -92,8 +109,8 @@ for name in lane denoiser chest lane_rounding lane_flag chest_rounding chest_fla
     verdict=$(grep -h "^SIGNOFF" build/signoff/$name.log 2>/dev/null | tail -1)
     echo "$name: ${verdict:-no SIGNOFF line in build/signoff/$name.log}"
 done
-if [ ${#failures[@]} -gt 0 ]; then
-    echo "failed: ${failures[*]}"
+if [ -s "$failed_steps" ]; then
+    echo "failed: $(tr '\n' ' ' < "$failed_steps")"
     exit 1
 fi
 echo "all steps passed"
