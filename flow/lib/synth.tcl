@@ -77,7 +77,10 @@ opt_clean -purge
 
 # Register names
 # Flops take the name of the register bit they drive, for the equivalence check.
+# splitnets adds the new single-bit wires in an order that changes from run to run, and the
+# passes after it name and map by that order, so the design is sorted by name each time.
 splitnets
+sort
 renames -wire t:\$_*DFF*
 opt_clean
 
@@ -107,6 +110,7 @@ renames -enumerate -pattern _%_
 setattr -mod -unset keep_hierarchy
 flatten
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$pass_buffer
