@@ -333,7 +333,7 @@ pipeline arrays as memories, and the memory passes merged each array's words int
 wide register (``x[0][100]``), so no register of the array matched its RTL name
 (``x[4][4]``) and everything downstream of them was unproved. Synthesis now maps
 register arrays to plain registers before the memory passes, which keeps one register
-per element under its RTL name. Open until the partitions are signed off again.
+per element under its RTL name. The ``rtl`` check has passed on both partitions since r17.
 
 Estimate bus pins on a via landing
 ----------------------------------
@@ -344,8 +344,8 @@ lane's last M5 VSS strap stands 0.07 um inside the east edge, and on every rail 
 via stack down to the M2 rail lands on M4 (179.528 to 179.632 um). A pin on such a row
 lay across that landing. The floorplan moved pins off straps on their own layer only,
 so it did not see it. Via landings now count on both layers of the via, with a spacing
-of margin, which moves 38 of the lane's pins (9 before). Open until the lane is built
-again.
+of margin, which moves 38 of the lane's pins (9 before). The r17 lane and every lane
+since pass the DRC deck and LVS.
 
 Outline
 -------
@@ -353,3 +353,17 @@ Outline
 The strip was 1040.6 x 138.8 um (7.5:1). Every partition now has the same height,
 130.14 um, and is as wide as its routed cell area at its target needs, so the strip
 is about 900 x 151.5 um (5.9:1) at r15. doc/floorplan.rst derives the sizes.
+
+Build
+=====
+
+Synthesis from run to run
+-------------------------
+
+Synthesis named and mapped the logic a little differently on every run, so no build could
+be repeated and the flagged lane's synthesis record changed each time it ran. ``splitnets``
+adds its wires in an order that changes from run to run, and the later passes and ABC work
+in that order. Synthesis now sorts the design after each ``splitnets`` (ac6e0ef). Repeated
+runs give the same netlist at every level, and the lane's placement and clock tree at 6
+threads repeat as well. The sorted netlists differ from the earlier ones (the lane has 322
+more logic cells), so run r22 rebuilds every level (runs/r22_reproducible_build.rst).

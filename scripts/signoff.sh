@@ -32,11 +32,11 @@ step() {
 # The verdict line goes to the console only, and a run empties its own folder first, so the
 # console is kept beside that folder in build/signoff/NAME.log. An OPEN or PARTIAL verdict
 # also exits 0, so only the PASS line passes the step. Runs beside a build take fewer jobs,
-# to keep the machine within its cores.
+# to keep the machine within its cores. SIGNOFF_RELEASE=1 adds the release bars to every run.
 signoff_run() {
     local name=$1
     local jobs=$2
-    signoff run -j "$jobs" signoff/$name.toml | tee build/signoff/$name.log || return 1
+    signoff run -j "$jobs" ${SIGNOFF_RELEASE:+--release} signoff/$name.toml | tee build/signoff/$name.log || return 1
     grep -q "^SIGNOFF PASS" build/signoff/$name.log
 }
 

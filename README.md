@@ -30,6 +30,14 @@ partition pin and brings it in at the south centre. The tops with the rounded an
 flagged lane, assembled on the r21 top, are `SIGNOFF OPEN` from c18be09 in the same way,
 with 29 checks passed each and [frozen] 27 of 27 against the base top.
 
+These figures come from builds made before commit ac6e0ef, which made synthesis repeatable.
+Until then `splitnets` added its wires in an order that changed from run to run, so each
+synthesis named and mapped the logic a little differently, and the current flow no longer
+rebuilds the r17 and r21 databases byte for byte (the lane now maps to 43,486 logic cells
+instead of 43,164). `make signoff` from a clean clone of ac6e0ef (run r22,
+runs/r22_reproducible_build.rst) is rebuilding every level, both revisions and their tops,
+and its figures will replace the ones below.
+
 ## Targets and results
 
 Figures name their run; the run table in runs/index.rst gives each run's commit.
@@ -79,7 +87,7 @@ scripts' ASAP7 platform (`FLOW_HOME`), and the sign-off command `signoff`. Only
 | `make eco LEVEL=lane` | two rounds (three at the top) of repairs of what the closure leaves (slow clock pins, nets near the slew or over the load limit, hold), each routing only its touched nets |
 | `make fix LEVEL=chest` | the top's last repairs on its extracted ECO database: a buffer at each data input that reaches logic directly, port registers over 40 ps from the mean at any corner moved to a leaf near it, setup to 5 ps |
 | `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS, from the ECO stage's database (the top's from its fix stage) |
-| `make signoff` | every level, both lane revisions and their tops to GDS, `signoff` on each, and the project's own scripts (hours) |
+| `make signoff` | every level, both lane revisions and their tops to GDS, `signoff` on each (with the release bars when `SIGNOFF_RELEASE=1`), and the project's own scripts, with independent steps side by side (about 14 hours on 15 cores) |
 | `make bump-sources` | the top's bump feed points for the drop analysis |
 | `LEVEL=lane CORNER=SS OUT=build/early/lane openroad -exit scripts/early_views.tcl` | early views of a partition from its tree stage, for trials of the top with `BUILD_DIR=build/early/chest` |
 | `make synth LEVEL=lane LANE_RATE=0.5` | the lane at half rate, into build/lane_half |
@@ -171,20 +179,21 @@ Closed:
   views of a variant with a manifest; the base and the rounding are handed off from r21
   (runs/handoff/).
 - `make signoff` builds and signs off both revisions and their tops as well, and fails a
-  step unless its verdict is `SIGNOFF PASS`.
+  step unless its verdict is `SIGNOFF PASS`. It runs the denoiser's sign-off beside the
+  lane's build, the top's build beside the lane's sign-off and both lane ECOs, and the three
+  tops' sign-offs together.
+- Synthesis gives the same netlist from run to run (ac6e0ef). Three runs of the lane's
+  synthesis, placement and clock tree at 6 threads, in two trees, gave identical databases.
 
 Open (each `signoff` item with its figure in signoff/pending):
 - The `rtl` check cannot read the top (a `tool:` row, tests/tool/real_parameter, still
   failing on signoff 1.6d and tried again in r21). scripts/rtl_registers.sh stands in. So the
   top and its variants are `SIGNOFF OPEN`, and the release bars, which allow nothing open,
   are not run.
-- The flagged lane cannot be handed off: its synthesis stage records the Makefile, which
-  changed for the top's fix stage after that stage ran, and yosys names the flag lane's
-  internal nets differently from run to run, so a new record needs the flag's ECO (about
-  80 minutes) and its sign-off again.
-- The lane and its revisions were signed off from 244740c and the top from c18be09. The
-  commits between them change only the flow, documents and records, which those checks do
-  not read, but no single commit has all of them.
+- Run r22, `make signoff` from a clean clone of ac6e0ef, has not finished. Until it has, no
+  level is signed off from the current flow, the levels of r17 and r21 are signed off from
+  two commits (244740c and c18be09), and the flagged lane has no hand-off, because its r19
+  synthesis record no longer matches the flow.
 - The closure's clock split takes clock buffers along as far sinks, which put a port
   register 50.2 ps late at TT in r21. The fix stage repaired it, but the split itself is not
   changed yet.
