@@ -6,7 +6,7 @@ The flagged lane's hand-off needed its synthesis stage again, because the Makefi
 stage records had changed. Its earlier reruns had already shown that yosys named the flag
 lane's nets differently each time. Before starting ``make signoff`` from a clean checkout we
 compared the base lane's synthesis between builds, and it varied as well. This record covers
-the cause, the fix in ac6e0ef and the rebuild of every level from a clean clone of that commit.
+the cause, the fix in ac6e0ef and the rebuild of every level from a clean clone.
 
 Synthesis from run to run
 =========================
@@ -61,5 +61,7 @@ both lane ECOs, and the three tops' sign-offs together. The thread counts stay t
 runs of record (partitions 6, top 8, rounding 3, flag 2), and the critical path is about
 14 hours instead of about 21.
 
-The run started on a clean clone of ac6e0ef. It does not fit in one working session, so it
-is resumed from the same clone, and the stage fingerprints keep what has finished.
+``SIGNOFF_RELEASE=1 make signoff`` started at 10:05 UTC on 2026-12-26 on a clean clone of
+9a242bb, which adds the release bars to every sign-off run (a first start on ac6e0ef was
+stopped after its placements to add them). The run does not fit in one working session, so
+it is resumed in the same clone, and the stage fingerprints keep what has finished.
