@@ -130,7 +130,9 @@ puts "closure: $sized_up clock drivers sized up"
 
 # A driver already at the largest size whose far sinks stay slow gets a buffer of its own
 # at their centre for them. In r15 a BUFx16f leaf 40 um from one denoiser register gave
-# that register's clock pin 96 ps at TT.
+# that register's clock pin 96 ps at TT. Clock buffers on the net stay where they are,
+# because a buffer moved behind the split delays its whole subtree (a port register of the
+# r21 top 50 ps late at TT).
 set split 0
 dict for {net_name driver} $split_nets {
   lassign [$driver getLocation] driver_x driver_y
@@ -138,7 +140,7 @@ dict for {net_name driver} $split_nets {
   set sum_x 0
   set sum_y 0
   foreach iterm [[$block findNet $net_name] getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y

@@ -139,6 +139,9 @@ foreach net [$block getNets] {
   }
   lassign [$driver getLocation] driver_x driver_y
   set far {}
+  set far_sinks 0
+  set all_x 0
+  set all_y 0
   set sum_x 0
   set sum_y 0
   foreach iterm [$net getITerms] {
@@ -146,7 +149,14 @@ foreach net [$block getNets] {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 20 * $dbu} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 20 * $dbu} {
+      continue
+    }
+    incr far_sinks
+    incr all_x $x
+    incr all_y $y
+    # A clock buffer behind the split would delay its whole subtree, so only the others go.
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
       lappend far [get_pins [$iterm getName]]
       incr sum_x $x
       incr sum_y $y
@@ -154,9 +164,9 @@ foreach net [$block getNets] {
   }
   # Where every sink is far, a split would only put a buffer in series (67 ps ahead of
   # the lane's estimate gate in r16), so the driver itself moves next to its sinks.
-  if {[llength $far] && [llength $far] == [llength [$net getITerms]] - 1} {
-    set x [expr {$sum_x / [llength $far]}]
-    set y [expr {$sum_y / [llength $far]}]
+  if {[llength $far] && $far_sinks == [llength [$net getITerms]] - 1} {
+    set x [expr {$all_x / $far_sinks}]
+    set y [expr {$all_y / $far_sinks}]
     # A driver added by an earlier round stays LOCKED from that round's legalization, and
     # odb refuses to move it (ODB-0359, r19 top)
     $driver setPlacementStatus PLACED
