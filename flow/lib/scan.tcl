@@ -2,7 +2,7 @@
 
 # Synchronizer stages stay plain flops, so no chain passes through a first stage
 proc synchronizer_stage {name} {
-  return [string match */u_*sync/stage* $name]
+  return [expr {[string match */u_*sync/stage* $name] || [string match u_*sync/stage* $name]}]
 }
 
 proc scan_master_for {master_name} {

@@ -182,6 +182,8 @@ Closed:
   step unless its verdict is `SIGNOFF PASS`. It runs the denoiser's sign-off beside the
   lane's build, the top's build beside the lane's sign-off and both lane ECOs, and the three
   tops' sign-offs together.
+- The scan insertion keeps synchronizer stages at a level's top off the chains too
+  (`u_threshold_sync` of the flag RTL), which no base level has.
 - Synthesis gives the same netlist from run to run (ac6e0ef). Three runs of the lane's
   synthesis, placement and clock tree at 6 threads, in two trees, gave identical databases.
 
@@ -194,13 +196,11 @@ Open (each `signoff` item with its figure in signoff/pending):
   finished. Until it has, no level is signed off from the current flow, the levels of r17
   and r21 are signed off from two commits (244740c and c18be09), and the flagged lane has no
   hand-off, because its r19 synthesis record no longer matches the flow.
-- The closure's clock split takes clock buffers along as far sinks, which put a port
-  register 50.2 ps late at TT in r21. The fix stage repaired it, but the split itself is not
-  changed yet.
+- The closure's and the ECO's clock splits took clock buffers along as far sinks, which put
+  a port register 50.2 ps late at TT in r21 (the fix stage repaired it there). Since e1d6069
+  they leave clock buffers on the driver's net. r22 is the first build with the change.
 - The top's flat hold is +0.6 ps at FF (lane 0's estimate port into `u_channel0`), 2.4 ps
   below what the top reads through the lane's view. The lanes keep their 3.4 ps.
-- The scan insertion's synchronizer name test misses `u_threshold_sync`, so a full flow run
-  on the flag RTL would chain the threshold's first stages (eco/README.rst).
 - The top's ECO rounds route 14 to 50 nets in 29 to 35 minutes each, since the detailed
   router's first iteration covers the whole die, and the second round buffers slow ring pins
   with BUFx4, which the third round then sizes up to BUFx24 (r20 and r21).
