@@ -61,7 +61,11 @@ both lane ECOs, and the three tops' sign-offs together. The thread counts stay t
 runs of record (partitions 6, top 8, rounding 3, flag 2), and the critical path is about
 14 hours instead of about 21.
 
-``SIGNOFF_RELEASE=1 make signoff`` started at 10:05 UTC on 2026-12-26 on a clean clone of
-9a242bb, which adds the release bars to every sign-off run (a first start on ac6e0ef was
-stopped after its placements to add them). The run does not fit in one working session, so
-it is resumed in the same clone, and the stage fingerprints keep what has finished.
+``SIGNOFF_RELEASE=1 make signoff`` started at 10:06 UTC on 2026-12-26 on a clean clone of
+7c2d993. Against ac6e0ef this adds the release bars to every sign-off run, leaves clock
+buffers on the driver's net when the closure or the ECO stage splits a clock net (the r21
+top's closure had put two leaf buffers behind its split, and the r17 lane's ECO a delay
+buffer), and keeps synchronizer stages at a level's top off the scan chains. Earlier starts
+on ac6e0ef and 9a242bb were stopped within minutes for these changes. The run does not fit
+in one working session, so it is resumed in the same clone, and the stage fingerprints keep
+what has finished.

@@ -34,7 +34,7 @@ These figures come from builds made before commit ac6e0ef, which made synthesis 
 Until then `splitnets` added its wires in an order that changed from run to run, so each
 synthesis named and mapped the logic a little differently, and the current flow no longer
 rebuilds the r17 and r21 databases byte for byte (the lane now maps to 43,486 logic cells
-instead of 43,164). `SIGNOFF_RELEASE=1 make signoff` from a clean clone of 9a242bb (run r22,
+instead of 43,164). `SIGNOFF_RELEASE=1 make signoff` from a clean clone of 7c2d993 (run r22,
 runs/r22_reproducible_build.rst) is rebuilding every level, both revisions and their tops,
 and its figures will replace the ones below.
 
@@ -192,7 +192,7 @@ Open (each `signoff` item with its figure in signoff/pending):
   failing on signoff 1.6d and tried again in r22). scripts/rtl_registers.sh stands in. So the
   top and its variants are `SIGNOFF OPEN`, and the release bars, which allow nothing open,
   cannot pass on them while the row stands.
-- Run r22, `make signoff` with the release bars from a clean clone of 9a242bb, has not
+- Run r22, `make signoff` with the release bars from a clean clone of 7c2d993, has not
   finished. Until it has, no level is signed off from the current flow, the levels of r17
   and r21 are signed off from two commits (244740c and c18be09), and the flagged lane has no
   hand-off, because its r19 synthesis record no longer matches the flow.
