@@ -52,6 +52,20 @@ reads 42.3% (56.7% with macros) in the floorplan check, the denoiser 44.0% (54.5
 neither has global-route overflow. Placed slack at SS is +9.0 ps in the lane and -4.0 ps in
 the denoiser (r17 +1.0 and -3.9 ps). ``signoff --early`` passes on the placed lane.
 
+Early top
+=========
+
+Before the partitions were routed we checked that the top still fits them. Early views
+(scripts/early_views.tcl) of the r22 lane and denoiser, taken from their tree stages, fed a
+trial of the top to global route at 3 threads in a scratch clone. The floorplan check
+passes with the die at 902.340 x 151.470 um (5.96:1, 136,677 um2 against the 137,000 um2
+goal), and ``make bump-sources`` on that floorplan writes a file identical to
+signoff/chest.bumps.toml (81 VDD and 77 VSS bumps on 45 straps each), because the M9 straps
+keep their positions from the west edge. At global route the trial read -21.1 ps of setup
+and -26.5 ps of hold in the stage's own report, against -61.0 ps and -8.7 ps for r21 with
+its routed partitions' views. These are estimates on early views and only show that nothing is out
+of the ordinary.
+
 Rebuild
 =======
 
