@@ -101,7 +101,10 @@ band, and holds the butterfly (3,209 um2 of synthesized cells) at 50% in a strip
 um wide. The butterfly sets the denoiser's width, which leaves the denoiser a little under
 its target (about 45% at the routed stage by the growth of r14). The outer strips keep
 6 um of rows inside their halos, since at 4 um global routing overflowed where the data
-of their four banks turns into the bands (run r15). The two banks of a column stand 0.288 um apart, six M4 tracks, because the
+of their four banks turns into the bands (run r15). They carry wires only: a soft
+placement blockage keeps the global placer out of them, because a net from an outer strip
+to the middle strip has to go round the banks through a band, which the placer does not
+see (run r22). The two banks of a column stand 0.288 um apart, six M4 tracks, because the
 upper bank's first read-data pin broke M4 spacing to the bank below when they abutted.
 Control, windowing and unload go to the bands above and below the banks. The estimate
 input, return output and ring pins are on the south edge and the clock pin at the

@@ -30,11 +30,9 @@ set band [expr {($rows * $row_height - 2 * $bank_height) / 2}]
 set memory_y [snap_down [expr {($height - 2 * $bank_height) / 2}] 0.048]
 
 # Each set's strip lies between its two columns, which face it with their pins. The outer
-# strips carry the port registers of four banks (296 bits, about 90 um2), room for hold
-# buffers at the memory inputs and the four banks' data on its way to the bands. With 4 um
-# of rows inside the halos, global routing at the common height overflowed where that
-# data turns into the bands (53, demand 22 on 21 vertical tracks, run r15), so they keep
-# 6 um.
+# strips carry the four banks' data on its way to the bands. With 4 um of rows inside the
+# halos, global routing at the common height overflowed where that data turns into the
+# bands (53, demand 22 on 21 vertical tracks, run r15), so they keep 6 um.
 set side_strip [snap_up [expr {6.0 + 2 * $halo}] $site_width]
 
 # Width from the utilization target, as for the lane. The memory rows lose six columns
@@ -101,6 +99,22 @@ foreach bank $banks index [lsearch -all $banks *] {
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo
+
+# Side strips closed to placement
+# No horizontal layer crosses a bank, so a net from a side strip to the middle strip goes
+# round the banks through a band. The placer does not see that detour: in r22 it put the
+# twiddle generator's magnitude registers and rotator 2's sine registers in the west strip,
+# and two of their nets to the rotators came to about 90 ps of wire each. No bank port
+# register had settled in either strip.
+set bank_bottom [expr {$memory_y - $bank_gap / 2}]
+set bank_top [expr {$bank_bottom + 2 * $bank_height + $bank_gap}]
+# The blockage is soft, so the taps already in the strips stay legal and later repairs can
+# still place buffers there.
+foreach set_index {0 2} {
+  set blockage [odb::dbBlockage_create $block [to_dbu $strip_west($set_index)] [to_dbu $bank_bottom] \
+    [to_dbu $strip_east($set_index)] [to_dbu $bank_top]]
+  $blockage setSoft
+}
 
 # Butterfly guide in the middle strip, sized at the partition's utilization and centred,
 # so the rest of the strip joins the bands
