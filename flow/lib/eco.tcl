@@ -92,9 +92,8 @@ set_global_routing_layer_adjustment M2-$top_layer [dict get {lane 0.25 denoiser 
 global_route -start_incremental
 
 # Clock pins: the limit is 60 ps at TT. A register, clock-gate or memory clock pin over
-# 70 ps at SS (about 54 ps at TT) more than 20 um from its driver gets a buffer of its own;
-# a nearer one has its driver sized up, and a driver already at the largest size gets a
-# buffer, at their centre, for its sinks more than 20 um away. The
+# 70 ps at SS (about 54 ps at TT) has its driver sized up; a driver already at the largest
+# size gets a buffer of its own, at their centre, for its sinks more than 20 um away. The
 # closure makes the same split, but judges it before its reroute; in r15b the reroute left
 # a denoiser register 40 um from its BUFx16f leaf at 96.8 ps at TT.
 proc eco_next_size {master} {
@@ -118,7 +117,6 @@ foreach net [$block getNets] {
   }
   set driver ""
   set slow {}
-  set slow_iterms {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -126,7 +124,6 @@ foreach net [$block getNets] {
       set slew [expr {[get_property [get_pins [$iterm getName]] slew_max]}]
       if {$slew > 70} {
         lappend slow [list [$iterm getName] $slew]
-        lappend slow_iterms $iterm
       }
     }
   }
@@ -134,38 +131,13 @@ foreach net [$block getNets] {
     continue
   }
   puts "eco: clock net [$net getName], driver [$driver getName] ([[$driver getMaster] getName]), [llength $slow] sinks over 70 ps at SS: [lrange $slow 0 3]"
-  lassign [$driver getLocation] driver_x driver_y
-
-  # Slow sinks more than 20 um away on a net with other sinks get a buffer of their own
-  # at once. Their edges are set by the wire, which a larger driver does not sharpen: in the
-  # r22 lane u_cordic's clock gate, 46 um from its BUFx8 leaf over 205 um of M4 and M5,
-  # went from 90 to 126 ps at SS through two sizes and ended at 114 ps at TT.
-  set far_slow {}
-  set slow_x 0
-  set slow_y 0
-  foreach iterm $slow_iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 20 * $dbu} {
-      lappend far_slow [get_pins [$iterm getName]]
-      incr slow_x $x
-      incr slow_y $y
-    }
-  }
-  if {[llength $far_slow] && [llength $far_slow] < [llength [$net getITerms]] - 1} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $far_slow \
-      -location [list [expr {$slow_x / [llength $far_slow] / double($dbu)}] [expr {$slow_y / [llength $far_slow] / double($dbu)}]] \
-      -buffer_name eco_clock_split -net_name eco_clock_split
-    puts "eco: [llength $far_slow] slow sinks of [$net getName] over 20 um from the driver get a buffer of their own"
-    incr clock_split
-    continue
-  }
-
   set larger [eco_next_size [[$driver getMaster] getName]]
   if {$larger ne ""} {
     replace_cell [get_cells [$driver getName]] $larger
     incr clock_sized
     continue
   }
+  lassign [$driver getLocation] driver_x driver_y
   set far {}
   set far_sinks 0
   set all_x 0
