@@ -286,3 +286,25 @@ overflow at placement. Area is standard-cell area, taps included.
      - top router, DRC and LVS pass
      - 1,806 (top's own cells)
      - r21_views_and_scan_enable.rst
+   * - r22
+     - 7c2d993, 5f9d89f
+     - lane (rebuilt from repeatable synthesis)
+     - clean clone to views at 6 threads; ``signoff`` with the release bars fails on slack, clocks (port skew at TT) and record; a trial ECO clock split (ce3c558) reverted
+     - -5.2 (``signoff``), +3.9 (own)
+     - -11.1 (``signoff``)
+     - +1.4 (FF)
+     - 0
+     - ``signoff`` drc and routing pass
+     - 6,816
+     - r22_reproducible_build.rst
+   * - r22
+     - 7c2d993, 5f9d89f
+     - denoiser (rebuilt, outer strips closed)
+     - first build -155.4 ps after its closure with the strips open; trial and rebuild at 6 threads with the strips closed, to views
+     - +16.8 (routed, own)
+     - 0
+     - +7.3 (routed)
+     - 0
+     - \-
+     - \-
+     - r22_reproducible_build.rst

@@ -83,3 +83,121 @@ buffer), and keeps synchronizer stages at a level's top off the scan chains. Ear
 on ac6e0ef and 9a242bb were stopped within minutes for these changes. The run does not fit
 in one working session, so it is resumed in the same clone, and the stage fingerprints keep
 what has finished.
+
+Denoiser outer strips
+=====================
+
+The first build of the denoiser in r22 missed setup by far more than r17 had left:
+
+======================================  ===============  ===============
+stage (SS)                              r17              r22, 7c2d993
+======================================  ===============  ===============
+placement, after repair                 -3.9 ps          -4.0 ps
+global route, before repair             -79.7 ps         -339.1 ps
+global route, after repair              +10.3 ps         -185.4 ps
+routed, at the closure                  +23.3 ps         -154.3 ps
+after the closure, at the ECO stage     \-               -155.4 ps
+======================================  ===============  ===============
+
+The synthesized netlists time alike without wires (+91.3 ps for r17, +96.7 ps for r22), so
+the loss is physical. Every one of the worst endpoints is in rotator 2
+(``g_rotator[2].u_rotator/imag_sine[26]`` at -154.3 ps), and the path has two nets of about
+90 ps of wire each::
+
+    place3389/Y (BUFx10_ASAP7_75t_SL)         13.2, 66.4 um, fanout 8, 32.9 fF
+    rebuffer5652/A                  slew 271.8 ps, wire 90.2 ps
+    u_datapath/_33482_/Y (AND2x4_ASAP7_75t_SL)  fanout 4, 29.5 fF
+    u_datapath/_33534_/B            slew 253.6 ps, wire 84.5 ps
+
+The driver sits in the west outer strip, between the two bank columns of set A, and its
+sinks at 37 to 43 um in the middle strip. No horizontal layer crosses a bank, so the route
+goes round through a band. The placer had moved the whole twiddle generator to the north-west
+corner (its magnitude registers at about 20, 117 um against 50, 111 um in r17), and rotator
+2's sine registers into the west strip (12.7, 83.5 um against 60.9, 97.4 um). No bank port
+register sits in either outer strip in r17 or r22, so nothing there needs the rows.
+
+Commit 5f9d89f puts a soft placement blockage over each outer strip, from the bottom of the
+lower banks to the top of the upper ones. A hard blockage failed the placement check on
+the taps already in the strips. A trial to global route at 6 threads in a scratch clone
+read:
+
+======================================  ===============  ===============
+stage (SS)                              r22, 7c2d993     trial
+======================================  ===============  ===============
+placement, after repair                 -4.0 ps          -3.3 ps
+butterfly cells inside their guide      66.5%            71.9%
+global route, before repair             -339.1 ps        -49.1 ps
+global route, after repair              -185.4 ps        -8.3 ps
+hold at global route                    -16.9 ps         +11.9 ps
+======================================  ===============  ===============
+
+.. image:: pictures/denoiser_place_r22_open_strips.png
+
+.. image:: pictures/denoiser_place_r22.png
+
+The placed denoiser with the outer strips open (first picture, 7c2d993) and closed (second,
+5f9d89f). The butterfly is blue, the rest orange, and the banks are grey. With the strips
+closed the butterfly's cells stay in the middle strip and the bands.
+
+The first denoiser build was stopped in its ECO stage, and the denoiser started again from
+its floorplan in the same clone at 5f9d89f at 12:16. The lane's stages do not read that
+file, so they went on. The rebuilt denoiser repeated the trial exactly through global
+route (-3.3 ps placed, -8.3 ps and hold +11.9 ps at global route), routed at +16.8 ps with
+hold +7.3 ps, and its closure and ECO rounds found almost nothing to do (16 cells added by
+the closure, none by the ECO). r17 had routed at +23.3 ps with hold -7.8 ps.
+
+Lane
+====
+
+The lane went from synthesis to its views at 6 threads in 3 h 13 min (10:06 to 13:19 UTC).
+The clock split changed nothing here: neither its closure nor its ECO stage split a net.
+Slack at SS and hold at FF from the stages' own reports, against the r17 lane:
+
+======================================  ===============  ===============
+stage                                   r17              r22
+======================================  ===============  ===============
+placement, after repair                 +1.0 ps          +9.0 ps
+routed, at the closure                  +2.5 / -7.8 ps   -20.7 / -79.4 ps
+ECO round 1, closed database            +7.0 / -21.8 ps  -28.2 / +3.4 ps
+ECO round 2, closed database            +5.7 / -7.9 ps   +4.6 / -13.7 ps
+final views, setup at SS                +5.0 ps          +3.9 ps
+final views, hold at FF                 +3.4 ps          +1.4 ps
+======================================  ===============  ===============
+
+The second round added 184 hold buffers and routed 375 nets again. Its first route
+attempt stopped on a pin without access (DRT-1231, ``u_cordic/z[12][9]``), and the second
+routed every net. The first round split two leaf nets of the capture ports at their far
+registers, and neither split took a clock buffer along.
+
+Sign-off of this lane (with the release bars, 13:19 to 14:05 UTC) failed on three checks:
+
+======================  ==============================================================
+check                   first miss
+======================  ==============================================================
+slack                   setup -5.2 ps at SS, ``in_valid`` to ``u_capture/re_last``,
+                        3 of 14,169 endpoints (the stage's own report read +3.9 ps)
+clocks                  port skew 47.26 ps at TT against 47.05 ps,
+                        ``u_estimate_port/data[35]`` at 293 ps against a mean of 245.7 ps,
+                        4 of 174 port registers over
+record                  cell area 6,815.7 um2 against 6,632.4 um2, wire length 313,780 um
+                        against 298,860 um (the r17 figures)
+======================  ==============================================================
+
+Hold read +1.4 ps at FF, and 26 checks passed, with ``drc``, ``gatesim``, ``mutants`` and
+``rtl`` among them.
+
+The late estimate port and one very slow clock gate share a cause. The closure fed
+``u_estimate_port``'s clock gate from ``clknet_leaf_3_clk`` through a tap (``clock_tap10001``
+at the east edge), and that leaf also drives ``u_cordic``'s clock gate and a delay buffer.
+Its three sinks lie in three directions, and the net runs 205 um on M4 and M5 round the
+memories. The ECO stage sizes a driver up before it splits a net, so the leaf went from
+BUFx8 to BUFx12 in the first round (90.5 ps at SS at the cordic's gate) and to BUFx16f in
+the second (126.3 ps), and the final database reads 114.2 ps at TT at that gate. The edge is
+set by the wire, so a larger driver does not help.
+
+A first attempt (ce3c558) gave a slow clock pin more than 20 um from its driver a buffer
+of its own at once, on a net with other sinks. It put a BUFx4 in series ahead of the
+cordic's gate, 66 ps later than the sized leaf had been, and after the first round's
+reroute the lane read -82.0 ps of setup (tns -3,743 ps) and -18.7 ps of hold. It was
+reverted in 57df3db and the run stopped in its ECO stage. The fix belongs in the tree: a
+leaf that the closure taps for a port gate must not run 205 um round the memories.

@@ -34,9 +34,12 @@ These figures come from builds made before commit ac6e0ef, which made synthesis 
 Until then `splitnets` added its wires in an order that changed from run to run, so each
 synthesis named and mapped the logic a little differently, and the current flow no longer
 rebuilds the r17 and r21 databases byte for byte (the lane now maps to 43,486 logic cells
-instead of 43,164). `SIGNOFF_RELEASE=1 make signoff` from a clean clone of 7c2d993 (run r22,
-runs/r22_reproducible_build.rst) is rebuilding every level, both revisions and their tops,
-and its figures will replace the ones below.
+instead of 43,164). Run r22 (runs/r22_reproducible_build.rst) rebuilds every level with
+`SIGNOFF_RELEASE=1 make signoff` from a clean clone, and its figures will replace the ones
+below. So far it has the lane and the denoiser routed to their views. The rebuilt denoiser
+needed its outer strips closed to placement (5f9d89f) and then routed at +16.8 ps. The lane
+routed, but its sign-off fails on setup (-5.2 ps from `in_valid`), on port skew at TT
+(47.26 ps against 47.05 ps) and on the record.
 
 ## Targets and results
 
@@ -184,6 +187,9 @@ Closed:
   tops' sign-offs together.
 - The scan insertion keeps synchronizer stages at a level's top off the chains too
   (`u_threshold_sync` of the flag RTL), which no base level has.
+- The denoiser's outer strips are closed to the global placer (5f9d89f), since a net from
+  there to the middle strip goes round the banks. The r22 denoiser routed at +16.8 ps
+  (-154.3 ps with the strips open).
 - Synthesis gives the same netlist from run to run (ac6e0ef). Three runs of the lane's
   synthesis, placement and clock tree at 6 threads, in two trees, gave identical databases.
 
@@ -192,10 +198,13 @@ Open (each `signoff` item with its figure in signoff/pending):
   failing on signoff 1.6d and tried again in r22). scripts/rtl_registers.sh stands in. So the
   top and its variants are `SIGNOFF OPEN`, and the release bars, which allow nothing open,
   cannot pass on them while the row stands.
-- Run r22, `make signoff` with the release bars from a clean clone of 7c2d993, has not
-  finished. Until it has, no level is signed off from the current flow, the levels of r17
-  and r21 are signed off from two commits (244740c and c18be09), and the flagged lane has no
-  hand-off, because its r19 synthesis record no longer matches the flow.
+- Run r22 has not finished. The lane's sign-off fails on setup (-5.2 ps at SS, three
+  endpoints from `in_valid`), on port skew (`u_estimate_port` 47.26 ps off the mean at TT,
+  fed from a leaf net that runs 205 um round the memories) and on the record, which still
+  holds the r17 figures. A first fix of the slow leaf in the ECO stage made setup worse
+  and was reverted (57df3db). Until r22 is signed off, the levels of r17 and r21 are signed
+  off from two commits (244740c and c18be09), and the flagged lane has no hand-off, because
+  its r19 synthesis record no longer matches the flow.
 - The closure's and the ECO's clock splits took clock buffers along as far sinks, which put
   a port register 50.2 ps late at TT in r21 (the fix stage repaired it there). Since e1d6069
   they leave clock buffers on the driver's net. r22 is the first build with the change.
