@@ -146,6 +146,30 @@ route (-3.3 ps placed, -8.3 ps and hold +11.9 ps at global route), routed at +16
 hold +7.3 ps, and its closure and ECO rounds found almost nothing to do (16 cells added by
 the closure, none by the ECO). r17 had routed at +23.3 ps with hold -7.8 ps.
 
+``signoff`` with the release bars (12 jobs, 11 minutes from 14:06 UTC, clone at 57df3db)
+passed 28 checks and failed only ``record``, because the wire length fell by more than 2%
+(259,860 um against 274,600 um for r17). A second run with ``--record`` renewed the
+denoiser's rows of runs/signoff.csv. Figures of the first run:
+
+==========================  =====================  =====================
+figure                      r17 (244740c)          r22
+==========================  =====================  =====================
+setup at SS                 +23.3 ps               +16.7 ps
+hold at FF                  +5.0 ps                +8.1 ps
+port skew                   21.4 ps                12.1 ps
+clock-pin slew at TT        17.9 ps                15.7 ps
+drop VDD / VSS              0.29 / 0.17%           0.14 / 0.19%
+die                         130.464 x 130.140 um   130.896 x 130.140 um
+utilization, routed         45.9% (55.8%)          46.5% (56.2%)
+cells, placed / logic       39,198 / 34,249        40,217 / 34,676
+SLVT share                  1.1%                   0.7%
+power (estimate)            80.4 mW                80.4 mW
+mutants, all / control      86.7 / 95%             86.7 / 95%
+==========================  =====================  =====================
+
+The utilization and SLVT figures are the floorplan check's on the routed database, and the
+drop and slack figures rest on the SRAMs' typical-only views, so they are estimates.
+
 Lane
 ====
 
@@ -192,8 +216,10 @@ at the east edge), and that leaf also drives ``u_cordic``'s clock gate and a del
 Its three sinks lie in three directions, and the net runs 205 um on M4 and M5 round the
 memories. The ECO stage sizes a driver up before it splits a net, so the leaf went from
 BUFx8 to BUFx12 in the first round (90.5 ps at SS at the cordic's gate) and to BUFx16f in
-the second (126.3 ps), and the final database reads 114.2 ps at TT at that gate. The edge is
-set by the wire, so a larger driver does not help.
+the second (126.3 ps), and OpenSTA reads 114.2 ps at TT at that gate on the final database.
+Sign-off's clock-pin check counts 4,489 register and memory clock pins (worst 57.5 ps, at a
+capture port's ``wdata[97]``) and does not list the gate. The edge is set by the wire, so a
+larger driver does not help.
 
 A first attempt (ce3c558) gave a slow clock pin more than 20 um from its driver a buffer
 of its own at once, on a net with other sinks. It put a BUFx4 in series ahead of the
