@@ -149,7 +149,45 @@ the closure, none by the ECO). r17 had routed at +23.3 ps with hold -7.8 ps.
 ``signoff`` with the release bars (12 jobs, 11 minutes from 14:06 UTC, clone at 57df3db)
 passed 28 checks and failed only ``record``, because the wire length fell by more than 2%
 (259,860 um against 274,600 um for r17). A second run with ``--record`` renewed the
-denoiser's rows of runs/signoff.csv. Figures of the first run:
+denoiser's rows of runs/signoff.csv, and a third with the release bars passed (14:44 UTC)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 24 s
+    PASS  grid         7 of 7 items passed, 30 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  macros       7 of 7 items passed, 40 s
+    PASS  design       14 of 14 items passed, 63 s
+    PASS  crossings    5 of 5 items passed, 65 s
+    PASS  parasitics   3 of 3 items passed, 80 s
+    PASS  electrical   13 of 13 items passed, 81 s
+    PASS  slack        36 of 36 items passed, 81 s
+    PASS  corners      11 of 11 items passed, 86 s
+    PASS  lvs          7 of 7 items passed, 122 s
+    PASS  equiv        6 of 6 items passed, 164 s
+    PASS  clocks       16 of 16 items passed, 284 s
+    PASS  constrained  19 of 19 items passed, 284 s
+    PASS  exceptions   3 of 3 items passed, 284 s
+    PASS  sdc          21 of 21 items passed, 284 s
+    PASS  routing      6 of 6 items passed, 487 s
+    PASS  coverage     3 of 3 items passed, 487 s
+    PASS  bench        15 of 15 items passed, 488 s
+    PASS  drc          3 of 3 items passed, 530 s
+    PASS  gatesim      22 of 22 items passed, 546 s
+    PASS  power        4 of 4 items passed, 579 s
+    PASS  mutants      2 of 2 items passed, 625 s
+    PASS  ir           2 of 2 items passed, 631 s
+    PASS  rtl          7 of 7 items passed, 696 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS denoiser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures of the first run:
 
 ==========================  =====================  =====================
 figure                      r17 (244740c)          r22
@@ -217,7 +255,7 @@ Its three sinks lie in three directions, and the net runs 205 um on M4 and M5 ro
 memories. The ECO stage sizes a driver up before it splits a net, so the leaf went from
 BUFx8 to BUFx12 in the first round (90.5 ps at SS at the cordic's gate) and to BUFx16f in
 the second (126.3 ps), and OpenSTA reads 114.2 ps at TT at that gate on the final database.
-Sign-off's clock-pin check counts 4,489 register and memory clock pins (worst 57.5 ps, at a
+Sign-off's clock-pin check counts 4,489 clock pins (worst 57.5 ps, at a
 capture port's ``wdata[97]``) and does not list the gate. The edge is set by the wire, so a
 larger driver does not help.
 

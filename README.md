@@ -37,9 +37,11 @@ rebuilds the r17 and r21 databases byte for byte (the lane now maps to 43,486 lo
 instead of 43,164). Run r22 (runs/r22_reproducible_build.rst) rebuilds every level with
 `SIGNOFF_RELEASE=1 make signoff` from a clean clone, and its figures will replace the ones
 below. So far it has the lane and the denoiser routed to their views. The rebuilt denoiser
-needed its outer strips closed to placement (5f9d89f) and then routed at +16.8 ps. The lane
-routed, but its sign-off fails on setup (-5.2 ps from `in_valid`), on port skew at TT
-(47.26 ps against 47.05 ps) and on the record.
+needed its outer strips closed to placement (5f9d89f), and it is `SIGNOFF PASS` with the
+release bars from the clone at 57df3db (29 passed; setup +16.7 ps, hold +8.1 ps, port skew
+12.1 ps, its rows of runs/signoff.csv renewed). The lane routed, but its sign-off fails on
+setup (-5.2 ps from `in_valid`), on port skew at TT (47.26 ps against 47.05 ps) and on the
+record.
 
 ## Targets and results
 
