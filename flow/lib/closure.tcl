@@ -39,14 +39,17 @@ if {$level eq "chest"} {
 }
 read_platform_libs {SS FF} $partition_libs
 set_platform_rc
-set ::clock_tree_built 1
-read_sdc [file dirname $flow_dir]/constraints/$level.sdc
-set_propagated_clock [all_clocks]
 # One set of extraction rules serves both corners; each corner reads it, since read once it
-# left the fast corner's hold 6 ps off sign-off's.
+# left the fast corner's hold 6 ps off sign-off's. The parasitics go in ahead of the
+# constraints, as in sign-off, because at_mean_arrival picks its reference register when
+# the constraints are read. Read the other way round, the r22 lane's input budget hung on
+# a register 32.6 ps earlier than sign-off's, and +3.9 ps became -5.2 ps.
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/closure.spef
 }
+set ::clock_tree_built 1
+read_sdc [file dirname $flow_dir]/constraints/$level.sdc
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 snapshot_block $block
@@ -251,12 +254,12 @@ dict for {name registers} $chain_registers {
 # Port registers still more than 30 ps late, after 30 ps for each buffer taken out, are
 # fed from higher up the tree in groups: the registers behind one clock gate move with
 # the gate, and the late ungated registers of one leaf move together. Each group gets a
-# buffer of its own beside it, fed from the lowest tree net whose arrival brings the group
-# within 15 ps of the mean, counting 40 ps for the new buffer. At most four such buffers
-# go on one net. In r16 each late register got a buffer halfway to the node above its
-# leaf: the top hung 70 of them on one node and slowed every leaf below it, and on the
-# lane the estimate gate's long tap wire reached 113 ps of slew, whose repair then put
-# 67 ps in series.
+# buffer of its own, fed from the lowest tree net whose arrival brings the group within
+# 15 ps of the mean, counting 40 ps for the new buffer and 0.7 ps for each micron from
+# the net's nearest pin to the group. At most four such buffers go on one net. In r16
+# each late register got a buffer halfway to the node above its leaf: the top hung 70 of
+# them on one node and slowed every leaf below it, and on the lane the estimate gate's
+# long tap wire reached 113 ps of slew, whose repair then put 67 ps in series.
 set groups {}
 foreach register [dict keys $arrivals] {
   set iterm [[$block findInst $register] findITerm CLK]
@@ -305,16 +308,37 @@ dict for {key group} $groups {
     continue
   }
 
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+
   # Lowest tree net that brings the group to the mean, or the one closest to it
   set chosen ""
   set upper_pin [[$driver getInst] findITerm A]
   while {1} {
     set upper_net [$upper_pin getNet]
-    set estimate [expr {[clock_latency [$upper_pin getName]] + 40 + $behind}]
+    set nearest ""
+    foreach iterm [$upper_net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [list $x $y]
+        set nearest_distance $distance
+      }
+    }
+    set estimate [expr {[clock_latency [$upper_pin getName]] + 40 + $behind + 0.7 * $nearest_distance / $dbu}]
     set count [expr {[dict exists $taps_on_net [$upper_net getName]] ? [dict get $taps_on_net [$upper_net getName]] : 0}]
     if {$count < 4 && ($chosen eq "" || abs($estimate - $mean) < abs($chosen_estimate - $mean))} {
       set chosen $upper_net
       set chosen_estimate $estimate
+      set chosen_pin $nearest
+      set chosen_distance $nearest_distance
     }
     if {$count < 4 && $estimate <= $mean + 15} {
       break
@@ -331,24 +355,33 @@ dict for {key group} $groups {
   }
   dict incr taps_on_net [$chosen getName]
 
-  # The buffer at the centre of its sinks, so that its own wire stays short
-  set sum_x 0
-  set sum_y 0
+  # A near group gets its buffer at its centre. A far one gets it 10 um from the tree
+  # net's nearest pin, and the long wire is the buffer's own. In r22 a lane tap at the
+  # estimate gate stretched a leaf net 57 um round the memories, 39 ps of wire at SS,
+  # and that leaf's other clock gate saw 114 ps of slew at TT.
   set pins {}
   foreach sink $sinks {
-    lassign [[$sink getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
     $sink disconnect
     $sink connect $chosen
     lappend pins [get_pins [$sink getName]]
   }
-  set tap_master [expr {[llength $sinks] == 1 ? "BUFx4_ASAP7_75t_L" : ([llength $sinks] <= 8 ? "BUFx8_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L")}]
+  set reach [expr {10 * $dbu}]
+  if {$chosen_distance <= $reach} {
+    set tap_x $centre_x
+    set tap_y $centre_y
+    set tap_master [expr {[llength $sinks] == 1 ? "BUFx4_ASAP7_75t_L" : ([llength $sinks] <= 8 ? "BUFx8_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L")}]
+  } else {
+    lassign $chosen_pin pin_x pin_y
+    set step [expr {double($reach) / $chosen_distance}]
+    set tap_x [expr {$pin_x + ($centre_x - $pin_x) * $step}]
+    set tap_y [expr {$pin_y + ($centre_y - $pin_y) * $step}]
+    set tap_master BUFx12_ASAP7_75t_L
+  }
   insert_buffer -buffer_cell $tap_master -load_pins $pins \
-    -location [list [expr {$sum_x / [llength $sinks] / double($dbu)}] [expr {$sum_y / [llength $sinks] / double($dbu)}]] \
+    -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
     -buffer_name clock_tap -net_name clock_tap
-  puts [format "closure: %s, %d sinks fed from %s, estimated %.1f ps against the mean %.1f ps" \
-    $key [llength $sinks] [$chosen getName] $chosen_estimate $mean]
+  puts [format "closure: %s, %d sinks fed from %s %.1f um away, estimated %.1f ps against the mean %.1f ps" \
+    $key [llength $sinks] [$chosen getName] [expr {$chosen_distance / double($dbu)}] $chosen_estimate $mean]
   incr retapped
 }
 foreach net [$block getNets] {

@@ -50,14 +50,15 @@ if {$level eq "chest"} {
 }
 read_platform_libs {SS TT FF} $partition_libs
 set_platform_rc
-set ::clock_tree_built 1
-read_sdc [file dirname $flow_dir]/constraints/$level.sdc
-set_propagated_clock [all_clocks]
 # One set of extraction rules serves every corner; each corner reads it, or the fast corner's
-# delays are calculated without it.
+# delays are calculated without it. Parasitics before constraints, for the reference
+# register of the port budgets (see flow/lib/closure.tcl).
 foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/${round}_in.spef
 }
+set ::clock_tree_built 1
+read_sdc [file dirname $flow_dir]/constraints/$level.sdc
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set dbu [$block getDbUnitsPerMicron]
 

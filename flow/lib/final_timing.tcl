@@ -19,6 +19,9 @@ if {$level eq "chest"} {
 }
 read_db $build_dir/final.odb
 read_platform_libs $corner $partition_libs
+# Parasitics before constraints, as in sign-off, since at_mean_arrival picks the reference
+# register of the port budgets when the constraints are read
+read_spef $build_dir/final.spef
 set ::clock_tree_built 1
 
 # Port driving cells held back
@@ -33,8 +36,6 @@ proc set_driving_cell {args} {
 }
 read_sdc [file dirname $flow_dir]/constraints/$level.sdc
 set_propagated_clock [all_clocks]
-# Read after the constraints, since a port load set later is timed wrongly until then
-read_spef $build_dir/final.spef
 
 # Timing view of a partition, functional mode
 if {$level ne "chest" && $mode eq "func"} {

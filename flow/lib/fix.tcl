@@ -24,12 +24,13 @@ foreach partition {lane denoiser} {
 }
 read_platform_libs {SS TT FF} $partition_libs
 set_platform_rc
-set ::clock_tree_built 1
-read_sdc [file dirname $flow_dir]/constraints/$level.sdc
-set_propagated_clock [all_clocks]
+# Parasitics before constraints, for the reference register of the port budgets
 foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/fix_in.spef
 }
+set ::clock_tree_built 1
+read_sdc [file dirname $flow_dir]/constraints/$level.sdc
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 proc fix_line {label} {
