@@ -9,11 +9,13 @@ set corner $::env(CORNER)
 set report_dir $build_dir/reports
 read_db $build_dir/final.odb
 read_platform_libs $corner
+# Parasitics first, since the port budgets take their reference register when the
+# constraints are read
+read_spef $build_dir/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/lane.sdc
 read_sdc eco/flag_crossings.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
 
 # Whole lane
 set report $report_dir/flag_${mode}_$corner.rpt

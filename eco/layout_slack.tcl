@@ -6,10 +6,12 @@ set corner $::env(CORNER)
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/final.odb
 read_platform_libs $corner
+# Parasitics first, since the port budgets take their reference register when the
+# constraints are read
+read_spef $build_dir/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/lane.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
 
 # Register groups
 set zr [get_cells {u_datapath/zr_*}]

@@ -35,12 +35,14 @@ if {$level eq "chest"} {
   }
 }
 read_platform_libs $corners $partition_libs
-set ::clock_tree_built 1
-read_sdc [file dirname $flow_dir]/constraints/$level.sdc
-set_propagated_clock [all_clocks]
+# Parasitics first, since the port budgets take their reference register when the
+# constraints are read
 foreach corner $corners {
   read_spef -corner $corner $source_dir/final.spef
 }
+set ::clock_tree_built 1
+read_sdc [file dirname $flow_dir]/constraints/$level.sdc
+set_propagated_clock [all_clocks]
 
 switch $view {
   lib {
