@@ -347,6 +347,38 @@ so it did not see it. Via landings now count on both layers of the via, with a s
 of margin, which moves 38 of the lane's pins (9 before). The r17 lane and every lane
 since pass the DRC deck and LVS.
 
+Port budgets in the flow against sign-off
+-----------------------------------------
+
+The port budgets hang on the register whose clock arrival is nearest the mean
+(``at_mean_arrival``), and the SDC picks that register when it is read. Sign-off reads
+the parasitics first. The flow's stages read them after the constraints, so their choice
+rested on timing without wires. On the r22 lane the flow's reference register arrived
+32.6 ps earlier than sign-off's at SS, and the input path from ``in_valid`` to
+``u_capture/re_last`` read +3.9 ps in the flow and -5.2 ps in sign-off. Every stage and
+script that times a routed level now reads the parasitics before the constraints
+(1820e56, 0147e45), and the final timing then reads -4.8 ps on the same database.
+
+A session with several corners loaded gets one register for all of them, the one nearest
+the mean at every corner. On the r22 lane it is about 3.5 ps late at both SS and FF, so
+the closure and the ECO see input setup and output hold that much worse than sign-off
+does, and output setup and input hold that much better. The 5 ps setup margin and the
+hold margins cover the second pair.
+
+Estimate gate tap
+-----------------
+
+The closure feeds a late port clock gate from higher up the tree through a buffer of its
+own. In r22 it hung that buffer at the lane's estimate gate, on the east side, and fed it
+from ``clknet_leaf_3_clk``, whose driver stands 57 um away beyond the estimate memory.
+The leaf net grew to 205 um, its wire took 39 ps at SS, and ``u_cordic``'s gate on the
+same net saw 114 ps of slew at TT. The estimate registers came out 47.3 ps after the
+mean at TT, over the 47.05 ps bound. The closure now adds 0.7 ps per micron from the
+tree net's nearest pin to its estimate (1820e56), which steers the gate to
+``clknet_1_1__leaf_clk``, one level up, whose other sinks are tree buffers. The tap stays
+at the gate. A tap left 10 um from the tree net, with the long wire as its own, still
+gave 98 ps of slew at SS at BUFx16f, and the ECO moved it to its sink.
+
 Outline
 -------
 

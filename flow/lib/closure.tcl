@@ -260,6 +260,9 @@ dict for {name registers} $chain_registers {
 # each late register got a buffer halfway to the node above its leaf: the top hung 70 of
 # them on one node and slowed every leaf below it, and on the lane the estimate gate's
 # long tap wire reached 113 ps of slew, whose repair then put 67 ps in series.
+# The distance term is from r22: the lane's estimate gate, tapped from a leaf whose
+# nearest pin stood 57 um away, stretched that leaf round the memories, 39 ps of wire at
+# SS, and the leaf's other clock gate saw 114 ps of slew at TT.
 set groups {}
 foreach register [dict keys $arrivals] {
   set iterm [[$block findInst $register] findITerm CLK]
@@ -323,12 +326,11 @@ dict for {key group} $groups {
   set upper_pin [[$driver getInst] findITerm A]
   while {1} {
     set upper_net [$upper_pin getNet]
-    set nearest ""
+    set nearest_distance ""
     foreach iterm [$upper_net getITerms] {
       lassign [[$iterm getInst] getLocation] x y
       set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest [list $x $y]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
         set nearest_distance $distance
       }
     }
@@ -337,7 +339,6 @@ dict for {key group} $groups {
     if {$count < 4 && ($chosen eq "" || abs($estimate - $mean) < abs($chosen_estimate - $mean))} {
       set chosen $upper_net
       set chosen_estimate $estimate
-      set chosen_pin $nearest
       set chosen_distance $nearest_distance
     }
     if {$count < 4 && $estimate <= $mean + 15} {
@@ -355,30 +356,18 @@ dict for {key group} $groups {
   }
   dict incr taps_on_net [$chosen getName]
 
-  # A near group gets its buffer at its centre. A far one gets it 10 um from the tree
-  # net's nearest pin, and the long wire is the buffer's own. In r22 a lane tap at the
-  # estimate gate stretched a leaf net 57 um round the memories, 39 ps of wire at SS,
-  # and that leaf's other clock gate saw 114 ps of slew at TT.
+  # The buffer at the centre of its sinks, so that its own wire stays short. A buffer
+  # left near the tree net with the long wire as its own (1820e56) came out at 98 ps of
+  # slew at SS on the r22 lane even at BUFx16f, and the ECO moved it to its sink.
   set pins {}
   foreach sink $sinks {
     $sink disconnect
     $sink connect $chosen
     lappend pins [get_pins [$sink getName]]
   }
-  set reach [expr {10 * $dbu}]
-  if {$chosen_distance <= $reach} {
-    set tap_x $centre_x
-    set tap_y $centre_y
-    set tap_master [expr {[llength $sinks] == 1 ? "BUFx4_ASAP7_75t_L" : ([llength $sinks] <= 8 ? "BUFx8_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L")}]
-  } else {
-    lassign $chosen_pin pin_x pin_y
-    set step [expr {double($reach) / $chosen_distance}]
-    set tap_x [expr {$pin_x + ($centre_x - $pin_x) * $step}]
-    set tap_y [expr {$pin_y + ($centre_y - $pin_y) * $step}]
-    set tap_master BUFx12_ASAP7_75t_L
-  }
+  set tap_master [expr {[llength $sinks] == 1 ? "BUFx4_ASAP7_75t_L" : ([llength $sinks] <= 8 ? "BUFx8_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L")}]
   insert_buffer -buffer_cell $tap_master -load_pins $pins \
-    -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
+    -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
     -buffer_name clock_tap -net_name clock_tap
   puts [format "closure: %s, %d sinks fed from %s %.1f um away, estimated %.1f ps against the mean %.1f ps" \
     $key [llength $sinks] [$chosen getName] [expr {$chosen_distance / double($dbu)}] $chosen_estimate $mean]

@@ -295,8 +295,10 @@ dict for {net_name pin_name} $weak_nets {
 }
 puts "eco: $drivers_sized drivers of slow or loaded pins sized up, $drivers_buffered buffered"
 repair_timing -hold -hold_margin 3
+# Buffer removal stays out: its slew estimate crashed OpenROAD (signal 11 in
+# Resizer::stitchTrees) in the r22 lane's second round.
 if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
 }
 
 # Repairs of a level's own
