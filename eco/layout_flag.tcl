@@ -149,18 +149,24 @@ foreach name {folded margin exceeds} {
 
 # Sources in the base
 # The correction reaches the phase update as a net of the base, found by simulating the
-# CORDIC output registers' fan-out over all 2^18 values.
+# CORDIC output registers' fan-out over all 2^18 values. Where synthesis left a bit in no
+# net of its own (the r22 lane has no net for bit 3), the flag logic builds the whole
+# correction again from the CORDIC output registers.
 write_verilog $build_dir/eco_base.v
 exec python3 eco/layout_flag_nets.py $build_dir/eco_base.v $build_dir/eco_correction.txt >@ stdout
 set correction {}
+set correction_sources {}
 set in [open $build_dir/eco_correction.txt]
 foreach line [split [string trim [read $in]] "\n"] {
-  lassign $line - bit name polarity
-  if {![dict exists $correction $bit]} {
-    dict set correction $bit [list [base_net $name] $polarity]
+  lassign $line kind key bit_or_name name_or_polarity
+  if {$kind eq "source"} {
+    dict set correction_sources $key $bit_or_name [base_net $name_or_polarity]
+  } elseif {![dict exists $correction $key]} {
+    dict set correction $key [list [base_net $bit_or_name] $name_or_polarity]
   }
 }
 close $in
+set rebuild_correction [expr {[dict size $correction] < 16}]
 
 # The byte in the ring node's input register is reg_wdata. Synthesis named seven of its flops
 # after it and bit 3 after done, so each bit is taken from the flop whose D cone reaches its
@@ -290,17 +296,22 @@ set ring_body [format {
   assign ring_out_d = ring_out_old | ({8{~rst & payload & mine & read & reserved_select}} & reserved_data);
 } $threshold_reset $reserved_data]
 
-set core_ports {
-  input correction_in 16 input valid_n 1 input final_pass_n 1 input flag_n 1 input threshold_n 8
+set core_ports [expr {$rebuild_correction ? "input angle_n 16 input zero_n 1 input upper_n 1" : "input correction_in 16"}]
+append core_ports {
+  input valid_n 1 input final_pass_n 1 input flag_n 1 input threshold_n 8
   input threshold_stage1_n 8 input z_valid_n 1 input z_flush_n 1 input z_last_pass_n 1
   input rst 1 input resource_init 1 input req_stage1_n 1 input req_stage2_n 1 input ack_n 1
   output final_pass_d 1 output flag_d 1 output ack_d 1 output req_stage2_d 1 output threshold_d 8
   output flag_out 1 output ack_out 1
 }
 set polarities {}
-for {set bit 0} {$bit < 16} {incr bit} {
-  set invert [expr {[lindex [dict get $correction $bit] 1] eq "inverted" ? "~" : ""}]
-  lappend polarities "  assign correction\[$bit\] = ${invert}correction_in\[$bit\];"
+if {$rebuild_correction} {
+  lappend polarities "  assign correction = ~zero_n ? 16'd0 : ~angle_n + {{15{upper_n}}, 1'b1};"
+} else {
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set invert [expr {[lindex [dict get $correction $bit] 1] eq "inverted" ? "~" : ""}]
+    lappend polarities "  assign correction\[$bit\] = ${invert}correction_in\[$bit\];"
+  }
 }
 set core_body [format {
   logic [15:0] correction;
@@ -380,7 +391,15 @@ for {set bit 0} {$bit < 8} {incr bit} {
   bind ring ring_out_d\[$bit\] load:ring_out_$bit
 }
 for {set bit 0} {$bit < 16} {incr bit} {
-  bind core correction_in\[$bit\] base:[lindex [dict get $correction $bit] 0]
+  if {$rebuild_correction} {
+    bind core angle_n\[$bit\] base:[dict get $correction_sources angle_n $bit]
+  } else {
+    bind core correction_in\[$bit\] base:[lindex [dict get $correction $bit] 0]
+  }
+}
+if {$rebuild_correction} {
+  bind core zero_n base:[dict get $correction_sources zero_n 0]
+  bind core upper_n base:[dict get $correction_sources upper_n 0]
 }
 bind core valid_n base:[base_output u_datapath/cordic_valid]
 bind core z_valid_n base:[base_output u_datapath/u_correlator/z_valid]

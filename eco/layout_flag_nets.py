@@ -61,7 +61,10 @@ for master, name, pins in cells:
     for pin in functions.get(master, {}):
         if pin in pins:
             drivers[pins[pin]] = name
+# A bit that no net carries (ABC may fold it into a wider gate) leaves the correction to be
+# built from its source registers, so their nets are written too.
 order = {net: index for index, net in enumerate(values)}
+missing = []
 with open(out_path, "w") as out:
     for bit in range(WIDTH):
         matches = []
@@ -71,8 +74,15 @@ with open(out_path, "w") as out:
             elif value == MASK ^ correction[bit]:
                 matches.append((net, "inverted"))
         if not matches:
-            sys.exit(f"layout_flag_nets: no net carries correction[{bit}]")
+            missing.append(bit)
         matches.sort(key=lambda match: order[match[0]])
         for net, polarity in matches:
             out.write(f"correction {bit} {net} {polarity} {drivers.get(net, '')}\n")
-print(f"layout_flag_nets: {len(values) - sources} nets evaluated, every bit of the correction found")
+    for bit, net in enumerate(angle_n):
+        out.write(f"source angle_n {bit} {net}\n")
+    out.write(f"source zero_n 0 {zero_n}\n")
+    out.write(f"source upper_n 0 {upper}\n")
+if missing:
+    print(f"layout_flag_nets: {len(values) - sources} nets evaluated, no net carries bits {missing} of the correction")
+else:
+    print(f"layout_flag_nets: {len(values) - sources} nets evaluated, every bit of the correction found")
