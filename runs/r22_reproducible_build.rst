@@ -265,3 +265,86 @@ cordic's gate, 66 ps later than the sized leaf had been, and after the first rou
 reroute the lane read -82.0 ps of setup (tns -3,743 ps) and -18.7 ps of hold. It was
 reverted in 57df3db and the run stopped in its ECO stage. The fix belongs in the tree: a
 leaf that the closure taps for a port gate must not run 205 um round the memories.
+
+Lane, second build
+==================
+
+Two causes stood behind the failed sign-off. The port budgets hang on the register whose
+clock arrival is nearest the mean, picked by ``at_mean_arrival`` when the constraints are
+read. Sign-off reads the parasitics first, the flow read them afterwards, and so the flow's
+reference register at SS arrived 32.6 ps earlier than sign-off's
+(``u_datapath/u_removal/early_middle_1[18]`` at 314.7 ps against
+``u_datapath/u_correlator/accumulator_q[24]`` at 347.3 ps). Read in sign-off's order, the
+same database gives -5.2 ps on the three failing paths in a plain OpenSTA session and
+-4.8 ps in the flow's final timing. The closure, ECO, fix and final timing stages and the
+ECO reports now read the parasitics first (1820e56, 0147e45).
+
+The estimate gate's tap was the other. The closure's estimate now counts 0.7 ps for each
+micron from the tree net's nearest pin to the group, from the 39 ps of wire over 57 um that
+the leaf net showed. With it the gate is fed from ``clknet_1_1__leaf_clk`` (estimated
+326.4 ps against a mean of 321.2 ps), whose other sinks are tree buffers, as in r17. A
+first try also left the tap 10 um from the tree net with the long wire as its own. The ECO
+read 96.5 ps of slew at SS at the gate behind it, sized the tap to BUFx16f (98.1 ps) and
+then moved it to its sink, and the second round's setup repair crashed OpenROAD (signal 11
+in ``Resizer::stitchTrees`` under the buffer-removal move). The tap went back to its sinks
+and the ECO's setup repair no longer removes buffers (b291c9a). The lane was built again
+from its closure at b291c9a, at 6 threads.
+
+======================================  ===============  ===============
+stage                                   first build      second build
+======================================  ===============  ===============
+routed, at the closure                  -20.7 / -79.4 ps -20.7 / -79.4 ps
+closure, cells added / nets rerouted    75 / 225         429 / 930
+ECO round 1, closed database            -28.2 / +3.4 ps  -28.8 / -5.9 ps
+ECO round 2, closed database            +4.6 / -13.7 ps  -8.0 / -7.0 ps
+final views, setup at SS                +3.9 ps          +1.4 ps
+final views, hold at FF                 +1.4 ps          +3.1 ps
+======================================  ===============  ===============
+
+The closure's extra cells are hold buffers, 438 in the trial of the same step. The
+reference register that a session with SS and FF loaded picks is about 3.5 ps late at both
+corners, so the closure saw the output ports' hold that much worse than sign-off does.
+
+Sign-off, first with ``--record`` (the cell area and the wire length had moved more than
+2% from r17) and then with the release bars, from the clone at b291c9a (the clone took
+7f172a1, which changes only the flag ECO's scripts, during the release run)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  =====================  =====================
+figure                      r17 (244740c)          r22
+==========================  =====================  =====================
+setup at SS                 +5.0 ps                +1.4 ps
+hold at FF                  +3.4 ps                +3.1 ps
+port skew at SS             31.7 ps                42.9 ps
+clock-pin slew at TT        30.1 ps                57.5 ps
+drop VDD / VSS              0.34 / 0.27%           0.22 / 0.11%
+die                         179.712 x 130.140 um   180.144 x 130.140 um
+utilization, routed         46.0% (59.1%)          47.2% (59.8%)
+cells, placed / logic       51,235 / 43,164        53,809 / 43,486
+SLVT share                  0.6%                   0.5%
+power (estimate)            54.6 mW                55.0 mW
+mutants, all / control      90 / 100%              90 / 100%
+==========================  =====================  =====================
+
+Still open on this lane:
+
+* The routed utilization, 47.2% by the floorplan check, is over the 46.5% that the check
+  allows around the 45% target (42.3% at the placed stage). The repeatable synthesis added
+  3% of cell area, and the closure 429 cells. The outline goal of 23,600 um2 leaves 1.2 um
+  of width, which alone brings it to 46.7%, so the cell area has to come down as well.
+* The worst port register is now ``u_cordic/x[9][20]``, 42.9 ps after the mean at SS
+  against 47.05 ps, and the worst clock pin reads 57.5 ps at TT against 60 ps
+  (``g_capture_port[0].u_port/u_memory/wdata[97]``).
+* OpenSTA reads 64.1 ps of slew at TT at ``u_cordic``'s clock gate (114 ps in the first
+  build), which sign-off's clock-pin check does not count, and 166.7 ps at the input of
+  ``clkbuf_leaf_3_clk``, which the tap's wire on ``clknet_1_1__leaf_clk`` slows.
+
+The denoiser went through its closure, ECO and views again at 1820e56 and at b291c9a, since
+both commits change those stages' scripts. Its closure took no tap, and both builds wrote
+the same final database as the first (the same checksum in sign-off's inputs). It is
+``SIGNOFF PASS`` with the release bars at both commits (29 passed, setup +16.7 ps, hold
++8.1 ps).
