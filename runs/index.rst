@@ -308,3 +308,25 @@ overflow at placement. Area is standard-cell area, taps included.
      - \-
      - \-
      - r22_reproducible_build.rst
+   * - r22
+     - b291c9a
+     - lane (rebuilt from its closure)
+     - parasitics read before the constraints, tap counting its wire; ``signoff`` with the release bars passes (29) after a ``--record`` run
+     - +1.4 (``signoff``)
+     - 0
+     - +3.1 (FF)
+     - 0
+     - ``signoff`` drc and routing pass
+     - 6,834
+     - r22_reproducible_build.rst
+   * - r22
+     - b291c9a
+     - denoiser (closure, ECO and views again)
+     - same final database as the first rebuild; ``signoff`` with the release bars passes (29)
+     - +16.7 (``signoff``)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - ``signoff`` drc and routing pass
+     - 5,235
+     - r22_reproducible_build.rst

@@ -8,9 +8,9 @@ delay domain for two UE ports, and sends the estimates to the beam-management
 processor over a 64-bit AXI4-Stream. It is built in ASAP7 at 1.0625 GHz as four lane
 partitions, one denoiser partition and the top `chest`.
 
-![routed lane](runs/pictures/lane_route.png)
+![routed lane](runs/pictures/lane_route_r22.png)
 
-The routed lane (run r16, M2 blue, M3 red, M4 green, M5 orange): the capture memories
+The routed lane (run r22, M2 blue, M3 red, M4 green, M5 orange): the capture memories
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
@@ -20,28 +20,29 @@ The routed top (run r21, M2 to M7): lanes 0 and 1, the denoiser in the middle wi
 egress pins under it, and lanes 2 and 3, with the top's own logic in the bands and channels.
 
 **The design is not signed off, because the top's `rtl` check is open on a tool fault.**
-The lane, the denoiser, the rounded lane and the flagged lane are `SIGNOFF PASS` from commit
-244740c (run r21, on their r17, r18 and r19 databases). The top of run r21 is `SIGNOFF OPEN`
-from commit c18be09 with 28 checks passed and only `rtl` open (setup +4.1 ps, hold +3.0 ps,
-port skew 35.0 ps, runs/r21_views_and_scan_enable.rst), and scripts/rtl_registers.sh stands
-in for the open check. Flat timing of the whole block now meets at SS and FF in both modes
-(worst setup +4.1 ps, worst hold +0.6 ps), since the top bounds its scan enable at each
-partition pin and brings it in at the south centre. The tops with the rounded and the
-flagged lane, assembled on the r21 top, are `SIGNOFF OPEN` from c18be09 in the same way,
-with 29 checks passed each and [frozen] 27 of 27 against the base top.
 
-These figures come from builds made before commit ac6e0ef, which made synthesis repeatable.
-Until then `splitnets` added its wires in an order that changed from run to run, so each
-synthesis named and mapped the logic a little differently, and the current flow no longer
-rebuilds the r17 and r21 databases byte for byte (the lane now maps to 43,486 logic cells
-instead of 43,164). Run r22 (runs/r22_reproducible_build.rst) rebuilds every level with
-`SIGNOFF_RELEASE=1 make signoff` from a clean clone, and its figures will replace the ones
-below. So far it has the lane and the denoiser routed to their views. The rebuilt denoiser
-needed its outer strips closed to placement (5f9d89f), and it is `SIGNOFF PASS` with the
-release bars from the clone at 57df3db (29 passed; setup +16.7 ps, hold +8.1 ps, port skew
-12.1 ps, its rows of runs/signoff.csv renewed). The lane routed, but its sign-off fails on
-setup (-5.2 ps from `in_valid`), on port skew at TT (47.26 ps against 47.05 ps) and on the
-record.
+Run r22 (runs/r22_reproducible_build.rst) rebuilds every level from a clean clone with
+`SIGNOFF_RELEASE=1 make signoff`, after synthesis was made repeatable (ac6e0ef). Its lane
+and denoiser are `SIGNOFF PASS` with the release bars from the clone at b291c9a (29 checks
+passed each): the lane with setup +1.4 ps at SS and hold +3.1 ps at FF, the denoiser with
++16.7 ps and +8.1 ps. Their rows of runs/signoff.csv are renewed from r22. The lane needed
+two flow fixes first. The flow's timing stages now read the parasitics before the
+constraints, as sign-off does, so that the port budgets hang on the same reference register
+(the flow had read +3.9 ps where sign-off read -5.2 ps), and the closure's clock tap for a
+late port gate now counts the wire to it (1820e56, b291c9a). The lane's routed utilization
+is 47.2%, over the 46.5% that the floorplan check allows.
+
+The rest of r22 has not finished. Its top was routing and in its closure stage when this
+commit was made, the rounded lane's ECO was built but fails sign-off on [frozen] (its
+exception list names the cells of the r17 synthesis) and on hold (-5.8 ps at FF on one scan
+path), and the flagged lane's ECO was routing. Until they are done, the figures below for
+the top and both revisions are those of run r21, from builds before ac6e0ef: the rounded
+and the flagged lane `SIGNOFF PASS` from commit 244740c on their r18 and r19 databases, the
+top of r21 `SIGNOFF OPEN` from commit c18be09 with only `rtl` open (setup +4.1 ps, hold
++3.0 ps, port skew 35.0 ps, runs/r21_views_and_scan_enable.rst), and the tops with the
+rounded and the flagged lane `SIGNOFF OPEN` in the same way. scripts/rtl_registers.sh
+stands in for the open check. Flat timing of the r21 block meets at SS and FF in both modes
+(worst setup +4.1 ps, worst hold +0.6 ps).
 
 ## Targets and results
 
@@ -50,30 +51,30 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS, 5% OCV | setup +5.0 ps | r17, signed off again in r21 from 244740c, `signoff` slack |
-| hold, lane | 8 ps uncertainty, SS and FF | +3.4 ps at FF | r17 and r21, `signoff` slack |
-| core clock, denoiser | 941 ps | setup +23.3 ps | r17 and r21, `signoff` slack |
-| hold, denoiser | 8 ps uncertainty, SS and FF | +5.0 ps at FF | r17 and r21, `signoff` slack |
+| core clock, lane | 941 ps at SS, 5% OCV | setup +1.4 ps | r22 from b291c9a, `signoff` slack |
+| hold, lane | 8 ps uncertainty, SS and FF | +3.1 ps at FF | r22 from b291c9a, `signoff` slack |
+| core clock, denoiser | 941 ps | setup +16.7 ps | r22 from b291c9a, `signoff` slack |
+| hold, denoiser | 8 ps uncertainty, SS and FF | +8.1 ps at FF | r22 from b291c9a, `signoff` slack |
 | core clock, top | 941 ps | setup +4.1 ps at SS, hold +3.0 ps at FF; flat (joined boundary parasitics): setup +4.1 ps at SS (lanes +8.1, denoiser +23.3), hold +0.6 ps at FF at the top (+3.4 ps in the lanes), shift mode met | r21, `signoff` slack; flat timing script |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
 | rounding change | fits the frozen lane | layout ECO on the r17 lane: 196 cells added, 2 spares used, 473 nets rerouted; `SIGNOFF PASS` (30 passed) with setup +5.8 ps at SS (+75.1 ps after `zr`), hold +3.7 ps at FF | r18, and r21 from 244740c, `signoff` on signoff/lane_rounding.toml; eco/README.rst |
 | convergence flag | fits the frozen rounded lane | layout ECO on the rounded lane: 163 cells added (34 flops), 14 spares used, 254 nets rerouted, no cell moved; `SIGNOFF PASS` (30 passed) with setup +5.7 ps at SS, hold +3.4 ps at FF | r19, run again in r21 (same database), and r21 from 244740c, `signoff` on signoff/lane_flag.toml; eco/README.rst |
-| lane size | 23,000 cells planned | 43,164 logic cells, 51,235 placed | r17, `signoff` |
-| denoiser size | 21,000 cells planned | 34,249 logic cells, 39,198 placed | r17, `signoff` |
+| lane size | 23,000 cells planned | 43,486 logic cells, 53,809 placed | r22, `signoff` |
+| denoiser size | 21,000 cells planned | 34,676 logic cells, 40,217 placed | r22, `signoff` |
 | top size | 10,000 cells planned | 6,703 logic cells, 1,805.7 um2 of cells, 11,286 placed (r20 1,927.0 um2) | r21, `signoff` |
-| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | 46.0%, 45.9%; 59.1%, 55.8% with macros | floorplan check on the routed levels, r17 and r16 |
-| outline | strip of about 6:1 | 900.180 x 151.470 um (5.94:1); lane 179.712 x 130.140 um, denoiser 130.464 x 130.140 um | r15, floorplan check |
-| router, DRC and LVS | none beyond a stock block's | every level and both revisions pass | r17, r21, `signoff` |
-| SLVT share | at most 28% | lane 0.6%, denoiser 1.1%, top 2.7% (routed) | floorplan check, r17, r16 and r21 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.34% VDD / 0.27% VSS, denoiser 0.29% / 0.17%, top 1.52% / 1.70% with the bump sources (estimates) | r17 and r21, `signoff` ir |
-| port skew | 5% of the period (47.1 ps) | lane 31.7 ps, denoiser 21.4 ps; top 35.0 ps at SS, 23.6 ps at TT, 20.9 ps at FF (0 of 389 over) | r17 and r21, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 30.1 ps, denoiser 17.9 ps, top 56.3 ps | r17 and r21, `signoff` clocks |
-| power | \- | lane 54.6 mW (rounded 54.7, flagged 54.7), denoiser 80.4 mW; top 303.6 mW, of which 299.0 mW are the partitions' own runs (estimates, memory powers of the limits) | r17 and r21, `signoff` power |
-| coverage | 90% lines and branches | top 99.6% / 99.5%; lane 99.8% / 99.7%; denoiser 99.3% / 99.1% | r21, `signoff` coverage |
-| mutants | 85% | top 93.3%, denoiser 86.7%, lane 90% (control 80%, 95%, 100%); survivors read in doc/verification.rst | r21, `signoff` mutants |
-| CI | under 180 min | 30 min (20 of 20 steps) on a clean clone of 0f8762f, 8 threads beside two sign-off runs | `.ci/run` |
+| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | lane 47.2% (missed, 46.5% allowed), denoiser 46.5%; 59.8%, 56.2% with macros | floorplan check on the routed levels, r22 |
+| outline | strip of about 6:1 | top 900.180 x 151.470 um (5.94:1, r21), 902.340 x 151.470 um (5.96:1) in r22; lane 180.144 x 130.140 um, denoiser 130.896 x 130.140 um | floorplan check, r21 and r22 |
+| router, DRC and LVS | none beyond a stock block's | lane and denoiser pass (r22); top and both revisions pass (r21) | r22 and r21, `signoff` |
+| SLVT share | at most 28% | lane 0.5%, denoiser 0.7% (r22), top 2.7% (r21), routed | floorplan check |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.22% VDD / 0.11% VSS, denoiser 0.14% / 0.19% (r22), top 1.52% / 1.70% with the bump sources (r21) (estimates) | `signoff` ir |
+| port skew | 5% of the period (47.1 ps) | lane 42.9 ps, denoiser 12.1 ps (r22); top 35.0 ps at SS, 23.6 ps at TT, 20.9 ps at FF (0 of 389 over, r21) | `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 57.5 ps, denoiser 15.7 ps (r22), top 56.3 ps (r21) | `signoff` clocks |
+| power | \- | lane 55.0 mW, denoiser 80.4 mW (r22); rounded and flagged lane 54.7 mW, top 303.6 mW, of which 299.0 mW are the partitions' own runs (r21) (estimates, memory powers of the limits) | `signoff` power |
+| coverage | 90% lines and branches | lane 99.8% / 99.7%, denoiser 99.3% / 99.1% (r22); top 99.6% / 99.5% (r21) | `signoff` coverage |
+| mutants | 85% | lane 90%, denoiser 86.7% (control 100%, 95%, r22); top 93.3% (control 80%, r21); survivors read in doc/verification.rst | `signoff` mutants |
+| CI | under 180 min | 29 min (1,722 s) for the landing of 1bc5a3d; 30 min (20 of 20 steps) on a clean clone of 0f8762f, 8 threads beside two sign-off runs | `.ci/run` |
 
 ## Using the repository
 
@@ -149,8 +150,13 @@ Closed:
 - The outline: every partition 130.14 um tall, the strip at 5.94:1, and the floorplan
   check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
 - Spare cells for both late changes in every level (doc/floorplan.rst).
-- The lane, the denoiser, the rounded lane and the flagged lane: `SIGNOFF PASS` from commit
-  244740c (r21), with the testbench's range trials.
+- The lane and the denoiser of r22: `SIGNOFF PASS` with the release bars from b291c9a. The
+  rounded and the flagged lane: `SIGNOFF PASS` from commit 244740c (r21), on databases of
+  the earlier synthesis.
+- The flow times a routed level as sign-off does: parasitics before constraints, so that
+  `at_mean_arrival` picks the same reference register for the port budgets (1820e56). The
+  closure's tap for a late port gate counts 0.7 ps per micron of wire to it (1820e56), and
+  the ECO's setup repair no longer removes buffers, after an OpenROAD crash there (b291c9a).
 - The closure routes only what it touched, moves late port registers up the tree by
   gate or leaf group, and an ECO stage on the routed database repairs the last slow
   clock pins, slew and load pins and hold misses. At the top a fix stage then buffers
@@ -200,18 +206,28 @@ Open (each `signoff` item with its figure in signoff/pending):
   failing on signoff 1.6d and tried again in r22). scripts/rtl_registers.sh stands in. So the
   top and its variants are `SIGNOFF OPEN`, and the release bars, which allow nothing open,
   cannot pass on them while the row stands.
-- Run r22 has not finished. The lane's sign-off fails on setup (-5.2 ps at SS, three
-  endpoints from `in_valid`), on port skew (`u_estimate_port` 47.26 ps off the mean at TT,
-  fed from a leaf net that runs 205 um round the memories) and on the record, which still
-  holds the r17 figures. A first fix of the slow leaf in the ECO stage made setup worse
-  and was reverted (57df3db). Until r22 is signed off, the levels of r17 and r21 are signed
-  off from two commits (244740c and c18be09), and the flagged lane has no hand-off, because
-  its r19 synthesis record no longer matches the flow.
+- Run r22 has not finished: the top, both lane revisions and the tops with them are still to
+  be built and signed off, and until then the top and the revisions are signed off only on
+  r21 databases from two commits (244740c and c18be09). The flagged lane has no hand-off,
+  because its r19 synthesis record no longer matches the flow.
+- The rounded lane of r22 fails [frozen], because the exception list in
+  signoff/lane_rounding.toml names the gates of the r17 synthesis (122 changes unlisted,
+  125 names matching nothing), and hold by -5.8 ps at FF from `u_datapath/zr_i[12]` to the
+  scan input of `u_correlator/buffer[60]`. The flagged lane's list names r19 cells in the
+  same way, so its [frozen] is expected to fail too (not run yet).
+- The r22 lane's synthesis carries four bits of the CORDIC's correction in no net of their
+  own, so the flag ECO builds the correction again from the CORDIC output flops (7f172a1),
+  170 mapped cells on the core side against 52 in r19.
+- The r22 lane's routed utilization is 47.2% against the 46.5% the floorplan check allows
+  (42.3% when placed). The outline goal leaves 1.2 um of width, not enough alone.
+- OpenSTA reads 64.1 ps of slew at TT at `u_cordic`'s clock gate in the r22 lane, a pin
+  that sign-off's clock-pin check does not count.
 - The closure's and the ECO's clock splits took clock buffers along as far sinks, which put
   a port register 50.2 ps late at TT in r21 (the fix stage repaired it there). Since e1d6069
   they leave clock buffers on the driver's net. r22 is the first build with the change.
 - The top's flat hold is +0.6 ps at FF (lane 0's estimate port into `u_channel0`), 2.4 ps
-  below what the top reads through the lane's view. The lanes keep their 3.4 ps.
+  below what the top reads through the lane's view. The r21 lanes kept 3.4 ps of hold, the
+  r22 lane keeps 3.1 ps.
 - The top's ECO rounds route 14 to 50 nets in 29 to 35 minutes each, since the detailed
   router's first iteration covers the whole die, and the second round buffers slow ring pins
   with BUFx4, which the third round then sizes up to BUFx24 (r20 and r21).
