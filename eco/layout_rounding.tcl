@@ -482,11 +482,11 @@ foreach net [$block getNets] {
 detailed_placement
 check_placement -verbose
 
-# Setup repair of the new logic
+# Setup and hold repair of the new logic
 # repair_timing sees the paths from zr only, on estimated wires, and with dont_touch on every
 # other cell and on every net that the change leaves alone, so it can only size the new cells
 # and buffer the nets that they and the zr flops drive. The flags set here are taken off again.
-read_platform_libs SS
+read_platform_libs {SS FF}
 set_platform_rc
 set ::clock_tree_built 1
 read_sdc constraints/lane.sdc
@@ -530,16 +530,51 @@ foreach net [$block getNets] {
 puts [format "layout_rounding: setup from zr before repair %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 repair_timing -setup -setup_margin 90 -verbose
 puts [format "layout_rounding: setup from zr after repair %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
+# The moved loads leave the zr QN nets lighter. On the r22 lane the scan path from zr_i[12]
+# to the correlation buffer then missed hold by 5.8 ps at FF in sign-off.
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+# Each hold miss from zr gets a buffer in front of its endpoint, one at a time, until the
+# paths from zr keep 8 ps. repair_timing -hold refused to buffer the held QN nets
+# (RSZ-3009), and its buffer would have moved every load of the net.
+puts [format "layout_rounding: hold from zr before repair %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+set hold_added 0
+while {[sta::worst_slack_cmd min] < 8e-12 && $hold_added < 40} {
+  set endpoint [get_property [lindex [find_timing_paths -path_delay min] 0] endpoint]
+  set iterm [sta::sta_to_db_pin $endpoint]
+  set inst [$iterm getInst]
+  $inst setDoNotTouch 0
+  [$iterm getNet] setDoNotTouch 0
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_rounding_hold -net_name eco_rounding_hold_net
+  estimate_parasitics -placement
+  incr hold_added
+}
+puts [format "layout_rounding: %d hold buffers, hold from zr %.1f ps, setup %.1f ps" $hold_added \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    dict set hold_buffers [$inst getName] $inst
+  }
+}
 foreach object $held {
   $object setDoNotTouch 0
 }
 
 # Buffer chains
 # Rebuffering can leave chains of two to four buffers, each driving only the next, on loads
-# that are not critical. Each buffer that only a repair buffer drives is taken out.
+# that are not critical. Each buffer that only a repair buffer drives is taken out. Hold
+# buffers stay, since their chains are the delay.
 set repair_buffers {}
 foreach inst [$block getInsts] {
-  if {![dict exists $snapshot_cells [$inst getName]] && ![dict exists $free_cells [$inst getName]]} {
+  if {![dict exists $snapshot_cells [$inst getName]] && ![dict exists $free_cells [$inst getName]]
+      && ![dict exists $hold_buffers [$inst getName]]} {
     dict set repair_buffers [$inst getName] $inst
   }
 }
@@ -576,6 +611,7 @@ puts [format "layout_rounding: %d repair buffers kept, setup from zr %.1f ps" [d
   [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
 # Cells and nets added by the repair take the change's names
+set repair_buffers [dict merge $repair_buffers $hold_buffers]
 dict for {name inst} $repair_buffers {
   $inst rename eco_rounding_[incr added]
   lappend created $inst
