@@ -32,10 +32,10 @@ constraints, as sign-off does, so that the port budgets hang on the same referen
 late port gate now counts the wire to it (1820e56, b291c9a). The lane's routed utilization
 is 47.2%, over the 46.5% that the floorplan check allows.
 
-The rest of r22 has not finished. Its top was routing and in its closure stage when this
-commit was made, the rounded lane's ECO was built but fails sign-off on [frozen] (its
-exception list names the cells of the r17 synthesis) and on hold (-5.8 ps at FF on one scan
-path), and the flagged lane's ECO was routing. Until they are done, the figures below for
+The rest of r22 has not finished. Its top was in its closure stage when this commit was
+made. The rounded lane's first r22 build failed sign-off on [frozen] (its exception list
+named the cells of the r17 synthesis) and on hold (-5.8 ps at FF on one scan path), both
+now fixed in the flow and being rebuilt, and the flagged lane's ECO has to follow it. Until they are done, the figures below for
 the top and both revisions are those of run r21, from builds before ac6e0ef: the rounded
 and the flagged lane `SIGNOFF PASS` from commit 244740c on their r18 and r19 databases, the
 top of r21 `SIGNOFF OPEN` from commit c18be09 with only `rtl` open (setup +4.1 ps, hold
@@ -210,11 +210,14 @@ Open (each `signoff` item with its figure in signoff/pending):
   be built and signed off, and until then the top and the revisions are signed off only on
   r21 databases from two commits (244740c and c18be09). The flagged lane has no hand-off,
   because its r19 synthesis record no longer matches the flow.
-- The rounded lane of r22 fails [frozen], because the exception list in
-  signoff/lane_rounding.toml names the gates of the r17 synthesis (122 changes unlisted,
-  125 names matching nothing), and hold by -5.8 ps at FF from `u_datapath/zr_i[12]` to the
-  scan input of `u_correlator/buffer[60]`. The flagged lane's list names r19 cells in the
-  same way, so its [frozen] is expected to fail too (not run yet).
+- The rounded lane of r22 failed [frozen], because the exception list in
+  signoff/lane_rounding.toml named the gates of the r17 synthesis, and hold by -5.8 ps at FF
+  from `u_datapath/zr_i[12]` to the scan input of `u_correlator/buffer[60]`. The list is now
+  written by eco/frozen_except.py (8cbefa8; [frozen] passed 8 of 8 with it on that build),
+  and the ECO buffers its hold misses from `zr` (cd8af78; +8.7 ps at the placement step).
+  The rounded lane is being built again with both, and is not signed off. The flagged
+  lane's list names r19 cells in the same way and must be written again, and the flagged
+  lane has to be built again on the new rounded lane.
 - The r22 lane's synthesis carries four bits of the CORDIC's correction in no net of their
   own, so the flag ECO builds the correction again from the CORDIC output flops (7f172a1),
   170 mapped cells on the core side against 52 in r19.
