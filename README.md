@@ -32,11 +32,12 @@ constraints, as sign-off does, so that the port budgets hang on the same referen
 late port gate now counts the wire to it (1820e56, b291c9a). The lane's routed utilization
 is 47.2%, over the 46.5% that the floorplan check allows.
 
-The rest of r22 has not finished. Its top was in its closure stage when this commit was
-made. The rounded lane's first r22 build failed sign-off on [frozen] (its exception list
-named the cells of the r17 synthesis) and on hold (-5.8 ps at FF on one scan path), both
-now fixed in the flow and being rebuilt, and the flagged lane's ECO has to follow it. Until they are done, the figures below for
-the top and both revisions are those of run r21, from builds before ac6e0ef: the rounded
+The rest of r22 has not finished. Its top was in its ECO rounds when this commit was made,
+after a closure whose routed database read -105.8 ps of setup (tns -145.6 ps). The rounded
+lane's first r22 build failed sign-off on [frozen] (its exception list named the cells of
+the r17 synthesis) and on hold (-5.8 ps at FF on one scan path). Both are fixed in the flow
+and the lane is being rebuilt, and the flagged lane's ECO has to follow it. Until they are
+done, the figures below for the top and both revisions are those of run r21, from builds before ac6e0ef: the rounded
 and the flagged lane `SIGNOFF PASS` from commit 244740c on their r18 and r19 databases, the
 top of r21 `SIGNOFF OPEN` from commit c18be09 with only `rtl` open (setup +4.1 ps, hold
 +3.0 ps, port skew 35.0 ps, runs/r21_views_and_scan_enable.rst), and the tops with the
