@@ -75,7 +75,7 @@ reason = "status held by the core while the request is up and copied by the ring
 [frozen]
 start = "$base"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "rounding ECO after zr: the new rounding and saturation logic with the buffers of its setup repair and their nets, the two spare NOR2 cells it takes, the 119 correlator gates whose z inputs moved onto it, the 120 correlation buffer flops behind the gates cloned for it and two hold buffers of the base whose input now comes from the new logic. The repair sized and buffered new cells only, so no existing cell is resized or moved. The existing nets whose pins changed belong to these cells, and the check names cells only"
+reason = "rounding ECO after zr: the new rounding and saturation logic with the buffers of its setup repair and their nets, the two spare NOR2 cells it takes, the 119 correlator gates whose z inputs moved onto it, the 121 correlation buffer flops behind the gates cloned for it or behind the new hold buffers on their scan inputs, and two hold buffers of the base whose input now comes from the new logic. The repair sized and buffered new cells only, so no existing cell is resized or moved. The existing nets whose pins changed belong to these cells, and the check names cells only"
 # Written by eco/frozen_except.py from the r22 base and rounded lanes (build/lane/final.v,
 # build/lane_rounding/final.v, prefix eco_rounding_)
 except = [
@@ -306,6 +306,7 @@ except = [
   "u_datapath/u_correlator/buffer[107]$_DFF_P_",
   "u_datapath/u_correlator/buffer[108]$_DFF_P_",
   "u_datapath/u_correlator/buffer[109]$_DFF_P_",
+  "u_datapath/u_correlator/buffer[110]$_DFF_P_",
   "u_datapath/u_correlator/buffer[111]$_DFF_P_",
   "u_datapath/u_correlator/buffer[112]$_DFF_P_",
   "u_datapath/u_correlator/buffer[113]$_DFF_P_",
