@@ -348,3 +348,28 @@ both commits change those stages' scripts. Its closure took no tap, and both bui
 the same final database as the first (the same checksum in sign-off's inputs). It is
 ``SIGNOFF PASS`` with the release bars at both commits (29 passed, setup +16.7 ps, hold
 +8.1 ps).
+
+Rounded lane
+============
+
+The first r22 rounded lane (the ECO on the lane above, at 3 threads) failed sign-off on two
+checks. Its [frozen] list named the gates of the r17 synthesis, and sign-off found 122
+changes unlisted and 125 names matching nothing. Hold missed by 5.8 ps at FF from
+``u_datapath/zr_i[12]`` to the scan input of ``u_correlator/buffer[60]``, because the z loads
+that move onto the new logic leave the ``zr`` QN nets lighter. The list is now written by
+eco/frozen_except.py (8cbefa8), and the ECO puts a BUFx2 in front of each hold endpoint from
+``zr`` (cd8af78). Rebuilt at cd8af78:
+
+======================================  ===============  ===============
+figure                                  first build      rebuilt
+======================================  ===============  ===============
+cells added / spares used               223 / 2          237 / 2
+nets routed again                       310              329
+hold from ``zr`` at FF, estimated       \-               -6.0 to +8.7 ps
+setup at SS, flow / ``signoff``         +1.2 ps / \-     +1.4 / +1.4 ps
+hold at FF, ``signoff``                 -5.8 ps          +2.8 ps
+``frozen`` (run on its own)             fail             8 of 8
+======================================  ===============  ===============
+
+The full sign-off of the rebuilt lane has not been run. The flagged lane's ECO was stopped
+in its route, since it has to be built again on this database.

@@ -36,7 +36,8 @@ The rest of r22 has not finished. Its top was in its ECO rounds when this commit
 after a closure whose routed database read -105.8 ps of setup (tns -145.6 ps). The rounded
 lane's first r22 build failed sign-off on [frozen] (its exception list named the cells of
 the r17 synthesis) and on hold (-5.8 ps at FF on one scan path). Both are fixed in the flow
-and the lane is being rebuilt, and the flagged lane's ECO has to follow it. Until they are
+and the rebuilt lane passes the frozen and slack checks run on their own, and the flagged
+lane's ECO has to follow it. Until they are
 done, the figures below for the top and both revisions are those of run r21, from builds before ac6e0ef: the rounded
 and the flagged lane `SIGNOFF PASS` from commit 244740c on their r18 and r19 databases, the
 top of r21 `SIGNOFF OPEN` from commit c18be09 with only `rtl` open (setup +4.1 ps, hold
@@ -216,7 +217,9 @@ Open (each `signoff` item with its figure in signoff/pending):
   from `u_datapath/zr_i[12]` to the scan input of `u_correlator/buffer[60]`. The list is now
   written by eco/frozen_except.py (8cbefa8; [frozen] passed 8 of 8 with it on that build),
   and the ECO buffers its hold misses from `zr` (cd8af78; +8.7 ps at the placement step).
-  The rounded lane is being built again with both, and is not signed off. The flagged
+  Rebuilt with both at cd8af78 (237 cells added, 2 spares, 329 nets routed again), the
+  rounded lane passes `signoff --only frozen` (8 of 8) and `--only slack` (setup +1.4 ps,
+  hold +2.8 ps), but has no full sign-off run yet. The flagged
   lane's list names r19 cells in the same way and must be written again, and the flagged
   lane has to be built again on the new rounded lane.
 - The r22 lane's synthesis carries four bits of the CORDIC's correction in no net of their
