@@ -335,3 +335,18 @@ puts "closure: top, $ports_sized output port drivers sized up, $partition_nets_b
 # sampled.
 set_timing_derate -early -cell_delay 0.85 [get_cells {u_lane0 u_lane1 u_lane2 u_lane3 u_denoiser}]
 puts "closure: partition arcs derated to 0.85 for hold"
+
+# Parasitics of new nets
+# The repairs below read the extracted parasitics, and a net that they create has none, so
+# its new driver is sized as if it had no wire. In r22 repair_design split the top's long
+# reset and scan nets with 37 BUFx2 driving 150 to 200 um each. The session read -0.3 ps
+# after the repairs, and the rerouted database -105.8 ps, with 450 ps of slew at a bus
+# register behind one of them. Every net therefore gets a placement estimate first, and the
+# extraction is read over it, so that only the new nets keep their estimates. A trial on the
+# r22 closure input chose BUFx4f to BUFx16f for the same 43 nets, and read -3.0 ps after
+# the setup repair.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/closure.spef
+}
+puts "closure: new nets estimated from placement, the others read from the extraction"
