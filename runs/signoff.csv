@@ -84,16 +84,16 @@ lane_flag,synth_cells,47097
 lane_flag,timed_endpoints,24248
 lane_flag,wire_length_um,302630
 lane_rounding,bench_resource_cycles,15892
-lane_rounding,cell_area_um2,6655.39
-lane_rounding,core_area_um2,23290.7
-lane_rounding,die_area_um2,23387.7
+lane_rounding,cell_area_um2,6860.27
+lane_rounding,core_area_um2,23346.7
+lane_rounding,die_area_um2,23443.9
 lane_rounding,excepted_endpoints,18598
 lane_rounding,exceptions,17
-lane_rounding,hold_slack_ns,0.003687
+lane_rounding,hold_slack_ns,0.002774
 lane_rounding,max_delays_ns,10.941
 lane_rounding,period_ns,0.941
-lane_rounding,power_mw,54.6841
-lane_rounding,setup_slack_ns,0.005821
-lane_rounding,synth_cells,46805
+lane_rounding,power_mw,55.0291
+lane_rounding,setup_slack_ns,0.001364
+lane_rounding,synth_cells,47320
 lane_rounding,timed_endpoints,24120
-lane_rounding,wire_length_um,299906
+lane_rounding,wire_length_um,315285
