@@ -321,6 +321,27 @@ OpenSTA reads a SPEF node of a net named like an instance as a pin of that insta
 drops the net's parasitics (1,000 clock nets of the r14 top), and every corner reads
 the SPEF, which the closure had read for one corner only.
 
+New nets in the repair sessions
+-------------------------------
+
+The closure and the ECO repair on the routed database's own extraction. A net that
+repair_design or repair_timing creates there has no parasitics, so OpenSTA gives it no wire
+and the resizer sizes its new driver for the pin loads alone. In the partitions these nets
+are short, but at the top repair_design split long reset and scan nets and put 37 BUFx2 on
+segments of 150 to 200 um. The closure's session read -0.3 ps after its repairs, and the
+rerouted database read -105.8 ps, from ``u_core_reset`` to ``u_channel0/bus_data[45]``
+with 450 ps of slew at the register's input behind one of them. Each ECO round added more
+of the same (a BUFx2 on about 120 um of the same reset net in the first round), and three
+rounds did not converge (r22, first top build).
+
+At the top both stages now estimate every net from placement and read the extraction over
+the estimates (flow/chest/closure.tcl and flow/chest/eco.tcl), so a new net keeps its
+estimate and every other net its extracted parasitics. The ECO repairs once more after
+its shared passes, on the estimates. With this the closure chose BUFx4f to BUFx16f for the
+same nets, and the closed database read -7.3 ps before the first ECO round (r22, second
+top build). The partitions were signed off with the shared scripts as they stand, so the
+change is kept to the top's own files.
+
 Partitions
 ==========
 

@@ -61,6 +61,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
+# Parasitics of new nets
+# A net that the repairs below create has no extracted parasitics, so each net gets a
+# placement estimate first and the extraction is read over it, as in the top's closure
+# (flow/chest/closure.tcl).
+estimate_parasitics -placement
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $build_dir/fix_in.spef
+}
+
 # Input ports
 # Every data input must reach its loads through a buffer. Hold repair can hang its buffer on
 # one load of a port net and leave the others on the port (r21: ing1_valid and ing3_valid),
