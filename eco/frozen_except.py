@@ -3,8 +3,9 @@
 python3 eco/frozen_except.py BASE.v REVISED.v NEW_PREFIX [NEW_PREFIX ...]
 
 Writes the TOML array lines to standard output. Cells whose names start with a NEW_PREFIX are
-new by design and go in as one pattern each. Exits 1 when nothing changed or when a revised
-cell outside the prefixes has no counterpart in the base.
+new by design and go in as one pattern each. Base cells missing from the revised netlist (spare
+flops renamed to the registers they now hold) are listed by their base names. Exits 1 when
+nothing changed or when a revised cell outside the prefixes has no counterpart in the base.
 """
 import os
 import re
@@ -59,12 +60,13 @@ for name, (master, seen) in revised.items():
         sys.exit(f"frozen_except: {name} is new but carries none of the prefixes {prefixes}")
     if base[name] != (master, seen):
         changed.append(name)
-if not changed:
+removed = [name for name in base if name not in revised]
+if not changed and not removed:
     sys.exit("frozen_except: no cell of the base changed")
 
 for prefix in prefixes:
     print(f'  "{prefix}*",')
-for name in sorted(changed, key=lambda text: [int(part) if part.isdigit() else part
+for name in sorted(changed + removed, key=lambda text: [int(part) if part.isdigit() else part
                                                for part in re.split(r"(\d+)", text)]):
     print(f'  "{name}",')
-print(f"frozen_except: {len(changed)} cells of the base changed", file=sys.stderr)
+print(f"frozen_except: {len(changed)} cells of the base changed, {len(removed)} gone", file=sys.stderr)
