@@ -296,7 +296,7 @@ set ring_body [format {
   assign ring_out_d = ring_out_old | ({8{~rst & payload & mine & read & reserved_select}} & reserved_data);
 } $threshold_reset $reserved_data]
 
-set core_ports [expr {$rebuild_correction ? "input angle_n 16 input zero_n 1 input upper_n 1" : "input correction_in 16"}]
+set core_ports [expr {$rebuild_correction ? "input angle_n 16 input zero_n 1 input upper 1" : "input correction_in 16"}]
 append core_ports {
   input valid_n 1 input final_pass_n 1 input flag_n 1 input threshold_n 8
   input threshold_stage1_n 8 input z_valid_n 1 input z_flush_n 1 input z_last_pass_n 1
@@ -306,7 +306,8 @@ append core_ports {
 }
 set polarities {}
 if {$rebuild_correction} {
-  lappend polarities "  assign correction = ~zero_n ? 16'd0 : ~angle_n + {{15{upper_n}}, 1'b1};"
+  # The sign comes from the QN of y[13][23], which is cordic_upper itself, not its inverse
+  lappend polarities "  assign correction = ~zero_n ? 16'd0 : ~angle_n + {{15{~upper}}, 1'b1};"
 } else {
   for {set bit 0} {$bit < 16} {incr bit} {
     set invert [expr {[lindex [dict get $correction $bit] 1] eq "inverted" ? "~" : ""}]
@@ -399,7 +400,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 if {$rebuild_correction} {
   bind core zero_n base:[dict get $correction_sources zero_n 0]
-  bind core upper_n base:[dict get $correction_sources upper_n 0]
+  bind core upper base:[dict get $correction_sources upper 0]
 }
 bind core valid_n base:[base_output u_datapath/cordic_valid]
 bind core z_valid_n base:[base_output u_datapath/u_correlator/z_valid]

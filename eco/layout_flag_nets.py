@@ -81,7 +81,7 @@ with open(out_path, "w") as out:
     for bit, net in enumerate(angle_n):
         out.write(f"source angle_n {bit} {net}\n")
     out.write(f"source zero_n 0 {zero_n}\n")
-    out.write(f"source upper_n 0 {upper}\n")
+    out.write(f"source upper 0 {upper}\n")
 if missing:
     print(f"layout_flag_nets: {len(values) - sources} nets evaluated, no net carries bits {missing} of the correction")
 else:

@@ -371,5 +371,62 @@ hold at FF, ``signoff``                 -5.8 ps          +2.8 ps
 ``frozen`` (run on its own)             fail             8 of 8
 ======================================  ===============  ===============
 
-The full sign-off of the rebuilt lane has not been run. The flagged lane's ECO was stopped
-in its route, since it has to be built again on this database.
+A record run and a run with the release bars, both on the rebuilt database, are ``SIGNOFF
+PASS`` (29 and 30 checks passed): setup +1.4 ps at SS, hold +2.8 ps at FF, 55.0 mW.
+
+Flagged lane
+============
+
+The flag's ECO ran again on the rebuilt rounded lane at 2 threads. It builds the correction
+from the CORDIC output flops, since four of its bits have no net in the r22 lane, and maps 59
+cells on the ring side and 170 on the core side. It added 274 cells (34 flops, 16 buffers of
+its repair) and took 16 spares (nine flops and seven gates). The route stopped once on a pin
+without access (``u_cordic/z[12][9]``'s scan enable) and finished on the second attempt with
+371 nets, after 72 minutes. The eco stage took 134 minutes at 2 threads in all.
+
+eco/frozen_except.py now lists base cells that are gone from the revised netlist too, which
+the flag needs for the nine spare flops renamed to its registers. From the rounded and
+flagged netlists it wrote 27 changed cells and 9 gone ones beside the new names: 7 spare
+gates, the 8 ``ring_out`` flops of the register read, and 12 chain registers whose scan
+input now comes from a new flop.
+
+Top
+===
+
+The first r22 top did not converge after its closure:
+
+======================================  ===============  ===============
+stage (SS)                              first build      second build
+======================================  ===============  ===============
+routed, at the closure                  -6.5 ps          -6.5 ps
+closure session, after its repairs      -0.3 ps          +10.0 ps
+closed database (closure rerouted)      -105.8 ps        -7.3 ps
+ECO round 1, session                    -19.0 ps         +4.6 ps
+ECO round 1, rerouted                   -75.3 ps         -15.2 ps
+ECO round 2, session                    -30.6 ps         +2.5 ps
+ECO round 2, rerouted                   stopped          +2.5 ps
+fix stage, session                      \-               +5.8 ps
+======================================  ===============  ===============
+
+The worst path after the closure ran from ``u_core_reset/late`` to
+``u_channel0/bus_data[45]``, through three BUFx2 that the closure's repair_design had put on
+long nets::
+
+    wire5764/Y (BUFx2_ASAP7_75t_L)     28.6 fF, slew 143.7 ps
+    wire5760/Y (BUFx2_ASAP7_75t_L)     24.9 fF, slew 167.1 ps
+    wire5748/Y (BUFx2_ASAP7_75t_L)     35.4 fF
+    u_channel0/bus_data[45]/D          slew 451.9 ps, slack -105.8 ps
+
+The repairs run on the extraction of the routed database, in which a net that they create
+has no parasitics, so the resizer saw no wire behind these buffers. The top's closure and ECO
+now estimate every net from placement and read the extraction over it (870c7fd), and the fix
+stage does the same (6911693). A trial on the closure's input showed the mechanism first:
+the same 43 nets got BUFx4f to BUFx16f instead of 37 BUFx2, and the session read -3.0 ps
+after the setup repair instead of -0.3 ps. The partitions keep the shared scripts as they
+were signed off.
+
+After the first ECO round the worst path was ``eg_tready`` into ``u_node/held[9]``, -15.2 ps,
+captured by a tap whose delay buffer ``port_clock_delay5715`` sits at the end of 72.6 ps of
+wire from ``clkbuf_merge_5`` with 241 ps of slew at its input. The round had sized
+``clkbuf_merge_5`` up from BUFx16f to BUFx24 for that slew. The tap's register arrives at
+506 ps against the mean of 545.6 ps. The second round's repair of the data path closed it.

@@ -90,25 +90,53 @@ reason = "status held by the core while the request is up and copied by the ring
 [frozen]
 start = "$base"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "convergence flag ECO: the 34 flops of CONV_THR, the clear handshake, final_pass, the flag and their synchronizers, nine of them on spare flops of the ring node renamed to their registers, the mapped comparison, handshake and read logic with the buffers of its repair, five spare gates it takes, the eight ring_out flops whose D now passes the read of CONV_THR and CONV_FLAG, and the eleven chain registers whose scan input now comes from a new flop. The new flops join existing clock leaves, so their leaves and the two leaves that the spare flops left gain or lose sinks. The repair sized and buffered new cells only, so no existing cell is resized or moved"
+reason = "convergence flag ECO: the 34 flops of CONV_THR, the clear handshake, final_pass, the flag and their synchronizers, nine of them on spare flops of the ring node renamed to their registers, the mapped comparison, handshake and read logic with the buffers of its repair, the seven spare gates it takes, the eight ring_out flops whose D now passes the read of CONV_THR and CONV_FLAG, and the twelve chain registers whose scan input now comes from a new flop. The new flops join existing clock leaves, so their leaves and the leaves that the spare flops left gain or lose sinks. The repair sized and buffered new cells only, so no existing cell is resized or moved"
+# Written by eco/frozen_except.py from the r22 rounded and flagged lanes (build/lane_rounding/final.v,
+# build/lane_flag/final.v, prefixes eco_flag_ and the new registers' names)
 except = [
-  # new cells and nets, the repair's buffers among them
   "eco_flag_*",
-  # new registers, named as synthesis names the patched lane
-  "u_settings/conv_thr*", "u_settings/clear_req*", "u_settings/u_clear/*", "u_settings/u_flag_sync/*",
-  "u_clear/*", "u_datapath/final_pass*", "u_datapath/convergence_flag*", "u_threshold_sync/*",
-  # spare flops taken and renamed
-  "spare_register_0", "spare_register_1", "spare_register_2", "spare_register_3", "spare_register_4",
-  "spare_register_5", "spare_register_7", "spare_register_8", "spare_register_9",
-  # spare gates taken
-  "spare_register_26", "spare_register_34", "spare_register_36", "spare_register_37", "spare_register_38",
-  # read path of the ring node
-  "u_settings/ring_out[0]$_SDFF_PP0_", "u_settings/ring_out[1]$_SDFF_PP0_", "u_settings/ring_out[2]$_SDFF_PP0_",
-  "u_settings/ring_out[3]$_SDFF_PP0_", "u_settings/ring_out[4]$_SDFF_PP0_", "u_settings/ring_out[5]$_SDFF_PP0_",
-  "u_settings/ring_out[6]$_SDFF_PP0_", "u_settings/ring_out[7]$_SDFF_PP0_",
-  # chain registers behind a new flop
-  "u_datapath/theta[1][0]$_SDFFCE_PN0P_", "u_datapath/theta[1][1]$_SDFFCE_PN0P_", "u_datapath/theta[3][3]$_SDFFCE_PN0P_",
-  "u_datapath/u_correlator/stage_first[2]$_SDFF_PP0_", "u_settings/cs_ref[0]$_SDFFE_PP0P_",
-  "u_settings/root[0][0]$_SDFFCE_PN1P_", "u_settings/root[0][1]$_DFFE_PP_", "u_settings/root[0][6]$_DFFE_PP_",
-  "u_settings/root[0][7]$_DFFE_PP_", "u_settings/root[2][8]$_SDFFCE_PN0P_", "u_settings/u_node/position[1]$_SDFFE_PP0P_"
+  "u_settings/conv_thr*",
+  "u_settings/clear_req*",
+  "u_settings/u_clear/*",
+  "u_settings/u_flag_sync/*",
+  "u_clear/*",
+  "u_datapath/final_pass*",
+  "u_datapath/convergence_flag*",
+  "u_threshold_sync/*",
+  "spare_register_0",
+  "spare_register_1",
+  "spare_register_2",
+  "spare_register_3",
+  "spare_register_4",
+  "spare_register_5",
+  "spare_register_7",
+  "spare_register_8",
+  "spare_register_9",
+  "spare_register_24",
+  "spare_register_31",
+  "spare_register_34",
+  "spare_register_36",
+  "spare_register_37",
+  "spare_register_38",
+  "spare_register_39",
+  "u_capture/pack_data[14]$_SDFFE_PP0P_",
+  "u_capture/write[1]$_SDFF_PP0_",
+  "u_capture/write[3]$_SDFF_PP0_",
+  "u_datapath/cordic_in_symbol[0]$_SDFF_PP0_",
+  "u_datapath/cordic_in_symbol[1]$_SDFF_PP0_",
+  "u_settings/cs_ref[0]$_SDFFE_PP0P_",
+  "u_settings/cs_ref[3]$_SDFFE_PP0P_",
+  "u_settings/ring_out[0]$_SDFF_PP0_",
+  "u_settings/ring_out[1]$_SDFF_PP0_",
+  "u_settings/ring_out[2]$_SDFF_PP0_",
+  "u_settings/ring_out[3]$_SDFF_PP0_",
+  "u_settings/ring_out[4]$_SDFF_PP0_",
+  "u_settings/ring_out[5]$_SDFF_PP0_",
+  "u_settings/ring_out[6]$_SDFF_PP0_",
+  "u_settings/ring_out[7]$_SDFF_PP0_",
+  "u_settings/root[1][0]$_SDFFCE_PN1P_",
+  "u_settings/root[1][1]$_DFFE_PP_",
+  "u_settings/root[3][1]$_DFFE_PP_",
+  "u_settings/root[3][2]$_DFFE_PP_",
+  "u_settings/u_node/in_valid$_SDFF_PP0_"
 ]
