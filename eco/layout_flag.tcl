@@ -508,6 +508,37 @@ if {$crossing_buffers != [dict size $crossing]} {
   error "layout_flag: $crossing_buffers crossing buffers for [dict size $crossing] crossings"
 }
 
+# Correction sources
+# The rebuilt correction reads the CORDIC output flops, whose QN nets lead into the phase
+# update with little margin. Hung directly on those nets, the new gates cost the r22 lane
+# 15 ps from y[13][23] into theta, so each source feeds them through a buffer of its own,
+# placed at its flop.
+set source_buffers {}
+if {$rebuild_correction} {
+  set sources {}
+  dict for {bit net} [dict get $correction_sources angle_n] {
+    dict set sources base:$net 1
+  }
+  dict set sources base:[dict get $correction_sources zero_n 0] 1
+  dict set sources base:[dict get $correction_sources upper 0] 1
+  set isolated {}
+  foreach cell $cells index [lsearch -all $cells *] {
+    lassign $cell master pins side
+    dict for {pin key} $pins {
+      if {[dict exists $sources $key]} {
+        dict set pins $pin isolated:$key
+        lset cells $index [list $master $pins $side]
+        dict set isolated $key 1
+      }
+    }
+  }
+  foreach key [dict keys $isolated] {
+    lappend source_buffers [llength $cells] $key
+    lappend cells [list BUFx2_ASAP7_75t_L [dict create A $key Y isolated:$key] core]
+  }
+  puts "layout_flag: [dict size $isolated] correction sources buffered"
+}
+
 # Flops
 dict for {name flop} $flops {
   set master [expr {[dict get $flop kind] eq "scan" ? "SDFHx1_ASAP7_75t_L" : "DFFHQNx1_ASAP7_75t_L"}]
@@ -564,6 +595,10 @@ foreach cell $cells index [lsearch -all $cells *] {
   dict set cell_nets $index $keys
 }
 set fixed {}
+foreach {index key} $source_buffers {
+  dict set places $index [lindex [dict get $anchors $key] 0]
+  dict set fixed $index 1
+}
 proc spread {} {
   global places cell_nets anchors fixed
   set members {}

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 partition_threads=${PARTITION_THREADS:-6}
 top_threads=${TOP_THREADS:-8}
 rounding_threads=3
-flag_threads=2
+flag_threads=4
 
 # Steps run side by side in the background, so each one keeps its console in build/signoff/steps
 # and a failed step adds its name to a file rather than to a shell variable.
