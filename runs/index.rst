@@ -330,3 +330,36 @@ overflow at placement. Area is standard-cell area, taps included.
      - ``signoff`` drc and routing pass
      - 5,235
      - r22_reproducible_build.rst
+   * - r22
+     - cd8af78
+     - lane_rounding (ECO rebuilt on the r22 lane)
+     - rounding ECO with hold buffers from ``zr`` and a generated [frozen] list, at 3 threads; ``signoff`` record run passes (29), then with the release bars (30)
+     - +1.4 (``signoff``)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - ``signoff`` drc and routing pass
+     - 6,860
+     - r22_reproducible_build.rst
+   * - r22
+     - 37d0fd8
+     - lane_flag (ECO on the rebuilt rounded lane)
+     - flag ECO at 2 threads, correction rebuilt from the CORDIC flops; ``signoff`` record run fails on slack, clocks, equiv, rtl and gatesim (polarity of the sign fixed in 87a6641, not built)
+     - -13.8 (``signoff``)
+     - -102.4
+     - +2.9 (FF)
+     - 0
+     - ``signoff`` drc and routing pass
+     - 6,895
+     - r22_reproducible_build.rst
+   * - r22
+     - 870c7fd, 6911693
+     - chest (rebuilt from its closure)
+     - new nets estimated from placement in the closure, ECO and fix stages, at 8 threads; ``signoff`` record run ``SIGNOFF OPEN`` on ``rtl`` alone (28 passed), release run fails on it alone (29 passed); flat timing met
+     - +5.5 (``signoff``)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - ``signoff`` drc, routing and LVS pass
+     - 1,907 (top's own cells)
+     - r22_reproducible_build.rst

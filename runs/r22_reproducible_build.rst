@@ -390,6 +390,33 @@ flagged netlists it wrote 27 changed cells and 9 gone ones beside the new names:
 gates, the 8 ``ring_out`` flops of the register read, and 12 chain registers whose scan
 input now comes from a new flop.
 
+A ``--record`` run on it is ``SIGNOFF FAIL`` (24 passed), on five checks::
+
+    slack     setup/func/SS: -0.013774 ns, u_datapath/u_cordic/y[13][23]$_DFFE_PP_/QN to
+              u_datapath/theta[3][15]$_SDFFCE_PN0P_/D; 9 of 14243 endpoints miss
+    clocks    slew/func/TT: 72.218 ps (at most 60), u_threshold_sync/stage1[0]$_DFF_P_/CLK;
+              6 of 4514 pins over
+    equiv     registers: 57 of 4509 registers' next states differ from the synthesised
+              netlist: u_core_settings._1377_ ... (28), u_core_settings.active_header[...] (28),
+              u_datapath.convergence_flag
+    rtl       registers: 1 of 4584 registers' next states differ from the RTL:
+              u_datapath.convergence_flag
+    gatesim   test=flag: ring frame 87 came back as 18 3f 01, expected 18 3f 00
+
+The ``rtl`` and bench misses have one cause. The CORDIC's ``out_upper`` is the inverse of
+``y[13][23]``, so that flop's QN is ``cordic_upper`` itself, and the rebuilt correction took
+it as the inverse. eco/layout_flag.tcl now inverts it (87a6641), which matches the exhaustive
+simulation in eco/layout_flag_nets.py. The other three are not fixed. The new logic hangs
+on the QN nets of the CORDIC output flops, whose paths into ``theta`` kept 1.4 ps in the
+lane, so each of the 18 sources now feeds the new logic through a BUFx2 at its flop
+(6ff20f1). The new synchronizer flops
+joined a leaf that their load puts over the slew limit. The flag's own synthesis numbers the
+unnamed registers of ``u_core_settings`` differently from the base's, so the equivalence
+check pairs the wrong registers (this passed in r21, where the numbers happened to agree).
+The flagged lane's ECO was started again with both fixes at 4 threads (18 sources buffered,
+300 cells added, 16 spares, 393 nets to route) and was still routing when the run was
+recorded.
+
 Top
 ===
 
@@ -430,3 +457,49 @@ captured by a tap whose delay buffer ``port_clock_delay5715`` sits at the end of
 wire from ``clkbuf_merge_5`` with 241 ps of slew at its input. The round had sized
 ``clkbuf_merge_5`` up from BUFx16f to BUFx24 for that slew. The tap's register arrives at
 506 ps against the mean of 545.6 ps. The second round's repair of the data path closed it.
+
+The top was built again from its closure at 8 threads in the clone (870c7fd), and its fix
+stage at 6911693. The fix stage added three buffers at data inputs that reach logic
+directly, moved no port register, and read +5.8 ps in its session. ``signoff`` on the final
+database is ``SIGNOFF OPEN`` with only ``rtl`` open in a ``--record`` run (28 passed), and
+with the release bars, which fail an open item, ``SIGNOFF FAIL`` on ``rtl`` alone (29
+passed):
+
+==============================  ===================  ===================
+figure                          r21 (c18be09)        r22 (6911693)
+==============================  ===================  ===================
+setup at SS                     +4.1 ps              +5.5 ps
+hold at FF                      +3.0 ps              +5.2 ps
+port skew SS / TT / FF          35.0 / 23.6 / 20.9   25.6 / 21.6 / 23.5
+clock-pin slew at TT            56.3 ps              47.7 ps
+drop VDD / VSS                  1.52 / 1.70%         1.52 / 1.71%
+power                           303.6 mW             304.8 mW
+cells (``signoff`` size)        6,703                6,714
+SLVT share, routed              2.7%                 0.8%
+==============================  ===================  ===================
+
+The worst setup path is ``eg_tready`` into ``u_node/held[9]`` and the worst hold path
+``ing0_data[3]`` into ``u_ingress0/spare[3]``. The project's own scripts pass on this top:
+scripts/scan_shift.sh shifted 7,613 bits through each chain and measured 7,357, 7,356, 7,356
+and 1,333 stages, scripts/rtl_registers.sh matched 2,363 of 2,363 register bits in
+synth.v and final.v, and scripts/four_state.sh passed in both orders.
+
+Flat timing (scripts/flat_timing.sh, on the lane's and the denoiser's release runs and the
+top's record run, 388 s)::
+
+    mode   corner level     instance    setup_wns  hold_wns  own_wns  own_hold
+    func   SS     all       -                 1.7      11.5        -         -
+    func   SS     lane      u_lane0           1.7      27.6      1.4      26.6
+    func   FF     all       -               175.8       3.6        -         -
+    func   FF     lane      u_lane2         374.6       3.6    124.0       3.1
+    func   FF     chest     chest           175.8       5.2    175.8       5.2
+    shift  FF     all       -              4018.0       3.6        -         -
+
+Flat timing meets in both modes at SS and FF, and the reference registers of the port
+budgets are those of sign-off at every corner. The flat hold in the lanes is 0.5 ps better
+than each lane alone. In r21 the worst flat hold had been +0.6 ps, at the top, from lane 0's
+estimate port into ``u_channel0``.
+
+The top with the rounded lane was assembled from this top and the rounded lane's GDS
+(``make -f eco/rules.mk eco-chest-rounding``). The top with the flagged lane was assembled
+in the same way but not signed off, since its lane fails.

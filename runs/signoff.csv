@@ -1,18 +1,18 @@
 name,figure,value
 chest,bench_resource_cycles,15892
-chest,cell_area_um2,1805.73
-chest,core_area_um2,134019
-chest,die_area_um2,136350
+chest,cell_area_um2,1907.11
+chest,core_area_um2,134341
+chest,die_area_um2,136677
 chest,excepted_endpoints,9645
 chest,exceptions,18
-chest,hold_slack_ns,0.003005
+chest,hold_slack_ns,0.005182
 chest,max_delays_ns,11.581
 chest,period_ns,0.941
-chest,power_mw,303.556
-chest,setup_slack_ns,0.004103
+chest,power_mw,304.836
+chest,setup_slack_ns,0.005536
 chest,synth_cells,7439
 chest,timed_endpoints,12732
-chest,wire_length_um,224475
+chest,wire_length_um,238193
 chest_flag,bench_resource_cycles,15892
 chest_flag,cell_area_um2,1805.73
 chest_flag,core_area_um2,134019
@@ -28,19 +28,19 @@ chest_flag,synth_cells,7439
 chest_flag,timed_endpoints,12732
 chest_flag,wire_length_um,224475
 chest_rounding,bench_resource_cycles,15892
-chest_rounding,cell_area_um2,1805.73
-chest_rounding,core_area_um2,134019
-chest_rounding,die_area_um2,136350
+chest_rounding,cell_area_um2,1907.11
+chest_rounding,core_area_um2,134341
+chest_rounding,die_area_um2,136677
 chest_rounding,excepted_endpoints,9645
 chest_rounding,exceptions,18
-chest_rounding,hold_slack_ns,0.003005
+chest_rounding,hold_slack_ns,0.005182
 chest_rounding,max_delays_ns,11.581
 chest_rounding,period_ns,0.941
-chest_rounding,power_mw,303.721
-chest_rounding,setup_slack_ns,0.004103
+chest_rounding,power_mw,305.02
+chest_rounding,setup_slack_ns,0.005536
 chest_rounding,synth_cells,7439
 chest_rounding,timed_endpoints,12732
-chest_rounding,wire_length_um,224475
+chest_rounding,wire_length_um,238193
 denoiser,bench_resource_cycles,15892
 denoiser,cell_area_um2,5234.89
 denoiser,core_area_um2,16964.1

@@ -14,9 +14,9 @@ The routed lane (run r22, M2 blue, M3 red, M4 green, M5 orange): the capture mem
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
-![routed top](runs/pictures/chest_route.png)
+![routed top](runs/pictures/chest_route_r22.png)
 
-The routed top (run r21, M2 to M7): lanes 0 and 1, the denoiser in the middle with the
+The routed top (run r22, M2 to M7): lanes 0 and 1, the denoiser in the middle with the
 egress pins under it, and lanes 2 and 3, with the top's own logic in the bands and channels.
 
 **The design is not signed off, because the top's `rtl` check is open on a tool fault.**
@@ -25,26 +25,22 @@ Run r22 (runs/r22_reproducible_build.rst) rebuilds every level from a clean clon
 `SIGNOFF_RELEASE=1 make signoff`, after synthesis was made repeatable (ac6e0ef). Its lane
 and denoiser are `SIGNOFF PASS` with the release bars from the clone at b291c9a (29 checks
 passed each): the lane with setup +1.4 ps at SS and hold +3.1 ps at FF, the denoiser with
-+16.7 ps and +8.1 ps. Their rows of runs/signoff.csv are renewed from r22. The lane needed
-two flow fixes first. The flow's timing stages now read the parasitics before the
-constraints, as sign-off does, so that the port budgets hang on the same reference register
-(the flow had read +3.9 ps where sign-off read -5.2 ps), and the closure's clock tap for a
-late port gate now counts the wire to it (1820e56, b291c9a). The lane's routed utilization
-is 47.2%, over the 46.5% that the floorplan check allows.
++16.7 ps and +8.1 ps. The rounded lane, rebuilt at cd8af78, is `SIGNOFF PASS` with the
+release bars (30 passed, +1.4 ps and +2.8 ps). The top, built at 6911693, is `SIGNOFF
+OPEN` with only `rtl` open (28 passed), and with the release bars it fails on that row
+alone: setup +5.5 ps, hold +5.2 ps, port skew 25.6 ps. Its first build did not converge,
+because the closure and the ECO sized the buffers they added for nets without wire (-105.8
+ps after the closure). The top now estimates new nets from placement under the extraction
+(870c7fd, 6911693). Flat timing of the r22 block meets at SS and FF in both modes (worst
+setup +1.7 ps, worst hold +3.6 ps). The lane's routed utilization is 47.2%, over the 46.5%
+that the floorplan check allows.
 
-The rest of r22 has not finished. Its top was in its ECO rounds when this commit was made,
-after a closure whose routed database read -105.8 ps of setup (tns -145.6 ps). The rounded
-lane's first r22 build failed sign-off on [frozen] (its exception list named the cells of
-the r17 synthesis) and on hold (-5.8 ps at FF on one scan path). Both are fixed in the flow
-and the rebuilt lane passes the frozen and slack checks run on their own, and the flagged
-lane's ECO has to follow it. Until they are
-done, the figures below for the top and both revisions are those of run r21, from builds before ac6e0ef: the rounded
-and the flagged lane `SIGNOFF PASS` from commit 244740c on their r18 and r19 databases, the
-top of r21 `SIGNOFF OPEN` from commit c18be09 with only `rtl` open (setup +4.1 ps, hold
-+3.0 ps, port skew 35.0 ps, runs/r21_views_and_scan_enable.rst), and the tops with the
-rounded and the flagged lane `SIGNOFF OPEN` in the same way. scripts/rtl_registers.sh
-stands in for the open check. Flat timing of the r21 block meets at SS and FF in both modes
-(worst setup +4.1 ps, worst hold +0.6 ps).
+The top with the rounded lane is `SIGNOFF OPEN` on `rtl` alone in its record run (29
+passed, [frozen] 27 of 27 against the base top). The r22 flagged lane fails sign-off
+(slack, clocks, equiv, rtl and gatesim), and its fixes are not signed off yet, so the last
+signed-off flagged lane is that of r21 (commit 244740c, on the r18 rounded lane). The top
+with the flagged lane was assembled but not signed off. scripts/rtl_registers.sh stands in
+for the open check.
 
 ## Targets and results
 
@@ -57,26 +53,26 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | hold, lane | 8 ps uncertainty, SS and FF | +3.1 ps at FF | r22 from b291c9a, `signoff` slack |
 | core clock, denoiser | 941 ps | setup +16.7 ps | r22 from b291c9a, `signoff` slack |
 | hold, denoiser | 8 ps uncertainty, SS and FF | +8.1 ps at FF | r22 from b291c9a, `signoff` slack |
-| core clock, top | 941 ps | setup +4.1 ps at SS, hold +3.0 ps at FF; flat (joined boundary parasitics): setup +4.1 ps at SS (lanes +8.1, denoiser +23.3), hold +0.6 ps at FF at the top (+3.4 ps in the lanes), shift mode met | r21, `signoff` slack; flat timing script |
+| core clock, top | 941 ps | setup +5.5 ps at SS, hold +5.2 ps at FF; flat (joined boundary parasitics): setup +1.7 ps at SS (lanes, +1.4 ps alone; denoiser +16.7, top +5.5), hold +3.6 ps at FF (lanes, +3.1 ps alone; top +5.2), shift mode met | r22 from 6911693, `signoff` slack; flat timing script on the r22 sign-off runs |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
-| rounding change | fits the frozen lane | layout ECO on the r17 lane: 196 cells added, 2 spares used, 473 nets rerouted; `SIGNOFF PASS` (30 passed) with setup +5.8 ps at SS (+75.1 ps after `zr`), hold +3.7 ps at FF | r18, and r21 from 244740c, `signoff` on signoff/lane_rounding.toml; eco/README.rst |
-| convergence flag | fits the frozen rounded lane | layout ECO on the rounded lane: 163 cells added (34 flops), 14 spares used, 254 nets rerouted, no cell moved; `SIGNOFF PASS` (30 passed) with setup +5.7 ps at SS, hold +3.4 ps at FF | r19, run again in r21 (same database), and r21 from 244740c, `signoff` on signoff/lane_flag.toml; eco/README.rst |
+| rounding change | fits the frozen lane | layout ECO on the r22 lane: 237 cells added, 2 spares used, 329 nets rerouted; `SIGNOFF PASS` with the release bars (30 passed), setup +1.4 ps at SS, hold +2.8 ps at FF; the top with it `SIGNOFF OPEN` on `rtl` alone (see README status) | r22 from cd8af78, `signoff` on signoff/lane_rounding.toml; eco/README.rst |
+| convergence flag | fits the frozen rounded lane | r22: layout ECO on the r22 rounded lane, 274 cells added (34 flops), 16 spares used, 371 nets rerouted; `SIGNOFF FAIL` (setup -13.8 ps at SS, clock-pin slew 72.2 ps, equiv, rtl and the flag bench). Last pass: r21 from 244740c on the r18 rounded lane (163 cells, 14 spares, 254 nets, setup +5.7 ps, hold +3.4 ps) | r22 record run, and r21, `signoff` on signoff/lane_flag.toml; eco/README.rst |
 | lane size | 23,000 cells planned | 43,486 logic cells, 53,809 placed | r22, `signoff` |
 | denoiser size | 21,000 cells planned | 34,676 logic cells, 40,217 placed | r22, `signoff` |
-| top size | 10,000 cells planned | 6,703 logic cells, 1,805.7 um2 of cells, 11,286 placed (r20 1,927.0 um2) | r21, `signoff` |
+| top size | 10,000 cells planned | 6,714 logic cells, 1,907.1 um2 of cells (r21 1,805.7 um2) | r22, `signoff` |
 | utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | lane 47.2% (missed, 46.5% allowed), denoiser 46.5%; 59.8%, 56.2% with macros | floorplan check on the routed levels, r22 |
-| outline | strip of about 6:1 | top 900.180 x 151.470 um (5.94:1, r21), 902.340 x 151.470 um (5.96:1) in r22; lane 180.144 x 130.140 um, denoiser 130.896 x 130.140 um | floorplan check, r21 and r22 |
-| router, DRC and LVS | none beyond a stock block's | lane and denoiser pass (r22); top and both revisions pass (r21) | r22 and r21, `signoff` |
-| SLVT share | at most 28% | lane 0.5%, denoiser 0.7% (r22), top 2.7% (r21), routed | floorplan check |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.22% VDD / 0.11% VSS, denoiser 0.14% / 0.19% (r22), top 1.52% / 1.70% with the bump sources (r21) (estimates) | `signoff` ir |
-| port skew | 5% of the period (47.1 ps) | lane 42.9 ps, denoiser 12.1 ps (r22); top 35.0 ps at SS, 23.6 ps at TT, 20.9 ps at FF (0 of 389 over, r21) | `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 57.5 ps, denoiser 15.7 ps (r22), top 56.3 ps (r21) | `signoff` clocks |
-| power | \- | lane 55.0 mW, denoiser 80.4 mW (r22); rounded and flagged lane 54.7 mW, top 303.6 mW, of which 299.0 mW are the partitions' own runs (r21) (estimates, memory powers of the limits) | `signoff` power |
-| coverage | 90% lines and branches | lane 99.8% / 99.7%, denoiser 99.3% / 99.1% (r22); top 99.6% / 99.5% (r21) | `signoff` coverage |
-| mutants | 85% | lane 90%, denoiser 86.7% (control 100%, 95%, r22); top 93.3% (control 80%, r21); survivors read in doc/verification.rst | `signoff` mutants |
-| CI | under 180 min | 29 min (1,722 s) for the landing of 1bc5a3d; 30 min (20 of 20 steps) on a clean clone of 0f8762f, 8 threads beside two sign-off runs | `.ci/run` |
+| outline | strip of about 6:1 | top 902.340 x 151.470 um (5.96:1); lane 180.144 x 130.140 um, denoiser 130.896 x 130.140 um | floorplan check, r22 |
+| router, DRC and LVS | none beyond a stock block's | lane, denoiser, rounded lane and top pass (r22) | r22, `signoff` |
+| SLVT share | at most 28% | lane 0.5%, denoiser 0.7%, top 0.8%, routed | floorplan check, r22 |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.22% VDD / 0.11% VSS, denoiser 0.14% / 0.19%, top 1.52% / 1.71% with the bump sources (estimates) | r22, `signoff` ir |
+| port skew | 5% of the period (47.1 ps) | lane 42.9 ps, denoiser 12.1 ps; top 25.6 ps at SS, 21.6 ps at TT, 23.5 ps at FF (0 of 389 over) | r22, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 57.5 ps, denoiser 15.7 ps, top 47.7 ps | r22, `signoff` clocks |
+| power | \- | lane 55.0 mW, denoiser 80.4 mW, rounded lane 55.0 mW, top 304.8 mW, of which 300.3 mW are the partitions' own runs (estimates, memory powers of the limits) | r22, `signoff` power |
+| coverage | 90% lines and branches | lane 99.8% / 99.7%, denoiser 99.3% / 99.1%, top 99.6% / 99.5% | r22, `signoff` coverage |
+| mutants | 85% | lane 90%, denoiser 86.7%, top 93.3% (control 100%, 95%, 80%); survivors read in doc/verification.rst | r22, `signoff` mutants |
+| CI | under 180 min | 28 min (1,655 s) for the landing of 37d0fd8; 30 min (20 of 20 steps) on a clean clone of 0f8762f, 8 threads beside two sign-off runs | `.ci/run` |
 
 ## Using the repository
 
@@ -153,8 +149,13 @@ Closed:
   check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
 - Spare cells for both late changes in every level (doc/floorplan.rst).
 - The lane and the denoiser of r22: `SIGNOFF PASS` with the release bars from b291c9a. The
-  rounded and the flagged lane: `SIGNOFF PASS` from commit 244740c (r21), on databases of
-  the earlier synthesis.
+  rounded lane of r22: `SIGNOFF PASS` with the release bars from cd8af78, with [frozen]
+  against the r22 lane (eco/frozen_except.py writes its exception list).
+- The top of r22 (6911693): every check but `rtl` passes, the scan shift passes on all four
+  chains through the five partitions, and scripts/rtl_registers.sh matches 2,363 of 2,363
+  register bits. The closure, the ECO and the fix stage of the top estimate the nets that
+  their repairs create from placement, under the extraction of the others (870c7fd,
+  6911693). Without this, the first r22 top read -105.8 ps after its closure.
 - The flow times a routed level as sign-off does: parasitics before constraints, so that
   `at_mean_arrival` picks the same reference register for the port budgets (1820e56). The
   closure's tap for a late port gate counts 0.7 ps per micron of wire to it (1820e56), and
@@ -177,20 +178,15 @@ Closed:
   (eco/README.rst). The flag's ECO ran again in r21 to give its synthesis a stage record,
   and wrote the same database.
 - Partition views are written without the SDC's driving cell, one corner a session.
-- The top (r21): every check but `rtl` passes, the scan shift passes on all four chains
-  through the five partitions, and scripts/rtl_registers.sh matches 2,363 of 2,363
-  register bits. The tops with the rounded and the flagged lane on it
-  (signoff/chest_rounding.toml, signoff/chest_flag.toml) pass every check but `rtl` too,
-  with [frozen] 27 of 27 against the base top.
 - Flat timing (joined parasitics on the 1,019 nets across partition pins) meets at SS and
-  FF in both modes. The r20 misses of -151.4 ps on the scan enable are gone, since the top
+  FF in both modes on r22 (setup +1.7 ps, hold +3.6 ps, in the lanes). The r20 misses of -151.4 ps on the scan enable are gone, since the top
   bounds the wire to each partition's `scan_en` pin at 640 ps and takes `scan_en` at the
   south centre.
 - The testbench's range trials catch the two mutant survivors that a short test reaches,
   and the fourteen others are read against the RTL in doc/verification.rst.
 - Integration notes (doc/integration.rst) and `make handoff`, which copies and writes the
   views of a variant with a manifest; the base and the rounding are handed off from r21
-  (runs/handoff/).
+  (runs/handoff/), not yet from r22.
 - `make signoff` builds and signs off both revisions and their tops as well, and fails a
   step unless its verdict is `SIGNOFF PASS`. It runs the denoiser's sign-off beside the
   lane's build, the top's build beside the lane's sign-off and both lane ECOs, and the three
@@ -208,36 +204,40 @@ Open (each `signoff` item with its figure in signoff/pending):
   failing on signoff 1.6d and tried again in r22). scripts/rtl_registers.sh stands in. So the
   top and its variants are `SIGNOFF OPEN`, and the release bars, which allow nothing open,
   cannot pass on them while the row stands.
-- Run r22 has not finished: the top, both lane revisions and the tops with them are still to
-  be built and signed off, and until then the top and the revisions are signed off only on
-  r21 databases from two commits (244740c and c18be09). The flagged lane has no hand-off,
-  because its r19 synthesis record no longer matches the flow.
-- The rounded lane of r22 failed [frozen], because the exception list in
-  signoff/lane_rounding.toml named the gates of the r17 synthesis, and hold by -5.8 ps at FF
-  from `u_datapath/zr_i[12]` to the scan input of `u_correlator/buffer[60]`. The list is now
-  written by eco/frozen_except.py (8cbefa8; [frozen] passed 8 of 8 with it on that build),
-  and the ECO buffers its hold misses from `zr` (cd8af78; +8.7 ps at the placement step).
-  Rebuilt with both at cd8af78 (237 cells added, 2 spares, 329 nets routed again), the
-  rounded lane passes `signoff --only frozen` (8 of 8) and `--only slack` (setup +1.4 ps,
-  hold +2.8 ps), but has no full sign-off run yet. The flagged
-  lane's list names r19 cells in the same way and must be written again, and the flagged
-  lane has to be built again on the new rounded lane.
-- The r22 lane's synthesis carries four bits of the CORDIC's correction in no net of their
-  own, so the flag ECO builds the correction again from the CORDIC output flops (7f172a1),
-  170 mapped cells on the core side against 52 in r19.
+- The r22 flagged lane fails sign-off in its record run. The correction that the ECO builds
+  again from the CORDIC flops took the sign register's QN with the wrong polarity, so
+  `rtl` (`convergence_flag`) and the flag bench fail (fixed in the script, 87a6641). Setup
+  misses by 13.8 ps at SS from `u_cordic/y[13][23]` to `theta[3][15]`, since the new logic
+  loads the CORDIC output flops on a path with 1.4 ps of margin; each of the 18 sources now
+  feeds it through a buffer at its flop (6ff20f1). A rebuild with both fixes was still
+  routing when this commit was made, and has no sign-off. Two faults are not addressed yet:
+  72.2 ps of clock-pin slew at TT on `u_threshold_sync/stage1[0]` (six pins), from the new
+  flops on an existing leaf, and `equiv`, where 57 registers of `u_core_settings` differ from the flag's own synthesis, whose
+  unnamed registers (`_1377_` to `_1404_`) are numbered differently from the base's. The top
+  with the flagged lane is assembled but not signed off, and the flagged lane has no
+  hand-off. The last flagged lane signed off is r21's, on the r18 rounded lane.
+- The r22 hand-offs (base, rounding, flag) and doc/integration.rst's figures outside the pin
+  table are still those of r21.
 - The r22 lane's routed utilization is 47.2% against the 46.5% the floorplan check allows
   (42.3% when placed). The outline goal leaves 1.2 um of width, not enough alone.
 - OpenSTA reads 64.1 ps of slew at TT at `u_cordic`'s clock gate in the r22 lane, a pin
   that sign-off's clock-pin check does not count.
 - The closure's and the ECO's clock splits took clock buffers along as far sinks, which put
   a port register 50.2 ps late at TT in r21 (the fix stage repaired it there). Since e1d6069
-  they leave clock buffers on the driver's net. r22 is the first build with the change.
-- The top's flat hold is +0.6 ps at FF (lane 0's estimate port into `u_channel0`), 2.4 ps
-  below what the top reads through the lane's view. The r21 lanes kept 3.4 ps of hold, the
-  r22 lane keeps 3.1 ps.
-- The top's ECO rounds route 14 to 50 nets in 29 to 35 minutes each, since the detailed
+  they leave clock buffers on the driver's net. In the r22 top the fix stage moved no port
+  register.
+- A closure tap of the top can hang at the end of a long wire. In r22 the first ECO round
+  sized `clkbuf_merge_5` up to BUFx24 for 241 ps of slew at `port_clock_delay5715`'s input,
+  72.6 ps of wire away, and the round's rerouted database read -15.2 ps into
+  `u_node/held[9]` (against -7.3 ps before the round), which the second round repaired. No
+  check holds a clock buffer's input to a slew limit.
+- The top's ECO rounds route 12 to 50 nets in 20 to 35 minutes each, since the detailed
   router's first iteration covers the whole die, and the second round buffers slow ring pins
-  with BUFx4, which the third round then sizes up to BUFx24 (r20 and r21).
+  with BUFx4, which the third round then sizes up to BUFx24 (r20 and r21). The partitions'
+  closure and ECO still size new buffers without wire; their nets are short, and both
+  partitions are signed off as built.
 - Incremental routing stops on pins without access (DRT-1231). The top's first two ECO
   rounds in r21 stopped once each and routed at the second attempt, and in r17 both of the
-  lane's rounds routed every net again at the third attempt.
+  lane's rounds routed every net again at the third attempt. In r22 the top's closure and
+  the flagged lane's ECO stopped once each, and the flagged lane's ECO stage took 134
+  minutes at 2 threads.
