@@ -290,16 +290,16 @@ in ``Resizer::stitchTrees`` under the buffer-removal move). The tap went back to
 and the ECO's setup repair no longer removes buffers (b291c9a). The lane was built again
 from its closure at b291c9a, at 6 threads.
 
-======================================  ===============  ===============
-stage                                   first build      second build
-======================================  ===============  ===============
-routed, at the closure                  -20.7 / -79.4 ps -20.7 / -79.4 ps
-closure, cells added / nets rerouted    75 / 225         429 / 930
-ECO round 1, closed database            -28.2 / +3.4 ps  -28.8 / -5.9 ps
-ECO round 2, closed database            +4.6 / -13.7 ps  -8.0 / -7.0 ps
-final views, setup at SS                +3.9 ps          +1.4 ps
-final views, hold at FF                 +1.4 ps          +3.1 ps
-======================================  ===============  ===============
+======================================  =================  =================
+stage                                   first build        second build
+======================================  =================  =================
+routed, at the closure                  -20.7 / -79.4 ps   -20.7 / -79.4 ps
+closure, cells added / nets rerouted    75 / 225           429 / 930
+ECO round 1, closed database            -28.2 / +3.4 ps    -28.8 / -5.9 ps
+ECO round 2, closed database            +4.6 / -13.7 ps    -8.0 / -7.0 ps
+final views, setup at SS                +3.9 ps            +1.4 ps
+final views, hold at FF                 +1.4 ps            +3.1 ps
+======================================  =================  =================
 
 The closure's extra cells are hold buffers, 438 in the trial of the same step. The
 reference register that a session with SS and FF loaded picks is about 3.5 ps late at both
