@@ -13,7 +13,7 @@ endif
 ifeq ($(strip $(LANE_RATE)),)
 BUILD_DIR = build/$(LEVEL)
 else ifeq ($(LEVEL),lane)
-BUILD_DIR = build/lane_$(if $(filter 0.5,$(LANE_RATE)),half,rate$(LANE_RATE))
+BUILD_DIR = build/lane_$(if $(filter 50,$(LANE_RATE)),half,rate$(LANE_RATE))
 else
 $(error LANE_RATE applies to LEVEL=lane only)
 endif

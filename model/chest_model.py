@@ -282,6 +282,14 @@ class LaneResult:
     z_halves: list = field(default_factory=lambda: [0, 0])
 
 
+def average(z, symbols, average_shift):
+    """H(k) of one component: the 18-bit sum over the symbols, times 21845 / 65536 for three."""
+    total = wrap(z.sum(axis=0), 18)
+    if symbols == 3:
+        return wrap((total * 21845) >> 16, 16)
+    return wrap(total >> average_shift, 16)
+
+
 def run_lane(resource_words, settings, rounding=False):
     """Three passes over a captured resource; rounding selects the rounding change."""
     symbols = settings.num_sym
@@ -324,8 +332,8 @@ def run_lane(resource_words, settings, rounding=False):
             result.z_wraps += int(np.count_nonzero(overflow))
 
         # averaging
-        h_i = wrap(wrap(z_i.sum(axis=0), 18) >> average_shift, 16)
-        h_q = wrap(wrap(z_q.sum(axis=0), 18) >> average_shift, 16)
+        h_i = average(z_i, symbols, average_shift)
+        h_q = average(z_q, symbols, average_shift)
         result.estimates.append((h_i, h_q))
 
         # correlation and CORDIC

@@ -128,9 +128,13 @@ def ref_lane(words, settings, rounding=False):
                     z.append((ref_sat((zr_i >> 1) + (zr_i & 1)), ref_sat((zr_q >> 1) + (zr_q & 1))))
                 else:
                     z.append((ref_wrap(zr_i >> 1, 16), ref_wrap(zr_q >> 1, 16)))
-            shift_avg = [0, 1, 2, 2][symbols - 1]
-            hi = sum(v[0] for v in z) >> shift_avg
-            hq = sum(v[1] for v in z) >> shift_avg
+            if symbols == 3:
+                hi = (sum(v[0] for v in z) * 21845) >> 16
+                hq = (sum(v[1] for v in z) * 21845) >> 16
+            else:
+                shift_avg = [0, 1, 2, 2][symbols - 1]
+                hi = sum(v[0] for v in z) >> shift_avg
+                hq = sum(v[1] for v in z) >> shift_avg
             estimate.append((hi, hq))
             for s in range(symbols):
                 zi, zq = z[s]
@@ -290,6 +294,16 @@ def check_lane(rng):
     magnitude = np.abs(h_i + 1j * h_q)
     check("lane estimate level", np.all(np.abs(magnitude - 8000) < 30),
           "range %.0f..%.0f" % (magnitude.min(), magnitude.max()))
+
+    # the same gain for every symbol count
+    for num_sym in (1, 2, 3):
+        short = cm.Settings(num_sym=num_sym, roots=settings.roots, cs_ref=4, port_cs=(0, 6))
+        lane_short = cm.run_lane(channel.quantize(clean[:num_sym]), short)
+        short_i, short_q = lane_short.estimates[2]
+        short_magnitude = np.abs(short_i + 1j * short_q)
+        check("lane estimate level at %d symbols" % num_sym, np.all(np.abs(short_magnitude - 8000) < 30),
+              "range %.0f..%.0f" % (short_magnitude.min(), short_magnitude.max()))
+
     memory = lane.memory
     check("estimate memory layout",
           memory[5, 0] == cm.pack_word(h_i[5], h_q[5]) and memory[5, 3] == cm.pack_word(h_i[773], h_q[773])

@@ -36,7 +36,6 @@ dict for {macro lib} $macro_libs {
 
 # Partitions as black boxes
 # Each is elaborated flat from its own file list and then emptied, which leaves its ports.
-# Blackboxing it inside the top's elaboration would fail on the lane's real parameter.
 foreach module $blackboxes {
   read_slang --ignore-assertions --top $module {*}[file_list $module]
   blackbox $module

@@ -18,6 +18,7 @@ module ring_node (
 
   logic [7:0] in_byte;
   logic       in_valid;
+  logic       aligned;
   logic [1:0] position;
   logic       mine;
   logic       read;
@@ -32,6 +33,16 @@ module ring_node (
   logic       execute;
   logic [7:0] next_byte;
 
+  // A frame whose first byte meets the late reset is dropped whole, so after the reset the
+  // node takes bytes only once it has seen ring_in_valid low
+  always_ff @(posedge ring_clk) begin
+    if (~ring_in_valid) begin
+      aligned <= 1'b1;
+    end else if (rst_late) begin
+      aligned <= 1'b0;
+    end
+  end
+
   // input register
   always_ff @(posedge ring_clk) begin
     if (rst_late) begin
@@ -39,7 +50,7 @@ module ring_node (
       in_valid <= 1'b0;
     end else begin
       in_byte  <= ring_in;
-      in_valid <= ring_in_valid;
+      in_valid <= ring_in_valid & aligned;
     end
   end
 

@@ -2,7 +2,7 @@
 // over it and keeps H(k) in the estimate memory until the denoiser takes it. The settings
 // arrive on the register ring in the ring_clk domain and cross to the core by handshake.
 module lane #(
-  parameter real LANE_RATE = 1.0
+  parameter int LANE_RATE = 100
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,7 +28,9 @@ module lane #(
   output logic [3:0]   scan_out
 );
 
-  localparam bit HALF_RATE = (LANE_RATE < 0.75);
+  // LANE_RATE is in REs per 100 cycles, an integer because the rtl check cannot black-box a
+  // module with a real parameter
+  localparam bit HALF_RATE = (LANE_RATE < 75);
 
   // Cycles from a flush token's issue to its correlation products, and from an RE's issue to
   // its derotation coefficients, give the gap at which the next pass's phases are just ready
@@ -55,6 +57,7 @@ module lane #(
   logic [9:0]   index_last;
   logic [1:0]   active_symbol_last;
   logic [1:0]   active_shift;
+  logic         active_three_symbols;
   logic [9:0]   active_index_last;
   logic [9:0]   active_wrap_last;
   logic [67:0]  active_header;
@@ -166,6 +169,7 @@ module lane #(
     .index_last        (index_last),
     .active_symbol_last(active_symbol_last),
     .active_shift      (active_shift),
+    .active_three_symbols(active_three_symbols),
     .active_index_last (active_index_last),
     .active_wrap_last  (active_wrap_last),
     .active_header     (active_header)
@@ -294,6 +298,7 @@ module lane #(
     .scan_en        (scan_en),
     .symbol_last    (active_symbol_last),
     .shift          (active_shift),
+    .three_symbols  (active_three_symbols),
     .resource_init  (resource_init),
     .waiting        (waiting),
     .issue_valid    (issue_valid),
@@ -310,12 +315,12 @@ module lane #(
     .estimate       (estimate)
   );
 
-  // estimate
+  // A grant counts only if est_avail was already high when it was sampled
   always_ff @(posedge clk) begin
     if (rst_late) begin
       grant <= 1'b0;
     end else begin
-      grant <= est_grant;
+      grant <= est_grant & est_avail;
     end
   end
 

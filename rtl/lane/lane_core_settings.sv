@@ -22,6 +22,7 @@ module lane_core_settings (
   output logic [9:0]   index_last,
   output logic [1:0]   active_symbol_last,
   output logic [1:0]   active_shift,
+  output logic         active_three_symbols,
   output logic [9:0]   active_index_last,
   output logic [9:0]   active_wrap_last,
   output logic [67:0]  active_header
@@ -34,6 +35,7 @@ module lane_core_settings (
   logic       active_clk;
   logic       in_range;
   logic [1:0] shift;
+  logic       three_symbols;
   logic [9:0] wrap_last;
 
   logic [2:0]  num_sym;
@@ -132,12 +134,14 @@ module lane_core_settings (
       valid       <= 1'b0;
       symbol_last <= 2'd0;
       shift       <= 2'd0;
+      three_symbols <= 1'b0;
       index_last  <= 10'd0;
       wrap_last   <= 10'd0;
     end else begin
       valid       <= in_range;
       symbol_last <= 2'(num_sym - 3'd1);
       shift       <= (num_sym >= 3'd3) ? 2'd2 : 2'(num_sym - 3'd1);
+      three_symbols <= (num_sym == 3'd3);
       index_last  <= seq_len - 10'd1;
       wrap_last   <= zc_len - 10'd1;
     end
@@ -156,12 +160,14 @@ module lane_core_settings (
     if (rst) begin
       active_symbol_last <= 2'd0;
       active_shift       <= 2'd0;
+      active_three_symbols <= 1'b0;
       active_index_last  <= 10'd0;
       active_wrap_last   <= 10'd0;
       active_header      <= '0;
     end else begin
       active_symbol_last <= symbol_last;
       active_shift       <= shift;
+      active_three_symbols <= three_symbols;
       active_index_last  <= index_last;
       active_wrap_last   <= wrap_last;
       active_header      <= {seq_len, settings[124:67]};

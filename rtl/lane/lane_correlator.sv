@@ -10,6 +10,7 @@ module lane_correlator #(
   input  logic        rst,
   input  logic        scan_en,
   input  logic [1:0]  shift,
+  input  logic        three_symbols,
   input  logic        z_valid,
   input  logic [1:0]  z_symbol,
   input  logic        z_first,
@@ -38,6 +39,12 @@ module lane_correlator #(
   logic [31:0]        buffer [0:3];
   logic [3:0]         buffer_clk;
   logic [31:0]        operand;
+  logic signed [20:0] times5_i;
+  logic signed [20:0] times5_q;
+  logic signed [24:0] times85_i;
+  logic signed [24:0] times85_q;
+  logic signed [33:0] third_i;
+  logic signed [33:0] third_q;
   logic signed [17:0] average_i;
   logic signed [17:0] average_q;
 
@@ -112,9 +119,19 @@ module lane_correlator #(
     assign buffer[s] = entry;
   end
 
-  // H(k) of the previous subcarrier and the operand of its symbol
-  assign average_i = sum_i >>> shift;
-  assign average_q = sum_q >>> shift;
+  // H(k) of the previous subcarrier and the operand of its symbol. Three symbols are scaled
+  // by 21845 / 65536, just under a third, so that H keeps the gain of the other counts. The
+  // factor is built as 5 x 17 x 257, three adders, which synthesis maps to about a quarter of
+  // the cells of a constant multiplier.
+  assign times5_i  = sum_i + (sum_i <<< 2);
+  assign times5_q  = sum_q + (sum_q <<< 2);
+  assign times85_i = times5_i + (times5_i <<< 4);
+  assign times85_q = times5_q + (times5_q <<< 4);
+  assign third_i   = times85_i + (times85_i <<< 8);
+  assign third_q   = times85_q + (times85_q <<< 8);
+
+  assign average_i = three_symbols ? third_i[33:16] : (sum_i >>> shift);
+  assign average_q = three_symbols ? third_q[33:16] : (sum_q >>> shift);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # yosys-slang elaborates a module with a real parameter, but not once that module is
-# black-boxed, as signoff's rtl check does with the partitions at the top
-# (rtl/lane/lane.sv has "parameter real LANE_RATE"). Exits 0 when the fault shows.
+# black-boxed, as signoff's rtl check does with the partitions at the top. The lane's
+# LANE_RATE is an integer for this reason. Exits 0 when the fault shows.
 set -uo pipefail
 cd "$(dirname "$0")"
 yosys -q -p "read_slang --top top leaf.sv top.sv; hierarchy -top top" > /dev/null 2>&1 \

@@ -94,7 +94,7 @@ scripts' ASAP7 platform (`FLOW_HOME`), and the sign-off command `signoff`. Only
 | `make signoff` | every level, both lane revisions and their tops to GDS, `signoff` on each (with the release bars when `SIGNOFF_RELEASE=1`), and the project's own scripts, with independent steps side by side (about 14 hours on 15 cores) |
 | `make bump-sources` | the top's bump feed points for the drop analysis |
 | `LEVEL=lane CORNER=SS OUT=build/early/lane openroad -exit scripts/early_views.tcl` | early views of a partition from its tree stage, for trials of the top with `BUILD_DIR=build/early/chest` |
-| `make synth LEVEL=lane LANE_RATE=0.5` | the lane at half rate, into build/lane_half |
+| `make synth LEVEL=lane LANE_RATE=50` | the lane at half rate, into build/lane_half |
 | `python3 model/make_cases.py` | writes the test cases from the reference model |
 
 Run every stage of a level with the same `THREADS`, since the thread count is part of
