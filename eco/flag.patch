@@ -1,6 +1,6 @@
 --- a/rtl/lane/lane.sv
 +++ b/rtl/lane/lane.sv
-@@ -46,6 +46,12 @@
+@@ -48,6 +48,12 @@
    logic         ack;
    logic [124:0] holding;
    logic [16:0]  status;
@@ -13,7 +13,7 @@
    logic         take;
    logic         ready;
    logic         status_waiting;
-@@ -142,7 +148,11 @@
+@@ -145,7 +151,11 @@
      .req_async     (req),
      .ack           (ack),
      .status        (status),
@@ -26,7 +26,7 @@
    );
  
    assign status = {status_waiting, drop_count, res_count};
-@@ -171,6 +181,25 @@
+@@ -175,6 +185,25 @@
      .active_header     (active_header)
    );
  
@@ -52,7 +52,7 @@
    lane_divider u_divider (
      .clk           (clk),
      .rst           (rst_late),
-@@ -305,9 +334,12 @@
+@@ -310,9 +339,12 @@
      .issue_last_pass(issue_last_pass),
      .removal_phase  (removal_phase),
      .capture_data   (capture_data),
@@ -65,7 +65,7 @@
 +    .convergence_flag(convergence_flag)
    );
  
-   // estimate
+   // A grant counts only if est_avail was already high when it was sampled
 --- a/rtl/lane/lane_datapath.sv
 +++ b/rtl/lane/lane_datapath.sv
 @@ -2,7 +2,8 @@
@@ -78,7 +78,7 @@
  module lane_datapath #(
    parameter bit HALF_RATE = 1'b0
  ) (
-@@ -22,9 +23,12 @@
+@@ -23,9 +24,12 @@
    input  logic        issue_last_pass,
    input  logic [10:0] removal_phase,
    input  logic [31:0] capture_data [0:3],
@@ -92,7 +92,7 @@
  );
  
    localparam int ROTATION  = HALF_RATE ? 3 : 2;
-@@ -260,6 +264,39 @@
+@@ -262,6 +266,39 @@
      end
    end
  

@@ -1,6 +1,6 @@
 --- a/rtl/lane/lane_datapath.sv
 +++ b/rtl/lane/lane_datapath.sv
-@@ -175,7 +175,7 @@
+@@ -176,7 +176,7 @@
      .sum_q  (derotation_q)
    );
  
@@ -9,7 +9,7 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        zr_i <= '0;
-@@ -186,8 +186,21 @@
+@@ -187,8 +187,21 @@
      end
    end
  

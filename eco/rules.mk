@@ -4,7 +4,7 @@ ECO_REVISIONS = rounding flag flag_base
 ECO_BUILD = build/eco_rtl
 export JOBS ?= 2
 
-.PHONY: eco-rtl eco-model eco-rounding eco-bench eco-equivalence eco-equivalence-rtl eco-bad-inputs
+.PHONY: eco-rtl eco-model eco-rounding eco-bench eco-equivalence eco-equivalence-rtl eco-cell-count eco-bad-inputs
 
 eco-rtl:
 	@for revision in $(ECO_REVISIONS); do \
@@ -42,7 +42,19 @@ define eco_refused
 
 endef
 
-eco-bad-inputs:
+# Cell count of an ECO on two small databases with seven changes between them, written from
+# the platform's LEFs. The count must pass a limit of 7 here and is refused at 6 below.
+ECO_CELL_PAIR = $(ECO_BUILD)/cell_changes
+eco_pair_count = env BASE=$(ECO_CELL_PAIR)/base.odb REVISED=$(ECO_CELL_PAIR)/revised.odb LIMIT=$(1) NAME=pair \
+  OUT=$(ECO_CELL_PAIR)/eco_cells_$(1).txt openroad -no_splash -threads 1 -exit eco/cell_changes.tcl
+
+eco-cell-count:
+	@mkdir -p $(ECO_CELL_PAIR)
+	@OUT=$(ECO_CELL_PAIR) openroad -no_splash -threads 1 -exit eco/cell_changes_pair.tcl > $(ECO_CELL_PAIR)/pair.log 2>&1 \
+	  || { tail -5 $(ECO_CELL_PAIR)/pair.log; exit 1; }
+	$(call eco_pair_count,7)
+
+eco-bad-inputs: eco-cell-count
 	@mkdir -p $(ECO_BUILD)
 	$(call eco_refused,eco/apply.sh --bad-input flag $(ECO_BUILD)/bad)
 	$(call eco_refused,eco/apply.sh --bad-context flag_base $(ECO_BUILD)/bad)
@@ -51,6 +63,7 @@ eco-bad-inputs:
 	$(foreach revision,$(ECO_REVISIONS),$(call eco_refused,eco/bench.sh --bad-input $(revision)))
 	$(foreach revision,$(ECO_REVISIONS),$(call eco_refused,eco/equivalence.sh --bad-input --rtl-only $(revision)))
 	$(call eco_refused,eco/equivalence.sh --bad-variant --rtl-only flag_base)
+	$(call eco_refused,$(call eco_pair_count,6))
 
 # Layout ECO of the rounding change on the routed lane
 # The base is the lane's routed database. Its copy of another run can stand in through
@@ -61,6 +74,22 @@ ECO_LAYOUT_THREADS ?= 2
 ECO_LAYOUT_STAGE = flow/lib/stage.sh
 ECO_LAYOUT_ENV = LEVEL=lane BUILD_DIR=$(ECO_LAYOUT_DIR) THREADS=$(ECO_LAYOUT_THREADS)
 ECO_LAYOUT_RTL = $(ECO_LAYOUT_DIR)/patched/rtl
+
+# The specification's limit on the cells that a late change may add or move, per partition
+# master and at the top. Each ECO's final database is counted against its own base, and the
+# stage fails above the limit (eco/README.rst gives what counts).
+ECO_PARTITION_CELLS = 250
+ECO_TOP_CELLS = 100
+
+# Count of one ECO: $(1) the base database, $(2) the revised one, $(3) the limit, $(4) the name.
+# The last line repeats the count when the stage is kept.
+define eco_cells
+	@$(ECO_LAYOUT_STAGE) -s $(dir $(2))eco_cells.stamp -l $(dir $(2))eco_cells.log -o $(dir $(2))reports/eco_cells.txt \
+	  -i eco/cell_changes.tcl -i $(1) -i $(2) \
+	  -- env BASE=$(1) REVISED=$(2) LIMIT=$(3) NAME=$(4) OUT=$(dir $(2))reports/eco_cells.txt \
+	  openroad -no_splash -threads 1 -exit eco/cell_changes.tcl
+	@tail -1 $(dir $(2))reports/eco_cells.txt
+endef
 
 .PHONY: eco-layout-rounding eco-layout-place eco-layout-final eco-layout-gds eco-layout-timing eco-layout-synth \
   eco-layout-bench eco-layout-design
@@ -87,6 +116,7 @@ eco-layout-final: eco-layout-place
 	  -o $(ECO_LAYOUT_DIR)/final.odb -o $(ECO_LAYOUT_DIR)/final.v -o $(ECO_LAYOUT_DIR)/final.spef -o $(ECO_LAYOUT_DIR)/final.def \
 	  -i flow/lib/final.tcl -i flow/lib/names.tcl -i $(ECO_LAYOUT_DIR)/eco.odb \
 	  -- env $(ECO_LAYOUT_ENV) openroad -no_splash -threads $(ECO_LAYOUT_THREADS) -exit flow/lib/final.tcl
+	$(call eco_cells,$(ECO_LAYOUT_BASE),$(ECO_LAYOUT_DIR)/final.odb,$(ECO_PARTITION_CELLS),lane_rounding)
 
 eco-layout-gds: eco-layout-final
 	@$(ECO_LAYOUT_STAGE) -s $(ECO_LAYOUT_DIR)/gds.stamp -l $(ECO_LAYOUT_DIR)/gds.log -o $(ECO_LAYOUT_DIR)/final.gds \
@@ -204,6 +234,7 @@ eco-layout-flag-final: eco-layout-flag-place
 	  -o $(ECO_FLAG_DIR)/final.odb -o $(ECO_FLAG_DIR)/final.v -o $(ECO_FLAG_DIR)/final.spef -o $(ECO_FLAG_DIR)/final.def \
 	  -i flow/lib/final.tcl -i flow/lib/names.tcl -i $(ECO_FLAG_DIR)/eco.odb \
 	  -- env $(ECO_FLAG_ENV) openroad -no_splash -threads $(ECO_LAYOUT_THREADS) -exit flow/lib/final.tcl
+	$(call eco_cells,$(ECO_FLAG_BASE),$(ECO_FLAG_DIR)/final.odb,$(ECO_PARTITION_CELLS),lane_flag)
 
 eco-layout-flag-gds: eco-layout-flag-final
 	@$(ECO_LAYOUT_STAGE) -s $(ECO_FLAG_DIR)/gds.stamp -l $(ECO_FLAG_DIR)/gds.log -o $(ECO_FLAG_DIR)/final.gds \
@@ -304,6 +335,7 @@ define eco_chest
 	@$(ECO_LAYOUT_STAGE) -s build/chest_$(1)/final.stamp -l build/chest_$(1)/final.log \
 	  $(foreach file,odb v def spef,-o build/chest_$(1)/final.$(file) -i $(ECO_TOP_BASE)/final.$(file)) \
 	  -- cp $(foreach file,odb v def spef,$(ECO_TOP_BASE)/final.$(file)) build/chest_$(1)/
+	$(call eco_cells,$(ECO_TOP_BASE)/final.odb,build/chest_$(1)/final.odb,$(ECO_TOP_CELLS),chest_$(1))
 	@$(ECO_LAYOUT_STAGE) -s build/chest_$(1)/gds.stamp -l build/chest_$(1)/gds.log -o build/chest_$(1)/final.gds \
 	  -i flow/lib/gds.sh -i build/chest_$(1)/final.def -i build/lane/views/lane.lef -i build/denoiser/views/denoiser.lef \
 	  -i $(2)/final.gds -i build/denoiser/final.gds \

@@ -30,11 +30,11 @@ case $variant in
     rounding | flag | flag_base) suffix=_$variant ;;
     *) usage ;;
 esac
-declare -A source
+declare -A source config
 for level in $levels; do
     case $level in
-        lane | chest) source[$level]=build/$level$suffix ;;
-        denoiser) source[$level]=build/denoiser ;;
+        lane | chest) source[$level]=build/$level$suffix; config[$level]=signoff/$level$suffix.toml ;;
+        denoiser) source[$level]=build/denoiser; config[$level]=signoff/denoiser.toml ;;
         *) echo "handoff: unknown level $level" >&2; exit 2 ;;
     esac
 done
@@ -52,6 +52,10 @@ for level in $levels; do
         exit 1
     fi
     inputs+=("$build_dir/final.odb" "$build_dir/final.gds" "$build_dir/final.v" "$build_dir/final.spef")
+    # A revised level is handed off only with its ECO's cell count, which passed the limit
+    if [ "$level" != denoiser ] && [ -n "$suffix" ]; then
+        inputs+=("$build_dir/reports/eco_cells.txt")
+    fi
     if [ "$level" != chest ]; then
         inputs+=("$build_dir/views/$level.lef")
         for corner in SS TT FF; do
@@ -66,6 +70,18 @@ for file in "${inputs[@]}"; do
     fi
 done
 python3 scripts/handoff_check.py "${inputs[@]}"
+
+# Constraints of each mode, as the level's sign-off configuration reads them, so that the
+# flagged lane keeps the bounds of its crossings
+declare -A sdc
+for level in $levels; do
+    for mode in func shift; do
+        sdc[$level.$mode]=$(python3 scripts/handoff_sdc.py "${config[$level]}" $mode | tr '\n' ' ') || {
+            echo "handoff: no constraints for $level in mode $mode, so variant $variant cannot be handed off" >&2
+            exit 1
+        }
+    done
+done
 
 # Copies of the flow's views
 rm -rf "$out" "$logs"
@@ -105,11 +121,11 @@ for level in $levels; do
     if [ "$level" = chest ]; then
         view chest lef VIEW=lef
         for corner in SS TT FF; do
-            view chest "lib_$corner" VIEW=lib CORNER=$corner SIGNOFF_MODE=func
+            view chest "lib_$corner" VIEW=lib CORNER=$corner SIGNOFF_MODE=func SDC="${sdc[chest.func]}"
         done
     fi
     for mode in func shift; do
-        view "$level" "sdc_$mode" VIEW=sdc SIGNOFF_MODE=$mode
+        view "$level" "sdc_$mode" VIEW=sdc SIGNOFF_MODE=$mode SDC="${sdc[$level.$mode]}"
     done
 done
 
@@ -134,5 +150,8 @@ python3 scripts/handoff_check.py "${inputs[@]}"
 arguments=()
 for level in $levels; do
     arguments+=("$level=${source[$level]}")
+    for mode in func shift; do
+        arguments+=("$level.$mode=${sdc[$level.$mode]% }")
+    done
 done
 python3 scripts/handoff_manifest.py "$out" "$variant" "${arguments[@]}"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Manifest of a hand-off folder: notes, then every file with its size and SHA-256.
 
-usage: scripts/handoff_manifest.py FOLDER VARIANT LEVEL=BUILD_DIR...
+usage: scripts/handoff_manifest.py FOLDER VARIANT LEVEL=BUILD_DIR... [LEVEL.MODE="SDC..."]...
 """
 
 import hashlib
@@ -24,11 +24,11 @@ since the platform gives only their abstracts.
 
 The partitions' Liberty and LEF are the flow's own views. The top's are written by
 scripts/handoff_views.tcl in the same way, in the func mode at one corner a session with
-no driving cell on the inputs. Every SDC is written by OpenSTA from the level's
-constraints on the final database with its SPEF, at SS, TT and FF together. The port
-delays refer to the clock pin of the register nearest the mean clock arrival at every
-corner (-reference_pin). Times are in ps and capacitances in fF, the units of the ASAP7
-libraries.
+no driving cell on the inputs. Every SDC is written by OpenSTA from the constraint files
+that the level's sign-off configuration reads in that mode (listed above), on the final
+database with its SPEF, at SS, TT and FF together. The port delays refer to the clock pin
+of the register nearest the mean clock arrival at every corner (-reference_pin). Times are
+in ps and capacitances in fF, the units of the ASAP7 libraries.
 
 scripts/handoff_check.py found every stage record behind these files holding, back to
 synthesis, with every repository file read as committed at the commit named above.
@@ -50,7 +50,7 @@ def git(*arguments):
 
 def main():
     if len(sys.argv) < 4:
-        sys.exit("usage: scripts/handoff_manifest.py FOLDER VARIANT LEVEL=BUILD_DIR...")
+        sys.exit('usage: scripts/handoff_manifest.py FOLDER VARIANT LEVEL=BUILD_DIR... [LEVEL.MODE="SDC..."]...')
     folder = Path(sys.argv[1])
     variant = sys.argv[2]
     sources = [argument.split("=", 1) for argument in sys.argv[3:]]
@@ -62,7 +62,10 @@ def main():
     untracked = git("ls-files", "--others", "--exclude-standard", "--", "flow", "constraints", "scripts", "Makefile")
     lines.append("files not committed: " + (", ".join(untracked.split()) or "none"))
     for level, build in sources:
-        lines.append(f"{level} from {build}")
+        if "." in level:
+            lines.append(f"{level.replace('.', ' ')} constraints: {build}")
+        else:
+            lines.append(f"{level} from {build}")
     lines += ["", "## Notes", "", NOTES.rstrip(), "", "## Files", ""]
 
     files = sorted(path for path in folder.rglob("*") if path.is_file() and path.name != "manifest.txt")

@@ -1,6 +1,6 @@
 # Hand-off view of one level, one view a session
 # LEVEL=chest SOURCE=build/chest OUT=build/handoff/base/chest VIEW=lib|lef|sdc [CORNER=SS] [SIGNOFF_MODE=func]
-#   openroad -no_splash -threads 1 -exit scripts/handoff_views.tcl
+#   SDC="constraints/chest.sdc ..." openroad -no_splash -threads 1 -exit scripts/handoff_views.tcl
 
 set flow_dir [file normalize [file dirname [info script]]/../flow]
 set level $::env(LEVEL)
@@ -40,8 +40,15 @@ read_platform_libs $corners $partition_libs
 foreach corner $corners {
   read_spef -corner $corner $source_dir/final.spef
 }
+# The mode's constraint files come from the sign-off configuration (scripts/handoff_sdc.py),
+# in its order, since a later file refers to the clocks of the first.
 set ::clock_tree_built 1
-read_sdc [file dirname $flow_dir]/constraints/$level.sdc
+if {![info exists ::env(SDC)] || [llength $::env(SDC)] == 0} {
+  error "handoff_views: SDC names no constraint file"
+}
+foreach sdc $::env(SDC) {
+  read_sdc [file join [file dirname $flow_dir] $sdc]
+}
 set_propagated_clock [all_clocks]
 
 switch $view {

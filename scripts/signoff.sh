@@ -97,11 +97,29 @@ step rtl_registers_chest scripts/rtl_registers.sh
 step four_state_aligned scripts/four_state.sh --order aligned
 step four_state_together scripts/four_state.sh --order together
 step flat_timing scripts/flat_timing.sh
-# The floorplan check reads the placed database: it counts fill as cells and does not
-# read routed wires
+# Floorplan check, placed and routed
+# The utilization target holds at the routed stage, so each level and lane revision is also
+# checked on its final database. Fill and decap stay out of the cell area at every stage. The
+# variant tops are copies of the base top's database and are not checked again.
 for level in lane denoiser chest; do
     step "floorplan_check_$level" env LEVEL=$level DB=build/$level/place.odb \
         openroad -no_splash -exit scripts/check_floorplan.tcl
+done
+
+# The script takes the stage from the database and applies the routed window only where it
+# finds wires, so a final database that it reads as placed fails the step too.
+floorplan_routed() {
+    local level=$1 database=$2 output status=0
+    output=$(env LEVEL=$level DB=$database openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1) || status=1
+    echo "$output"
+    if ! grep -q "^level $level, routed database " <<< "$output"; then
+        echo "floorplan_routed: $database was not read as a routed database"
+        status=1
+    fi
+    return $status
+}
+for build in lane denoiser chest lane_rounding lane_flag; do
+    step "floorplan_routed_$build" floorplan_routed ${build%%_*} build/$build/final.odb
 done
 
 echo "== summary"
