@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+from dataclasses import replace
 
 import numpy as np
 
@@ -124,6 +125,13 @@ def short(rng):
         settings = short_settings(rng, 4, 96)
         words, _ = channel.srs_resource(rng, settings, snr_db=30.0, cpe_step_deg=7.988)
         plan.append((settings, words))
+
+    # One channel and one noise draw for all four streams, stream n averaging the first n + 1
+    # symbols, so that the estimates of the four symbol counts can be compared in gain
+    for settings in (user_a(rng), short_settings(rng, 4, 96, port_cs=(0, 3), win_start=(1020, 760))):
+        words, _ = channel.srs_resource(rng, settings, snr_db=40.0, cpe_step_deg=5.0)
+        for stream, plan in enumerate(streams):
+            plan.append((replace(settings, num_sym=stream + 1), words[:stream + 1]))
     return streams
 
 

@@ -594,6 +594,21 @@ module chest_tb;
       sb_ports[n] = 0;
   endfunction
 
+  // Energy of each output slot's estimates per stream and port, with the block exponent taken out
+  real eg_energy [4][MAX_RES][2];
+
+  function automatic void add_energy(int n, int slot, logic [71:0] beat);
+    real scale;
+    if (slot >= MAX_RES)
+      return;
+    scale = 1.0 / real'(longint'(1) << (2 * int'(beat[70:67])));
+    for (int k = 0; k < 4; k++) begin
+      real value;
+      value = real'($signed(beat[16*k +: 16]));
+      eg_energy[n][slot][beat[66]] += value * value * scale;
+    end
+  endfunction
+
   function automatic void sb_beat(logic [71:0] beat);
     int n;
     logic [71:0] expected;
@@ -610,6 +625,7 @@ module chest_tb;
       sb_ptr[n] = slot_first[n][sb_slot[n]];
     end
     expected = egr_mem[n*MAX_BEAT + sb_ptr[n]];
+    add_energy(n, sb_slot[n], beat);
     if (beat !== expected)
       slot_errors[n]++;
     if (beat !== expected && slot_errors[n] <= 4)
@@ -2082,6 +2098,307 @@ module chest_tb;
     check_status();
   endtask
 
+  // Averaging gain. Resources with NUM_SYM = n + 1 on every stream n carry one channel and one
+  // noise draw, stream n averaging the first n + 1 symbols, so each must leave egress with the
+  // energy of the four-symbol stream. Slots are resources here, since the case drops none.
+  task automatic check_average_gain();
+    int found;
+    found = 0;
+    for (int r = 0; r < res_total; r++) begin
+      bit matched;
+      matched = 1'b1;
+      for (int n = 0; n < 4; n++)
+        if (int'(settings_mem[r*4 + n][8*2 +: 3]) != n + 1 || slot_total[n] != res_total)
+          matched = 1'b0;
+      if (!matched)
+        continue;
+      found++;
+      for (int p = 0; p < 2; p++) begin
+        if (eg_energy[3][r][p] <= 0.0) begin
+          fail($sformatf("resource %0d port %0d of the four-symbol stream left no energy to compare with", r, p));
+          continue;
+        end
+        for (int n = 0; n < 3; n++) begin
+          real ratio;
+          ratio = $sqrt(eg_energy[n][r][p] / eg_energy[3][r][p]);
+          note($sformatf("resource %0d port %0d: %0d symbols at %0.3f dB against four", r, p, n + 1,
+                         20.0 * $log10(ratio > 1.0e-6 ? ratio : 1.0e-6)));
+          if (ratio < 0.99 || ratio > 1.01)
+            fail($sformatf("resource %0d port %0d: %0d symbols give %0.4f of the gain of four", r, p, n + 1, ratio));
+        end
+      end
+    end
+    if (found == 0)
+      fail($sformatf("case %s has no resource with NUM_SYM = n + 1 on every stream n for the gain check", case_name));
+  endtask
+
+  // Ring frames around the release of a ring reset. One frame per trial writes a register; its
+  // first byte is sampled at a chosen ring_clk edge after ring_rst_n rises. It must come back
+  // whole and be executed, or vanish whole and leave the register at its reset value.
+  task automatic release_trial(input int edge_index, input int hop, input logic [7:0] addr,
+                               input logic [7:0] reset_value, output bit executed);
+    int id;
+    int sampled;
+    logic [7:0] data;
+    logic [7:0] value;
+    realtime released;
+    ring_idle();
+    wait_ring(2);
+    data = 8'h80 | 8'(hop << 4) | 8'(edge_index);
+    ring_hold = 1'b1;
+    ring_frame(hop, 1'b0, 1'b0, addr, data, 8'h00, 8'h00, 1'b1, id);
+
+    // Four ring cycles of reset, with the frame let go so that its first byte lands on the edge
+    @(negedge ring_clk);
+    #2.1;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (4) begin
+          @(negedge ring_clk);
+          if (ring_out_valid !== 1'b0)
+            fail("ring_out_valid is high during the ring reset");
+        end
+        #2.1;
+        ring_rst_n = 1'b1;
+        released = $realtime;
+      end
+      begin
+        repeat (edge_index + 2) @(negedge ring_clk);
+        #1.0;
+        ring_hold = 1'b0;
+      end
+    join
+    for (int n = 0; n < 4; n++)
+      staging_defaults(n);
+
+    ring_read(hop, addr, value);
+    sampled = int'($floor((ring_sent_time[id] + RING_PERIOD / 2.0 - released) / RING_PERIOD)) + 1;
+    if (sampled != edge_index)
+      fail($sformatf("bench: the frame's first byte met ring_clk edge %0d after the release, not %0d",
+                     sampled, edge_index));
+    executed = value === data;
+    if (!executed && value !== reset_value)
+      fail($sformatf("hop %0d register %02x reads %02x after a frame at release edge %0d, expected %02x or %02x",
+                     hop, addr, value, edge_index, data, reset_value));
+    if (ring_value.exists(id) != executed)
+      fail($sformatf("the frame to hop %0d at release edge %0d %s", hop, edge_index,
+                     executed ? "was executed but never came back" : "came back but was not executed"));
+  endtask
+
+  task automatic test_ring_release();
+    int hops [4] = '{0, 1, 3, 5};
+    logic [7:0] addrs [4] = '{8'h01, 8'h18, 8'h01, 8'h18};
+    logic [7:0] resets [4] = '{8'h00, 8'h40, 8'h00, 8'h40};
+    start_run(1'b0);
+    foreach (hops[i]) begin
+      bit executed [1:8];
+      int first;
+      first = 0;
+      for (int k = 1; k <= 8; k++) begin
+        release_trial(k, hops[i], addrs[i], resets[i], executed[k]);
+        if (executed[k] && first == 0)
+          first = k;
+        if (!executed[k] && first != 0)
+          fail($sformatf("hop %0d: the frame at release edge %0d was lost after the one at edge %0d was executed",
+                         hops[i], k, first));
+      end
+      if (executed[1])
+        fail($sformatf("hop %0d: a frame whose first byte met the first edge after the release was executed", hops[i]));
+      if (first == 0)
+        fail($sformatf("hop %0d: no frame up to release edge 8 was executed", hops[i]));
+      else
+        note($sformatf("hop %0d: frames not executed up to release edge %0d, executed from edge %0d",
+                       hops[i], first - 1, first));
+    end
+    ring_check(0, 8'h00, 8'h3C);
+    ring_check(3, 8'h00, 8'h2D);
+    for (int n = 0; n < 4; n++)
+      ring_check(lane_hop(n), 8'h00, 8'h1A);
+    ring_idle();
+  endtask
+
+  // Estimate grant on a lane of its own, since the denoiser never grants a lane early. Its clocks
+  // run only in this test.
+  logic solo_clk_on = 1'b0;
+  logic solo_ring_on = 1'b0;
+  logic solo_clk;
+  logic solo_ring_clk;
+  logic solo_rst_n = 1'b1;
+  logic solo_ring_rst_n = 1'b1;
+  logic solo_in_valid = 1'b0;
+  logic [31:0] solo_in_data = '0;
+  logic solo_in_sym = 1'b0;
+  logic solo_in_last = 1'b0;
+  logic solo_in_ready;
+  logic solo_est_avail;
+  logic solo_est_grant = 1'b0;
+  logic solo_est_valid;
+  logic [127:0] solo_est_data;
+  logic solo_est_last;
+  logic [7:0] solo_ring_out;
+  logic solo_ring_out_valid;
+  logic [3:0] solo_scan_out;
+
+  assign solo_clk = clk & solo_clk_on;
+  assign solo_ring_clk = ring_clk & solo_ring_on;
+
+  lane solo (
+    .clk           (solo_clk),
+    .rst_n         (solo_rst_n),
+    .ring_clk      (solo_ring_clk),
+    .ring_rst_n    (solo_ring_rst_n),
+    .in_valid      (solo_in_valid),
+    .in_data       (solo_in_data),
+    .in_sym        (solo_in_sym),
+    .in_last       (solo_in_last),
+    .in_ready      (solo_in_ready),
+    .est_avail     (solo_est_avail),
+    .est_grant     (solo_est_grant),
+    .est_valid     (solo_est_valid),
+    .est_data      (solo_est_data),
+    .est_last      (solo_est_last),
+    .ring_in       (8'h00),
+    .ring_in_valid (1'b0),
+    .ring_out      (solo_ring_out),
+    .ring_out_valid(solo_ring_out_valid),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (4'h0),
+    .scan_out      (solo_scan_out)
+  );
+
+  // Header beat of the reset holding set
+  function automatic logic [127:0] default_header();
+    logic [255:0] set;
+    set = default_set();
+    return {60'd0, set[8*3 +: 10], set[8*'h1A +: 4], set[8*'h19 +: 4], set[8*'h18 +: 8],
+            set[8*'h16 +: 11], set[8*'h14 +: 10], set[8*'h12 +: 11], set[8*'h10 +: 10]};
+  endfunction
+
+  // One resource of the reset set (four symbols of 792 REs) into the solo lane
+  task automatic solo_resource();
+    int total;
+    int sent;
+    longint start;
+    total = 4 * 792;
+    sent = 0;
+    start = cycle;
+    while (sent < total) begin
+      bit ready;
+      solo_in_valid = 1'b1;
+      solo_in_data = {16'(3000 + 7 * (sent % 792)), 16'(-2000 + 5 * (sent % 792))};
+      solo_in_sym = sent % 792 == 791;
+      solo_in_last = sent == total - 1;
+      ready = solo_in_ready === 1'b1;
+      @(negedge clk);
+      if (ready)
+        sent++;
+      if (cycle - start > 20000) begin
+        fail($sformatf("the solo lane took only %0d of %0d REs", sent, total));
+        break;
+      end
+    end
+    solo_in_valid = 1'b0;
+    solo_in_sym = 1'b0;
+    solo_in_last = 1'b0;
+  endtask
+
+  task automatic test_early_grant();
+    int held;
+    int beats;
+    longint waited;
+    bit granted;
+
+    // Both resets with the clocks running
+    @(negedge clk);
+    solo_rst_n = 1'b0;
+    solo_ring_rst_n = 1'b0;
+    solo_clk_on = 1'b1;
+    @(negedge ring_clk);
+    solo_ring_on = 1'b1;
+    wait_ring(6);
+    #2.1;
+    solo_ring_rst_n = 1'b1;
+    @(negedge clk);
+    solo_rst_n = 1'b1;
+    wait_clk(4);
+
+    // est_grant high in every cycle in which est_avail is low, from the reset to the estimate
+    fork
+      solo_resource();
+      begin
+        granted = 1'b0;
+        waited = 0;
+        while (solo_est_avail !== 1'b1) begin
+          solo_est_grant = 1'b1;
+          if (solo_est_valid !== 1'b0)
+            fail("the solo lane sent an estimate beat before est_avail rose");
+          @(negedge clk);
+          if (++waited > 40000) begin
+            fail("the solo lane never raised est_avail");
+            break;
+          end
+        end
+      end
+    join
+    note($sformatf("solo lane est_avail rose %0d cycles after the reset", waited));
+
+    // The grant sampled with est_avail rising is ignored, so est_avail holds and nothing is sent
+    held = 0;
+    for (int i = 0; i < 40; i++) begin
+      solo_est_grant = ~solo_est_avail;
+      @(negedge clk);
+      if (solo_est_valid !== 1'b0) begin
+        fail($sformatf("the solo lane sent an estimate beat %0d cycles after est_avail rose, with no grant while it was high", i + 1));
+        break;
+      end
+      if (solo_est_avail !== 1'b1) begin
+        fail($sformatf("est_avail fell %0d cycles after it rose, with no grant while it was high", i + 1));
+        break;
+      end
+      held++;
+    end
+    solo_est_grant = 1'b0;
+
+    // A one-cycle grant while est_avail is high: header and 256 words on consecutive cycles
+    if (held == 40) begin
+      solo_est_grant = 1'b1;
+      @(negedge clk);
+      solo_est_grant = 1'b0;
+      beats = 0;
+      for (int i = 0; i < 40 && solo_est_valid !== 1'b1; i++)
+        @(negedge clk);
+      while (solo_est_valid === 1'b1) begin
+        if (beats == 0 && solo_est_data !== default_header())
+          fail($sformatf("solo lane header beat %032x, expected %032x", solo_est_data, default_header()));
+        if (solo_est_last !== (beats == 256))
+          fail($sformatf("solo lane est_last is %0b on beat %0d", solo_est_last, beats));
+        if (solo_est_avail !== 1'b0)
+          fail($sformatf("solo lane est_avail is high on beat %0d of the stream it granted", beats));
+        beats++;
+        @(negedge clk);
+        if (beats > 257)
+          break;
+      end
+      if (beats != 257)
+        fail($sformatf("the solo lane sent %0d consecutive beats after its grant, expected 257", beats));
+      repeat (100) begin
+        @(negedge clk);
+        if (solo_est_avail !== 1'b0 || solo_est_valid !== 1'b0) begin
+          fail("the solo lane raised est_avail or est_valid again with no second resource");
+          break;
+        end
+      end
+    end
+
+    // Clocks off again
+    @(negedge clk);
+    solo_clk_on = 1'b0;
+    @(negedge ring_clk);
+    solo_ring_on = 1'b0;
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2094,6 +2411,10 @@ module chest_tb;
       for (int k = 0; k < 4 * MAX_RES; k++)
         slot_done_cycle[n][k] = 0;
     for (int n = 0; n < 4; n++)
+      for (int r = 0; r < MAX_RES; r++)
+        for (int p = 0; p < 2; p++)
+          eg_energy[n][r][p] = 0.0;
+    for (int n = 0; n < 4; n++)
       fork
         automatic int k = n;
         keeper(k);
@@ -2102,7 +2423,7 @@ module chest_tb;
     case (test_name)
       "workload", "settings", "core_reset", "ring_reset", "reset_min": case_name = "workload";
       "stalls", "short", "fullscale", "lowsnr", "mismatch", "rounding", "flag": case_name = test_name;
-      "registers": case_name = "";
+      "registers", "ring_release", "early_grant": case_name = "";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
@@ -2121,6 +2442,7 @@ module chest_tb;
       "stalls": run_traffic(20, 1, 1'b0, 1'b1);
       "short": begin
         run_traffic(15, 1, 1'b0, 1'b0);
+        check_average_gain();
         limit_checks();
       end
       "fullscale": run_traffic(0, 0, 1'b0, 1'b0);
@@ -2132,7 +2454,13 @@ module chest_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "reset_min": test_reset_min();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_ring_release();
+        test_early_grant();
+      end
+      "ring_release": test_ring_release();
+      "early_grant": test_early_grant();
       default: ;
     endcase
     end_run();
