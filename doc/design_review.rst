@@ -137,8 +137,8 @@ it. A row stays open until that test or run exists and passes.
      - The lane rate had nothing to choose between, since no rate between 0.5 and 1
        saves hardware and only 1 meets the throughput.
      - minor
-     - ``LANE_RATE`` takes 1 or 0.5 and is set to 1. The first synthesis records both
-       cell counts.
+     - ``LANE_RATE`` (REs per 100 cycles) takes 100 or 50 and is set to 100. The first
+       synthesis records both cell counts.
      - Synthesis at both values, and the bench figure ``resource_cycles``.
      - closed
    * - DR-13

@@ -143,7 +143,8 @@ lane      0x18     THR_FACTOR    [7:0] noise threshold factor, unsigned Q4.4   R
 lane      0x19     P0_CS         [3:0] port 0 cyclic shift relative to         RW      0x00
                                  CS_REF, 0..11
 lane      0x1A     P1_CS         [3:0] port 1 cyclic shift, 0..11              RW      0x06
-lane      0x20     RES_COUNT     [7:0] resources completed, wraps              RO      0x00
+lane      0x20     RES_COUNT     [7:0] resources whose estimate is complete    RO      0x00
+                                 (est_avail raised), wraps
 lane      0x21     DROP_COUNT    [7:0] resources dropped, saturates at 255     RO      0x00
 lane      0x22     STATUS        [0] estimate waiting for the denoiser         RO      0x00
 lane      0x3E     CONV_THR      [7:0] convergence threshold T, in units of    RW      0x40
@@ -158,8 +159,9 @@ denoiser  0x20     SERVED0       [7:0] estimates of stream 0 transformed,      R
 denoiser  0x21     SERVED1       [7:0] stream 1                                RO      0x00
 denoiser  0x22     SERVED2       [7:0] stream 2                                RO      0x00
 denoiser  0x23     SERVED3       [7:0] stream 3                                RO      0x00
-denoiser  0x24     STATUS        [0] engine busy, [1] unload waiting for       RO      0x00
-                                 credit
+denoiser  0x24     STATUS        [0] a transform is running (an unload that    RO      0x00
+                                 waits for credit alone reads 0), [1] unload
+                                 waiting for credit
 top       0x00     NODE_ID       [7:0] node type                               RO      0x3C
 top       0x01     SCRATCH       [7:0] no function, for ring tests             RW      0x00
 top       0x20     PORTS_SENT    [7:0] ports whose last beat left egress,      RO      0x00
@@ -180,8 +182,12 @@ channel delay (tap 512 for cs = 6), which is where software places its window.
 
 The lane's status registers 0x20 to 0x22 are copied from the core when the lane takes
 a settings set, which it does when the last RE of a resource has been captured.
-``RES_COUNT`` therefore lags by one resource until the next resource ends. Status of
-the denoiser and the top is refreshed continuously, a few ring cycles behind the core.
+``RES_COUNT`` therefore lags by one resource until the next resource ends. After a
+ring reset alone, lane registers 0x20 to 0x22 read zero until the lane next takes a
+settings set. Status of the denoiser and the top is refreshed continuously by the
+status handshake loop. A change in the core shows in a read at most 10 ring_clk cycles
+later: the loop may have just taken the old value, and the new one then waits for three
+crossings into the ring domain and two into the core (9 ring_clk and 6 clk cycles).
 
 Convergence flag
 ----------------

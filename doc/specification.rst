@@ -57,11 +57,29 @@ first stage reads lane words straight from the lane bus, and each port's results
 unloaded from a bank set while the next transform runs in the other two.
 
 A lane needs ``NUM_SYM x SEQ_LEN`` cycles to capture (3,168 at four symbols) and
-three passes of the same length at one RE per cycle (``LANE_RATE`` = 1), plus the
-phase turnaround between passes. The settings request for the next resource overlaps
-the passes. That is about 12,700 cycles, well inside the denoiser's period. At ``LANE_RATE`` = 0.5 the
-passes take twice as long (about 22,300 cycles) and the lanes would set the rate, so
-the design is built at ``LANE_RATE`` = 1.
+three passes of the same length at one RE per cycle, plus the phase turnaround between
+passes. The settings request for the next resource overlaps the passes. The lane
+parameter ``LANE_RATE`` gives the rate in REs per 100 cycles: 100 (the design as built)
+or 50, where the three complex products share their multipliers.
+
+With S = ``NUM_SYM`` and N = ``SEQ_LEN``, the time from the cycle in which a resource's
+last RE is accepted to the first cycle with ``est_avail`` high, the previous estimate
+having been sent, is at most::
+
+   T = P + max(0, 256 - N) + max(0, 160 - S x N) cycles
+
+   P = 3 x S x N + 61     LANE_RATE = 100, S = 2 to 4
+   P = 4 x N + 61         LANE_RATE = 100, S = 1 (the last pass takes two cycles a bin)
+   P = 6 x S x N + 67     LANE_RATE = 50
+
+The second term is the zero fill of the estimate memory. The third is the wait for the
+step-word division, which ends 160 cycles after the capture opens and so delays only a
+resource of fewer than 160 REs. For four symbols of 792 REs, T is 9,565 cycles at
+``LANE_RATE`` = 100 and 19,075 at 50. The next resource's first RE can be accepted in
+the cycle after ``est_avail`` rises, so a lane fed at one RE per cycle takes T + S x N
+cycles a resource: 12,733 at ``LANE_RATE`` = 100, well inside the denoiser's period, and at most
+22,243 at ``LANE_RATE`` = 50, where the lanes would set the rate. The design is
+therefore built at ``LANE_RATE`` = 100.
 
 Number formats
 ==============
@@ -198,9 +216,14 @@ register: ``z = zr[16:1]`` (16 bits, wrapping on overflow). The register and its
 round and guard bits are kept through synthesis for the rounding change, which will
 replace the truncation by ``sat16((zr >>> 1) + zr[0])``.
 
-The channel estimate is ``H(k) = (z_0 + ... + z_{S-1}) >>> sh`` with S = ``NUM_SYM``
-and sh = 0, 1, 2, 2 for S = 1, 2, 3, 4 (sum in 18 bits, result in 16 bits, which
-cannot overflow).
+The channel estimate is the average of the symbols' z. With S = ``NUM_SYM`` and the
+sum ``Z = z_0 + ... + z_{S-1}`` in 18 bits:
+
+   H(k) = Z >>> sh                  for S = 1, 2, 4, with sh = 0, 1, 2
+   H(k) = (Z x 21845) >>> 16        for S = 3
+
+The result is 16 bits and cannot overflow. 21845 / 65536 is a third to within 0.002%,
+so H has the same gain at every symbol count (for example Z = 3 x 6000 gives 5999).
 
 Correlation and phase update
 ----------------------------
@@ -247,11 +270,13 @@ cycles, so with one symbol (one H every cycle) the last pass issues one subcarri
 every two cycles. The last pass does not start writing until the previous estimate
 has been sent to the denoiser.
 
-When the estimate is complete, the lane copies the denoiser's part of its settings
-into a header register and raises ``est_avail``. On a one-cycle ``est_grant`` it
-drops ``est_avail`` and, after a fixed delay, sends 257 beats on consecutive cycles
-with ``est_valid`` = 1: the header beat, then words 0 to 255, with ``est_last`` on
-word 255. The header beat is:
+After the last bin, words ``SEQ_LEN`` to 255 are written as zeros, one per cycle,
+before ``est_avail`` rises. When the estimate is complete, the lane copies the
+denoiser's part of its settings into a header register and raises ``est_avail``. With
+``est_grant`` high in cycle c (and ``est_avail`` already high in that cycle),
+``est_avail`` is 0 from cycle c+2 and the header beat is sent in cycle c+3. The lane
+sends 257 beats on consecutive cycles with ``est_valid`` = 1: the header beat, then
+words 0 to 255, with ``est_last`` on word 255. The header beat is:
 
 ==========  ==============================================
 bits        field
@@ -267,7 +292,9 @@ bits        field
 [127:68]    zero
 ==========  ==============================================
 
-A grant while ``est_avail`` is 0 is ignored.
+A grant while ``est_avail`` is 0 is ignored, including one in the cycle before
+``est_avail`` rises, and ``est_avail`` then stays high until a grant arrives while it
+is 1.
 
 Denoiser
 ========
@@ -377,7 +404,8 @@ can start an inverse transform, the denoiser grants the next lane after the one 
 served, in the order 0, 1, 2, 3, that asserts ``est_avail``. A lane that holds no
 estimate is skipped, so an idle or misconfigured stream never stalls the others.
 The granted lane's ``est_avail`` takes a few cycles to fall at the denoiser, and it is
-not sampled again before that lane's stream has ended.
+not sampled again before that lane's stream has ended. After a core reset the search
+starts at lane 0.
 
 Top
 ===
@@ -473,10 +501,22 @@ reset, so that scan patterns control it.
 
 A core reset alone clears every datapath, drops ``ingN_ready`` and ``eg_tvalid``, and
 leaves the ring registers as they are. The status counters are kept in the core, so
-they read zero after a core reset, as soon as the next status copy has crossed. After it, each lane requests a fresh holding
-set before it accepts an RE, so it always runs on the values that software reads
-back. A ring reset alone restores every register default, clears the holding sets to
-their defaults, ignores ``ring_in_valid`` and holds ``ring_out_valid`` low. The
+they read zero after a core reset, as soon as the next status copy has crossed. After
+it, each lane requests a fresh holding set before it accepts an RE, so it always runs
+on the values that software reads back. A ring reset alone restores every register
+default, clears the holding sets to their defaults, ignores ``ring_in_valid`` and holds
+``ring_out_valid`` low. After a ring reset alone, lane registers 0x20 to 0x22 read zero
+until the lane next takes a settings set, although the counters in the core keep their
+values.
+
+A ring node takes a frame only if it has seen ``ring_in_valid`` low since its late
+reset began, so a frame whose first byte reaches a node while that node is in reset is
+lost whole and never leaves as a fragment. A frame whose first byte reaches ``ring_in`` at
+the 4th ring_clk edge after ``ring_rst_n`` rises, or later, is executed. One that starts
+at the 1st, 2nd or 3rd edge meets the late reset of the top's node and is lost whole,
+since the synchronizer's two stages and the early-to-late cycle hold the late reset
+through the 3rd edge. A node further along the ring sees the frame two ring_clk cycles
+later for each node before it, after its own reset has ended. The
 four-phase handshake needs no help from either reset: a side in reset holds its
 request or acknowledge low, and the other side's level brings it back in step.
 

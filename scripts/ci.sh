@@ -73,6 +73,12 @@ check netlist_lane env DB=build/lane/place.odb OUT=build/lane/place.v openroad -
 check scan_shift_lane scripts/scan_shift.sh lane build/lane/place.v
 expect_failure scan_shift_lane_broken scripts/scan_shift.sh lane --break-chain build/lane/place.v
 
+# Cell count of a late change, on two small databases with seven changes between them
+check eco_cell_count make -f eco/rules.mk eco-cell-count
+expect_failure eco_cell_count_over_limit env BASE=build/eco_rtl/cell_changes/base.odb \
+    REVISED=build/eco_rtl/cell_changes/revised.odb LIMIT=6 NAME=pair OUT=build/eco_rtl/cell_changes/eco_cells_6.txt \
+    openroad -no_splash -threads 1 -exit eco/cell_changes.tcl
+
 # Four-state power-up from all X, and a clock gate without its reset enable that must fail
 check four_state_aligned scripts/four_state.sh --order aligned
 check four_state_together scripts/four_state.sh --order together
