@@ -149,9 +149,10 @@ foreach name {folded margin exceeds} {
 
 # Sources in the base
 # The correction reaches the phase update as a net of the base, found by simulating the
-# CORDIC output registers' fan-out over all 2^18 values. Where synthesis left a bit in no
-# net of its own (the r22 lane has no net for bit 3), the flag logic builds the whole
-# correction again from the CORDIC output registers.
+# CORDIC output registers' fan-out over all 2^18 values. Synthesis can leave a bit in no net of
+# its own (bit 3 in the r22 lane, bit 13 in the r23 synthesis). Such a bit is built again from
+# the bit below and the CORDIC output registers, rather than the whole correction, which cost
+# the r22 flag 18 buffered sources and took it over the cell limit.
 write_verilog $build_dir/eco_base.v
 exec python3 eco/layout_flag_nets.py $build_dir/eco_base.v $build_dir/eco_correction.txt >@ stdout
 set correction {}
@@ -166,7 +167,18 @@ foreach line [split [string trim [read $in]] "\n"] {
   }
 }
 close $in
-set rebuild_correction [expr {[dict size $correction] < 16}]
+set missing_bits {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  if {![dict exists $correction $bit]} { lappend missing_bits $bit }
+}
+set rebuild_correction [expr {[llength $missing_bits] > 0}]
+set angle_bits {}
+foreach bit $missing_bits {
+  lappend angle_bits $bit
+  if {$bit > 0} { lappend angle_bits [expr {$bit - 1}] }
+}
+set angle_bits [lsort -integer -unique $angle_bits]
+puts "layout_flag: correction bits without a net: [expr {$rebuild_correction ? $missing_bits : {none}}]"
 
 # The byte in the ring node's input register is reg_wdata. Synthesis named seven of its flops
 # after it and bit 3 after done, so each bit is taken from the flop whose D cone reaches its
@@ -296,7 +308,16 @@ set ring_body [format {
   assign ring_out_d = ring_out_old | ({8{~rst & payload & mine & read & reserved_select}} & reserved_data);
 } $threshold_reset $reserved_data]
 
-set core_ports [expr {$rebuild_correction ? "input angle_n 16 input zero_n 1 input upper 1" : "input correction_in 16"}]
+set core_ports {}
+dict for {bit found} $correction {
+  append core_ports " input correction_in_$bit 1"
+}
+foreach bit $angle_bits {
+  append core_ports " input angle_n_$bit 1"
+}
+if {$rebuild_correction} {
+  append core_ports " input zero_n 1 input upper 1"
+}
 append core_ports {
   input valid_n 1 input final_pass_n 1 input flag_n 1 input threshold_n 8
   input threshold_stage1_n 8 input z_valid_n 1 input z_flush_n 1 input z_last_pass_n 1
@@ -305,14 +326,23 @@ append core_ports {
   output flag_out 1 output ack_out 1
 }
 set polarities {}
-if {$rebuild_correction} {
-  # The sign comes from the QN of y[13][23], which is cordic_upper itself, not its inverse
-  lappend polarities "  assign correction = ~zero_n ? 16'd0 : ~angle_n + {{15{~upper}}, 1'b1};"
-} else {
-  for {set bit 0} {$bit < 16} {incr bit} {
-    set invert [expr {[lindex [dict get $correction $bit] 1] eq "inverted" ? "~" : ""}]
-    lappend polarities "  assign correction\[$bit\] = ${invert}correction_in\[$bit\];"
+dict for {bit found} $correction {
+  set invert [expr {[lindex $found 1] eq "inverted" ? "~" : ""}]
+  lappend polarities "  assign correction\[$bit\] = ${invert}correction_in_$bit;"
+}
+# A missing bit k of angle + {{15{~upper}}, 1}: the carry into k equals the bits of k - 1 where
+# they agree, and the inverse of sum bit k - 1 where they differ. The sign comes from the QN of
+# y[13][23], which is cordic_upper itself, not its inverse.
+foreach bit $missing_bits {
+  if {$bit == 0} {
+    lappend polarities "  assign correction\[0\] = ~zero_n ? 1'b0 : angle_n_0;"
+    continue
   }
+  set below [expr {$bit - 1}]
+  set addend_below [expr {$below == 0 ? "1'b1" : "~upper"}]
+  lappend polarities [format {  assign correction[%d] = ~zero_n ? 1'b0 : ~angle_n_%d ^ ~upper
+                           ^ ((~angle_n_%d == %s) ? ~angle_n_%d : ~correction[%d]);} \
+    $bit $bit $below $addend_below $below $below]
 }
 set core_body [format {
   logic [15:0] correction;
@@ -391,12 +421,11 @@ for {set bit 0} {$bit < 8} {incr bit} {
   bind ring reserved_data\[$bit\] base:[base_net u_settings/reserved_data\[$bit\]]
   bind ring ring_out_d\[$bit\] load:ring_out_$bit
 }
-for {set bit 0} {$bit < 16} {incr bit} {
-  if {$rebuild_correction} {
-    bind core angle_n\[$bit\] base:[dict get $correction_sources angle_n $bit]
-  } else {
-    bind core correction_in\[$bit\] base:[lindex [dict get $correction $bit] 0]
-  }
+dict for {bit found} $correction {
+  bind core correction_in_$bit base:[lindex $found 0]
+}
+foreach bit $angle_bits {
+  bind core angle_n_$bit base:[dict get $correction_sources angle_n $bit]
 }
 if {$rebuild_correction} {
   bind core zero_n base:[dict get $correction_sources zero_n 0]
@@ -509,15 +538,14 @@ if {$crossing_buffers != [dict size $crossing]} {
 }
 
 # Correction sources
-# The rebuilt correction reads the CORDIC output flops, whose QN nets lead into the phase
-# update with little margin. Hung directly on those nets, the new gates cost the r22 lane
-# 15 ps from y[13][23] into theta, so each source feeds them through a buffer of its own,
-# placed at its flop.
+# A rebuilt bit reads CORDIC output flops, whose QN nets lead into the phase update with little
+# margin. Hung directly on those nets, the new gates cost the r22 lane 15 ps from y[13][23]
+# into theta, so each source feeds them through a buffer of its own, placed at its flop.
 set source_buffers {}
 if {$rebuild_correction} {
   set sources {}
-  dict for {bit net} [dict get $correction_sources angle_n] {
-    dict set sources base:$net 1
+  foreach bit $angle_bits {
+    dict set sources base:[dict get $correction_sources angle_n $bit] 1
   }
   dict set sources base:[dict get $correction_sources zero_n 0] 1
   dict set sources base:[dict get $correction_sources upper 0] 1
