@@ -50,7 +50,14 @@ expect_failure model_test_bad_twiddle python3 model/test_model.py --bad-twiddle
 check model_cases_current python3 model/make_cases.py --check
 
 # Function: lock, design rules and testbench at every level
-check signoff_function_chest signoff_run build/signoff/ci_chest signoff/chest.toml --only lock,design,bench,coverage,mutants
+# The top's run, with its mutants, takes about as long as all the other checks together, so
+# it runs beside them and is reported when they have finished.
+mkdir -p build/ci
+rm -f build/ci/function_chest.status
+( signoff_run build/signoff/ci_chest signoff/chest.toml --only lock,design,bench,coverage,mutants \
+    > build/ci/function_chest.log 2>&1
+  echo $? > build/ci/function_chest.status ) &
+function_chest_job=$!
 check signoff_function_lane signoff_run build/signoff/ci_lane signoff/lane.toml --only lock,design
 check signoff_function_denoiser signoff_run build/signoff/ci_denoiser signoff/denoiser.toml --only lock,design
 
@@ -83,6 +90,14 @@ expect_failure eco_cell_count_over_limit env BASE=build/eco_rtl/cell_changes/bas
 check four_state_aligned scripts/four_state.sh --order aligned
 check four_state_together scripts/four_state.sh --order together
 expect_failure four_state_bad_gate scripts/four_state.sh --bad-gate
+
+# The top's function run, started above
+function_chest() {
+    cat build/ci/function_chest.log
+    [ -s build/ci/function_chest.status ] && [ "$(cat build/ci/function_chest.status)" -eq 0 ]
+}
+wait "$function_chest_job"
+check signoff_function_chest function_chest
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
