@@ -891,8 +891,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # Clock leaves
 # Each flop joins a leaf of its clock, the leaf with the nearest register sink first: the core
 # clock and the ring clock without a gate, and the staging registers' gate. A leaf takes new
-# flops up to 14 sinks, about the most that the tree gave a leaf, so that the flag's 16
-# threshold synchronizer flops do not pile onto one buffer.
+# flops up to 14 sinks, about the most that the tree gave a leaf, and at most three of them.
+# With the sink limit alone, the r22 flag's threshold synchronizer flops filled the few leaves
+# nearest to them, whose clock pins then read up to 92.6 ps of slew at TT.
 proc clock_origin {net} {
   set gate ""
   for {set depth 0} {$depth < 24} {incr depth} {
@@ -951,16 +952,20 @@ dict for {register entry} $flop_insts {
     lappend pairs [list $best_gap $register $net]
   }
 }
+set leaf_added {}
 foreach pair [lsort -real -index 0 $pairs] {
   lassign $pair gap register net
-  if {[dict exists $flops $register leaf] || [dict get $leaf_load $net] >= 14} {
+  if {[dict exists $flops $register leaf] || [dict get $leaf_load $net] >= 14
+      || ([dict exists $leaf_added $net] && [dict get $leaf_added $net] >= 3)} {
     continue
   }
   [[lindex [dict get $flop_insts $register] 0] findITerm CLK] connect $net
   dict set flops $register leaf [$net getName]
   dict set flops $register leaf_gap [expr {$gap / $dbu}]
   dict incr leaf_load $net
+  dict incr leaf_added $net
 }
+puts "layout_flag: [dict size $flops] flops on [dict size $leaf_added] clock leaves"
 dict for {register flop} $flops {
   if {![dict exists $flop leaf]} {
     error "layout_flag: no clock leaf for $register"
