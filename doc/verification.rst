@@ -22,8 +22,10 @@ run                              case         what it adds
                                               stall with status reads
 ``+test=settings +seed=5``       workload     settings changed over the ring between
                                               resources, and out-of-range sets dropped
-``+test=short``                  short        one-symbol and short resources, then the range
-                                              trials and the served-count train (below)
+``+test=short``                  short        one-symbol and short resources, one channel
+                                              at one to four symbols (the averaging gain),
+                                              then the range trials and the served-count
+                                              train (below)
 ``+test=fullscale``              fullscale    inputs at and over full scale, so the inputs
                                               clip and the transforms saturate
 ``+test=lowsnr``                 lowsnr       resources at 0 dB SNR
@@ -33,11 +35,27 @@ run                              case         what it adds
 ``+test=ring_reset +seed=11``    workload     a ring reset in the middle of traffic
 ``+test=reset_min +seed=13``     workload     resets at their minimum lengths
 ``+test=registers``              none         every ring register, its access and reset
-                                              value
+                                              value, frames around a ring reset's release
+                                              and an early estimate grant (below)
 ===============================  ===========  =============================================
 
 The flagged lane adds ``+test=flag +seed=17`` and the rounded lane the ``rounding`` case
 (eco/README.rst).
+
+Averaging gain, ring release and early grant
+--------------------------------------------
+
+These checks were added with the fixes of 2798bfd, and each failed on the RTL before it.
+In the short case, stream n carries one more resource at ``NUM_SYM`` = n + 1, with one
+channel and one noise draw for all four, and each stream's egress energy with the block
+exponent taken out must lie within 1% of the four-symbol stream's. The registers run then
+sends one frame with its first byte at each of the 1st to 8th ring_clk edges after
+``ring_rst_n`` rises, to the top node, lane 0, the denoiser and lane 3. ``ring_out`` may
+carry only whole frames, and a read-back must show the write exactly when the frame came
+back. Last, a lane instance of the bench's own (``solo``, clocked only in this part) gets
+``est_grant`` high in every cycle in which ``est_avail`` is low. ``est_avail`` must then
+stay high for 40 cycles with no beat, and a one-cycle grant must bring the 257 beats. The
+separate runs ``+test=ring_release`` and ``+test=early_grant`` do the last two alone.
 
 Range trials and the served-count train
 ---------------------------------------

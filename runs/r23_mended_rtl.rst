@@ -1,0 +1,89 @@
+=============================
+r23: layout of the mended RTL
+=============================
+
+Commit 2798bfd mends three faults at the block's ports (the three-symbol average, a ring
+frame cut by the end of a ring reset, and an estimate grant sampled before ``est_avail``
+rose) and makes ``LANE_RATE`` an integer. Every level is laid out again from it, in a clean
+clone with build/ outside the checkout, with the partitions at 6 threads as in r22.
+
+Three-symbol average
+====================
+
+The average of three symbols is ``(Z x 21845) >>> 16``, a multiplication by a constant on the
+path from the running sum to the estimate register, with one cycle for it. We synthesized the
+lane with four ways of writing the same product. Figures are from ``make synth`` and
+``make synth-timing`` (SS, no wire) in scratch trees, against 43,486 logic cells for the lane
+at f5a1506:
+
+==============================================  ===========  ===========  ==================
+form                                            logic cells  cell area    estimate path
+==============================================  ===========  ===========  ==================
+``sum * 21845`` (Booth multiplier)              44,448       +125.2 um2   +143.4 ps
+three adders, x 5, x 17, x 257                  43,749       +43.5 um2    +66.9 ps
+one sum of eight shifted terms                  41,699       -119.9 um2   +20.3 ps
+``sum * 85`` and one adder for x 257            42,955       -24.6 um2    +22.3 ps
+==============================================  ===========  ===========  ==================
+
+The cell counts move by more than the product alone accounts for, because ABC's choices
+elsewhere in the lane shift with any change. The Booth form widened the lane from 180.144
+to 182.736 um, beyond the lane's die area goal of 23,600 um2 (181.34 um at its height). The
+two forms built from a sum of shifted terms left the estimate path as the lane's worst at
+synthesis by far. The three adders keep the lane at 181.008 um (23,556 um2) and leave the
+estimate path at +66.9 ps without wires, below the lane's other worst paths (+122.1 ps at
+f5a1506) but far from its routed margin, so it is the path to watch in this run.
+
+Lane and denoiser
+=================
+
+Both partitions were started at 09:48 UTC from the clean clone at 2798bfd. Slack at SS and
+hold at FF from the stages' own reports:
+
+=====================================  ===============  ===============
+figure                                 lane             denoiser
+=====================================  ===============  ===============
+logic cells after synthesis            43,749           34,684
+die                                    181.008 x        130.896 x
+                                       130.140 um       130.140 um
+placement, after repair                -0.9 ps          +0.1 ps
+global route, after repair             -0.0 / +12.0 ps  -5.8 / -10.8 ps
+routed, at the closure                 -17.7 / -11.9    +14.2 / +0.8
+closed database, at the ECO stage      -15.3 / -19.9    +14.2 / +6.2
+=====================================  ===============  ===============
+
+The lane's detailed route needed 59 iterations and left 3 violations, two shorts and one
+spacing fault of one net (``net5078``) against the east edge of capture memory 0 on M4. The
+closure's reroute, which runs the detailed router over the whole die again, left none. Its
+first attempt stopped on two pins without access (DRT-1231, a CORDIC flop's scan enable and
+a correlator flop's scan input), and the second attempt routed.
+
+The bench of the first denoiser sign-off run failed on ``short``, because the clone stood at
+2798bfd, whose committed short case had not been written again from the mended model. The
+clone was brought to dd5c253, which changes no input of the layout stages (no file under
+rtl/, flow/ or constraints/, nor the Makefile), and the run was repeated.
+
+Denoiser
+========
+
+``signoff --record`` on the denoiser (4 jobs, clone at dd5c253)::
+
+    SIGNOFF PASS denoiser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  =====================  =====================
+figure                      r22                    r23
+==========================  =====================  =====================
+setup at SS                 +16.7 ps               +14.2 ps
+hold at FF                  +8.1 ps                +6.2 ps
+port skew                   12.1 ps                13.9 ps
+clock-pin slew at TT        15.7 ps                16.5 ps
+static drop                 0.14% / 0.19%          0.19% (worst rail)
+die                         130.896 x 130.140 um   130.896 x 130.140 um
+utilization, routed         46.5% (56.2%)          46.1% (55.9%)
+cells, placed / logic       40,217 / 34,676        39,533 / 34,684
+SLVT share                  0.7%                   0.4%
+power (estimate)            80.4 mW                80.3 mW
+mutants, all / control      86.7 / 95%             86.7 / 90%
+==========================  =====================  =====================
+
+The utilization and SLVT figures are the floorplan check's on the routed database, and the
+drop and slack figures rest on the SRAMs' typical-only views, so they are estimates.

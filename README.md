@@ -19,32 +19,26 @@ estimate memory towards the east edge.
 The routed top (run r22, M2 to M7): lanes 0 and 1, the denoiser in the middle with the
 egress pins under it, and lanes 2 and 3, with the top's own logic in the bands and channels.
 
-**The design is not signed off, because the top's `rtl` check is open on a tool fault.**
+**The design is not signed off.** The RTL changed at 2798bfd, and no level has been signed
+off from it yet.
 
-Run r22 (runs/r22_reproducible_build.rst) rebuilds every level from a clean clone with
-`SIGNOFF_RELEASE=1 make signoff`, after synthesis was made repeatable (ac6e0ef). Its lane
-and denoiser are `SIGNOFF PASS` with the release bars from the clone at b291c9a (29 checks
-passed each): the lane with setup +1.4 ps at SS and hold +3.1 ps at FF, the denoiser with
-+16.7 ps and +8.1 ps. The rounded lane, rebuilt at cd8af78, is `SIGNOFF PASS` with the
-release bars (30 passed, +1.4 ps and +2.8 ps). The top, built at 6911693, is `SIGNOFF
-OPEN` with only `rtl` open (28 passed), and with the release bars it fails on that row
-alone: setup +5.5 ps, hold +5.2 ps, port skew 25.6 ps. Its first build did not converge,
-because the closure and the ECO sized the buffers they added for nets without wire (-105.8
-ps after the closure). The top now estimates new nets from placement under the extraction
-(870c7fd, 6911693). Flat timing of the r22 block meets at SS and FF in both modes (worst
-setup +1.7 ps, worst hold +3.6 ps). The lane's routed utilization is 47.2%, over the 46.5%
-that the floorplan check allows.
-
-The top with the rounded lane is `SIGNOFF OPEN` on `rtl` alone in its record run (29
-passed, [frozen] 27 of 27 against the base top). The r22 flagged lane fails sign-off
-(slack, clocks, equiv, rtl and gatesim), and its fixes are not signed off yet, so the last
-signed-off flagged lane is that of r21 (commit 244740c, on the r18 rounded lane). The top
-with the flagged lane was assembled but not signed off. scripts/rtl_registers.sh stands in
-for the open check.
+Commit 2798bfd mends three faults found at the block's ports: with three symbols the lane's
+average came out at three quarters of the mean (now `(Z x 21845) >>> 16`), a ring frame cut
+by the end of a ring reset left `ring_out` as a fragment (a node now waits for an idle cycle
+after its reset), and a lane took an `est_grant` sampled in the cycle before `est_avail`
+rose. The bench checks each of them (7493a8e). `LANE_RATE` is now an integer, in REs per 100
+cycles, so that the top reads with the lane as a black box, which `signoff`'s `rtl` check
+needs. Run r23 (runs/r23_mended_rtl.rst) lays out every level again from these sources in a
+clean clone. Until its figures stand in the table below, the layout figures are those of run
+r22, built from the RTL before 2798bfd (runs/r22_reproducible_build.rst): there the lane and
+the denoiser were `SIGNOFF PASS` with the release bars, the rounded lane as well, the top and
+the top with the rounded lane `SIGNOFF OPEN` on the `rtl` tool row alone, and the flagged lane
+failed.
 
 ## Targets and results
 
-Figures name their run; the run table in runs/index.rst gives each run's commit.
+Figures name their run; the run table in runs/index.rst gives each run's commit. Run r22
+was built from the RTL before 2798bfd, so its figures describe that RTL.
 Slack rests on the SRAMs' typical-only views, so every slack figure is an estimate.
 
 | target | requirement | measured | source |
@@ -57,12 +51,12 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
-| rounding change | fits the frozen lane | layout ECO on the r22 lane: 237 cells added, 2 spares used, 329 nets rerouted; `SIGNOFF PASS` with the release bars (30 passed), setup +1.4 ps at SS, hold +2.8 ps at FF; the top with it `SIGNOFF OPEN` on `rtl` alone (see README status) | r22 from cd8af78, `signoff` on signoff/lane_rounding.toml; eco/README.rst |
-| convergence flag | fits the frozen rounded lane | r22: layout ECO on the r22 rounded lane, 274 cells added (34 flops), 16 spares used, 371 nets rerouted; `SIGNOFF FAIL` (setup -13.8 ps at SS, clock-pin slew 72.2 ps, equiv, rtl and the flag bench). Last pass: r21 from 244740c on the r18 rounded lane (163 cells, 14 spares, 254 nets, setup +5.7 ps, hold +3.4 ps) | r22 record run, and r21, `signoff` on signoff/lane_flag.toml; eco/README.rst |
+| rounding change | fits the frozen lane, at most 250 cells added or moved | layout ECO on the r22 lane: 237 cells added, 2 spares used (239 of 250), 329 nets rerouted; `SIGNOFF PASS` with the release bars (30 passed), setup +1.4 ps at SS, hold +2.8 ps at FF; the top with it `SIGNOFF OPEN` on `rtl` alone (see README status) | r22 from cd8af78, `signoff` on signoff/lane_rounding.toml; eco/README.rst |
+| convergence flag | fits the frozen rounded lane, at most 250 cells added or moved | r22: layout ECO on the r22 rounded lane, 274 cells added (34 flops), 16 spares used (290 of 250, missed, pending `lane_flag_eco_cells`), 371 nets rerouted; `SIGNOFF FAIL` (setup -13.8 ps at SS, clock-pin slew 72.2 ps, equiv, rtl and the flag bench). Last pass: r21 from 244740c on the r18 rounded lane (163 cells, 14 spares, 254 nets, setup +5.7 ps, hold +3.4 ps) | r22 record run, and r21, `signoff` on signoff/lane_flag.toml; eco/README.rst |
 | lane size | 23,000 cells planned | 43,486 logic cells, 53,809 placed | r22, `signoff` |
 | denoiser size | 21,000 cells planned | 34,676 logic cells, 40,217 placed | r22, `signoff` |
 | top size | 10,000 cells planned | 6,714 logic cells, 1,907.1 um2 of cells (r21 1,805.7 um2) | r22, `signoff` |
-| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | lane 47.2% (missed, 46.5% allowed), denoiser 46.5%; 59.8%, 56.2% with macros | floorplan check on the routed levels, r22 |
+| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | lane 47.2% (missed, 46.5% allowed, pending `lane_utilization`), denoiser 46.5%; 59.8%, 56.2% with macros | floorplan check on the routed levels, r22 |
 | outline | strip of about 6:1 | top 902.340 x 151.470 um (5.96:1); lane 180.144 x 130.140 um, denoiser 130.896 x 130.140 um | floorplan check, r22 |
 | router, DRC and LVS | none beyond a stock block's | lane, denoiser, rounded lane and top pass (r22) | r22, `signoff` |
 | SLVT share | at most 28% | lane 0.5%, denoiser 0.7%, top 0.8%, routed | floorplan check, r22 |
@@ -72,7 +66,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | power | \- | lane 55.0 mW, denoiser 80.4 mW, rounded lane 55.0 mW, top 304.8 mW, of which 300.3 mW are the partitions' own runs (estimates, memory powers of the limits) | r22, `signoff` power |
 | coverage | 90% lines and branches | lane 99.8% / 99.7%, denoiser 99.3% / 99.1%, top 99.6% / 99.5% | r22, `signoff` coverage |
 | mutants | 85% | lane 90%, denoiser 86.7%, top 93.3% (control 100%, 95%, 80%); survivors read in doc/verification.rst | r22, `signoff` mutants |
-| CI | under 180 min | 28 min (1,655 s) for the landing of 37d0fd8; 30 min (20 of 20 steps) on a clean clone of 0f8762f, 8 threads beside two sign-off runs | `.ci/run` |
+| CI | aims at 20 minutes | 26 min (1,557 s) on a clean clone of 644e8dd beside two layout runs, with the top's function run beside the other checks (35 min in series under the same load); 34 min (2,022 s) for the landing of f5a1506: missed (pending `ci_time`) | `.ci/run` |
 
 ## Using the repository
 
@@ -142,6 +136,13 @@ four-state power-up in both reset orders (and a broken clock gate, which must fa
 ## Status
 
 Closed:
+- The three-symbol average, the ring frame cut by a ring reset's release and the early
+  estimate grant are mended (2798bfd), each with a bench check that failed on the RTL before
+  it (7493a8e), and the specification gives the exact averaging formula, the ring reset's
+  edges, the grant timing and the lane's largest time to `est_avail`.
+- `make signoff` checks utilization on each routed database as well as the placed one, the
+  hand-off SDC of a variant comes from the same SDC files as its sign-off configuration, and
+  every layout ECO counts its cells against the limit (289d218).
 - Specification, interface and register map, reference model, RTL of every level at
   full size (frozen at eaa1752), and the top-level testbench with eleven runs, all
   passing, with coverage and mutants passing at every level.
@@ -200,10 +201,24 @@ Closed:
   synthesis, placement and clock tree at 6 threads, in two trees, gave identical databases.
 
 Open (each `signoff` item with its figure in signoff/pending):
-- The `rtl` check cannot read the top (a `tool:` row, tests/tool/real_parameter, still
-  failing on signoff 1.6d and tried again in r22). scripts/rtl_registers.sh stands in. So the
-  top and its variants are `SIGNOFF OPEN`, and the release bars, which allow nothing open,
-  cannot pass on them while the row stands.
+- No level is signed off from the current RTL (2798bfd). Run r23 lays out the lane and the
+  denoiser first, then the top and the two late changes (runs/r23_mended_rtl.rst).
+- The `rtl` check could not read the top while `LANE_RATE` was a real parameter (a `tool:`
+  row, tests/tool/real_parameter, still failing on signoff 1.6d). The parameter is an integer
+  since 2798bfd, and the top's RTL then reads with the lane black-boxed, but the check runs on
+  the top's final netlist and has not run yet. scripts/rtl_registers.sh stands in until then.
+- The convergence flag's ECO added 274 cells and took 16 spares in r22, over the 250 that a
+  late change may add or move in a partition master. Each layout ECO now counts its cells and
+  fails above the limit (eco/cell_changes.tcl, seen to fail on a small pair at a limit of 6),
+  so the flag's ECO must get smaller before it can pass on the r23 lane. Since ee926fa it
+  builds again only the correction bits that the base leaves without a net (bit 13 in the
+  r23 synthesis) instead of the whole correction with 18 buffered sources, and since dd5c253
+  a clock leaf takes at most three of its flops. Neither has run on a routed lane. The r22
+  flag's `equiv` miss is not addressed: 28 registers of `settings` (bits 67 to 76, 88 to 97
+  and 109 to 116) lose their names in synthesis, because the lane reads them only through the
+  estimate header and hierarchical optimization takes them off the port, so the flag's own
+  synthesis numbers them apart from the base.
+- CI took 26 minutes on a loaded machine (1,557 s at 644e8dd) against the 20 it aims at.
 - The r22 flagged lane fails sign-off in its record run. The correction that the ECO builds
   again from the CORDIC flops took the sign register's QN with the wrong polarity, so
   `rtl` (`convergence_flag`) and the flag bench fail (fixed in the script, 87a6641). Setup
