@@ -95,11 +95,12 @@ eco: closure
 	      flow/lib/incremental_route.sh $${round#*:} || exit 1; \
 	    done'
 
-# Last repairs of the top at every corner, on the extraction of flow/lib/eco.tcl's own step.
-# The partitions go from their ECO stage straight to the final stage.
-ROUTED = $(if $(filter chest,$(LEVEL)),fix,eco)
+# Last repairs of the top and the lane at every corner, on the extraction of flow/lib/eco.tcl's
+# own step. The denoiser goes from its ECO stage straight to the final stage.
+FIXED_LEVELS = chest lane
+ROUTED = $(if $(filter $(FIXED_LEVELS),$(LEVEL)),fix,eco)
 fix: eco
-ifeq ($(LEVEL),chest)
+ifneq ($(filter $(FIXED_LEVELS),$(LEVEL)),)
 	@$(STAGE) -s $(BUILD_DIR)/fix.stamp -l $(BUILD_DIR)/fix.log -o $(BUILD_DIR)/fix.odb \
 	  -i flow/lib/fix.tcl -i flow/lib/eco.tcl -i flow/lib/names.tcl -i flow/lib/port_registers.tcl \
 	  $(addprefix -i ,$(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/eco.odb $(PARTITION_LIBS)) \

@@ -42,19 +42,19 @@ chest_rounding,synth_cells,7439
 chest_rounding,timed_endpoints,12732
 chest_rounding,wire_length_um,238193
 denoiser,bench_resource_cycles,15892
-denoiser,cell_area_um2,5234.89
+denoiser,cell_area_um2,5184.01
 denoiser,core_area_um2,16964.1
 denoiser,die_area_um2,17034.8
-denoiser,excepted_endpoints,12904
+denoiser,excepted_endpoints,12908
 denoiser,exceptions,15
-denoiser,hold_slack_ns,0.008118
+denoiser,hold_slack_ns,0.006199
 denoiser,max_delays_ns,10.941
 denoiser,period_ns,0.941
-denoiser,power_mw,80.4173
-denoiser,setup_slack_ns,0.01674
-denoiser,synth_cells,37508
-denoiser,timed_endpoints,17098
-denoiser,wire_length_um,259859
+denoiser,power_mw,80.2816
+denoiser,setup_slack_ns,0.014246
+denoiser,synth_cells,37515
+denoiser,timed_endpoints,17103
+denoiser,wire_length_um,258023
 lane,bench_resource_cycles,15892
 lane,cell_area_um2,6834.26
 lane,core_area_um2,23346.7

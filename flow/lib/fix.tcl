@@ -1,6 +1,6 @@
-# Last repairs of the top after its ECO rounds, judged at every corner on the extracted
-# database, with only the touched nets routed again. The extraction is flow/lib/eco.tcl's own
-# step (ECO_ROUND=fix), run before this script.
+# Last repairs of the top and the lane after their ECO rounds, judged at every corner on the
+# extracted database, with only the touched nets routed again. The extraction is
+# flow/lib/eco.tcl's own step (ECO_ROUND=fix), run before this script.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(LEVEL)
@@ -17,9 +17,11 @@ read_db $build_dir/fix_in.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set partition_libs {}
-foreach partition {lane denoiser} {
-  foreach corner {SS TT FF} {
-    dict lappend partition_libs $corner [file dirname $build_dir]/$partition/views/${partition}_$corner.lib
+if {$level eq "chest"} {
+  foreach partition {lane denoiser} {
+    foreach corner {SS TT FF} {
+      dict lappend partition_libs $corner [file dirname $build_dir]/$partition/views/${partition}_$corner.lib
+    }
   }
 }
 read_platform_libs {SS TT FF} $partition_libs
@@ -57,8 +59,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set top_layer [expr {$level eq "chest" ? "M7" : "M5"}]
+set_routing_layers -signal M2-$top_layer -clock [expr {$level eq "chest" ? "M4-M7" : "M4-M5"}]
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
 
 # Parasitics of new nets
@@ -70,13 +73,14 @@ foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/fix_in.spef
 }
 
-# Input ports
+# Input ports of the top
 # Every data input must reach its loads through a buffer. Hold repair can hang its buffer on
 # one load of a port net and leave the others on the port (r21: ing1_valid and ing3_valid),
-# so such a net gets a buffer beside its pin for all its loads.
+# so such a net gets a buffer beside its pin for all its loads. A partition's inputs go
+# straight to their port registers, within the partition's own budget.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} {
+  if {$level ne "chest" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} {
     continue
   }
   set net [$bterm getNet]
@@ -201,6 +205,7 @@ foreach iterm $late {
 # Setup and hold
 # The rounds repair setup only where their own estimate misses, and sign-off read the r21
 # top 1.2 ps worse than that (eg_tready into u_egress), so setup is repaired to 5 ps here.
+# The r23 lane came out of its two rounds at -0.2 ps of setup at SS and -1.1 ps of hold at FF.
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
 
