@@ -256,6 +256,12 @@ all lie within 15 ps of it, and repairs setup to 5 ps, and then routes only the 
 nets. In r21 it added two port buffers and moved nine port registers. The split itself
 should leave clock buffers out of its far sinks, which is still to be done in the closure.
 
+The lane takes the same stage since r23, whose lane left its two ECO rounds at -0.2 ps of
+setup at SS and -1.1 ps of hold at FF. A partition's inputs go straight to its port
+registers within its own budget, so the input buffers stay at the top, and the lane's
+routing keeps to M2 to M5. The denoiser, with +14.2 ps and +6.2 ps after its rounds, goes
+from its ECO stage to the final stage as before.
+
 Static drop with the bump sources
 ---------------------------------
 

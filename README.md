@@ -83,8 +83,8 @@ scripts' ASAP7 platform (`FLOW_HOME`), and the sign-off command `signoff`. Only
 | `make route LEVEL=lane` | clock tree, global route with repair, detailed route |
 | `make closure LEVEL=lane` | clock-driver sizing, port-register clock moves, slew, setup and hold repair on the extracted routed database, then the touched nets routed again |
 | `make eco LEVEL=lane` | two rounds (three at the top) of repairs of what the closure leaves (slow clock pins, nets near the slew or over the load limit, hold), each routing only its touched nets |
-| `make fix LEVEL=chest` | the top's last repairs on its extracted ECO database: a buffer at each data input that reaches logic directly, port registers over 40 ps from the mean at any corner moved to a leaf near it, setup to 5 ps |
-| `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS, from the ECO stage's database (the top's from its fix stage) |
+| `make fix LEVEL=chest` | the last repairs of the top and the lane on the extracted ECO database: at the top a buffer at each data input that reaches logic directly, port registers over 40 ps from the mean at any corner moved to a leaf near it, setup to 5 ps and hold to 3 ps |
+| `make views LEVEL=lane` | extraction, netlist, SPEF, timing views per corner, LEF and GDS, from the fix stage's database (the denoiser's from its ECO stage) |
 | `make signoff` | every level, both lane revisions and their tops to GDS, `signoff` on each (with the release bars when `SIGNOFF_RELEASE=1`), and the project's own scripts, with independent steps side by side (about 14 hours on 15 cores) |
 | `make bump-sources` | the top's bump feed points for the drop analysis |
 | `LEVEL=lane CORNER=SS OUT=build/early/lane openroad -exit scripts/early_views.tcl` | early views of a partition from its tree stage, for trials of the top with `BUILD_DIR=build/early/chest` |
