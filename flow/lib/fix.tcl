@@ -206,7 +206,9 @@ foreach iterm $late {
 # The rounds repair setup only where their own estimate misses, and sign-off read the r21
 # top 1.2 ps worse than that (eg_tready into u_egress), so setup is repaired to 5 ps here.
 # The r23 lane came out of its two rounds at -0.2 ps of setup at SS and -1.1 ps of hold at FF.
-repair_timing -setup -setup_margin 5
+# Buffer removal stays out, as in flow/lib/eco.tcl: on that lane it stopped with RSZ-0074 on
+# the net of a CORDIC flop.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 3
 
 # New and resized cells legalized around the locked ones
