@@ -206,9 +206,15 @@ foreach iterm $late {
 # The rounds repair setup only where their own estimate misses, and sign-off read the r21
 # top 1.2 ps worse than that (eg_tready into u_egress), so setup is repaired to 5 ps here.
 # The r23 lane came out of its two rounds at -0.2 ps of setup at SS and -1.1 ps of hold at FF.
-# Buffer removal stays out, as in flow/lib/eco.tcl: on that lane it stopped with RSZ-0074 on
-# the net of a CORDIC flop.
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+# Buffer removal stays out, as in flow/lib/eco.tcl. In the lane, buffering and cloning stay
+# out too: on the r23 lane the setup repair stopped with RSZ-0074 with and without buffer
+# removal, because the global routes of a CORDIC flop's net reached 1 of its 10 pins, and
+# sizing and swapping need no routing tree.
+if {$level eq "chest"} {
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+}
 repair_timing -hold -hold_margin 3
 
 # New and resized cells legalized around the locked ones
