@@ -113,7 +113,7 @@ final: fix
 	@$(STAGE) -s $(BUILD_DIR)/final.stamp -l $(BUILD_DIR)/final.log \
 	  -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.spef -o $(BUILD_DIR)/final.def \
 	  -i flow/lib/final.tcl -i flow/lib/names.tcl $(addprefix -i ,$(STAGE_HELPERS) $(BUILD_DIR)/$(ROUTED).odb) \
-	  -- openroad -no_splash -threads $(THREADS) -exit flow/lib/final.tcl
+	  -- $(if $(filter fix,$(ROUTED)),env ROUTED=fix )openroad -no_splash -threads $(THREADS) -exit flow/lib/final.tcl
 
 # Timing of the routed level in each mode and corner, one session each, and the partition's
 # timing views (functional mode, one corner a session)

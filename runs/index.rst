@@ -363,3 +363,25 @@ overflow at placement. Area is standard-cell area, taps included.
      - ``signoff`` drc, routing and LVS pass
      - 1,907 (top's own cells)
      - r22_reproducible_build.rst
+   * - r23
+     - 2798bfd
+     - denoiser (mended RTL)
+     - clean clone to views at 6 threads; ``signoff`` record run ``SIGNOFF PASS`` (28 passed), then with the release bars (29 passed)
+     - +14.2 (``signoff``)
+     - 0
+     - +6.2 (FF)
+     - 0
+     - ``signoff`` drc and routing pass
+     - 5,184
+     - r23_mended_rtl.rst
+   * - r23
+     - 2798bfd, adbd520
+     - lane (mended RTL)
+     - clean clone to views at 6 threads; two ECO rounds left -0.2 ps of setup and -1.1 ps of hold, so the lane takes the top's fix stage (adbd520)
+     - -0.2 (own, before the fix stage)
+     - -0.2
+     - -1.1 (FF)
+     - 0
+     - 0 after the closure's reroute (3 after the detailed route)
+     - \-
+     - r23_mended_rtl.rst

@@ -14,8 +14,9 @@ if {$level eq "chest"} {
     dict lappend partition_libs SS [file dirname $build_dir]/$partition/views/${partition}_SS.lib
   }
 }
-# The top's routed database comes from its fix stage, a partition's from its ECO stage
-read_db $build_dir/[expr {$level eq "chest" ? "fix" : "eco"}].odb
+# The routed database comes from the fix stage where the Makefile names it in ROUTED (top and
+# lane), and from the ECO stage otherwise
+read_db $build_dir/[expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "eco"}].odb
 read_platform_libs SS $partition_libs
 set_platform_rc
 
