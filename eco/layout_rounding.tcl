@@ -38,23 +38,41 @@ foreach inst [$block getInsts] {
 if {[array size flops] != 38} {
   error "layout_rounding: [array size flops] zr flops found instead of 38"
 }
+# The inverter can sit behind a buffer that placement put on the QN net (place3810 on
+# zr_q[13] in r23), so buffers on the way are looked through.
 set zr_flops [lmap key [array names flops] {set flops($key)}]
-foreach key [array names flops] {
-  set inverted($key) [[$flops($key) findITerm QN] getNet]
-  set true($key) NULL
-  foreach iterm [$inverted($key) getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match INV* [$master getName]]} {
-      set net [[[$iterm getInst] findITerm Y] getNet]
-      if {$net ne "NULL" && [plain [$net getName]] eq "u_datapath/zr_[string map {, \[} $key]\]"} {
-        set keeper($key) [$iterm getInst]
-        set true($key) $net
+proc find_keeper {net name depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    if {[string match INV* $master] && [plain [$output getName]] eq $name} {
+      return [list $inst $output]
+    }
+    if {$depth > 0 && [regexp {^(BUF|HB)} $master]} {
+      set found [find_keeper $output $name [expr {$depth - 1}]]
+      if {[llength $found]} {
+        return $found
       }
     }
   }
-  if {$true($key) eq "NULL"} {
+  return {}
+}
+set keepers {}
+foreach key [array names flops] {
+  set inverted($key) [[$flops($key) findITerm QN] getNet]
+  set found [find_keeper $inverted($key) "u_datapath/zr_[string map {, \[} $key]\]" 2]
+  if {![llength $found]} {
     error "layout_rounding: no zr net behind flop [$flops($key) getName]"
   }
+  lassign $found keeper($key) true($key)
+  dict set keepers [$keeper($key) getName] 1
 }
 
 # Loads of z
@@ -110,7 +128,11 @@ set kept 0
 set clones {}
 set anchors {}
 proc take {iterm side bit polarity} {
-  global moved kept clones anchors
+  global moved kept clones anchors keepers
+  # A keeper behind a buffer is reached from the QN net, and its zr net is taken on its own
+  if {[dict exists $keepers [[$iterm getInst] getName]]} {
+    return
+  }
   set kinds [endpoints $iterm]
   if {"function" ni $kinds} {
     incr kept
