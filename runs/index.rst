@@ -375,13 +375,13 @@ overflow at placement. Area is standard-cell area, taps included.
      - 5,184
      - r23_mended_rtl.rst
    * - r23
-     - 2798bfd, adbd520
+     - 2798bfd, b0b33fd
      - lane (mended RTL)
-     - clean clone to views at 6 threads; two ECO rounds left -0.2 ps of setup and -1.1 ps of hold, so the lane takes the top's fix stage (adbd520)
-     - -0.2 (own, before the fix stage)
-     - -0.2
-     - -1.1 (FF)
+     - clean clone to views at 6 threads; two ECO rounds left -0.2 ps of setup and -1.1 ps of hold, so the lane takes the top's fix stage (adbd520, b0b33fd); ``signoff`` record run ``SIGNOFF PASS`` (28 passed)
+     - +7.0 (``signoff``)
      - 0
-     - 0 after the closure's reroute (3 after the detailed route)
-     - \-
+     - +3.0 (FF)
+     - 0
+     - ``signoff`` drc and routing pass (3 router violations after the detailed route, 0 after the closure)
+     - 6,778
      - r23_mended_rtl.rst

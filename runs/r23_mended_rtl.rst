@@ -48,7 +48,11 @@ die                                    181.008 x        130.896 x
 placement, after repair                -0.9 ps          +0.1 ps
 global route, after repair             -0.0 / +12.0 ps  -5.8 / -10.8 ps
 routed, at the closure                 -17.7 / -11.9    +14.2 / +0.8
-closed database, at the ECO stage      -15.3 / -19.9    +14.2 / +6.2
+ECO round 1, closed database           -15.3 / -19.9    +14.2 / +6.2
+ECO round 2, closed database           -0.8 / -13.9     +14.2 / +6.2
+final views after the ECO stage        -0.2 / -1.1      +14.2 / +6.2
+fix stage, its own estimate            +6.2 / +3.0      \-
+final views after the fix stage        +7.0 / +3.0      \-
 =====================================  ===============  ===============
 
 The lane's detailed route needed 59 iterations and left 3 violations, two shorts and one
@@ -56,6 +60,32 @@ spacing fault of one net (``net5078``) against the east edge of capture memory 0
 closure's reroute, which runs the detailed router over the whole die again, left none. Its
 first attempt stopped on two pins without access (DRT-1231, a CORDIC flop's scan enable and
 a correlator flop's scan input), and the second attempt routed.
+
+Lane fix stage
+==============
+
+The lane's second ECO round estimated +2.8 ps of setup and +3.0 ps of hold, and its
+rerouted database read -0.2 ps at SS (3 endpoints into ``u_datapath/theta``) and -1.1 ps of
+hold at FF in the stage's own timing::
+
+    func FF 156.4 0.0 -1.1
+    func SS -0.2 -0.2 21.2
+
+The top already had a last stage for this, which repairs setup to 5 ps and hold to 3 ps at
+every corner on the extracted database and routes only the touched nets. The lane now goes
+through it too (6d7b958), without the top's input buffers and with routing up to M5. Its
+setup repair stopped twice on the same net::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_datapath\/u_cordic\/y\[13\]\[23\]$_DFFE_PP_/QN' and net 'net1767' at grid (100035, 104025):
+    found route to 1 pins, expected 10
+
+first with every move and then without buffer removal, so in the lane it sizes and swaps
+only (adbd520). It then added 60 cells (hold buffers) and resized 2, and routed 125 nets in
+one attempt with no violation. The final stage still read the ECO stage's database, since
+it named the fix stage for the top alone, so the first final views were unchanged (-0.2 ps).
+Since b0b33fd the Makefile passes the routed stage to it, and the lane's final views read
++7.0 ps of setup at SS and +3.0 ps of hold at FF.
 
 The bench of the first denoiser sign-off run failed on ``short``, because the clone stood at
 2798bfd, whose committed short case had not been written again from the mended model. The
@@ -87,3 +117,44 @@ mutants, all / control      86.7 / 95%             86.7 / 90%
 
 The utilization and SLVT figures are the floorplan check's on the routed database, and the
 drop and slack figures rest on the SRAMs' typical-only views, so they are estimates.
+
+Lane
+====
+
+``signoff --record`` on the lane after its fix stage (5 jobs, clone at b0b33fd)::
+
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  =====================  =====================
+figure                      r22                    r23
+==========================  =====================  =====================
+setup at SS                 +1.4 ps                +7.0 ps
+hold at FF                  +3.1 ps                +3.0 ps
+port skew                   42.9 ps                46.6 ps
+clock-pin slew at TT        57.5 ps                46.8 ps
+static drop                 0.22% / 0.11%          0.25% (worst rail)
+die                         180.144 x 130.140 um   181.008 x 130.140 um
+utilization, routed         47.2% (59.8%)          46.47% (59.3%)
+cells, placed / logic       53,809 / 43,486        52,679 / 43,749
+SLVT share                  0.5%                   1.4%
+power (estimate)            55.0 mW                55.0 mW
+mutants, all / control      90 / 100%              93.3 / 100%
+==========================  =====================  =====================
+
+The routed utilization is the floorplan check's, which prints 46.5% (46.47% with two
+decimals), so the lane meets the 46.5% that the 45% target allows. The port skew is within
+0.5 ps of its 47.1 ps limit.
+
+Not done in this run
+====================
+
+* The lane's run with the release bars was started after its record run and had not ended
+  at this commit.
+* The rounding ECO on the r23 lane mapped 153 cells, cloned 32 and added 210 with 1 spare
+  (eco/layout_rounding.tcl's own count, after a fix that finds the zr inverter behind a
+  placement buffer, a269df5), and was routing its 300 nets. Its cell count stage, sign-off
+  and routed utilization have not run.
+* The top was at global route. ``make bump-sources`` on its floorplan (905.796 x 151.470 um)
+  wrote a file identical to signoff/chest.bumps.toml.
+* The flagged lane, the revised tops, the flat timing, the scan shift and four-state runs on
+  the new netlists, and the hand-offs have not run.

@@ -56,19 +56,19 @@ denoiser,synth_cells,37515
 denoiser,timed_endpoints,17103
 denoiser,wire_length_um,258023
 lane,bench_resource_cycles,15892
-lane,cell_area_um2,6834.26
-lane,core_area_um2,23346.7
-lane,die_area_um2,23443.9
-lane,excepted_endpoints,18598
+lane,cell_area_um2,6778.3
+lane,core_area_um2,23458.6
+lane,die_area_um2,23556.4
+lane,excepted_endpoints,18610
 lane,exceptions,17
-lane,hold_slack_ns,0.003088
+lane,hold_slack_ns,0.00295
 lane,max_delays_ns,10.941
 lane,period_ns,0.941
-lane,power_mw,54.983
-lane,setup_slack_ns,0.001433
-lane,synth_cells,47217
-lane,timed_endpoints,24120
-lane,wire_length_um,314133
+lane,power_mw,55.0025
+lane,setup_slack_ns,0.006955
+lane,synth_cells,47474
+lane,timed_endpoints,24135
+lane,wire_length_um,307181
 lane_flag,bench_resource_cycles,15892
 lane_flag,cell_area_um2,6676.59
 lane_flag,core_area_um2,23290.7

@@ -8,9 +8,9 @@ delay domain for two UE ports, and sends the estimates to the beam-management
 processor over a 64-bit AXI4-Stream. It is built in ASAP7 at 1.0625 GHz as four lane
 partitions, one denoiser partition and the top `chest`.
 
-![routed lane](runs/pictures/lane_route_r22.png)
+![routed lane](runs/pictures/lane_route_r23.png)
 
-The routed lane (run r22, M2 blue, M3 red, M4 green, M5 orange): the capture memories
+The routed lane (run r23, M2 blue, M3 red, M4 green, M5 orange): the capture memories
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
@@ -19,21 +19,22 @@ estimate memory towards the east edge.
 The routed top (run r22, M2 to M7): lanes 0 and 1, the denoiser in the middle with the
 egress pins under it, and lanes 2 and 3, with the top's own logic in the bands and channels.
 
-**The design is not signed off.** The RTL changed at 2798bfd, and no level has been signed
-off from it yet.
+**The design is not signed off.** The RTL changed at 2798bfd, and run r23 lays out every
+level again from it in a clean clone (runs/r23_mended_rtl.rst). Its denoiser is `SIGNOFF
+PASS` with the release bars and its lane `SIGNOFF PASS` in its record run. The top, the two
+late changes and their tops are not laid out from the mended RTL yet, so `signoff`'s `rtl`
+check at the top, which the integer `LANE_RATE` lets read the top, has not run.
 
 Commit 2798bfd mends three faults found at the block's ports: with three symbols the lane's
 average came out at three quarters of the mean (now `(Z x 21845) >>> 16`), a ring frame cut
 by the end of a ring reset left `ring_out` as a fragment (a node now waits for an idle cycle
 after its reset), and a lane took an `est_grant` sampled in the cycle before `est_avail`
 rose. The bench checks each of them (7493a8e). `LANE_RATE` is now an integer, in REs per 100
-cycles, so that the top reads with the lane as a black box, which `signoff`'s `rtl` check
-needs. Run r23 (runs/r23_mended_rtl.rst) lays out every level again from these sources in a
-clean clone. Until its figures stand in the table below, the layout figures are those of run
-r22, built from the RTL before 2798bfd (runs/r22_reproducible_build.rst): there the lane and
-the denoiser were `SIGNOFF PASS` with the release bars, the rounded lane as well, the top and
-the top with the rounded lane `SIGNOFF OPEN` on the `rtl` tool row alone, and the flagged lane
-failed.
+cycles. The r23 lane left its two ECO rounds at -0.2 ps of setup and -1.1 ps of hold, so it
+now takes the top's fix stage, which brought it to +7.0 ps and +3.0 ps. Figures of run r22
+below describe the RTL before 2798bfd, where the lane, the denoiser and the rounded lane were
+`SIGNOFF PASS` with the release bars, the top and the top with the rounded lane `SIGNOFF
+OPEN` on the `rtl` tool row alone, and the flagged lane failed.
 
 ## Targets and results
 
@@ -43,29 +44,29 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS, 5% OCV | setup +1.4 ps | r22 from b291c9a, `signoff` slack |
-| hold, lane | 8 ps uncertainty, SS and FF | +3.1 ps at FF | r22 from b291c9a, `signoff` slack |
-| core clock, denoiser | 941 ps | setup +16.7 ps | r22 from b291c9a, `signoff` slack |
-| hold, denoiser | 8 ps uncertainty, SS and FF | +8.1 ps at FF | r22 from b291c9a, `signoff` slack |
-| core clock, top | 941 ps | setup +5.5 ps at SS, hold +5.2 ps at FF; flat (joined boundary parasitics): setup +1.7 ps at SS (lanes, +1.4 ps alone; denoiser +16.7, top +5.5), hold +3.6 ps at FF (lanes, +3.1 ps alone; top +5.2), shift mode met | r22 from 6911693, `signoff` slack; flat timing script on the r22 sign-off runs |
-| throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench |
+| core clock, lane | 941 ps at SS, 5% OCV | setup +7.0 ps | r23, `signoff` slack (record run) |
+| hold, lane | 8 ps uncertainty, SS and FF | +3.0 ps at FF | r23, `signoff` slack (record run) |
+| core clock, denoiser | 941 ps | setup +14.2 ps | r23, `signoff` slack |
+| hold, denoiser | 8 ps uncertainty, SS and FF | +6.2 ps at FF | r23, `signoff` slack |
+| core clock, top | 941 ps | not laid out from the mended RTL. r22: setup +5.5 ps at SS, hold +5.2 ps at FF; flat: setup +1.7 ps at SS, hold +3.6 ps at FF, shift mode met | r22 from 6911693, `signoff` slack; flat timing script on the r22 sign-off runs |
+| throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench (r23) |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
-| rounding change | fits the frozen lane, at most 250 cells added or moved | layout ECO on the r22 lane: 237 cells added, 2 spares used (239 of 250), 329 nets rerouted; `SIGNOFF PASS` with the release bars (30 passed), setup +1.4 ps at SS, hold +2.8 ps at FF; the top with it `SIGNOFF OPEN` on `rtl` alone (see README status) | r22 from cd8af78, `signoff` on signoff/lane_rounding.toml; eco/README.rst |
-| convergence flag | fits the frozen rounded lane, at most 250 cells added or moved | r22: layout ECO on the r22 rounded lane, 274 cells added (34 flops), 16 spares used (290 of 250, missed, pending `lane_flag_eco_cells`), 371 nets rerouted; `SIGNOFF FAIL` (setup -13.8 ps at SS, clock-pin slew 72.2 ps, equiv, rtl and the flag bench). Last pass: r21 from 244740c on the r18 rounded lane (163 cells, 14 spares, 254 nets, setup +5.7 ps, hold +3.4 ps) | r22 record run, and r21, `signoff` on signoff/lane_flag.toml; eco/README.rst |
-| lane size | 23,000 cells planned | 43,486 logic cells, 53,809 placed | r22, `signoff` |
-| denoiser size | 21,000 cells planned | 34,676 logic cells, 40,217 placed | r22, `signoff` |
-| top size | 10,000 cells planned | 6,714 logic cells, 1,907.1 um2 of cells (r21 1,805.7 um2) | r22, `signoff` |
-| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | lane 47.2% (missed, 46.5% allowed, pending `lane_utilization`), denoiser 46.5%; 59.8%, 56.2% with macros | floorplan check on the routed levels, r22 |
-| outline | strip of about 6:1 | top 902.340 x 151.470 um (5.96:1); lane 180.144 x 130.140 um, denoiser 130.896 x 130.140 um | floorplan check, r22 |
-| router, DRC and LVS | none beyond a stock block's | lane, denoiser, rounded lane and top pass (r22) | r22, `signoff` |
-| SLVT share | at most 28% | lane 0.5%, denoiser 0.7%, top 0.8%, routed | floorplan check, r22 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.22% VDD / 0.11% VSS, denoiser 0.14% / 0.19%, top 1.52% / 1.71% with the bump sources (estimates) | r22, `signoff` ir |
-| port skew | 5% of the period (47.1 ps) | lane 42.9 ps, denoiser 12.1 ps; top 25.6 ps at SS, 21.6 ps at TT, 23.5 ps at FF (0 of 389 over) | r22, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 57.5 ps, denoiser 15.7 ps, top 47.7 ps | r22, `signoff` clocks |
-| power | \- | lane 55.0 mW, denoiser 80.4 mW, rounded lane 55.0 mW, top 304.8 mW, of which 300.3 mW are the partitions' own runs (estimates, memory powers of the limits) | r22, `signoff` power |
-| coverage | 90% lines and branches | lane 99.8% / 99.7%, denoiser 99.3% / 99.1%, top 99.6% / 99.5% | r22, `signoff` coverage |
-| mutants | 85% | lane 90%, denoiser 86.7%, top 93.3% (control 100%, 95%, 80%); survivors read in doc/verification.rst | r22, `signoff` mutants |
+| rounding change | fits the frozen lane, at most 250 cells added or moved | r23: layout ECO on the r23 lane running (210 cells added, 1 spare used in its placement step); r22: 237 added, 2 spares used (239 of 250), `SIGNOFF PASS` with the release bars | r23 eco/layout_rounding.tcl log; r22 from cd8af78, `signoff` on signoff/lane_rounding.toml |
+| convergence flag | fits the frozen rounded lane, at most 250 cells added or moved | not built on r23. r22: 274 cells added (34 flops) and 16 spares used (290 of 250, missed, pending `lane_flag_eco_cells`), `SIGNOFF FAIL` (setup -13.8 ps, clock-pin slew 72.2 ps, equiv, rtl, flag bench) | r22 record run, `signoff` on signoff/lane_flag.toml; eco/README.rst |
+| lane size | 23,000 cells planned | 43,749 logic cells, 52,679 placed | r23, `signoff` |
+| denoiser size | 21,000 cells planned | 34,684 logic cells, 39,533 placed | r23, `signoff` |
+| top size | 10,000 cells planned | r22: 6,714 logic cells, 1,907.1 um2 of cells | r22, `signoff` |
+| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | lane 46.5% (46.47%, 46.5% allowed), denoiser 46.1%; 59.3%, 55.9% with macros | floorplan check on the routed r23 levels |
+| outline | strip of about 6:1 | lane 181.008 x 130.140 um (23,556 um2, goal 23,600), denoiser 130.896 x 130.140 um; top floorplan of r23 905.796 x 151.470 um (5.98:1) | floorplan check and floorplan log, r23 |
+| router, DRC and LVS | none beyond a stock block's | lane and denoiser pass | r23, `signoff` |
+| SLVT share | at most 28% | lane 1.4%, denoiser 0.4%, routed; top 0.8% (r22) | floorplan check, r23 and r22 |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.25%, denoiser 0.19% (worst rail); top 1.52% / 1.71% with the bump sources in r22 (estimates) | r23 and r22, `signoff` ir |
+| port skew | 5% of the period (47.1 ps) | lane 46.6 ps, denoiser 13.9 ps; top 25.6 ps at SS (r22) | r23 and r22, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 46.8 ps, denoiser 16.5 ps; top 47.7 ps (r22) | r23 and r22, `signoff` clocks |
+| power | \- | lane 55.0 mW, denoiser 80.3 mW (estimates, memory powers of the limits); top 304.8 mW (r22) | r23 and r22, `signoff` power |
+| coverage | 90% lines and branches | lane 99.8% / 99.7%, denoiser 99.3% / 99.1%, top 99.6% / 99.5% | r23 sign-off runs; top from CI at 0f73e6f |
+| mutants | 85% | lane 93.3%, denoiser 86.7%, top 93.3% (control 100%, 90%, 80%); survivors read in doc/verification.rst | r23 sign-off runs; top from CI at 0f73e6f |
 | CI | aims at 20 minutes | 26 min (1,557 s) on a clean clone of 644e8dd beside two layout runs, with the top's function run beside the other checks (35 min in series under the same load); 34 min (2,022 s) for the landing of f5a1506: missed (pending `ci_time`) | `.ci/run` |
 
 ## Using the repository
@@ -149,6 +150,8 @@ Closed:
 - The outline: every partition 130.14 um tall, the strip at 5.94:1, and the floorplan
   check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
 - Spare cells for both late changes in every level (doc/floorplan.rst).
+- The denoiser of r23: `SIGNOFF PASS` with the release bars (29 passed), and the lane of r23
+  `SIGNOFF PASS` in its record run (28 passed), both laid out from 2798bfd.
 - The lane and the denoiser of r22: `SIGNOFF PASS` with the release bars from b291c9a. The
   rounded lane of r22: `SIGNOFF PASS` with the release bars from cd8af78, with [frozen]
   against the r22 lane (eco/frozen_except.py writes its exception list).
@@ -201,8 +204,10 @@ Closed:
   synthesis, placement and clock tree at 6 threads, in two trees, gave identical databases.
 
 Open (each `signoff` item with its figure in signoff/pending):
-- No level is signed off from the current RTL (2798bfd). Run r23 lays out the lane and the
-  denoiser first, then the top and the two late changes (runs/r23_mended_rtl.rst).
+- The top, the rounded and the flagged lane and their tops are not laid out from the current
+  RTL. In r23 the denoiser is `SIGNOFF PASS` with the release bars and the lane `SIGNOFF PASS`
+  in its record run. The rounding ECO on the r23 lane was routing at this commit, and the top
+  was at global route (runs/r23_mended_rtl.rst).
 - The `rtl` check could not read the top while `LANE_RATE` was a real parameter (a `tool:`
   row, tests/tool/real_parameter, still failing on signoff 1.6d). The parameter is an integer
   since 2798bfd, and the top's RTL then reads with the lane black-boxed, but the check runs on
@@ -219,22 +224,15 @@ Open (each `signoff` item with its figure in signoff/pending):
   estimate header and hierarchical optimization takes them off the port, so the flag's own
   synthesis numbers them apart from the base.
 - CI took 26 minutes on a loaded machine (1,557 s at 644e8dd) against the 20 it aims at.
-- The r22 flagged lane fails sign-off in its record run. The correction that the ECO builds
-  again from the CORDIC flops took the sign register's QN with the wrong polarity, so
-  `rtl` (`convergence_flag`) and the flag bench fail (fixed in the script, 87a6641). Setup
-  misses by 13.8 ps at SS from `u_cordic/y[13][23]` to `theta[3][15]`, since the new logic
-  loads the CORDIC output flops on a path with 1.4 ps of margin; each of the 18 sources now
-  feeds it through a buffer at its flop (6ff20f1). A rebuild with both fixes was still
-  routing when this commit was made, and has no sign-off. Two faults are not addressed yet:
-  72.2 ps of clock-pin slew at TT on `u_threshold_sync/stage1[0]` (six pins), from the new
-  flops on an existing leaf, and `equiv`, where 57 registers of `u_core_settings` differ from the flag's own synthesis, whose
-  unnamed registers (`_1377_` to `_1404_`) are numbered differently from the base's. The top
-  with the flagged lane is assembled but not signed off, and the flagged lane has no
-  hand-off. The last flagged lane signed off is r21's, on the r18 rounded lane.
-- The r22 hand-offs (base, rounding, flag) and doc/integration.rst's figures outside the pin
-  table are still those of r21.
-- The r22 lane's routed utilization is 47.2% against the 46.5% the floorplan check allows
-  (42.3% when placed). The outline goal leaves 1.2 um of width, not enough alone.
+- The r22 flagged lane failed sign-off on slack, clocks, equiv, rtl and the flag bench. The
+  sign polarity (87a6641), the loaded CORDIC flops (6ff20f1, now ee926fa) and the clock leaves
+  (dd5c253) are addressed in the script, `equiv` is not (above), and no flagged lane has been
+  built since. The last flagged lane signed off is r21's, on the r18 rounded lane.
+- No hand-off has been made from r23. The hand-offs in runs/handoff are those of r21 (base
+  and rounding), and doc/integration.rst's figures outside the pin table are those of r22.
+- The r23 lane's routed utilization is 46.47%, at the 46.5% that the check allows, so the
+  rounded and flagged lanes, which add cells on the same rows, can be expected to go over.
+  Neither has been measured on r23.
 - OpenSTA reads 64.1 ps of slew at TT at `u_cordic`'s clock gate in the r22 lane, a pin
   that sign-off's clock-pin check does not count.
 - The closure's and the ECO's clock splits took clock buffers along as far sinks, which put
