@@ -23,7 +23,7 @@ egress pins under it, and lanes 2 and 3, with the top's own logic in the bands a
 level again from it in a clean clone (runs/r23_mended_rtl.rst). Its denoiser is `SIGNOFF
 PASS` with the release bars and its lane `SIGNOFF PASS` in its record run. The top, the two
 late changes and their tops are not laid out from the mended RTL yet, so `signoff`'s `rtl`
-check at the top, which the integer `LANE_RATE` lets read the top, has not run.
+check at the top has not run, although the top's RTL now reads with the lane as a black box.
 
 Commit 2798bfd mends three faults found at the block's ports: with three symbols the lane's
 average came out at three quarters of the mean (now `(Z x 21845) >>> 16`), a ring frame cut
