@@ -150,10 +150,16 @@ Not done in this run
 
 * The lane's run with the release bars was started after its record run and had not ended
   at this commit.
-* The rounding ECO on the r23 lane mapped 153 cells, cloned 32 and added 210 with 1 spare
-  (eco/layout_rounding.tcl's own count, after a fix that finds the zr inverter behind a
-  placement buffer, a269df5), and was routing its 300 nets. Its cell count stage, sign-off
-  and routed utilization have not run.
+* The rounding ECO on the r23 lane first stopped on ``u_datapath/zr_q[13]``, whose zr
+  inverter sits behind a buffer that placement put on the flop's QN net (``place3810``). Since
+  a269df5 it looks through such buffers. It then mapped 153 cells, cloned 32 and routed 300
+  nets (47 minutes at 3 threads), and the new count stage read::
+
+      cell_changes lane_rounding: 210 added, 0 moved, 1 spares used, 211 of 250 allowed (0 removed, 52894 cells in all)
+
+  The flow's own timing of the rounded lane reads +6.7 ps of setup at SS and +2.6 ps of hold
+  at FF, and the floorplan check fails its routed utilization at 46.63% (46.5% allowed). Its
+  sign-off has not run.
 * The top was at global route. ``make bump-sources`` on its floorplan (905.796 x 151.470 um)
   wrote a file identical to signoff/chest.bumps.toml.
 * The flagged lane, the revised tops, the flat timing, the scan shift and four-state runs on

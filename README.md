@@ -52,7 +52,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench (r23) |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
-| rounding change | fits the frozen lane, at most 250 cells added or moved | r23: layout ECO on the r23 lane running (210 cells added, 1 spare used in its placement step); r22: 237 added, 2 spares used (239 of 250), `SIGNOFF PASS` with the release bars | r23 eco/layout_rounding.tcl log; r22 from cd8af78, `signoff` on signoff/lane_rounding.toml |
+| rounding change | fits the frozen lane, at most 250 cells added or moved | r23: layout ECO on the r23 lane, 210 cells added, 0 moved, 1 spare used (211 of 250), setup +6.7 ps at SS and hold +2.6 ps at FF in the flow's own timing, routed utilization 46.63% (missed, pending `lane_rounding_utilization`), not signed off yet; r22: 239 of 250, `SIGNOFF PASS` with the release bars | r23 eco/cell_changes.tcl and final timing; r22 from cd8af78, `signoff` on signoff/lane_rounding.toml |
 | convergence flag | fits the frozen rounded lane, at most 250 cells added or moved | not built on r23. r22: 274 cells added (34 flops) and 16 spares used (290 of 250, missed, pending `lane_flag_eco_cells`), `SIGNOFF FAIL` (setup -13.8 ps, clock-pin slew 72.2 ps, equiv, rtl, flag bench) | r22 record run, `signoff` on signoff/lane_flag.toml; eco/README.rst |
 | lane size | 23,000 cells planned | 43,749 logic cells, 52,679 placed | r23, `signoff` |
 | denoiser size | 21,000 cells planned | 34,684 logic cells, 39,533 placed | r23, `signoff` |
@@ -206,8 +206,8 @@ Closed:
 Open (each `signoff` item with its figure in signoff/pending):
 - The top, the rounded and the flagged lane and their tops are not laid out from the current
   RTL. In r23 the denoiser is `SIGNOFF PASS` with the release bars and the lane `SIGNOFF PASS`
-  in its record run. The rounding ECO on the r23 lane was routing at this commit, and the top
-  was at global route (runs/r23_mended_rtl.rst).
+  in its record run. The rounding ECO on the r23 lane is built (211 of 250 cells) and not
+  signed off, and the top was at global route at this commit (runs/r23_mended_rtl.rst).
 - The `rtl` check could not read the top while `LANE_RATE` was a real parameter (a `tool:`
   row, tests/tool/real_parameter, still failing on signoff 1.6d). The parameter is an integer
   since 2798bfd, and the top's RTL then reads with the lane black-boxed, but the check runs on
@@ -230,9 +230,9 @@ Open (each `signoff` item with its figure in signoff/pending):
   built since. The last flagged lane signed off is r21's, on the r18 rounded lane.
 - No hand-off has been made from r23. The hand-offs in runs/handoff are those of r21 (base
   and rounding), and doc/integration.rst's figures outside the pin table are those of r22.
-- The r23 lane's routed utilization is 46.47%, at the 46.5% that the check allows, so the
-  rounded and flagged lanes, which add cells on the same rows, can be expected to go over.
-  Neither has been measured on r23.
+- The r23 lane's routed utilization is 46.47%, at the 46.5% that the check allows, and the
+  rounded lane, whose ECO adds 211 cells on the same rows, is at 46.63%. The flagged lane
+  will add more. The lane's die area goal leaves no width to give them.
 - OpenSTA reads 64.1 ps of slew at TT at `u_cordic`'s clock gate in the r22 lane, a pin
   that sign-off's clock-pin check does not count.
 - The closure's and the ECO's clock splits took clock buffers along as far sinks, which put
