@@ -153,7 +153,7 @@ Not done in this run
 * The rounding ECO on the r23 lane first stopped on ``u_datapath/zr_q[13]``, whose zr
   inverter sits behind a buffer that placement put on the flop's QN net (``place3810``). Since
   a269df5 it looks through such buffers. It then mapped 153 cells, cloned 32 and routed 300
-  nets (47 minutes at 3 threads), and the new count stage read::
+  nets, in an ECO stage of 47 minutes at 3 threads, and the new count stage read::
 
       cell_changes lane_rounding: 210 added, 0 moved, 1 spares used, 211 of 250 allowed (0 removed, 52894 cells in all)
 
