@@ -377,7 +377,7 @@ overflow at placement. Area is standard-cell area, taps included.
    * - r23
      - 2798bfd, b0b33fd
      - lane (mended RTL)
-     - clean clone to views at 6 threads; two ECO rounds left -0.2 ps of setup and -1.1 ps of hold, so the lane takes the top's fix stage (adbd520, b0b33fd); ``signoff`` record run ``SIGNOFF PASS`` (28 passed)
+     - clean clone to views at 6 threads; two ECO rounds left -0.2 ps of setup and -1.1 ps of hold, so the lane takes the top's fix stage (adbd520, b0b33fd); ``signoff`` record run ``SIGNOFF PASS`` (28 passed), then with the release bars (29 passed)
      - +7.0 (``signoff``)
      - 0
      - +3.0 (FF)

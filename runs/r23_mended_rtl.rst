@@ -125,6 +125,10 @@ Lane
 
     SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+and then with the release bars (6 jobs)::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ==========================  =====================  =====================
 figure                      r22                    r23
 ==========================  =====================  =====================
@@ -148,8 +152,6 @@ decimals), so the lane meets the 46.5% that the 45% target allows. The port skew
 Not done in this run
 ====================
 
-* The lane's run with the release bars was started after its record run and had not ended
-  at this commit.
 * The rounding ECO on the r23 lane first stopped on ``u_datapath/zr_q[13]``, whose zr
   inverter sits behind a buffer that placement put on the flop's QN net (``place3810``). Since
   a269df5 it looks through such buffers. It then mapped 153 cells, cloned 32 and routed 300

@@ -20,8 +20,8 @@ The routed top (run r22, M2 to M7): lanes 0 and 1, the denoiser in the middle wi
 egress pins under it, and lanes 2 and 3, with the top's own logic in the bands and channels.
 
 **The design is not signed off.** The RTL changed at 2798bfd, and run r23 lays out every
-level again from it in a clean clone (runs/r23_mended_rtl.rst). Its denoiser is `SIGNOFF
-PASS` with the release bars and its lane `SIGNOFF PASS` in its record run. The top, the two
+level again from it in a clean clone (runs/r23_mended_rtl.rst). Its lane and denoiser are
+`SIGNOFF PASS` with the release bars (29 checks passed each). The top, the two
 late changes and their tops are not laid out from the mended RTL yet, so `signoff`'s `rtl`
 check at the top has not run, although the top's RTL now reads with the lane as a black box.
 
@@ -44,8 +44,8 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock, lane | 941 ps at SS, 5% OCV | setup +7.0 ps | r23, `signoff` slack (record run) |
-| hold, lane | 8 ps uncertainty, SS and FF | +3.0 ps at FF | r23, `signoff` slack (record run) |
+| core clock, lane | 941 ps at SS, 5% OCV | setup +7.0 ps | r23, `signoff` slack |
+| hold, lane | 8 ps uncertainty, SS and FF | +3.0 ps at FF | r23, `signoff` slack |
 | core clock, denoiser | 941 ps | setup +14.2 ps | r23, `signoff` slack |
 | hold, denoiser | 8 ps uncertainty, SS and FF | +6.2 ps at FF | r23, `signoff` slack |
 | core clock, top | 941 ps | not laid out from the mended RTL. r22: setup +5.5 ps at SS, hold +5.2 ps at FF; flat: setup +1.7 ps at SS, hold +3.6 ps at FF, shift mode met | r22 from 6911693, `signoff` slack; flat timing script on the r22 sign-off runs |
@@ -150,8 +150,8 @@ Closed:
 - The outline: every partition 130.14 um tall, the strip at 5.94:1, and the floorplan
   check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
 - Spare cells for both late changes in every level (doc/floorplan.rst).
-- The denoiser of r23: `SIGNOFF PASS` with the release bars (29 passed), and the lane of r23
-  `SIGNOFF PASS` in its record run (28 passed), both laid out from 2798bfd.
+- The lane and the denoiser of r23, laid out from 2798bfd: `SIGNOFF PASS` with the release
+  bars (29 passed each).
 - The lane and the denoiser of r22: `SIGNOFF PASS` with the release bars from b291c9a. The
   rounded lane of r22: `SIGNOFF PASS` with the release bars from cd8af78, with [frozen]
   against the r22 lane (eco/frozen_except.py writes its exception list).
@@ -205,8 +205,7 @@ Closed:
 
 Open (each `signoff` item with its figure in signoff/pending):
 - The top, the rounded and the flagged lane and their tops are not laid out from the current
-  RTL. In r23 the denoiser is `SIGNOFF PASS` with the release bars and the lane `SIGNOFF PASS`
-  in its record run. The rounding ECO on the r23 lane is built (211 of 250 cells) and not
+  RTL. In r23 the lane and the denoiser are `SIGNOFF PASS` with the release bars. The rounding ECO on the r23 lane is built (211 of 250 cells) and not
   signed off, and the top was at global route at this commit (runs/r23_mended_rtl.rst).
 - The `rtl` check could not read the top while `LANE_RATE` was a real parameter (a `tool:`
   row, tests/tool/real_parameter, still failing on signoff 1.6d). The parameter is an integer
