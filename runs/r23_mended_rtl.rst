@@ -162,7 +162,7 @@ Not done in this run
   The flow's own timing of the rounded lane reads +6.7 ps of setup at SS and +2.6 ps of hold
   at FF, and the floorplan check fails its routed utilization at 46.63% (46.5% allowed). Its
   sign-off has not run.
-* The top was at global route. ``make bump-sources`` on its floorplan (905.796 x 151.470 um)
+* The top had been routed and was in its closure. ``make bump-sources`` on its floorplan (905.796 x 151.470 um)
   wrote a file identical to signoff/chest.bumps.toml.
 * The flagged lane, the revised tops, the flat timing, the scan shift and four-state runs on
   the new netlists, and the hand-offs have not run.

@@ -206,7 +206,8 @@ Closed:
 Open (each `signoff` item with its figure in signoff/pending):
 - The top, the rounded and the flagged lane and their tops are not laid out from the current
   RTL. In r23 the lane and the denoiser are `SIGNOFF PASS` with the release bars. The rounding ECO on the r23 lane is built (211 of 250 cells) and not
-  signed off, and the top was at global route at this commit (runs/r23_mended_rtl.rst).
+  signed off, and the top had been routed and was in its closure at this commit
+  (runs/r23_mended_rtl.rst).
 - The `rtl` check could not read the top while `LANE_RATE` was a real parameter (a `tool:`
   row, tests/tool/real_parameter, still failing on signoff 1.6d). The parameter is an integer
   since 2798bfd, and the top's RTL then reads with the lane black-boxed, but the check runs on
