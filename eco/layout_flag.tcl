@@ -1119,6 +1119,21 @@ dict for {name entry} $used {
     dict set free_cells [dict get $entry name] 1
   }
 }
+# A scan-enable net of the base that a new flop joins stays held: its other loads are existing
+# chain registers, so a buffer before them is no change of the flag's, and the repair stops
+# with RSZ-3006 when it tries one (r23, scan_enable_69). The net is routed again all the same.
+foreach name [dict keys $free_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && ![dict exists $free_cells [[$iterm getInst] getName]]} {
+      dict unset free_nets $name
+      break
+    }
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
   if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {

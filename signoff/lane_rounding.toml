@@ -75,135 +75,135 @@ reason = "status held by the core while the request is up and copied by the ring
 [frozen]
 start = "$base"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "rounding ECO after zr: the new rounding and saturation logic with the buffers of its setup repair and their nets, the two spare NOR2 cells it takes, the 119 correlator gates whose z inputs moved onto it, the 121 correlation buffer flops behind the gates cloned for it or behind the new hold buffers on their scan inputs, and two hold buffers of the base whose input now comes from the new logic. The repair sized and buffered new cells only, so no existing cell is resized or moved. The existing nets whose pins changed belong to these cells, and the check names cells only"
-# Written by eco/frozen_except.py from the r22 base and rounded lanes (build/lane/final.v,
+reason = "rounding ECO after zr: the new rounding and saturation logic with the buffers of its setup repair and their nets, the spare NOR2 cell it takes, the 121 correlator gates whose inputs moved onto it, the 128 correlation buffer flops whose D now comes from a gate rebuilt by the ECO, and one operand flop whose scan input now passes a new hold buffer. The repair sized and buffered new cells only, so no existing cell is resized or moved. The existing nets whose pins changed belong to these cells, and the check names cells only"
+# Written by eco/frozen_except.py from the r23 base and rounded lanes (build/lane/final.v,
 # build/lane_rounding/final.v, prefix eco_rounding_)
 except = [
   "eco_rounding_*",
-  "hold4867",
-  "hold5368",
-  "spare_rounding_58",
-  "spare_rounding_59",
-  "u_datapath/_44567_",
-  "u_datapath/_44568_",
-  "u_datapath/_44574_",
-  "u_datapath/_44575_",
-  "u_datapath/_44578_",
-  "u_datapath/_44582_",
-  "u_datapath/_44583_",
-  "u_datapath/_44587_",
-  "u_datapath/_44592_",
-  "u_datapath/_44593_",
-  "u_datapath/_44595_",
-  "u_datapath/_44599_",
-  "u_datapath/_44600_",
-  "u_datapath/_44602_",
-  "u_datapath/_44606_",
-  "u_datapath/_44607_",
-  "u_datapath/_44609_",
-  "u_datapath/_44613_",
-  "u_datapath/_44614_",
-  "u_datapath/_44616_",
-  "u_datapath/_44620_",
-  "u_datapath/_44621_",
-  "u_datapath/_44622_",
-  "u_datapath/_44626_",
-  "u_datapath/_44630_",
-  "u_datapath/_44631_",
-  "u_datapath/_44632_",
-  "u_datapath/_44634_",
-  "u_datapath/_44638_",
-  "u_datapath/_44641_",
-  "u_datapath/_44642_",
-  "u_datapath/_44644_",
-  "u_datapath/_44649_",
-  "u_datapath/_44651_",
-  "u_datapath/_44652_",
-  "u_datapath/_44654_",
-  "u_datapath/_44660_",
-  "u_datapath/_44662_",
-  "u_datapath/_44663_",
-  "u_datapath/_44668_",
-  "u_datapath/_44672_",
-  "u_datapath/_44673_",
-  "u_datapath/_44674_",
-  "u_datapath/_44677_",
-  "u_datapath/_44682_",
-  "u_datapath/_44684_",
-  "u_datapath/_44686_",
-  "u_datapath/_44688_",
-  "u_datapath/_44693_",
-  "u_datapath/_44696_",
-  "u_datapath/_44698_",
-  "u_datapath/_44704_",
-  "u_datapath/_44707_",
-  "u_datapath/_44709_",
-  "u_datapath/_44711_",
-  "u_datapath/_44717_",
-  "u_datapath/_44718_",
-  "u_datapath/_44720_",
-  "u_datapath/_44726_",
-  "u_datapath/_44727_",
-  "u_datapath/_44731_",
-  "u_datapath/_44732_",
-  "u_datapath/_44735_",
-  "u_datapath/_44737_",
-  "u_datapath/_44741_",
-  "u_datapath/_44742_",
-  "u_datapath/_44744_",
-  "u_datapath/_44748_",
-  "u_datapath/_44749_",
-  "u_datapath/_44751_",
-  "u_datapath/_44755_",
-  "u_datapath/_44756_",
-  "u_datapath/_44758_",
-  "u_datapath/_44762_",
-  "u_datapath/_44763_",
-  "u_datapath/_44765_",
-  "u_datapath/_44769_",
+  "spare_rounding_63",
   "u_datapath/_44770_",
   "u_datapath/_44772_",
-  "u_datapath/_44777_",
-  "u_datapath/_44778_",
   "u_datapath/_44779_",
-  "u_datapath/_44783_",
+  "u_datapath/_44780_",
+  "u_datapath/_44782_",
   "u_datapath/_44787_",
   "u_datapath/_44788_",
-  "u_datapath/_44789_",
-  "u_datapath/_44791_",
+  "u_datapath/_44790_",
+  "u_datapath/_44795_",
   "u_datapath/_44796_",
-  "u_datapath/_44799_",
-  "u_datapath/_44800_",
-  "u_datapath/_44802_",
-  "u_datapath/_44806_",
-  "u_datapath/_44808_",
-  "u_datapath/_44809_",
-  "u_datapath/_44811_",
-  "u_datapath/_44816_",
-  "u_datapath/_44818_",
-  "u_datapath/_44819_",
+  "u_datapath/_44798_",
+  "u_datapath/_44804_",
+  "u_datapath/_44805_",
+  "u_datapath/_44807_",
+  "u_datapath/_44812_",
+  "u_datapath/_44813_",
+  "u_datapath/_44817_",
+  "u_datapath/_44822_",
   "u_datapath/_44823_",
-  "u_datapath/_44827_",
-  "u_datapath/_44828_",
-  "u_datapath/_44829_",
+  "u_datapath/_44825_",
   "u_datapath/_44831_",
+  "u_datapath/_44832_",
+  "u_datapath/_44833_",
   "u_datapath/_44835_",
-  "u_datapath/_44837_",
-  "u_datapath/_44839_",
-  "u_datapath/_44841_",
+  "u_datapath/_44840_",
+  "u_datapath/_44845_",
   "u_datapath/_44846_",
-  "u_datapath/_44849_",
-  "u_datapath/_44851_",
+  "u_datapath/_44848_",
+  "u_datapath/_44850_",
+  "u_datapath/_44855_",
   "u_datapath/_44856_",
+  "u_datapath/_44857_",
   "u_datapath/_44859_",
-  "u_datapath/_44861_",
-  "u_datapath/_44863_",
+  "u_datapath/_44864_",
+  "u_datapath/_44866_",
+  "u_datapath/_44867_",
   "u_datapath/_44869_",
-  "u_datapath/_44870_",
-  "u_datapath/_44872_",
-  "u_datapath/_44879_",
-  "u_datapath/_44880_",
+  "u_datapath/_44875_",
+  "u_datapath/_44877_",
+  "u_datapath/_44878_",
+  "u_datapath/_44882_",
+  "u_datapath/_44887_",
+  "u_datapath/_44888_",
+  "u_datapath/_44889_",
+  "u_datapath/_44891_",
+  "u_datapath/_44895_",
+  "u_datapath/_44897_",
+  "u_datapath/_44900_",
+  "u_datapath/_44905_",
+  "u_datapath/_44909_",
+  "u_datapath/_44912_",
+  "u_datapath/_44914_",
+  "u_datapath/_44920_",
+  "u_datapath/_44921_",
+  "u_datapath/_44922_",
+  "u_datapath/_44923_",
+  "u_datapath/_44925_",
+  "u_datapath/_44931_",
+  "u_datapath/_44933_",
+  "u_datapath/_44934_",
+  "u_datapath/_44942_",
+  "u_datapath/_44945_",
+  "u_datapath/_44954_",
+  "u_datapath/_44955_",
+  "u_datapath/_44959_",
+  "u_datapath/_44961_",
+  "u_datapath/_44967_",
+  "u_datapath/_44968_",
+  "u_datapath/_44970_",
+  "u_datapath/_44975_",
+  "u_datapath/_44976_",
+  "u_datapath/_44980_",
+  "u_datapath/_44985_",
+  "u_datapath/_44986_",
+  "u_datapath/_44988_",
+  "u_datapath/_44995_",
+  "u_datapath/_44997_",
+  "u_datapath/_44999_",
+  "u_datapath/_45004_",
+  "u_datapath/_45006_",
+  "u_datapath/_45008_",
+  "u_datapath/_45013_",
+  "u_datapath/_45014_",
+  "u_datapath/_45015_",
+  "u_datapath/_45017_",
+  "u_datapath/_45022_",
+  "u_datapath/_45023_",
+  "u_datapath/_45024_",
+  "u_datapath/_45029_",
+  "u_datapath/_45032_",
+  "u_datapath/_45034_",
+  "u_datapath/_45035_",
+  "u_datapath/_45037_",
+  "u_datapath/_45042_",
+  "u_datapath/_45044_",
+  "u_datapath/_45045_",
+  "u_datapath/_45046_",
+  "u_datapath/_45048_",
+  "u_datapath/_45053_",
+  "u_datapath/_45055_",
+  "u_datapath/_45059_",
+  "u_datapath/_45064_",
+  "u_datapath/_45065_",
+  "u_datapath/_45066_",
+  "u_datapath/_45068_",
+  "u_datapath/_45074_",
+  "u_datapath/_45076_",
+  "u_datapath/_45078_",
+  "u_datapath/_45080_",
+  "u_datapath/_45086_",
+  "u_datapath/_45089_",
+  "u_datapath/_45091_",
+  "u_datapath/_45096_",
+  "u_datapath/_45097_",
+  "u_datapath/_45099_",
+  "u_datapath/_45101_",
+  "u_datapath/_45106_",
+  "u_datapath/_45108_",
+  "u_datapath/_45109_",
+  "u_datapath/_45113_",
+  "u_datapath/_45119_",
   "u_datapath/u_correlator/buffer[0]$_DFF_P_",
+  "u_datapath/u_correlator/buffer[1]$_DFF_P_",
   "u_datapath/u_correlator/buffer[2]$_DFF_P_",
   "u_datapath/u_correlator/buffer[3]$_DFF_P_",
   "u_datapath/u_correlator/buffer[4]$_DFF_P_",
@@ -216,6 +216,7 @@ except = [
   "u_datapath/u_correlator/buffer[11]$_DFF_P_",
   "u_datapath/u_correlator/buffer[12]$_DFF_P_",
   "u_datapath/u_correlator/buffer[13]$_DFF_P_",
+  "u_datapath/u_correlator/buffer[14]$_DFF_P_",
   "u_datapath/u_correlator/buffer[15]$_DFF_P_",
   "u_datapath/u_correlator/buffer[16]$_DFF_P_",
   "u_datapath/u_correlator/buffer[17]$_DFF_P_",
@@ -234,6 +235,7 @@ except = [
   "u_datapath/u_correlator/buffer[30]$_DFF_P_",
   "u_datapath/u_correlator/buffer[31]$_DFF_P_",
   "u_datapath/u_correlator/buffer[32]$_DFF_P_",
+  "u_datapath/u_correlator/buffer[33]$_DFF_P_",
   "u_datapath/u_correlator/buffer[34]$_DFF_P_",
   "u_datapath/u_correlator/buffer[35]$_DFF_P_",
   "u_datapath/u_correlator/buffer[36]$_DFF_P_",
@@ -246,6 +248,7 @@ except = [
   "u_datapath/u_correlator/buffer[43]$_DFF_P_",
   "u_datapath/u_correlator/buffer[44]$_DFF_P_",
   "u_datapath/u_correlator/buffer[45]$_DFF_P_",
+  "u_datapath/u_correlator/buffer[46]$_DFF_P_",
   "u_datapath/u_correlator/buffer[47]$_DFF_P_",
   "u_datapath/u_correlator/buffer[48]$_DFF_P_",
   "u_datapath/u_correlator/buffer[49]$_DFF_P_",
@@ -264,6 +267,7 @@ except = [
   "u_datapath/u_correlator/buffer[62]$_DFF_P_",
   "u_datapath/u_correlator/buffer[63]$_DFF_P_",
   "u_datapath/u_correlator/buffer[64]$_DFF_P_",
+  "u_datapath/u_correlator/buffer[65]$_DFF_P_",
   "u_datapath/u_correlator/buffer[66]$_DFF_P_",
   "u_datapath/u_correlator/buffer[67]$_DFF_P_",
   "u_datapath/u_correlator/buffer[68]$_DFF_P_",
@@ -276,6 +280,7 @@ except = [
   "u_datapath/u_correlator/buffer[75]$_DFF_P_",
   "u_datapath/u_correlator/buffer[76]$_DFF_P_",
   "u_datapath/u_correlator/buffer[77]$_DFF_P_",
+  "u_datapath/u_correlator/buffer[78]$_DFF_P_",
   "u_datapath/u_correlator/buffer[79]$_DFF_P_",
   "u_datapath/u_correlator/buffer[80]$_DFF_P_",
   "u_datapath/u_correlator/buffer[81]$_DFF_P_",
@@ -294,6 +299,7 @@ except = [
   "u_datapath/u_correlator/buffer[94]$_DFF_P_",
   "u_datapath/u_correlator/buffer[95]$_DFF_P_",
   "u_datapath/u_correlator/buffer[96]$_DFF_P_",
+  "u_datapath/u_correlator/buffer[97]$_DFF_P_",
   "u_datapath/u_correlator/buffer[98]$_DFF_P_",
   "u_datapath/u_correlator/buffer[99]$_DFF_P_",
   "u_datapath/u_correlator/buffer[100]$_DFF_P_",
@@ -323,5 +329,6 @@ except = [
   "u_datapath/u_correlator/buffer[124]$_DFF_P_",
   "u_datapath/u_correlator/buffer[125]$_DFF_P_",
   "u_datapath/u_correlator/buffer[126]$_DFF_P_",
-  "u_datapath/u_correlator/buffer[127]$_DFF_P_"
+  "u_datapath/u_correlator/buffer[127]$_DFF_P_",
+  "u_datapath/u_correlator/operand[0]$_SDFFE_PP0P_"
 ]
