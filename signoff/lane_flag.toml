@@ -90,8 +90,8 @@ reason = "status held by the core while the request is up and copied by the ring
 [frozen]
 start = "$base"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "convergence flag ECO: the 34 flops of CONV_THR, the clear handshake, final_pass, the flag and their synchronizers, nine of them on spare flops of the ring node renamed to their registers, the mapped comparison, handshake and read logic with the buffers of its repair, the seven spare gates it takes, the eight ring_out flops whose D now passes the read of CONV_THR and CONV_FLAG, and the twelve chain registers whose scan input now comes from a new flop. The new flops join existing clock leaves, so their leaves and the leaves that the spare flops left gain or lose sinks. The repair sized and buffered new cells only, so no existing cell is resized or moved"
-# Written by eco/frozen_except.py from the r22 rounded and flagged lanes (build/lane_rounding/final.v,
+reason = "convergence flag ECO: the 34 flops of CONV_THR, the clear handshake, final_pass, the flag and their synchronizers, nine of them on spare flops of the ring node renamed to their registers, the mapped comparison, handshake and read logic with the buffers of its repair and the buffers at the CORDIC flops that the rebuilt correction bit reads, the six spare gates it takes, the eight ring_out flops whose D now passes the read of CONV_THR and CONV_FLAG, and the fifteen chain registers whose scan input now comes from a new flop. The new flops join existing clock leaves, at most three on a leaf, so their leaves and the leaves that the spare flops left gain or lose sinks. The repair sized and buffered new cells only, so no existing cell is resized or moved"
+# Written by eco/frozen_except.py from the r23 rounded and flagged lanes (build/lane_rounding/final.v,
 # build/lane_flag/final.v, prefixes eco_flag_ and the new registers' names)
 except = [
   "eco_flag_*",
@@ -112,20 +112,21 @@ except = [
   "spare_register_7",
   "spare_register_8",
   "spare_register_9",
-  "spare_register_24",
-  "spare_register_31",
+  "spare_register_23",
   "spare_register_34",
+  "spare_register_35",
   "spare_register_36",
   "spare_register_37",
-  "spare_register_38",
   "spare_register_39",
-  "u_capture/pack_data[14]$_SDFFE_PP0P_",
-  "u_capture/write[1]$_SDFF_PP0_",
-  "u_capture/write[3]$_SDFF_PP0_",
+  "u_capture/write_address[0]$_SDFF_PP0_",
+  "u_capture/write_address[1]$_SDFF_PP0_",
   "u_datapath/cordic_in_symbol[0]$_SDFF_PP0_",
-  "u_datapath/cordic_in_symbol[1]$_SDFF_PP0_",
-  "u_settings/cs_ref[0]$_SDFFE_PP0P_",
-  "u_settings/cs_ref[3]$_SDFFE_PP0P_",
+  "u_datapath/theta[0][2]$_SDFFCE_PN0P_",
+  "u_datapath/theta[0][3]$_SDFFCE_PN0P_",
+  "u_datapath/theta[3][2]$_SDFFCE_PN0P_",
+  "u_datapath/u_cordic/valid[12]$_SDFF_PP0_",
+  "u_datapath/u_derotation/a_i[16]$_SDFFE_PP0P_",
+  "u_settings/reg_addr[7]$_SDFFE_PP0P_",
   "u_settings/ring_out[0]$_SDFF_PP0_",
   "u_settings/ring_out[1]$_SDFF_PP0_",
   "u_settings/ring_out[2]$_SDFF_PP0_",
@@ -134,9 +135,10 @@ except = [
   "u_settings/ring_out[5]$_SDFF_PP0_",
   "u_settings/ring_out[6]$_SDFF_PP0_",
   "u_settings/ring_out[7]$_SDFF_PP0_",
-  "u_settings/root[1][0]$_SDFFCE_PN1P_",
-  "u_settings/root[1][1]$_DFFE_PP_",
-  "u_settings/root[3][1]$_DFFE_PP_",
-  "u_settings/root[3][2]$_DFFE_PP_",
-  "u_settings/u_node/in_valid$_SDFF_PP0_"
+  "u_settings/root[1][6]$_DFFE_PP_",
+  "u_settings/root[2][1]$_DFFE_PP_",
+  "u_settings/root[2][4]$_DFFE_PP_",
+  "u_settings/root[2][5]$_DFFE_PP_",
+  "u_settings/root[2][6]$_DFFE_PP_",
+  "u_settings/root[3][3]$_DFFE_PP_"
 ]
