@@ -188,7 +188,7 @@ ECO_FLAG_ENV = LEVEL=lane BUILD_DIR=$(ECO_FLAG_DIR) THREADS=$(ECO_LAYOUT_THREADS
 ECO_FLAG_RTL = $(ECO_FLAG_DIR)/patched/rtl
 ECO_FLAG_SDC = constraints/lane.sdc eco/flag_crossings.sdc
 
-.PHONY: eco-layout-flag eco-layout-flag-place eco-layout-flag-final eco-layout-flag-gds eco-layout-flag-timing \
+.PHONY: eco-layout-flag eco-layout-flag-place eco-layout-flag-vt eco-layout-flag-final eco-layout-flag-gds eco-layout-flag-timing \
   eco-layout-flag-synth eco-layout-flag-bench eco-layout-flag-design eco-layout-flag-compare
 
 eco-layout-flag: eco-layout-flag-gds eco-layout-flag-timing eco-layout-flag-synth eco-layout-flag-design
@@ -228,12 +228,19 @@ eco-layout-flag-place: $(ECO_FLAG_DIR)/synth.v
 	    ECO_CHAINS=$(ECO_FLAG_CHAINS) openroad -no_splash -threads $(ECO_LAYOUT_THREADS) -exit eco/layout_flag.tcl \
 	    && $(ECO_FLAG_ENV) flow/lib/incremental_route.sh eco'
 
+# Threshold-voltage swaps on the routed change, from its own extraction (eco/layout_flag_vt.tcl):
+# same footprints, so nothing is added, moved or routed again
+eco-layout-flag-vt: eco-layout-flag-place
+	@$(ECO_LAYOUT_STAGE) -s $(ECO_FLAG_DIR)/vt.stamp -l $(ECO_FLAG_DIR)/vt.log -o $(ECO_FLAG_DIR)/vt.odb \
+	  -i eco/layout_flag_vt.tcl -i flow/lib/platform.tcl $(foreach sdc,$(ECO_FLAG_SDC),-i $(sdc)) -i $(ECO_FLAG_DIR)/eco.odb \
+	  -- env $(ECO_FLAG_ENV) openroad -no_splash -threads $(ECO_LAYOUT_THREADS) -exit eco/layout_flag_vt.tcl
+
 # Netlist, DEF, database and SPEF by the flow's own final stage
-eco-layout-flag-final: eco-layout-flag-place
+eco-layout-flag-final: eco-layout-flag-vt
 	@$(ECO_LAYOUT_STAGE) -s $(ECO_FLAG_DIR)/final.stamp -l $(ECO_FLAG_DIR)/final.log \
 	  -o $(ECO_FLAG_DIR)/final.odb -o $(ECO_FLAG_DIR)/final.v -o $(ECO_FLAG_DIR)/final.spef -o $(ECO_FLAG_DIR)/final.def \
-	  -i flow/lib/final.tcl -i flow/lib/names.tcl -i $(ECO_FLAG_DIR)/eco.odb \
-	  -- env $(ECO_FLAG_ENV) openroad -no_splash -threads $(ECO_LAYOUT_THREADS) -exit flow/lib/final.tcl
+	  -i flow/lib/final.tcl -i flow/lib/names.tcl -i $(ECO_FLAG_DIR)/vt.odb \
+	  -- env $(ECO_FLAG_ENV) ROUTED=vt openroad -no_splash -threads $(ECO_LAYOUT_THREADS) -exit flow/lib/final.tcl
 	$(call eco_cells,$(ECO_FLAG_BASE),$(ECO_FLAG_DIR)/final.odb,$(ECO_PARTITION_CELLS),lane_flag)
 
 eco-layout-flag-gds: eco-layout-flag-final
