@@ -90,7 +90,7 @@ reason = "status held by the core while the request is up and copied by the ring
 [frozen]
 start = "$base"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "convergence flag ECO: the 34 flops of CONV_THR, the clear handshake, final_pass, the flag and their synchronizers, nine of them on spare flops of the ring node renamed to their registers, the mapped comparison, handshake and read logic with the buffers of its repair and the buffers at the CORDIC flops that the rebuilt correction bit reads, the six spare gates it takes, the eight ring_out flops whose D now passes the read of CONV_THR and CONV_FLAG, and the fifteen chain registers whose scan input now comes from a new flop. The new flops join existing clock leaves, at most three on a leaf, so their leaves and the leaves that the spare flops left gain or lose sinks. The repair sized and buffered new cells only, so no existing cell is resized or moved"
+reason = "convergence flag ECO: the 34 flops of CONV_THR, the clear handshake, final_pass, the flag and their synchronizers, nine of them on spare flops of the ring node renamed to their registers, the mapped comparison, handshake and read logic with the buffers of its repair and the buffers at the CORDIC flops that the rebuilt correction bit reads, the six spare gates it takes, the eight ring_out flops whose D now passes the read of CONV_THR and CONV_FLAG, and the fifteen chain registers whose scan input now comes from a new flop. The new flops join existing clock leaves, at most three on a leaf, so their leaves and the leaves that the spare flops left gain or lose sinks. The repair sized and buffered new cells only, so no existing cell is resized or moved. After the route, five cells on the paths from the CORDIC flop y[13][23] into convergence_flag and theta (that flop, cordic_angle[0], place3541 and two gates) are swapped for their super-low-threshold twins of the same footprint (eco/layout_flag_vt.tcl)"
 # Written by eco/frozen_except.py from the r23 rounded and flagged lanes (build/lane_rounding/final.v,
 # build/lane_flag/final.v, prefixes eco_flag_ and the new registers' names)
 except = [
@@ -103,6 +103,7 @@ except = [
   "u_datapath/final_pass*",
   "u_datapath/convergence_flag*",
   "u_threshold_sync/*",
+  "place3541",
   "spare_register_0",
   "spare_register_1",
   "spare_register_2",
@@ -120,11 +121,15 @@ except = [
   "spare_register_39",
   "u_capture/write_address[0]$_SDFF_PP0_",
   "u_capture/write_address[1]$_SDFF_PP0_",
+  "u_datapath/_35966_",
+  "u_datapath/_36500_",
+  "u_datapath/cordic_angle[0]$_DFFE_PP_",
   "u_datapath/cordic_in_symbol[0]$_SDFF_PP0_",
   "u_datapath/theta[0][2]$_SDFFCE_PN0P_",
   "u_datapath/theta[0][3]$_SDFFCE_PN0P_",
   "u_datapath/theta[3][2]$_SDFFCE_PN0P_",
   "u_datapath/u_cordic/valid[12]$_SDFF_PP0_",
+  "u_datapath/u_cordic/y[13][23]$_DFFE_PP_",
   "u_datapath/u_derotation/a_i[16]$_SDFFE_PP0P_",
   "u_settings/reg_addr[7]$_SDFFE_PP0P_",
   "u_settings/ring_out[0]$_SDFF_PP0_",
