@@ -1,6 +1,7 @@
 # Threshold-voltage swaps on the routed flagged lane, judged on its own extraction:
 # openroad -exit eco/layout_flag_vt.tcl, from the project's root, with BUILD_DIR set.
-# Reads BUILD_DIR/eco.odb and writes BUILD_DIR/vt.odb.
+# Reads BUILD_DIR/eco.odb and writes BUILD_DIR/vt_in.spef (VT_STEP=extract), then BUILD_DIR/vt.odb
+# (VT_STEP=swap).
 #
 # The flag's repair times the lane on wires estimated from placement, the routed clock tree
 # included. On the r23 rounded lane that put the capture clock of convergence_flag 45 ps late
@@ -23,12 +24,21 @@ set setup_margin 5.0
 set hold_margin 5.0
 set max_swaps 40
 
+# Run twice, as the flow's ECO rounds are: VT_STEP=extract writes the parasitics of the routed
+# change, and VT_STEP=swap reads them and writes the database. Extraction drops the router's
+# patches from the database in memory, so a database written in the same session lacks them
+# (the first r23 trial left five M2 patches out of the GDS).
 read_db $build_dir/eco.odb
 set block [ord::get_db_block]
+if {$::env(VT_STEP) eq "extract"} {
+  read_platform_libs SS
+  set_platform_rc
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/vt_in.spef
+  exit
+}
 read_platform_libs {SS FF}
 set_platform_rc
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/vt_in.spef
 # Each corner reads the parasitics, as in sign-off, and before the constraints, since the port
 # budgets take their reference register when the constraints are read
 foreach corner {SS FF} {

@@ -233,7 +233,7 @@ eco-layout-flag-place: $(ECO_FLAG_DIR)/synth.v
 eco-layout-flag-vt: eco-layout-flag-place
 	@$(ECO_LAYOUT_STAGE) -s $(ECO_FLAG_DIR)/vt.stamp -l $(ECO_FLAG_DIR)/vt.log -o $(ECO_FLAG_DIR)/vt.odb \
 	  -i eco/layout_flag_vt.tcl -i flow/lib/platform.tcl $(foreach sdc,$(ECO_FLAG_SDC),-i $(sdc)) -i $(ECO_FLAG_DIR)/eco.odb \
-	  -- env $(ECO_FLAG_ENV) openroad -no_splash -threads $(ECO_LAYOUT_THREADS) -exit eco/layout_flag_vt.tcl
+	  -- sh -c 'for step in extract swap; do env $(ECO_FLAG_ENV) VT_STEP=$$step openroad -no_splash -threads $(ECO_LAYOUT_THREADS) -exit eco/layout_flag_vt.tcl || exit 1; done'
 
 # Netlist, DEF, database and SPEF by the flow's own final stage
 eco-layout-flag-final: eco-layout-flag-vt
