@@ -385,3 +385,36 @@ overflow at placement. Area is standard-cell area, taps included.
      - ``signoff`` drc and routing pass (3 router violations after the detailed route, 0 after the closure)
      - 6,778
      - r23_mended_rtl.rst
+   * - r23
+     - 2798bfd, b2775e2
+     - lane_rounding (ECO on the r23 lane)
+     - rounding ECO at 3 threads, 211 of 250 cells; frozen list written again (574e8b5); ``signoff`` record run ``SIGNOFF PASS`` (29 passed), then with the release bars (30 passed); routed utilization 46.63%, over the 46.5% allowed
+     - +6.7 (``signoff``)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - ``signoff`` drc and routing pass
+     - 6,802
+     - r23_mended_rtl.rst
+   * - r23
+     - 2798bfd, 5678079
+     - lane_flag (ECO on the r23 rounded lane)
+     - flag ECO at 4 threads with base nets held in its repair (b2775e2, fe83c5d), 272 nets routed, then five SLVT swaps on the routed change (ce18ae4, 5678079), 183 of 250 cells; ``signoff`` record run ``SIGNOFF PASS`` (29 passed); routed utilization 46.8%, over the 46.5% allowed
+     - +5.0 (``signoff``)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - ``signoff`` drc and routing pass
+     - 6,824
+     - r23_mended_rtl.rst
+   * - r23
+     - 2798bfd, 5678079
+     - chest (mended RTL)
+     - clean clone to views at 8 threads (closure, three ECO rounds, fix stage); ``signoff`` record run ``SIGNOFF FAIL`` on goals alone (die area 137,200.9 um2, at most 137,000), 28 passed, ``rtl`` among them; flat timing met in both modes
+     - +3.0 (``signoff``)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - ``signoff`` drc and routing pass
+     - 1,909
+     - r23_mended_rtl.rst

@@ -14,32 +14,40 @@ The routed lane (run r23, M2 blue, M3 red, M4 green, M5 orange): the capture mem
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
-![routed top](runs/pictures/chest_route_r22.png)
+![routed top](runs/pictures/chest_route_r23.png)
 
-The routed top (run r22, M2 to M7): lanes 0 and 1, the denoiser in the middle with the
+The routed top (run r23, M2 to M7): lanes 0 and 1, the denoiser in the middle with the
 egress pins under it, and lanes 2 and 3, with the top's own logic in the bands and channels.
 
 **The design is not signed off.** The RTL changed at 2798bfd, and run r23 lays out every
-level again from it in a clean clone (runs/r23_mended_rtl.rst). Its lane and denoiser are
-`SIGNOFF PASS` with the release bars (29 checks passed each). The top, the two
-late changes and their tops are not laid out from the mended RTL yet, so `signoff`'s `rtl`
-check at the top has not run, although the top's RTL now reads with the lane as a black box.
+level and both late changes again from it in a clean clone (runs/r23_mended_rtl.rst; the
+the flow and configurations up to 5678079; the run record names the clone's commit for each
+run). `signoff` gives:
+
+| level | verdict | checks |
+|---|---|---|
+| lane | `SIGNOFF PASS` with the release bars | 29 passed |
+| denoiser | `SIGNOFF PASS` with the release bars | 29 passed |
+| rounded lane | `SIGNOFF PASS` with the release bars | 30 passed |
+| flagged lane | `SIGNOFF PASS` (record run) | 29 passed; release run: see Status |
+| top | `SIGNOFF FAIL` on `goals` alone | 28 passed, `rtl` among them; die area 137,200.9 um2 against at most 137,000 (pending `chest*:goals`) |
+| top with the rounded lane | see Status | |
+| top with the flagged lane | see Status | |
 
 Commit 2798bfd mends three faults found at the block's ports: with three symbols the lane's
 average came out at three quarters of the mean (now `(Z x 21845) >>> 16`), a ring frame cut
 by the end of a ring reset left `ring_out` as a fragment (a node now waits for an idle cycle
 after its reset), and a lane took an `est_grant` sampled in the cycle before `est_avail`
 rose. The bench checks each of them (7493a8e). `LANE_RATE` is now an integer, in REs per 100
-cycles. The r23 lane left its two ECO rounds at -0.2 ps of setup and -1.1 ps of hold, so it
-now takes the top's fix stage, which brought it to +7.0 ps and +3.0 ps. Figures of run r22
-below describe the RTL before 2798bfd, where the lane, the denoiser and the rounded lane were
-`SIGNOFF PASS` with the release bars, the top and the top with the rounded lane `SIGNOFF
-OPEN` on the `rtl` tool row alone, and the flagged lane failed.
+cycles, and `signoff`'s `rtl` check reads the top with the lanes as black boxes and passes.
+The adders of the three-symbol average made the lane 0.864 um wider, which takes the top's
+strip 200.9 um2 over its die-area goal. The flagged lane's ECO now fits the cell limit (183
+of 250) and meets timing after a stage of threshold-voltage swaps on its routed database.
 
 ## Targets and results
 
-Figures name their run; the run table in runs/index.rst gives each run's commit. Run r22
-was built from the RTL before 2798bfd, so its figures describe that RTL.
+Figures name their run; the run table in runs/index.rst gives each run's commit. Every
+figure in this table is from run r23, laid out from the RTL of 2798bfd.
 Slack rests on the SRAMs' typical-only views, so every slack figure is an estimate.
 
 | target | requirement | measured | source |
@@ -48,26 +56,26 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | hold, lane | 8 ps uncertainty, SS and FF | +3.0 ps at FF | r23, `signoff` slack |
 | core clock, denoiser | 941 ps | setup +14.2 ps | r23, `signoff` slack |
 | hold, denoiser | 8 ps uncertainty, SS and FF | +6.2 ps at FF | r23, `signoff` slack |
-| core clock, top | 941 ps | not laid out from the mended RTL. r22: setup +5.5 ps at SS, hold +5.2 ps at FF; flat: setup +1.7 ps at SS, hold +3.6 ps at FF, shift mode met | r22 from 6911693, `signoff` slack; flat timing script on the r22 sign-off runs |
+| core clock, top | 941 ps | setup +3.0 ps at SS, hold +7.1 ps at FF; the flow's own shift-mode report reads -10.0 ps of hold at SS on 18 scan-flop D pins (see Status) | r23, `signoff` slack |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench (r23) |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
-| rounding change | fits the frozen lane, at most 250 cells added or moved | r23: layout ECO on the r23 lane, 210 cells added, 0 moved, 1 spare used (211 of 250), setup +6.7 ps at SS and hold +2.6 ps at FF in the flow's own timing, routed utilization 46.63% (missed, pending `lane_rounding_utilization`), not signed off yet; r22: 239 of 250, `SIGNOFF PASS` with the release bars | r23 eco/cell_changes.tcl and final timing; r22 from cd8af78, `signoff` on signoff/lane_rounding.toml |
-| convergence flag | fits the frozen rounded lane, at most 250 cells added or moved | not built on r23. r22: 274 cells added (34 flops) and 16 spares used (290 of 250, missed, pending `lane_flag_eco_cells`), `SIGNOFF FAIL` (setup -13.8 ps, clock-pin slew 72.2 ps, equiv, rtl, flag bench) | r22 record run, `signoff` on signoff/lane_flag.toml; eco/README.rst |
+| rounding change | fits the frozen lane, at most 250 cells added or moved | 210 cells added, 0 moved, 1 spare used (211 of 250), `SIGNOFF PASS` with the release bars (30 passed), setup +6.7 ps at SS, hold +2.6 ps at FF, routed utilization 46.63% (missed, pending `lane_rounding_utilization`) | r23, eco/cell_changes.tcl and `signoff` on signoff/lane_rounding.toml |
+| convergence flag | fits the frozen rounded lane, at most 250 cells added or moved | 163 cells added, 5 swapped to SLVT after the route (counted as moved), 15 spares used (183 of 250), `SIGNOFF PASS` (record run, 29 passed), setup +5.0 ps at SS, hold +3.0 ps at FF, routed utilization 46.8% (missed, pending `lane_flag_utilization`) | r23, eco/cell_changes.tcl and `signoff` on signoff/lane_flag.toml; eco/README.rst |
 | lane size | 23,000 cells planned | 43,749 logic cells, 52,679 placed | r23, `signoff` |
 | denoiser size | 21,000 cells planned | 34,684 logic cells, 39,533 placed | r23, `signoff` |
-| top size | 10,000 cells planned | r22: 6,714 logic cells, 1,907.1 um2 of cells | r22, `signoff` |
-| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | lane 46.5% (46.47%, 46.5% allowed), denoiser 46.1%; 59.3%, 55.9% with macros | floorplan check on the routed r23 levels |
-| outline | strip of about 6:1 | lane 181.008 x 130.140 um (23,556 um2, goal 23,600), denoiser 130.896 x 130.140 um; top floorplan of r23 905.796 x 151.470 um (5.98:1) | floorplan check and floorplan log, r23 |
-| router, DRC and LVS | none beyond a stock block's | lane and denoiser pass | r23, `signoff` |
-| SLVT share | at most 28% | lane 1.4%, denoiser 0.4%, routed; top 0.8% (r22) | floorplan check, r23 and r22 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.25%, denoiser 0.19% (worst rail); top 1.52% / 1.71% with the bump sources in r22 (estimates) | r23 and r22, `signoff` ir |
-| port skew | 5% of the period (47.1 ps) | lane 46.6 ps, denoiser 13.9 ps; top 25.6 ps at SS (r22) | r23 and r22, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 46.8 ps, denoiser 16.5 ps; top 47.7 ps (r22) | r23 and r22, `signoff` clocks |
-| power | \- | lane 55.0 mW, denoiser 80.3 mW (estimates, memory powers of the limits); top 304.8 mW (r22) | r23 and r22, `signoff` power |
-| coverage | 90% lines and branches | lane 99.8% / 99.7%, denoiser 99.3% / 99.1%, top 99.6% / 99.5% | r23 sign-off runs; top from CI at 0f73e6f |
-| mutants | 85% | lane 93.3%, denoiser 86.7%, top 93.3% (control 100%, 90%, 80%); survivors read in doc/verification.rst | r23 sign-off runs; top from CI at 0f73e6f |
-| CI | aims at 20 minutes | 26 min (1,557 s) on a clean clone of 644e8dd beside two layout runs, with the top's function run beside the other checks (35 min in series under the same load); 34 min (2,022 s) for the landing of f5a1506: missed (pending `ci_time`) | `.ci/run` |
+| top size | 10,000 cells planned | 6,715 logic cells, 11,622 placed, 1,909.2 um2 of cells | r23, `signoff` |
+| utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | lane 46.5% (46.47%, 46.5% allowed), denoiser 46.1%; 59.3%, 55.9% with macros; rounded lane 46.63% and flagged lane 46.8% (missed, pending) | floorplan check on the routed r23 levels |
+| outline | strip of about 6:1 | lane 181.008 x 130.140 um (23,556 um2, goal 23,600), denoiser 130.896 x 130.140 um; top 905.796 x 151.470 um (5.98:1), 137,200.9 um2 against the die-area goal of 137,000 (missed, pending `chest*:goals`) | floorplan check and floorplan log, `signoff` goals, r23 |
+| router, DRC and LVS | none beyond a stock block's | every level and revision passes | r23, `signoff` |
+| SLVT share | at most 28% | lane 1.4%, rounded lane 1.7%, flagged lane 1.8%, denoiser 0.4%, top 1.5%, routed | floorplan check, r23 |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.25%, denoiser 0.19% (worst rail); top 1.71% with the bump sources (estimates) | r23, `signoff` ir |
+| port skew | 5% of the period (47.1 ps) | lane 46.6 ps, rounded lane 46.8 ps, flagged lane 46.4 ps, denoiser 13.9 ps, top 39.2 ps | r23, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 46.8 ps, denoiser 16.5 ps, top 48.2 ps | r23, `signoff` clocks |
+| power | \- | lane 55.0 mW, denoiser 80.3 mW, top 304.9 mW (estimates, memory powers of the limits) | r23, `signoff` power |
+| coverage | 90% lines and branches | lane 99.8% / 99.7%, denoiser 99.3% / 99.1%, top 99.6% / 99.5% | r23 sign-off runs |
+| mutants | 85% | lane 93.3%, denoiser 86.7%, top 93.3% (control 100%, 90%, 80%); survivors read in doc/verification.rst | r23 sign-off runs |
+| CI | aims at 20 minutes | 23 min (1,383 s) for the landing of ee15be6, with the top's function run beside the other checks: missed (pending `ci_time`) | `.ci/run` |
 
 ## Using the repository
 
@@ -152,14 +160,23 @@ Closed:
 - Spare cells for both late changes in every level (doc/floorplan.rst).
 - The lane and the denoiser of r23, laid out from 2798bfd: `SIGNOFF PASS` with the release
   bars (29 passed each).
-- The lane and the denoiser of r22: `SIGNOFF PASS` with the release bars from b291c9a. The
-  rounded lane of r22: `SIGNOFF PASS` with the release bars from cd8af78, with [frozen]
-  against the r22 lane (eco/frozen_except.py writes its exception list).
-- The top of r22 (6911693): every check but `rtl` passes, the scan shift passes on all four
-  chains through the five partitions, and scripts/rtl_registers.sh matches 2,363 of 2,363
-  register bits. The closure, the ECO and the fix stage of the top estimate the nets that
-  their repairs create from placement, under the extraction of the others (870c7fd,
-  6911693). Without this, the first r22 top read -105.8 ps after its closure.
+- The rounded lane of r23: `SIGNOFF PASS` with the release bars (30 passed), with its
+  [frozen] list written again from the r23 netlists by eco/frozen_except.py (574e8b5).
+- The flagged lane of r23: `SIGNOFF PASS` in its record run (29 passed), within the cell
+  limit (183 of 250) and with `equiv`, `rtl` and the flag bench passing. Its ECO holds the
+  touched base nets that base cells load (b2775e2, fe83c5d), and a stage after its route
+  swaps five cells to SLVT twins of the same footprint (ce18ae4, 5678079), which took setup
+  from -36.3 ps to +5.0 ps.
+- `signoff`'s `rtl` check reads the r23 top with the lanes black-boxed and passes (6 of 6),
+  so the `tool:` row for it is gone. tests/tool/real_parameter still shows the reader's
+  fault on a real parameter with signoff 1.6d; the design no longer has one.
+- Flat timing of the r23 block (scripts/flat_timing.sh on the r23 sign-off runs): setup
+  +3.0 ps at SS and hold +3.3 ps at FF, both modes met.
+- scripts/scan_shift.sh on the r23 final netlists of the lane, the denoiser and the top:
+  every chain measures its expected length (7,361, 7,360, 7,356 and 1,339 stages at the top).
+- The closure, the ECO and the fix stage of the top estimate the nets that their repairs
+  create from placement, under the extraction of the others (870c7fd, 6911693). Without
+  this, the first r22 top read -105.8 ps after its closure.
 - The flow times a routed level as sign-off does: parasitics before constraints, so that
   `at_mean_arrival` picks the same reference register for the port budgets (1820e56). The
   closure's tap for a late port gate counts 0.7 ps per micron of wire to it (1820e56), and
@@ -182,15 +199,13 @@ Closed:
   (eco/README.rst). The flag's ECO ran again in r21 to give its synthesis a stage record,
   and wrote the same database.
 - Partition views are written without the SDC's driving cell, one corner a session.
-- Flat timing (joined parasitics on the 1,019 nets across partition pins) meets at SS and
-  FF in both modes on r22 (setup +1.7 ps, hold +3.6 ps, in the lanes). The r20 misses of -151.4 ps on the scan enable are gone, since the top
-  bounds the wire to each partition's `scan_en` pin at 640 ps and takes `scan_en` at the
-  south centre.
+- The top bounds the wire to each partition's `scan_en` pin at 640 ps and takes `scan_en` at
+  the south centre, which removed the r20 flat-timing misses of -151.4 ps on the scan enable.
 - The testbench's range trials catch the two mutant survivors that a short test reaches,
   and the fourteen others are read against the RTL in doc/verification.rst.
 - Integration notes (doc/integration.rst) and `make handoff`, which copies and writes the
   views of a variant with a manifest; the base and the rounding are handed off from r21
-  (runs/handoff/), not yet from r22.
+  (runs/handoff/), not yet from r23.
 - `make signoff` builds and signs off both revisions and their tops as well, and fails a
   step unless its verdict is `SIGNOFF PASS`. It runs the denoiser's sign-off beside the
   lane's build, the top's build beside the lane's sign-off and both lane ECOs, and the three
@@ -204,35 +219,32 @@ Closed:
   synthesis, placement and clock tree at 6 threads, in two trees, gave identical databases.
 
 Open (each `signoff` item with its figure in signoff/pending):
-- The top, the rounded and the flagged lane and their tops are not laid out from the current
-  RTL. In r23 the lane and the denoiser are `SIGNOFF PASS` with the release bars. The rounding ECO on the r23 lane is built (211 of 250 cells) and not
-  signed off, and the top had been routed and was in its closure at this commit
-  (runs/r23_mended_rtl.rst).
-- The `rtl` check could not read the top while `LANE_RATE` was a real parameter (a `tool:`
-  row, tests/tool/real_parameter, still failing on signoff 1.6d). The parameter is an integer
-  since 2798bfd, and the top's RTL then reads with the lane black-boxed, but the check runs on
-  the top's final netlist and has not run yet. scripts/rtl_registers.sh stands in until then.
-- The convergence flag's ECO added 274 cells and took 16 spares in r22, over the 250 that a
-  late change may add or move in a partition master. Each layout ECO now counts its cells and
-  fails above the limit (eco/cell_changes.tcl, seen to fail on a small pair at a limit of 6),
-  so the flag's ECO must get smaller before it can pass on the r23 lane. Since ee926fa it
-  builds again only the correction bits that the base leaves without a net (bit 13 in the
-  r23 synthesis) instead of the whole correction with 18 buffered sources, and since dd5c253
-  a clock leaf takes at most three of its flops. Neither has run on a routed lane. The r22
-  flag's `equiv` miss is not addressed: 28 registers of `settings` (bits 67 to 76, 88 to 97
-  and 109 to 116) lose their names in synthesis, because the lane reads them only through the
-  estimate header and hierarchical optimization takes them off the port, so the flag's own
-  synthesis numbers them apart from the base.
-- CI took 26 minutes on a loaded machine (1,557 s at 644e8dd) against the 20 it aims at.
-- The r22 flagged lane failed sign-off on slack, clocks, equiv, rtl and the flag bench. The
-  sign polarity (87a6641), the loaded CORDIC flops (6ff20f1, now ee926fa) and the clock leaves
-  (dd5c253) are addressed in the script, `equiv` is not (above), and no flagged lane has been
-  built since. The last flagged lane signed off is r21's, on the r18 rounded lane.
+- The top misses its die-area goal: 905.796 x 151.470 um is 137,200.9 um2 against at most
+  137,000 (pending `chest*:goals`), so its record run is `SIGNOFF FAIL` on `goals` alone (28
+  passed). The three-symbol average's adders made the lane 0.864 um wider, and four lanes
+  widen the strip by 3.456 um. The outline comes from flow/chest/floorplan.tcl (four lanes,
+  the denoiser, four 12 um channels and the bands); a channel 0.4 um narrower would meet it,
+  which takes the top and its two revisions laid out and signed off again.
+- The tops with the rounded and the flagged lane are copies of the base top's database (0
+  of 100 cells) and carry the same die-area miss; their record runs are in
+  runs/r23_mended_rtl.rst. No top has a release run.
+- The flagged lane's release run: see runs/r23_mended_rtl.rst.
+- The rounded lane's routed utilization is 46.63% and the flagged lane's 46.8%, over the
+  46.5% that the 45% target allows (pending `lane_rounding_utilization`,
+  `lane_flag_utilization`). The base lane is at 46.47%, and its die-area goal leaves no width
+  to give the late changes.
+- CI took 23 minutes (1,383 s) for the landing of ee15be6, against the 20 it aims at
+  (pending `ci_time`).
+- The flow's own shift-mode report of the r23 top reads -10.0 ps of hold at SS on 18 D pins
+  of the ingress registers, where `signoff`'s shift-mode session reads +14.0 ps for the top.
+  The cause of the difference has not been traced.
+- The flag's repair times the change on placement estimates of the whole lane, the routed
+  clock tree included, and on the r23 lane that estimate was 80 ps off on the flag's worst
+  path; the threshold-voltage stage after the route closes what it leaves.
 - No hand-off has been made from r23. The hand-offs in runs/handoff are those of r21 (base
   and rounding), and doc/integration.rst's figures outside the pin table are those of r22.
-- The r23 lane's routed utilization is 46.47%, at the 46.5% that the check allows, and the
-  rounded lane, whose ECO adds 211 cells on the same rows, is at 46.63%. The flagged lane
-  will add more. The lane's die area goal leaves no width to give them.
+- scripts/rtl_registers.sh, the scan shift of the flagged lane and the four-state runs have
+  not run on the r23 netlists.
 - OpenSTA reads 64.1 ps of slew at TT at `u_cordic`'s clock gate in the r22 lane, a pin
   that sign-off's clock-pin check does not count.
 - The closure's and the ECO's clock splits took clock buffers along as far sinks, which put
@@ -252,5 +264,6 @@ Open (each `signoff` item with its figure in signoff/pending):
 - Incremental routing stops on pins without access (DRT-1231). The top's first two ECO
   rounds in r21 stopped once each and routed at the second attempt, and in r17 both of the
   lane's rounds routed every net again at the third attempt. In r22 the top's closure and
-  the flagged lane's ECO stopped once each, and the flagged lane's ECO stage took 134
-  minutes at 2 threads.
+  the flagged lane's ECO stopped once each. In r23 every incremental route of the top and
+  the flagged lane routed at its first attempt (the top's closure in 36 minutes, the flag's
+  272 nets in 34 minutes at 4 threads).
