@@ -399,7 +399,7 @@ overflow at placement. Area is standard-cell area, taps included.
    * - r23
      - 2798bfd, 5678079
      - lane_flag (ECO on the r23 rounded lane)
-     - flag ECO at 4 threads with base nets held in its repair (b2775e2, fe83c5d), 272 nets routed, then five SLVT swaps on the routed change (ce18ae4, 5678079), 183 of 250 cells; ``signoff`` record run ``SIGNOFF PASS`` (29 passed); routed utilization 46.8%, over the 46.5% allowed
+     - flag ECO at 4 threads with base nets held in its repair (b2775e2, fe83c5d), 272 nets routed, then five SLVT swaps on the routed change (ce18ae4, 5678079), 183 of 250 cells; ``signoff`` record run ``SIGNOFF PASS`` (29 passed), then with the release bars (30 passed); routed utilization 46.8%, over the 46.5% allowed
      - +5.0 (``signoff``)
      - 0
      - +3.0 (FF)

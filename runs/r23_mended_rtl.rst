@@ -223,9 +223,10 @@ The count takes a swapped cell as moved, since its master changes. The frozen li
 (signoff/lane_flag.toml) was written again from the r23 rounded and flagged netlists by
 eco/frozen_except.py: 34 changed cells and 9 spare flops renamed to registers.
 
-``signoff --record`` (4 jobs, clone at 5678079)::
+``signoff --record`` (4 jobs, clone at 5678079) and then with the release bars (4 jobs)::
 
     SIGNOFF PASS lane_flag: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lane_flag: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ==========================  =====================
 figure                      r23

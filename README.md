@@ -20,18 +20,18 @@ The routed top (run r23, M2 to M7): lanes 0 and 1, the denoiser in the middle wi
 egress pins under it, and lanes 2 and 3, with the top's own logic in the bands and channels.
 
 **The design is not signed off.** The RTL changed at 2798bfd, and run r23 lays out every
-level and both late changes again from it in a clean clone (runs/r23_mended_rtl.rst; the
-the flow and configurations up to 5678079; the run record names the clone's commit for each
-run). `signoff` gives:
+level and both late changes again from it in a clean clone (runs/r23_mended_rtl.rst, which
+names the clone's commit for each run; flow and configurations up to 5678079). `signoff`
+gives:
 
 | level | verdict | checks |
 |---|---|---|
 | lane | `SIGNOFF PASS` with the release bars | 29 passed |
 | denoiser | `SIGNOFF PASS` with the release bars | 29 passed |
 | rounded lane | `SIGNOFF PASS` with the release bars | 30 passed |
-| flagged lane | `SIGNOFF PASS` (record run) | 29 passed; release run: see Status |
+| flagged lane | `SIGNOFF PASS` with the release bars | 30 passed |
 | top | `SIGNOFF FAIL` on `goals` alone | 28 passed, `rtl` among them; die area 137,200.9 um2 against at most 137,000 (pending `chest*:goals`) |
-| top with the rounded lane | see Status | |
+| top with the rounded lane | `SIGNOFF FAIL` on `goals` alone | 29 passed, `rtl` and `levels` among them; the same die area |
 | top with the flagged lane | see Status | |
 
 Commit 2798bfd mends three faults found at the block's ports: with three symbols the lane's
@@ -61,7 +61,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
 | rounding change | fits the frozen lane, at most 250 cells added or moved | 210 cells added, 0 moved, 1 spare used (211 of 250), `SIGNOFF PASS` with the release bars (30 passed), setup +6.7 ps at SS, hold +2.6 ps at FF, routed utilization 46.63% (missed, pending `lane_rounding_utilization`) | r23, eco/cell_changes.tcl and `signoff` on signoff/lane_rounding.toml |
-| convergence flag | fits the frozen rounded lane, at most 250 cells added or moved | 163 cells added, 5 swapped to SLVT after the route (counted as moved), 15 spares used (183 of 250), `SIGNOFF PASS` (record run, 29 passed), setup +5.0 ps at SS, hold +3.0 ps at FF, routed utilization 46.8% (missed, pending `lane_flag_utilization`) | r23, eco/cell_changes.tcl and `signoff` on signoff/lane_flag.toml; eco/README.rst |
+| convergence flag | fits the frozen rounded lane, at most 250 cells added or moved | 163 cells added, 5 swapped to SLVT after the route (counted as moved), 15 spares used (183 of 250), `SIGNOFF PASS` with the release bars (30 passed), setup +5.0 ps at SS, hold +3.0 ps at FF, routed utilization 46.8% (missed, pending `lane_flag_utilization`) | r23, eco/cell_changes.tcl and `signoff` on signoff/lane_flag.toml; eco/README.rst |
 | lane size | 23,000 cells planned | 43,749 logic cells, 52,679 placed | r23, `signoff` |
 | denoiser size | 21,000 cells planned | 34,684 logic cells, 39,533 placed | r23, `signoff` |
 | top size | 10,000 cells planned | 6,715 logic cells, 11,622 placed, 1,909.2 um2 of cells | r23, `signoff` |
@@ -162,7 +162,7 @@ Closed:
   bars (29 passed each).
 - The rounded lane of r23: `SIGNOFF PASS` with the release bars (30 passed), with its
   [frozen] list written again from the r23 netlists by eco/frozen_except.py (574e8b5).
-- The flagged lane of r23: `SIGNOFF PASS` in its record run (29 passed), within the cell
+- The flagged lane of r23: `SIGNOFF PASS` with the release bars (30 passed), within the cell
   limit (183 of 250) and with `equiv`, `rtl` and the flag bench passing. Its ECO holds the
   touched base nets that base cells load (b2775e2, fe83c5d), and a stage after its route
   swaps five cells to SLVT twins of the same footprint (ce18ae4, 5678079), which took setup
@@ -228,7 +228,6 @@ Open (each `signoff` item with its figure in signoff/pending):
 - The tops with the rounded and the flagged lane are copies of the base top's database (0
   of 100 cells) and carry the same die-area miss; their record runs are in
   runs/r23_mended_rtl.rst. No top has a release run.
-- The flagged lane's release run: see runs/r23_mended_rtl.rst.
 - The rounded lane's routed utilization is 46.63% and the flagged lane's 46.8%, over the
   46.5% that the 45% target allows (pending `lane_rounding_utilization`,
   `lane_flag_utilization`). The base lane is at 46.47%, and its die-area goal leaves no width
