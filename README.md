@@ -174,6 +174,7 @@ Closed:
   +3.0 ps at SS and hold +3.3 ps at FF, both modes met.
 - scripts/scan_shift.sh on the r23 final netlists of the lane, the denoiser and the top:
   every chain measures its expected length (7,361, 7,360, 7,356 and 1,339 stages at the top).
+  scripts/rtl_registers.sh on the r23 top: 2,364 of 2,364 register bits matched.
 - The closure, the ECO and the fix stage of the top estimate the nets that their repairs
   create from placement, under the extraction of the others (870c7fd, 6911693). Without
   this, the first r22 top read -105.8 ps after its closure.
@@ -204,8 +205,8 @@ Closed:
 - The testbench's range trials catch the two mutant survivors that a short test reaches,
   and the fourteen others are read against the RTL in doc/verification.rst.
 - Integration notes (doc/integration.rst) and `make handoff`, which copies and writes the
-  views of a variant with a manifest; the base and the rounding are handed off from r21
-  (runs/handoff/), not yet from r23.
+  views of a variant with a manifest; the base, the rounding and the flag are handed off
+  from r23 (runs/handoff/), the flagged lane's SDC with the bounds of the flag's crossings.
 - `make signoff` builds and signs off both revisions and their tops as well, and fails a
   step unless its verdict is `SIGNOFF PASS`. It runs the denoiser's sign-off beside the
   lane's build, the top's build beside the lane's sign-off and both lane ECOs, and the three
@@ -240,10 +241,10 @@ Open (each `signoff` item with its figure in signoff/pending):
 - The flag's repair times the change on placement estimates of the whole lane, the routed
   clock tree included, and on the r23 lane that estimate was 80 ps off on the flag's worst
   path; the threshold-voltage stage after the route closes what it leaves.
-- No hand-off has been made from r23. The hand-offs in runs/handoff are those of r21 (base
-  and rounding), and doc/integration.rst's figures outside the pin table are those of r22.
-- scripts/rtl_registers.sh, the scan shift of the flagged lane and the four-state runs have
-  not run on the r23 netlists.
+- The hand-offs of r23 (runs/handoff: base, rounding and flag, 27 files each) carry a top
+  that misses its die-area goal. doc/integration.rst still gives r21 or r22 figures in the
+  sections that name those runs.
+- The scan shift of the flagged lane's final netlist has not run on r23.
 - OpenSTA reads 64.1 ps of slew at TT at `u_cordic`'s clock gate in the r22 lane, a pin
   that sign-off's clock-pin check does not count.
 - The closure's and the ECO's clock splits took clock buffers along as far sinks, which put
