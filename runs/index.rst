@@ -418,3 +418,14 @@ overflow at placement. Area is standard-cell area, taps included.
      - ``signoff`` drc and routing pass
      - 1,909
      - r23_mended_rtl.rst
+   * - r23
+     - 2798bfd, 5678079
+     - chest_rounding, chest_flag (copies of the r23 top with the revised lanes)
+     - 0 of 100 cells each; ``signoff`` record runs ``SIGNOFF FAIL``: the rounded top on goals alone (29 passed, ``rtl`` and ``levels`` among them), the flagged top on goals and levels (28 passed; ``levels`` read the flagged lane's report folder while its release run had emptied it, and passes alone afterwards)
+     - +3.0 (``signoff``)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - ``signoff`` drc and routing pass
+     - 1,909
+     - r23_mended_rtl.rst

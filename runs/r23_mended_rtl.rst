@@ -325,6 +325,50 @@ of sessions), worst figures in ps::
 The worst flat hold is +3.3 ps at FF in the lanes, 0.4 to 0.5 ps more than each lane reads
 alone. Every port-budget reference register is the one that sign-off picks.
 
+Tops of the revisions
+=====================
+
+``make -f eco/rules.mk eco-chest-rounding`` and ``eco-chest-flag`` copy the top's final
+database and take the revised lane's GDS, netlist and views (0 of 100 cells each).
+``signoff --record`` on each (clone at 5678079)::
+
+    SIGNOFF FAIL chest_rounding (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF FAIL chest_flag (not signed off): 28 passed; failed: levels, goals; not applicable: antenna, rebuilt, faults, record
+
+Both pass ``rtl`` (6 of 6) and ``frozen`` (27 of 27), and read the base top's slack
+(+3.0 ps at SS, +7.1 ps at FF). The flagged top's run and the flagged lane's release run
+started in the same second, and the release run empties the lane's report folder first, so
+``levels`` found no run of the lane on that GDS::
+
+    fail lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+After the lane's release run had passed, ``signoff --only levels`` on the flagged top (its
+own --out) passes 2 of 2. A second record run of the flagged top (12 jobs) was started at
+20:36 UTC.
+
+Project checks on the r23 netlists
+==================================
+
+* scripts/scan_shift.sh: the lane (1,390, 1,390, 1,389 and 301 stages), the denoiser
+  (1,035 x 3 and 75), the top (7,361, 7,360, 7,356 and 1,339, with the partitions'
+  netlists in place) and the flagged lane with its ECO's chain order all pass.
+* scripts/rtl_registers.sh on the top: 2,364 of 2,364 register bits matched.
+* Hand-offs: ``make handoff`` for the base, the rounding and the flag wrote 27 files each
+  (38, 46 and 50 stage records holding); the manifests are in runs/handoff. The flagged
+  lane's SDC holds 10 ``set_max_delay`` lines against the base lane's 6. The check first
+  stopped on two records: the denoiser's final stage had run before b0b33fd changed
+  flow/lib/final.tcl, and the top's fix stage had been started again for the shift-mode
+  trial. Both stages ran again: the denoiser's final database, netlist and DEF came out
+  identical (the SPEF differs in its date line), and the top's fix stage wrote a database
+  identical to the one its final stage had read.
+
 Not done in this run
 ====================
 
+* The top's die area: 137,200.9 um2 against at most 137,000. The outline has to shrink by
+  200.9 um2, for example 0.7 um of die margin on each side in x, or one row fewer in a
+  band, and the top and both revised tops are then laid out and signed off again. The plan
+  fixes the 12 um channels.
+* Release runs of the tops, which cannot pass while ``goals`` fails.
+* The cause of the shift-mode hold difference between the flow's report and sign-off at
+  the top.

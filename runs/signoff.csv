@@ -1,46 +1,46 @@
 name,figure,value
 chest,bench_resource_cycles,15892
-chest,cell_area_um2,1907.11
-chest,core_area_um2,134341
-chest,die_area_um2,136677
-chest,excepted_endpoints,9645
+chest,cell_area_um2,1909.22
+chest,core_area_um2,134857
+chest,die_area_um2,137201
+chest,excepted_endpoints,9649
 chest,exceptions,18
-chest,hold_slack_ns,0.005182
+chest,hold_slack_ns,0.007084
 chest,max_delays_ns,11.581
 chest,period_ns,0.941
-chest,power_mw,304.836
-chest,setup_slack_ns,0.005536
-chest,synth_cells,7439
-chest,timed_endpoints,12732
-chest,wire_length_um,238193
+chest,power_mw,304.92
+chest,setup_slack_ns,0.002995
+chest,synth_cells,7441
+chest,timed_endpoints,12737
+chest,wire_length_um,240776
 chest_flag,bench_resource_cycles,15892
-chest_flag,cell_area_um2,1805.73
-chest_flag,core_area_um2,134019
-chest_flag,die_area_um2,136350
-chest_flag,excepted_endpoints,9645
+chest_flag,cell_area_um2,1909.22
+chest_flag,core_area_um2,134857
+chest_flag,die_area_um2,137201
+chest_flag,excepted_endpoints,9649
 chest_flag,exceptions,18
-chest_flag,hold_slack_ns,0.003005
+chest_flag,hold_slack_ns,0.007084
 chest_flag,max_delays_ns,11.581
 chest_flag,period_ns,0.941
-chest_flag,power_mw,303.832
-chest_flag,setup_slack_ns,0.004103
-chest_flag,synth_cells,7439
-chest_flag,timed_endpoints,12732
-chest_flag,wire_length_um,224475
+chest_flag,power_mw,84.9103
+chest_flag,setup_slack_ns,0.002995
+chest_flag,synth_cells,7441
+chest_flag,timed_endpoints,12737
+chest_flag,wire_length_um,240776
 chest_rounding,bench_resource_cycles,15892
-chest_rounding,cell_area_um2,1907.11
-chest_rounding,core_area_um2,134341
-chest_rounding,die_area_um2,136677
-chest_rounding,excepted_endpoints,9645
+chest_rounding,cell_area_um2,1909.22
+chest_rounding,core_area_um2,134857
+chest_rounding,die_area_um2,137201
+chest_rounding,excepted_endpoints,9649
 chest_rounding,exceptions,18
-chest_rounding,hold_slack_ns,0.005182
+chest_rounding,hold_slack_ns,0.007084
 chest_rounding,max_delays_ns,11.581
 chest_rounding,period_ns,0.941
-chest_rounding,power_mw,305.02
-chest_rounding,setup_slack_ns,0.005536
-chest_rounding,synth_cells,7439
-chest_rounding,timed_endpoints,12732
-chest_rounding,wire_length_um,238193
+chest_rounding,power_mw,305.097
+chest_rounding,setup_slack_ns,0.002995
+chest_rounding,synth_cells,7441
+chest_rounding,timed_endpoints,12737
+chest_rounding,wire_length_um,240776
 denoiser,bench_resource_cycles,15892
 denoiser,cell_area_um2,5184.01
 denoiser,core_area_um2,16964.1
@@ -70,30 +70,30 @@ lane,synth_cells,47474
 lane,timed_endpoints,24135
 lane,wire_length_um,307181
 lane_flag,bench_resource_cycles,15892
-lane_flag,cell_area_um2,6676.59
-lane_flag,core_area_um2,23290.7
-lane_flag,die_area_um2,23387.7
-lane_flag,excepted_endpoints,18706
+lane_flag,cell_area_um2,6824.05
+lane_flag,core_area_um2,23458.6
+lane_flag,die_area_um2,23556.4
+lane_flag,excepted_endpoints,18718
 lane_flag,exceptions,25
-lane_flag,hold_slack_ns,0.003385
+lane_flag,hold_slack_ns,0.002987
 lane_flag,max_delays_ns,10.941
 lane_flag,period_ns,0.941
-lane_flag,power_mw,54.712
-lane_flag,setup_slack_ns,0.005735
-lane_flag,synth_cells,47097
-lane_flag,timed_endpoints,24248
-lane_flag,wire_length_um,302630
+lane_flag,power_mw,55.0852
+lane_flag,setup_slack_ns,0.005004
+lane_flag,synth_cells,47689
+lane_flag,timed_endpoints,24263
+lane_flag,wire_length_um,311780
 lane_rounding,bench_resource_cycles,15892
-lane_rounding,cell_area_um2,6860.27
-lane_rounding,core_area_um2,23346.7
-lane_rounding,die_area_um2,23443.9
-lane_rounding,excepted_endpoints,18598
+lane_rounding,cell_area_um2,6802.33
+lane_rounding,core_area_um2,23458.6
+lane_rounding,die_area_um2,23556.4
+lane_rounding,excepted_endpoints,18610
 lane_rounding,exceptions,17
-lane_rounding,hold_slack_ns,0.002774
+lane_rounding,hold_slack_ns,0.002644
 lane_rounding,max_delays_ns,10.941
 lane_rounding,period_ns,0.941
-lane_rounding,power_mw,55.0291
-lane_rounding,setup_slack_ns,0.001364
-lane_rounding,synth_cells,47320
-lane_rounding,timed_endpoints,24120
-lane_rounding,wire_length_um,315285
+lane_rounding,power_mw,55.0467
+lane_rounding,setup_slack_ns,0.006742
+lane_rounding,synth_cells,48952
+lane_rounding,timed_endpoints,24135
+lane_rounding,wire_length_um,308444

@@ -32,7 +32,7 @@ gives:
 | flagged lane | `SIGNOFF PASS` with the release bars | 30 passed |
 | top | `SIGNOFF FAIL` on `goals` alone | 28 passed, `rtl` among them; die area 137,200.9 um2 against at most 137,000 (pending `chest*:goals`) |
 | top with the rounded lane | `SIGNOFF FAIL` on `goals` alone | 29 passed, `rtl` and `levels` among them; the same die area |
-| top with the flagged lane | see Status | |
+| top with the flagged lane | `SIGNOFF FAIL` on `goals` and `levels` | 28 passed, `rtl` among them; the same die area. `levels` read the flagged lane's report folder while that lane's release run had just emptied it; run alone afterwards it passes (2 of 2) |
 
 Commit 2798bfd mends three faults found at the block's ports: with three symbols the lane's
 average came out at three quarters of the mean (now `(Z x 21845) >>> 16`), a ring frame cut
@@ -174,7 +174,8 @@ Closed:
   +3.0 ps at SS and hold +3.3 ps at FF, both modes met.
 - scripts/scan_shift.sh on the r23 final netlists of the lane, the denoiser and the top:
   every chain measures its expected length (7,361, 7,360, 7,356 and 1,339 stages at the top).
-  scripts/rtl_registers.sh on the r23 top: 2,364 of 2,364 register bits matched.
+  scripts/rtl_registers.sh on the r23 top: 2,364 of 2,364 register bits matched. The
+  flagged lane's chains, with its new flops in the order its ECO wrote, shift as well.
 - The closure, the ECO and the fix stage of the top estimate the nets that their repairs
   create from placement, under the extraction of the others (870c7fd, 6911693). Without
   this, the first r22 top read -105.8 ps after its closure.
@@ -227,8 +228,10 @@ Open (each `signoff` item with its figure in signoff/pending):
   the denoiser, four 12 um channels and the bands); a channel 0.4 um narrower would meet it,
   which takes the top and its two revisions laid out and signed off again.
 - The tops with the rounded and the flagged lane are copies of the base top's database (0
-  of 100 cells) and carry the same die-area miss; their record runs are in
-  runs/r23_mended_rtl.rst. No top has a release run.
+  of 100 cells) and carry the same die-area miss. The flagged top's record run also failed
+  `levels`, because it started together with the flagged lane's release run, which empties
+  that lane's report folder first; `signoff --only levels` afterwards passes (2 of 2), and
+  a second record run had not finished when this landed. No top has a release run.
 - The rounded lane's routed utilization is 46.63% and the flagged lane's 46.8%, over the
   46.5% that the 45% target allows (pending `lane_rounding_utilization`,
   `lane_flag_utilization`). The base lane is at 46.47%, and its die-area goal leaves no width
@@ -244,7 +247,6 @@ Open (each `signoff` item with its figure in signoff/pending):
 - The hand-offs of r23 (runs/handoff: base, rounding and flag, 27 files each) carry a top
   that misses its die-area goal. doc/integration.rst still gives r21 or r22 figures in the
   sections that name those runs.
-- The scan shift of the flagged lane's final netlist has not run on r23.
 - OpenSTA reads 64.1 ps of slew at TT at `u_cordic`'s clock gate in the r22 lane, a pin
   that sign-off's clock-pin check does not count.
 - The closure's and the ECO's clock splits took clock buffers along as far sinks, which put
