@@ -155,7 +155,7 @@ Closed:
 - Specification, interface and register map, reference model, RTL of every level at
   full size (frozen at eaa1752), and the top-level testbench with eleven runs, all
   passing, with coverage and mutants passing at every level.
-- The outline: every partition 130.14 um tall, the strip at 5.94:1, and the floorplan
+- The outline: every partition 130.14 um tall, the strip at 5.98:1 (r23), and the floorplan
   check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
 - Spare cells for both late changes in every level (doc/floorplan.rst).
 - The lane and the denoiser of r23, laid out from 2798bfd: `SIGNOFF PASS` with the release
@@ -225,8 +225,9 @@ Open (each `signoff` item with its figure in signoff/pending):
   137,000 (pending `chest*:goals`), so its record run is `SIGNOFF FAIL` on `goals` alone (28
   passed). The three-symbol average's adders made the lane 0.864 um wider, and four lanes
   widen the strip by 3.456 um. The outline comes from flow/chest/floorplan.tcl (four lanes,
-  the denoiser, four 12 um channels and the bands); a channel 0.4 um narrower would meet it,
-  which takes the top and its two revisions laid out and signed off again.
+  the denoiser, four 12 um channels and the bands). About 0.7 um less die margin on each
+  side in x (1.296 um now), or one row fewer in a band, would meet it; either takes the top
+  and its two revisions laid out and signed off again.
 - The tops with the rounded and the flagged lane are copies of the base top's database (0
   of 100 cells) and carry the same die-area miss. The flagged top's record run also failed
   `levels`, because it started together with the flagged lane's release run, which empties
