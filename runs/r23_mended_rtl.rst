@@ -11,8 +11,8 @@ Three-symbol average
 ====================
 
 The average of three symbols is ``(Z x 21845) >>> 16``, a multiplication by a constant on the
-path from the running sum to the estimate register, with one cycle for it. We synthesized the
-lane with four ways of writing the same product. Figures are from ``make synth`` and
+path from the running sum to the estimate register, with one cycle for it. The lane was
+synthesized with four ways of writing the same product. Figures are from ``make synth`` and
 ``make synth-timing`` (SS, no wire) in scratch trees, against 43,486 logic cells for the lane
 at f5a1506:
 
