@@ -421,7 +421,7 @@ overflow at placement. Area is standard-cell area, taps included.
    * - r23
      - 2798bfd, 5678079
      - chest_rounding, chest_flag (copies of the r23 top with the revised lanes)
-     - 0 of 100 cells each; ``signoff`` record runs ``SIGNOFF FAIL``: the rounded top on goals alone (29 passed, ``rtl`` and ``levels`` among them), the flagged top on goals and levels (28 passed; ``levels`` read the flagged lane's report folder while its release run had emptied it, and passes alone afterwards)
+     - 0 of 100 cells each; ``signoff`` record runs ``SIGNOFF FAIL``: the rounded top on goals alone (29 passed, ``rtl`` and ``levels`` among them), the flagged top on goals and levels in its first run (``levels`` read the flagged lane's report folder while that lane's release run had emptied it) and on goals alone in its second (29 passed)
      - +3.0 (``signoff``)
      - 0
      - +7.1 (FF)

@@ -343,8 +343,10 @@ started in the same second, and the release run empties the lane's report folder
     fail lane: no run of its own has judged this GDS; see 'signoff help levels'
 
 After the lane's release run had passed, ``signoff --only levels`` on the flagged top (its
-own --out) passes 2 of 2. A second record run of the flagged top (12 jobs) was started at
-20:36 UTC.
+own --out) passed 2 of 2, and a second record run of the flagged top (12 jobs, 38 minutes)
+gives::
+
+    SIGNOFF FAIL chest_flag (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
 
 Project checks on the r23 netlists
 ==================================

@@ -22,7 +22,7 @@ chest_flag,exceptions,18
 chest_flag,hold_slack_ns,0.007084
 chest_flag,max_delays_ns,11.581
 chest_flag,period_ns,0.941
-chest_flag,power_mw,84.9103
+chest_flag,power_mw,305.251
 chest_flag,setup_slack_ns,0.002995
 chest_flag,synth_cells,7441
 chest_flag,timed_endpoints,12737

@@ -32,7 +32,7 @@ gives:
 | flagged lane | `SIGNOFF PASS` with the release bars | 30 passed |
 | top | `SIGNOFF FAIL` on `goals` alone | 28 passed, `rtl` among them; die area 137,200.9 um2 against at most 137,000 (pending `chest*:goals`) |
 | top with the rounded lane | `SIGNOFF FAIL` on `goals` alone | 29 passed, `rtl` and `levels` among them; the same die area |
-| top with the flagged lane | `SIGNOFF FAIL` on `goals` and `levels` | 28 passed, `rtl` among them; the same die area. `levels` read the flagged lane's report folder while that lane's release run had just emptied it; run alone afterwards it passes (2 of 2) |
+| top with the flagged lane | `SIGNOFF FAIL` on `goals` alone | 29 passed, `rtl` and `levels` among them; the same die area |
 
 Commit 2798bfd mends three faults found at the block's ports: with three symbols the lane's
 average came out at three quarters of the mean (now `(Z x 21845) >>> 16`), a ring frame cut
@@ -229,10 +229,7 @@ Open (each `signoff` item with its figure in signoff/pending):
   side in x (1.296 um now), or one row fewer in a band, would meet it; either takes the top
   and its two revisions laid out and signed off again.
 - The tops with the rounded and the flagged lane are copies of the base top's database (0
-  of 100 cells) and carry the same die-area miss. The flagged top's record run also failed
-  `levels`, because it started together with the flagged lane's release run, which empties
-  that lane's report folder first; `signoff --only levels` afterwards passes (2 of 2), and
-  a second record run had not finished when this landed. No top has a release run.
+  of 100 cells) and carry the same die-area miss. No top has a release run.
 - The rounded lane's routed utilization is 46.63% and the flagged lane's 46.8%, over the
   46.5% that the 45% target allows (pending `lane_rounding_utilization`,
   `lane_flag_utilization`). The base lane is at 46.47%, and its die-area goal leaves no width
