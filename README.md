@@ -167,7 +167,8 @@ Closed:
   touched base nets that base cells load (b2775e2, fe83c5d), and a stage after its route
   swaps five cells to SLVT twins of the same footprint (ce18ae4, 5678079), which took setup
   from -36.3 ps to +5.0 ps.
-- `signoff`'s `rtl` check reads the r23 top with the lanes black-boxed and passes (6 of 6),
+- `signoff`'s `rtl` check reads the r23 top with the lanes black-boxed and passes (6 of 6,
+  and 6 of 6 on each revised top),
   so the `tool:` row for it is gone. tests/tool/real_parameter still shows the reader's
   fault on a real parameter with signoff 1.6d; the design no longer has one.
 - Flat timing of the r23 block (scripts/flat_timing.sh on the r23 sign-off runs): setup
