@@ -9,7 +9,8 @@ set channel 12.0
 set north_rows 16
 set south_rows 40
 set margin_x 1.296
-set margin_y 1.08
+# Two rows between the core and the long edges keep the die within its area goal
+set margin_y 0.54
 
 # Partitions: lanes in name order, the denoiser between lanes 1 and 2
 set lanes [macros_of lane]
