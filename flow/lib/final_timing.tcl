@@ -17,6 +17,35 @@ if {$level eq "chest"} {
     dict lappend partition_libs $corner [file dirname $build_dir]/$partition/views/${partition}_$corner.lib
   }
 }
+# Clock gates in shift mode
+# The kit's clock gates condition their open-gate clock arc on "(ENA) + (!ENA * SE)". With
+# the scan enable held at 1 and ENA unknown, OpenSTA carries no clock through them, so the
+# 1,152 egress registers behind the top's 16 gates went untimed in shift mode and the mean
+# clock arrival of the port budgets fell by 24.5 ps (r23). Shift mode reads a copy of the
+# sequential libraries without that condition, as the sign-off's timing does.
+if {$mode eq "shift"} {
+  set copy_dir $build_dir/liberty
+  file mkdir $copy_dir
+  set libs {}
+  foreach lib $liberty($corner) {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set in [open $lib]
+      set text [read $in]
+      close $in
+      set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+      if {$count == 0} {
+        error "no clock-gate arc condition found in $lib"
+      }
+      set lib $copy_dir/[file tail $lib]
+      set out [open $lib w]
+      puts -nonewline $out $text
+      close $out
+    }
+    lappend libs $lib
+  }
+  set liberty($corner) $libs
+}
+
 read_db $build_dir/final.odb
 read_platform_libs $corner $partition_libs
 # Parasitics before constraints, as in sign-off, since at_mean_arrival picks the reference
