@@ -24,9 +24,14 @@ the egress formatter.
 The common height comes from the strip's aspect ratio. The partitions' areas are fixed
 by their cell areas at the target utilizations, so a taller row makes a shorter strip.
 With the lane at about 23,400 um2 and the denoiser at about 17,000 um2, the strip is
-about 4 x 180 + 130 + 4 x 12 = 898 um long. The top's bands and halos add about 21 um to
-the partition height, so a partition height of 130 um gives a strip of about 151 um and
-5.9:1. At 104 um (run r14 and earlier) the strip was 7.5:1.
+about 4 x 180 + 130 + 4 x 12 = 898 um long. The top's bands and halos add about 19 um to
+the partition height and the die margins about 1 um, so a partition height of 130 um gives
+a strip of about 150 um and 6.0:1. At 104 um (run r14 and earlier) the strip was 7.5:1.
+
+The die goal of 137,000 um2 is tight against this strip. The core keeps 1.296 um from the
+short edges and two rows (0.54 um) from the long edges, which carry the ingress and egress
+pins. With four r23 lanes of 181.008 um the die is 905.796 x 150.390 um, or 136,222.7 um2.
+Four rows of margin on the long edges, as up to r23, made it 137,200.9 um2.
 
 The width of each partition follows from the free rows that its cells need at the
 target utilization. Utilization counts at the routed stage, so the cell area is the
@@ -41,7 +46,7 @@ level      synthesized cells  routed cell area        die                 target
 =========  =================  ======================  ==================  =========
 lane       46,721             about 6,577 um2         179.712 x 130.14 um 46%
 denoiser   36,983             about 5,005 um2         130.464 x 130.14 um 47%
-chest      top logic only     40 + 16 band rows       900.2 x 151.5 um    \-
+chest      top logic only     40 + 16 band rows       905.8 x 150.4 um    \-
 =========  =================  ======================  ==================  =========
 
 The lane is sized at 46% rather than 45%, since 45% would take it past its outline goal

@@ -75,7 +75,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | power | \- | lane 55.0 mW, denoiser 80.3 mW, top 304.9 mW (estimates, memory powers of the limits) | r23, `signoff` power |
 | coverage | 90% lines and branches | lane 99.8% / 99.7%, denoiser 99.3% / 99.1%, top 99.6% / 99.5% | r23 sign-off runs |
 | mutants | 85% | lane 93.3%, denoiser 86.7%, top 93.3% (control 100%, 90%, 80%); survivors read in doc/verification.rst | r23 sign-off runs |
-| CI | aims at 20 minutes | 23 min (1,383 s) for the landing of ee15be6, with the top's function run beside the other checks: missed (pending `ci_time`) | `.ci/run` |
+| CI | aims at 20 minutes | 15.6 min (934 s) on a clean clone of 0808c2c beside the top's detailed route at 12 threads, with the checks in four groups side by side (20.3 min, 1,215 s, for the landing of ffde44c before it) | `.ci/run` |
 
 ## Using the repository
 
@@ -126,6 +126,10 @@ the lane, runs `signoff --early` on every level, the floorplan check on the plac
 lane (and on a copy with one macro turned, which it must reject), the scan shift
 through the placed lane's chains (and a cut chain, which must fail) and the
 four-state power-up in both reset orders (and a broken clock gate, which must fail).
+The checks run in four groups side by side (the top's function run, the model and
+four-state runs, the partitions' rules with the synthesis of the top and the denoiser, and
+the lane's flow), each with its own log in build/ci, and a group that stops before its last
+check fails the run.
 
 ## Repository
 
@@ -218,6 +222,17 @@ Closed:
 - The denoiser's outer strips are closed to the global placer (5f9d89f), since a net from
   there to the middle strip goes round the banks. The r22 denoiser routed at +16.8 ps
   (-154.3 ps with the strips open).
+- The flow's shift-mode timing now sees the registers behind clock gates (3211efe). The
+  kit's clock gates condition their open-gate arc on `(ENA) + (!ENA * SE)`, and with
+  `scan_en` held at 1 and ENA unknown OpenSTA carried no clock through them. The r23 top's
+  1,152 egress registers behind its 16 gates went untimed in the flow's shift mode, the mean
+  clock arrival fell by 24.5 ps and the port budgets took an earlier reference register, so
+  the flow read -10.0 ps of hold at SS on 18 ingress D pins where `signoff` read +14.0 ps.
+  The flow's shift-mode sessions read the sequential libraries without that condition, as
+  `signoff`'s timing does, and the r23 top then reads +12.8 ps. The 1.2 ps left come from
+  the port driving cells, which the flow sets after the constraints.
+- CI runs its checks in four groups side by side (0808c2c), 934 s on a clean clone beside a
+  detailed route at 12 threads, against 1,215 s for the landing of ffde44c.
 - Synthesis gives the same netlist from run to run (ac6e0ef). Three runs of the lane's
   synthesis, placement and clock tree at 6 threads, in two trees, gave identical databases.
 
@@ -235,11 +250,6 @@ Open (each `signoff` item with its figure in signoff/pending):
   46.5% that the 45% target allows (pending `lane_rounding_utilization`,
   `lane_flag_utilization`). The base lane is at 46.47%, and its die-area goal leaves no width
   to give the late changes.
-- CI took 23 minutes (1,383 s) for the landing of ee15be6, against the 20 it aims at
-  (pending `ci_time`).
-- The flow's own shift-mode report of the r23 top reads -10.0 ps of hold at SS on 18 D pins
-  of the ingress registers, where `signoff`'s shift-mode session reads +14.0 ps for the top.
-  The cause of the difference has not been traced.
 - The flag's repair times the change on placement estimates of the whole lane, the routed
   clock tree included, and on the r23 lane that estimate was 80 ps off on the flag's worst
   path; the threshold-voltage stage after the route closes what it leaves.
