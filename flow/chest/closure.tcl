@@ -13,28 +13,6 @@
 # passes do not handle at all, since a partition has no early port register (in r17 none
 # was 30 ps early in the lane or the denoiser).
 
-# Scan enable nets on the signal layers again
-# The tree stage marked the nets from scan_en to the partitions as clock nets for global
-# routing (flow/chest/cts.tcl). They are signal nets for the repairs from here on.
-set nets [list [[$block findBTerm scan_en] getNet]]
-set restored 0
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  $net setSigType SIGNAL
-  incr restored
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    }
-  }
-}
-puts "closure: $restored scan_en nets marked as signal nets again"
-
 # Both corners
 # The shared passes judge the port registers at SS alone. A tap that hangs on a long tree
 # wire then lands near the mean at SS and late at TT and FF, since the wire's delay stays

@@ -576,49 +576,4 @@ proc build_register_tree {args} {
 }
 
 trace add execution clock_tree_synthesis leave build_register_tree
-
-# Scan enable to the partitions
-# The partitions' scan_en pins must see the port within 331 ps (the 640 ps bound less the
-# pin's setup arc), and the pins of lanes 0 and 3 lie 360 um from it. On the signal layers
-# global routing took two 110 um nets of lane 0's path along M2 and M3, at 105 and 109 ps a
-# stage, and the routed path was 74.6 ps over its bound, which repair did not recover (r24
-# trial). The nets from the port to these pins are marked as clock nets in the database
-# that this stage writes, so that global routing keeps them to the clock layers (M4 to
-# M7). The closure marks them as signal nets again before its repairs.
-proc scan_enable_paths {} {
-  set block [ord::get_db_block]
-  set root [[$block findBTerm scan_en] getNet]
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set net [[$inst findITerm scan_en] getNet]
-    while {$net ne "NULL" && $net ne $root} {
-      lappend nets $net
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        error "scan_en path to [$inst getName] is driven by something other than a buffer"
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$net eq "NULL"} {
-      error "scan_en path to [$inst getName] does not reach the port"
-    }
-  }
-  return [lsort -unique [concat $root $nets]]
-}
-proc mark_scan_enable_paths {args} {
-  set nets [scan_enable_paths]
-  foreach net $nets {
-    $net setSigType CLOCK
-  }
-  puts "cts: [llength $nets] scan_en nets to the partitions marked for the clock layers"
-}
-trace add execution write_db enter mark_scan_enable_paths
 source [file dirname [file dirname [file normalize [info script]]]]/lib/cts.tcl
