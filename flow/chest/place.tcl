@@ -49,14 +49,16 @@ proc spine_buffer {name master x y input} {
   return $output
 }
 
-proc build_spine {port_name master pitch_microns} {
+proc build_spine {port_name master pitch_microns {loads {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pitch [expr {$pitch_microns * $dbu}]
   set core [$block getCoreArea]
   set port [$block findBTerm $port_name]
   set root [$port getNet]
-  set loads [spine_loads $root]
+  if {![llength $loads]} {
+    set loads [spine_loads $root]
+  }
 
   # Spine row 3 um under the lowest load pin
   set lowest {}
@@ -119,13 +121,28 @@ proc build_spine {port_name master pitch_microns} {
     $net setDoNotTouch 1
     [[$net getFirstOutput] getInst] setDoNotTouch 1
   }
-  puts "reset spine: $port_name with [llength $loads] loads, $drops drop and\
+  puts "spine: $port_name with [llength $loads] loads, $drops drop and\
     [dict size $spine_nets] spine buffers"
 }
 
 foreach port_name {rst_n ring_rst_n test_mode} {
   build_spine $port_name $spine_master $spine_pitch
 }
+
+# Scan enable spine to the partitions
+# The partitions' scan_en pins must see the port within 331 ps (the 640 ps bound less the
+# pin's setup arc), and the pins of lanes 0 and 3 lie 360 um from it. Left to repair, the
+# path shared buffers and 110 um nets with the top's own scan enable tree, and whichever
+# layers global routing chose decided it (+31.0 ps in r23, -74.6 ps in the first r24
+# trial). The five pins therefore take a spine of their own, a BUFx12f every 60 um, and
+# the top's registers keep the port's tree.
+set partition_scan_enables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_scan_enables [$inst findITerm scan_en]
+  }
+}
+build_spine scan_en BUFx12f_ASAP7_75t_L 60.0 $partition_scan_enables
 
 # Scan-in port buffers
 # The stitching buffers each chain's scan-out pin but not its scan-in pin, and the top
