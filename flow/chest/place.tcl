@@ -135,8 +135,9 @@ foreach port_name {rst_n ring_rst_n test_mode} {
 # path shared buffers and 110 um nets with the top's own scan enable tree, and whichever
 # layers global routing chose decided it (+31.0 ps in r23, -74.6 ps in the first r24
 # trial). The five pins therefore take a spine of their own, a BUFx12f every 60 um, and
-# the top's registers keep the port's tree. That tree hangs on a buffer of its own beside
-# the pin, since repair cannot buffer a net in front of a dont_touch pin (RSZ-3006).
+# the top's registers keep the port's tree. That tree hangs on a buffer of its own on the
+# spine's junction, so that no net which repair may buffer has a dont_touch load
+# (RSZ-3006).
 set scan_enable [[$block findBTerm scan_en] getNet]
 set partition_scan_enables {}
 foreach inst [$block getInsts] {
@@ -151,12 +152,14 @@ foreach iterm [$scan_enable getITerms] {
   }
 }
 lassign [[$block findBTerm scan_en] getFirstPinLocation] found x y
-set top_tree [spine_buffer scan_en_top BUFx12f_ASAP7_75t_L $x [expr {$y + 2 * $dbu}] $scan_enable]
+lassign [[lindex $partition_scan_enables 0] getAvgXY] found pin_x pin_y
+set top_tree [spine_buffer scan_en_top BUFx12f_ASAP7_75t_L $x $pin_y $scan_enable]
 foreach iterm $top_scan_enables {
   $iterm disconnect
   $iterm connect $top_tree
 }
-build_spine scan_en BUFx12f_ASAP7_75t_L 60.0 $partition_scan_enables
+build_spine scan_en BUFx12f_ASAP7_75t_L 60.0 \
+  [concat $partition_scan_enables [[$block findInst scan_en_top] findITerm A]]
 
 # Scan-in port buffers
 # The stitching buffers each chain's scan-out pin but not its scan-in pin, and the top
