@@ -135,9 +135,9 @@ foreach port_name {rst_n ring_rst_n test_mode} {
 # path shared buffers and 110 um nets with the top's own scan enable tree, and whichever
 # layers global routing chose decided it (+31.0 ps in r23, -74.6 ps in the first r24
 # trial). The five pins therefore take a spine of their own, a BUFx12f every 60 um, and
-# the top's registers keep the port's tree. That tree hangs on a buffer of its own on the
-# spine's junction, so that no net which repair may buffer has a dont_touch load
-# (RSZ-3006).
+# the top's registers keep the port's tree. That tree hangs on a dont_touch buffer of its
+# own on the spine's junction, so that no net which repair may buffer has a dont_touch load
+# (RSZ-3006) and no repair takes the buffer out onto the spine (ODB-0373).
 set scan_enable [[$block findBTerm scan_en] getNet]
 set partition_scan_enables {}
 foreach inst [$block getInsts] {
@@ -160,6 +160,7 @@ foreach iterm $top_scan_enables {
 }
 build_spine scan_en BUFx12f_ASAP7_75t_L 60.0 \
   [concat $partition_scan_enables [[$block findInst scan_en_top] findITerm A]]
+[$block findInst scan_en_top] setDoNotTouch 1
 
 # Scan-in port buffers
 # The stitching buffers each chain's scan-out pin but not its scan-in pin, and the top
