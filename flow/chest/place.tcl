@@ -49,7 +49,7 @@ proc spine_buffer {name master x y input} {
   return $output
 }
 
-proc build_spine {port_name master pitch_microns {loads {}}} {
+proc build_spine {port_name master pitch_microns {loads {}} {hold 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pitch [expr {$pitch_microns * $dbu}]
@@ -117,9 +117,11 @@ proc build_spine {port_name master pitch_microns {loads {}}} {
   # Marked only now, since odb refuses new connections to a dont_touch net, and
   # global_connect skips dont_touch cells
   global_connect
-  foreach net [concat $drop_nets [dict values $spine_nets]] {
-    $net setDoNotTouch 1
-    [[$net getFirstOutput] getInst] setDoNotTouch 1
+  if {$hold} {
+    foreach net [concat $drop_nets [dict values $spine_nets]] {
+      $net setDoNotTouch 1
+      [[$net getFirstOutput] getInst] setDoNotTouch 1
+    }
   }
   puts "spine: $port_name with [llength $loads] loads, $drops drop and\
     [dict size $spine_nets] spine buffers"
@@ -135,32 +137,15 @@ foreach port_name {rst_n ring_rst_n test_mode} {
 # path shared buffers and 110 um nets with the top's own scan enable tree, and whichever
 # layers global routing chose decided it (+31.0 ps in r23, -74.6 ps in the first r24
 # trial). The five pins therefore take a spine of their own, a BUFx12f every 60 um, and
-# the top's registers keep the port's tree. That tree hangs on a dont_touch buffer of its
-# own on the spine's junction, so that no net which repair may buffer has a dont_touch load
-# (RSZ-3006) and no repair takes the buffer out onto the spine (ODB-0373).
-set scan_enable [[$block findBTerm scan_en] getNet]
+# the top's registers keep the port's tree. The spine is not dont_touch: a dont_touch load
+# on the port net stops repair there (RSZ-3006), and later repairs may still improve it.
 set partition_scan_enables {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend partition_scan_enables [$inst findITerm scan_en]
   }
 }
-set top_scan_enables {}
-foreach iterm [$scan_enable getITerms] {
-  if {$iterm ni $partition_scan_enables} {
-    lappend top_scan_enables $iterm
-  }
-}
-lassign [[$block findBTerm scan_en] getFirstPinLocation] found x y
-lassign [[lindex $partition_scan_enables 0] getAvgXY] found pin_x pin_y
-set top_tree [spine_buffer scan_en_top BUFx12f_ASAP7_75t_L $x $pin_y $scan_enable]
-foreach iterm $top_scan_enables {
-  $iterm disconnect
-  $iterm connect $top_tree
-}
-build_spine scan_en BUFx12f_ASAP7_75t_L 60.0 \
-  [concat $partition_scan_enables [[$block findInst scan_en_top] findITerm A]]
-[$block findInst scan_en_top] setDoNotTouch 1
+build_spine scan_en BUFx12f_ASAP7_75t_L 60.0 $partition_scan_enables 0
 
 # Scan-in port buffers
 # The stitching buffers each chain's scan-out pin but not its scan-in pin, and the top
