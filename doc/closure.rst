@@ -238,6 +238,16 @@ ps, lane 0 +10.8 ps, global-route parasitics). The routed r21 top meets the boun
 pin in ``signoff`` (lane 0 +17.6 ps at SS), and its flat read meets setup everywhere: +8.1
 ps in every lane and +23.3 ps in the denoiser, where r20 read -151.4 ps and -55.6 ps.
 
+Up to r23 the path to the pins was whatever repair built from the port's net, shared with
+the top's own scan enable tree, and the layers that global routing chose decided it. It met
+by 31.0 ps at lane 0 in r23, and on the r24 floorplan two 110 um nets of it went along M2 and
+M3 and it missed by 74.6 ps, beyond what the closure's repair could recover. From r24 the
+five pins take a spine of their own from the port, a BUFx12f every 60 um along the south
+band, built beside the reset spines in the placement stage. Unlike those it is not
+dont_touch. Its junction shares the port net with the top's own tree, and a dont_touch load
+there stops repair on that net (RSZ-3006), while a dont_touch buffer in front of the top's
+tree leaves the tree unrepaired.
+
 Input buffers and port registers after the top's closure
 --------------------------------------------------------
 

@@ -1,0 +1,111 @@
+=============================
+r24: the top on a shorter die
+=============================
+
+The r23 top missed its die-area goal by 200.9 um2 (905.796 x 151.470 um against at most
+137,000 um2). Commit 387d17e keeps the core as it was and takes the margin between the core
+and the long edges from four rows (1.08 um) to two (0.54 um). The die is 905.796 x 150.390
+um, or 136,222.7 um2, at 6.02:1. The partitions and both lane revisions are r23's, and
+only the top and the tops of the two revisions are laid out and signed off again, in the
+clean clone with build/ outside the checkout, at 12 threads.
+
+The bump feed points come from the new floorplan (``make bump-sources``, ef0550a): the same
+81 VDD and 77 VSS bumps, 0.54 um lower. The pins on the west edge moved 0.576 um down with
+the partitions, and the pins on the long edges kept their x positions.
+
+Scan enable to the partitions
+=============================
+
+The partitions' ``scan_en`` pins are bounded at 640 ps from the port less the pin's setup arc
+(308.9 ps in the lane's view), so the wire from the south centre to lanes 0 and 3, 360 um
+away, has 331.1 ps. Up to r23 that path was whatever repair built from the port's net,
+shared with the top's own scan enable tree, and it met by 31.0 ps in r23. Three trials on
+the new floorplan, at 12 threads:
+
+1. The floorplan alone (387d17e). Global routing took two 110 um nets of lane 0's path along
+   M2 and M3, and the path came out of the detailed route 74.6 ps over its bound::
+
+       wire2813/Y (BUFx16f_ASAP7_75t_SL)     36.7    74.0
+       wire2809/Y (BUFx24_ASAP7_75t_SL)     105.0   179.0
+       wire2807/Y (BUFx16f_ASAP7_75t_SL)    109.2   288.2
+       ...
+       u_lane0/scan_en (lane)                33.9   405.7   (required 331.1, slack -74.6)
+
+   The closure's setup repair inserted two buffers and reached -69.9 ps, and the trial was
+   stopped in the closure's route.
+
+2. The path's nets marked as clock nets in the tree stage, so that global routing kept
+   them to M4 to M7, and marked back at the closure (4addca5). Global routing laid net2809
+   along 115 um of M4, and the routed path to lane 0 met by 9.0 ps. The closure's clock-net
+   passes run before its own hook, though, so they read the nets as clock nets and split
+   three of them at their far sinks, which put the path at -66.3 ps before the setup repair
+   recovered it. The nets that the closure touched were routed again on the signal layers,
+   and after the first ECO round the path read -20.5 ps (u_egress -6.5 ps besides). The
+   second round's setup repair then stopped on that path::
+
+       [ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire2809/Y' and net
+       'net2809' at grid (382185, 13395): found route to 1 pins, expected 2
+
+   The r23 lane's fix stage stopped on the same error on another net. The marks were taken
+   out again (237dce4).
+
+3. A spine of the partitions' own from the port, a BUFx12f every 60 um along the south band
+   (974b44b to 7ccbaef), beside the reset spines. Made dont_touch as those are, it stopped
+   repair on the port net, whose other loads form the top's tree (RSZ-3006), and a buffer
+   between them was then taken out onto the spine by the placement's setup repair
+   (ODB-0373) or, held as well, left the top's tree unrepaired (-1,550 ps at a scan flop's
+   SE pin). The spine is now left open to repair, and the top's tree stays on the port net.
+
+Figures of the third trial from the stages' own reports, worst setup at SS (hold where
+given), against the same stages of r23:
+
+=====================================  ==================  ==================
+figure                                 r23                 r24
+=====================================  ==================  ==================
+placement, after repair                -99.7 ps            -28.0 ps
+tree stage                             -56.2 ps            -29.6 ps
+global route, after repair             -35.8 / -6.5 ps     -28.9 / -18.7 ps
+ROUTEDROWS
+=====================================  ==================  ==================
+
+Shift-mode timing in the flow
+=============================
+
+The flow's own shift-mode timing of the r23 top read -10.0 ps of hold at SS on 18 ingress
+D pins, where ``signoff`` read +14.0 ps. The kit's clock gates condition their open-gate arc
+on ``(ENA) + (!ENA * SE)``, and with ``scan_en`` held at 1 and ENA unknown, OpenSTA carried no
+clock through them. In the flow's session at SS only 1,152 of the top's 2,304 register clock
+pins had an arrival, since the 1,152 egress registers behind the 16 gates had none, and the
+mean clock arrival was 553.5 ps against 578.0 ps with every register counted. The port
+budgets then took ``u_ingress2/spare[21]`` as their reference register, 24.5 ps earlier than
+sign-off's. Sign-off reads copies of the sequential libraries without that condition.
+Commit 3211efe does the same in the flow's shift-mode sessions. Shift-mode hold on the r23
+databases, before and after:
+
+==========  ==============  ==============  ==============  ==============
+level       SS hold before  SS hold after   FF hold before  FF hold after
+==========  ==============  ==============  ==============  ==============
+top         -10.0 ps        +12.8 ps        +2.2 ps         +7.1 ps
+lane        +35.1 ps        +20.8 ps        +10.6 ps        +3.0 ps
+denoiser    +30.1 ps        +9.9 ps         +8.8 ps         +6.2 ps
+==========  ==============  ==============  ==============  ==============
+
+The partitions' shift-mode figures fall to their functional ones, since their gated
+registers are now timed as well. The 1.2 ps left at the top come from the port driving
+cells, which the flow sets after reading the constraints. The partitions' timing stages
+and the revised lanes' ran again with the new script and wrote the same timing views, byte
+for byte.
+
+CI
+==
+
+Commit 0808c2c runs the CI checks in four groups side by side, each with its own log. On a
+clean clone of that commit, beside the top's detailed route at 12 threads, ``.ci/run``
+took 934 s (22 checks passed), against 1,215 s for the landing of ffde44c. A group that
+stops before its last check fails the run: a copy in which one group exits after its first
+check ended ``4 passed, 1 failed`` with ``failed: model_and_rtl, stopped before its end``.
+
+Not done in this run
+====================
+
+NOTDONE

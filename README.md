@@ -41,13 +41,17 @@ after its reset), and a lane took an `est_grant` sampled in the cycle before `es
 rose. The bench checks each of them (7493a8e). `LANE_RATE` is now an integer, in REs per 100
 cycles, and `signoff`'s `rtl` check reads the top with the lanes as black boxes and passes.
 The adders of the three-symbol average made the lane 0.864 um wider, which takes the top's
-strip 200.9 um2 over its die-area goal. The flagged lane's ECO now fits the cell limit (183
+strip 200.9 um2 over its die-area goal. Run r24 (runs/r24_top_outline.rst) keeps two rows
+instead of four between the core and the long edges, for 136,222.7 um2, and lays the top out
+again. Its layout is not finished: on the new routes the scan enable missed its bound to
+lane 0's pin, and the partitions' pins now take a spine of their own from the port. The flagged lane's ECO now fits the cell limit (183
 of 250) and meets timing after a stage of threshold-voltage swaps on its routed database.
 
 ## Targets and results
 
 Figures name their run; the run table in runs/index.rst gives each run's commit. Every
-figure in this table is from run r23, laid out from the RTL of 2798bfd.
+figure in this table is from run r23, laid out from the RTL of 2798bfd, except the r24
+floorplan's die (7ccbaef) and the CI time, which name their own source.
 Slack rests on the SRAMs' typical-only views, so every slack figure is an estimate.
 
 | target | requirement | measured | source |
@@ -56,7 +60,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | hold, lane | 8 ps uncertainty, SS and FF | +3.0 ps at FF | r23, `signoff` slack |
 | core clock, denoiser | 941 ps | setup +14.2 ps | r23, `signoff` slack |
 | hold, denoiser | 8 ps uncertainty, SS and FF | +6.2 ps at FF | r23, `signoff` slack |
-| core clock, top | 941 ps | setup +3.0 ps at SS, hold +7.1 ps at FF; the flow's own shift-mode report reads -10.0 ps of hold at SS on 18 scan-flop D pins (see Status) | r23, `signoff` slack |
+| core clock, top | 941 ps | setup +3.0 ps at SS, hold +7.1 ps at FF | r23, `signoff` slack |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench (r23) |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
@@ -66,7 +70,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | denoiser size | 21,000 cells planned | 34,684 logic cells, 39,533 placed | r23, `signoff` |
 | top size | 10,000 cells planned | 6,715 logic cells, 11,622 placed, 1,909.2 um2 of cells | r23, `signoff` |
 | utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | lane 46.5% (46.47%, 46.5% allowed), denoiser 46.1%; 59.3%, 55.9% with macros; rounded lane 46.63% and flagged lane 46.8% (missed, pending) | floorplan check on the routed r23 levels |
-| outline | strip of about 6:1 | lane 181.008 x 130.140 um (23,556 um2, goal 23,600), denoiser 130.896 x 130.140 um; top 905.796 x 151.470 um (5.98:1), 137,200.9 um2 against the die-area goal of 137,000 (missed, pending `chest*:goals`) | floorplan check and floorplan log, `signoff` goals, r23 |
+| outline | strip of about 6:1 | lane 181.008 x 130.140 um (23,556 um2, goal 23,600), denoiser 130.896 x 130.140 um; top 905.796 x 151.470 um (5.98:1), 137,200.9 um2 against the die-area goal of 137,000 (missed, pending `chest*:goals`); the r24 floorplan gives 905.796 x 150.390 um (6.02:1), 136,222.7 um2, and its layout is not finished | floorplan check and floorplan log, `signoff` goals, r23; floorplan log, r24 |
 | router, DRC and LVS | none beyond a stock block's | every level and revision passes | r23, `signoff` |
 | SLVT share | at most 28% | lane 1.4%, rounded lane 1.7%, flagged lane 1.8%, denoiser 0.4%, top 1.5%, routed | floorplan check, r23 |
 | static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.25%, denoiser 0.19% (worst rail); top 1.71% with the bump sources (estimates) | r23, `signoff` ir |
@@ -237,13 +241,21 @@ Closed:
   synthesis, placement and clock tree at 6 threads, in two trees, gave identical databases.
 
 Open (each `signoff` item with its figure in signoff/pending):
-- The top misses its die-area goal: 905.796 x 151.470 um is 137,200.9 um2 against at most
-  137,000 (pending `chest*:goals`), so its record run is `SIGNOFF FAIL` on `goals` alone (28
-  passed). The three-symbol average's adders made the lane 0.864 um wider, and four lanes
-  widen the strip by 3.456 um. The outline comes from flow/chest/floorplan.tcl (four lanes,
-  the denoiser, four 12 um channels and the bands). About 0.7 um less die margin on each
-  side in x (1.296 um now), or one row fewer in a band, would meet it; either takes the top
-  and its two revisions laid out and signed off again.
+- The r23 top misses its die-area goal: 905.796 x 151.470 um is 137,200.9 um2 against at
+  most 137,000 (pending `chest*:goals`), so its record run is `SIGNOFF FAIL` on `goals` alone
+  (28 passed). The floorplan now keeps two rows between the core and the long edges
+  (387d17e), for 905.796 x 150.390 um and 136,222.7 um2, and run r24 lays the top out on it.
+  Its first trial routed two 110 um nets of the scan enable's path to lane 0 along M2 and
+  M3 and missed the path's 640 ps bound by 74.6 ps, which repair did not recover. Its second
+  kept those nets to the clock layers in global routing, but the closure's clock-net passes
+  split them, and the second ECO round stopped on one of them (RSZ-0074). The third gives
+  the partitions' `scan_en` pins a spine of their own, a BUFx12f every 60 um (7ccbaef); its
+  results as far as it ran are in the run record. The top and both revised tops still have
+  to be laid out, signed off (record and release runs) and handed off on the new outline.
+- OpenROAD's setup repair stops with RSZ-0074 where the global routes that it reads for a
+  net reach fewer pins than the net has (the r23 lane's fix stage, the second r24 trial's
+  second ECO round). The lane's fix stage repairs setup without buffering for that reason;
+  the top's ECO rounds and fix stage buffer, and have no way round it yet.
 - The tops with the rounded and the flagged lane are copies of the base top's database (0
   of 100 cells) and carry the same die-area miss. No top has a release run.
 - The rounded lane's routed utilization is 46.63% and the flagged lane's 46.8%, over the
