@@ -41,13 +41,13 @@ and the last repairs added in run r14 (13% in the lane, 8% in the denoiser)::
    free rows = (routed cell area + tap area) / target
    width     = (free rows + blocked width x memory rows height) / core height
 
-=========  =================  ======================  ==================  =========
-level      synthesized cells  routed cell area        die                 target
-=========  =================  ======================  ==================  =========
-lane       46,721             about 6,577 um2         179.712 x 130.14 um 46%
-denoiser   36,983             about 5,005 um2         130.464 x 130.14 um 47%
-chest      top logic only     40 + 16 band rows       905.8 x 150.4 um    \-
-=========  =================  ======================  ==================  =========
+=========  =================  ======================  ====================  =========
+level      synthesized cells  routed cell area        die                   target
+=========  =================  ======================  ====================  =========
+lane       46,721             about 6,577 um2         179.712 x 130.14 um   46%
+denoiser   36,983             about 5,005 um2         130.464 x 130.14 um   47%
+chest      top logic only     40 + 16 band rows       905.8 x 150.4 um      \-
+=========  =================  ======================  ====================  =========
 
 The lane is sized at 46% rather than 45%, since 45% would take it past its outline goal
 of 23,600 um2 (182 um wide). 46% lies inside the 1.5 points that the floorplan check

@@ -429,3 +429,14 @@ overflow at placement. Area is standard-cell area, taps included.
      - ``signoff`` drc and routing pass
      - 1,909
      - r23_mended_rtl.rst
+   * - r24
+     - 387d17e, 7ccbaef
+     - chest (two rows of die margin on the long edges, 905.796 x 150.390 um)
+     - clean clone at 12 threads; first trial stopped at the closure (scan enable to lane 0 -74.6 ps routed on M2/M3), second stopped in its ECO stage (RSZ-0074), third with a scan enable spine to the partitions routed, stopped with the session in its closure route
+     - -53.8 routed, -6.6 closure estimate
+     - -342.8 routed
+     - -14.7 routed (SS)
+     - 0
+     - 0 router violations after the detailed route
+     - \-
+     - r24_top_outline.rst

@@ -65,8 +65,16 @@ figure                                 r23                 r24
 placement, after repair                -99.7 ps            -28.0 ps
 tree stage                             -56.2 ps            -29.6 ps
 global route, after repair             -35.8 / -6.5 ps     -28.9 / -18.7 ps
-ROUTEDROWS
+routed, at the closure                 -41.3 / -17.9 ps    -53.8 / -14.7 ps
+closure session, after its repairs     +0.4 / +8.0 ps      -6.6 / +8.0 ps
 =====================================  ==================  ==================
+
+On the routed database the spine brings ``scan_en`` to lane 0's pin at 306.4 ps (+24.7 ps),
+to lane 3's at 303.7 ps (+27.4 ps) and to lanes 1 and 2 with 65 ps to spare (OpenSTA at SS on
+the closure's extraction). The worst routed paths are now those from ``eg_tready`` into the
+egress registers (``u_egress/ports_sent[6]``, -63.5 ps in that session, -17.2 ps in the
+closure's own after its clock and port-register passes), which the r23 closure repaired.
+Here its repair left -6.6 ps on three of them, for the ECO rounds and the fix stage.
 
 Shift-mode timing in the flow
 =============================
@@ -108,4 +116,12 @@ check ended ``4 passed, 1 failed`` with ``failed: model_and_rtl, stopped before 
 Not done in this run
 ====================
 
-NOTDONE
+* The third trial was stopped with the session in its closure route (STOPSTAGE). The closure,
+  the three ECO rounds, the fix stage, the final views and GDS of the r24 top are still to
+  run, then both revised tops, the sign-off of the three tops (record and release runs),
+  flat timing, the scan shift and ``rtl_registers`` on the new top, and the hand-offs.
+  Until then the r23 top and its figures stand, with its die-area miss.
+* The closure's clock-net passes and the second trial's marks are gone with the marks, but
+  OpenROAD's setup repair can still stop with RSZ-0074 in the top's ECO rounds and fix
+  stage, which buffer. The lane's fix stage repairs without buffering for that reason.
+* The revised lanes' routed utilization (46.63% and 46.8%) is still over the 46.5% allowed.
