@@ -67,6 +67,7 @@ tree stage                             -56.2 ps            -29.6 ps
 global route, after repair             -35.8 / -6.5 ps     -28.9 / -18.7 ps
 routed, at the closure                 -41.3 / -17.9 ps    -53.8 / -14.7 ps
 closure session, after its repairs     +0.4 / +8.0 ps      -6.6 / +8.0 ps
+closed database (closure rerouted)     +3.8 / +7.2 ps      -25.7 / -0.0 ps
 =====================================  ==================  ==================
 
 On the routed database the spine brings ``scan_en`` to lane 0's pin at 306.4 ps (+24.7 ps),
@@ -75,6 +76,12 @@ the closure's extraction). The worst routed paths are now those from ``eg_tready
 egress registers (``u_egress/ports_sent[6]``, -63.5 ps in that session, -17.2 ps in the
 closure's own after its clock and port-register passes), which the r23 closure repaired.
 Here its repair left -6.6 ps on three of them, for the ECO rounds and the fix stage.
+
+The closure added 555 cells and routed its 1,053 nets again at the first attempt (1,923 s),
+with no router violation left. On its routed database the spine holds (lane 3 +14.3 ps, lane
+0 +23.2 ps), and the misses are the egress paths from ``eg_tready``, as after r23's closure
+but larger (``u_egress/eg_tdata[31]`` -33.9 ps, ``ports_sent[6]`` -30.2 ps in OpenSTA at SS on
+the first ECO round's extraction; -25.7 ps, 272.2 ps in all, in the ECO's own report).
 
 Shift-mode timing in the flow
 =============================
@@ -116,8 +123,8 @@ check ended ``4 passed, 1 failed`` with ``failed: model_and_rtl, stopped before 
 Not done in this run
 ====================
 
-* The third trial was stopped with the session in its closure route (STOPSTAGE). The closure,
-  the three ECO rounds, the fix stage, the final views and GDS of the r24 top are still to
+* The third trial was stopped with the session in its first ECO round. The three ECO
+  rounds, the fix stage, the final views and GDS of the r24 top are still to
   run, then both revised tops, the sign-off of the three tops (record and release runs),
   flat timing, the scan shift and ``rtl_registers`` on the new top, and the hand-offs.
   Until then the r23 top and its figures stand, with its die-area miss.
