@@ -432,7 +432,7 @@ overflow at placement. Area is standard-cell area, taps included.
    * - r24
      - 387d17e, 7ccbaef
      - chest (two rows of die margin on the long edges, 905.796 x 150.390 um)
-     - clean clone at 12 threads; first trial stopped at the closure (scan enable to lane 0 -74.6 ps routed on M2/M3), second stopped in its ECO stage (RSZ-0074), third with a scan enable spine to the partitions through its closure (1,053 nets routed at the first attempt), stopped with the session in its first ECO round
+     - clean clone at 12 threads; first trial stopped at the closure (scan enable to lane 0 -74.6 ps routed on M2/M3), second stopped in its ECO stage (RSZ-0074), third with a scan enable spine to the partitions through its closure (1,053 nets routed at the first attempt), stopped in its first ECO round
      - -53.8 routed, -25.7 after the closure (ECO report)
      - -342.8 routed, -272.2 after the closure
      - -14.7 routed, -0.0 after the closure (SS)

@@ -123,7 +123,7 @@ check ended ``4 passed, 1 failed`` with ``failed: model_and_rtl, stopped before 
 Not done in this run
 ====================
 
-* The third trial was stopped with the session in its first ECO round. The three ECO
+* The third trial was stopped in its first ECO round. The three ECO
   rounds, the fix stage, the final views and GDS of the r24 top are still to
   run, then both revised tops, the sign-off of the three tops (record and release runs),
   flat timing, the scan shift and ``rtl_registers`` on the new top, and the hand-offs.
