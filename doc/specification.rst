@@ -566,16 +566,12 @@ above and are accepted as they stand.
 RTL freeze
 ==========
 
-The RTL is frozen at commit eaa1752, the last commit that changed ``rtl/``. Changes
-after it are made as ECOs: a patch in ``eco/`` applied by make to a copy of the RTL,
-and a script on the frozen database, with the limits of the requirements (at most 250
-cells added or moved per partition master and 100 at the top, new flops on existing
-clock leaves and scan chains, equivalence to the patched RTL).
+The RTL is frozen at commit 2798bfd, the last commit that changed ``rtl/``. The base
+databases of every level are built from its RTL. Changes after it are made as ECOs: a
+patch in ``eco/`` applied by make to a copy of the RTL, and a script on the frozen
+database, with the limits of the requirements (at most 250 cells added or moved per
+partition master and 100 at the top, new flops on existing clock leaves and scan chains,
+equivalence to the patched RTL).
 
-The routed top is 1040.58 x 138.78 um (7.5:1), from partitions of 210.816 x 104.49 um
-(lane) and 146.448 x 119.61 um (denoiser) with 12 um channels. At the target
-utilizations, with the cell areas after placement (lane 6,202 um2 at 46.7% of its
-free rows, denoiser 4,977 um2 at 41.7%), the lane would be 215.65 um wide at 45% and
-the denoiser 135.15 um wide at 47%, at the same heights, and the strip about
-1048.6 x 138.8 um (7.6:1). Either outline is well off the requirements' strip of
-about 6:1 (review row DR-19), which needs taller partitions and a change of plan.
+The outline of each level, a strip of about 6:1 at the top, is given in Floorplan, clocks
+and budgets, Strip and partitions.

@@ -19,10 +19,9 @@ estimate memory towards the east edge.
 The routed top (run r23, M2 to M7): lanes 0 and 1, the denoiser in the middle with the
 egress pins under it, and lanes 2 and 3, with the top's own logic in the bands and channels.
 
-**The design is not signed off.** The RTL changed at 2798bfd, and run r23 lays out every
-level and both late changes again from it in a clean clone (runs/r23_mended_rtl.rst, which
-names the clone's commit for each run; flow and configurations up to 5678079). `signoff`
-gives:
+**The design is not signed off.** Run r23 lays out every level and both late changes from
+the RTL of 2798bfd in a clean clone (runs/r23_mended_rtl.rst, which names the clone's commit
+for each run; flow and configurations up to 5678079). `signoff` gives:
 
 | level | verdict | checks |
 |---|---|---|
@@ -34,18 +33,17 @@ gives:
 | top with the rounded lane | `SIGNOFF FAIL` on `goals` alone | 29 passed, `rtl` and `levels` among them; the same die area |
 | top with the flagged lane | `SIGNOFF FAIL` on `goals` alone | 29 passed, `rtl` and `levels` among them; the same die area |
 
-Commit 2798bfd mends three faults found at the block's ports: with three symbols the lane's
-average came out at three quarters of the mean (now `(Z x 21845) >>> 16`), a ring frame cut
-by the end of a ring reset left `ring_out` as a fragment (a node now waits for an idle cycle
-after its reset), and a lane took an `est_grant` sampled in the cycle before `est_avail`
-rose. The bench checks each of them (7493a8e). `LANE_RATE` is now an integer, in REs per 100
-cycles, and `signoff`'s `rtl` check reads the top with the lanes as black boxes and passes.
-The adders of the three-symbol average made the lane 0.864 um wider, which takes the top's
-strip 200.9 um2 over its die-area goal. Run r24 (runs/r24_top_outline.rst) keeps two rows
-instead of four between the core and the long edges, for 136,222.7 um2, and lays the top out
-again. Its layout is not finished: on the new routes the scan enable missed its bound to
-lane 0's pin, and the partitions' pins now take a spine of their own from the port. The flagged lane's ECO now fits the cell limit (183
-of 250) and meets timing after a stage of threshold-voltage swaps on its routed database.
+The RTL of every level is frozen at 2798bfd. With three symbols the lane's average is
+`(Z x 21845) >>> 16`, at the gain of one, two and four; a ring node takes no byte after its
+reset until it has seen `ring_in_valid` low, so that a frame cut by the reset is lost whole;
+and a lane takes `est_grant` only when it is sampled with `est_avail` high. The bench checks
+each (doc/verification.rst, Averaging gain, ring release and early grant). `LANE_RATE` is an
+integer, in REs per 100 cycles, and `signoff`'s `rtl` check reads the top with the lanes as
+black boxes and passes. On the r23 outline the top is 137,200.9 um2, over its die-area goal.
+Run r24 (runs/r24_top_outline.rst) keeps two rows instead of four between the core and the
+long edges, for 136,222.7 um2, and lays the top out again; its layout is not finished. The
+flagged lane's ECO fits the cell limit (183 of 250) and meets timing after a stage of
+threshold-voltage swaps on its routed database.
 
 ## Targets and results
 
@@ -153,15 +151,16 @@ check fails the run.
 ## Status
 
 Closed:
-- The three-symbol average, the ring frame cut by a ring reset's release and the early
-  estimate grant are mended (2798bfd), each with a bench check that failed on the RTL before
-  it (7493a8e), and the specification gives the exact averaging formula, the ring reset's
-  edges, the grant timing and the lane's largest time to `est_avail`.
+- The three-symbol average at the gain of the others, a ring frame cut by a ring reset's
+  release lost whole, and an estimate grant taken only with `est_avail` high, each with a
+  bench check that was seen to fail on the RTL before 2798bfd (7493a8e). The specification
+  gives the exact averaging formula, the ring reset's edges, the grant timing and the lane's
+  largest time to `est_avail`.
 - `make signoff` checks utilization on each routed database as well as the placed one, the
   hand-off SDC of a variant comes from the same SDC files as its sign-off configuration, and
   every layout ECO counts its cells against the limit (289d218).
 - Specification, interface and register map, reference model, RTL of every level at
-  full size (frozen at eaa1752), and the top-level testbench with eleven runs, all
+  full size (frozen at 2798bfd), and the top-level testbench with eleven runs, all
   passing, with coverage and mutants passing at every level.
 - The outline: every partition 130.14 um tall, the strip at 5.98:1 (r23), and the floorplan
   check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
