@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 # The thread counts of the runs of record: a stage repeats exactly only at the same count.
 partition_threads=${PARTITION_THREADS:-6}
-top_threads=${TOP_THREADS:-8}
+top_threads=${TOP_THREADS:-12}
 rounding_threads=3
 flag_threads=4
 
