@@ -29,7 +29,7 @@ SOURCE_LEVELS = $(LEVEL) $(if $(filter chest,$(LEVEL)),lane denoiser)
 FILE_LISTS = $(foreach level,$(SOURCE_LEVELS),flow/$(level)/files.txt)
 RTL = $(foreach pattern,$(shell cat $(FILE_LISTS)),$(sort $(wildcard $(pattern))))
 
-.PHONY: synth floorplan place cts global_route route closure eco fix final timing gds views ci-flow synth-timing early ci signoff bump-sources
+.PHONY: synth floorplan place cts global_route route closure eco fix swap final timing gds views ci-flow synth-timing early ci signoff bump-sources
 
 # Synthesis
 synth:
@@ -98,7 +98,7 @@ eco: closure
 # Last repairs of the top and the lane at every corner, on the extraction of flow/lib/eco.tcl's
 # own step. The denoiser goes from its ECO stage straight to the final stage.
 FIXED_LEVELS = chest lane
-ROUTED = $(if $(filter $(FIXED_LEVELS),$(LEVEL)),fix,eco)
+ROUTED = $(if $(filter chest,$(LEVEL)),swap,$(if $(filter $(FIXED_LEVELS),$(LEVEL)),fix,eco))
 fix: eco
 ifneq ($(filter $(FIXED_LEVELS),$(LEVEL)),)
 	@$(STAGE) -s $(BUILD_DIR)/fix.stamp -l $(BUILD_DIR)/fix.log -o $(BUILD_DIR)/fix.odb \
@@ -109,11 +109,20 @@ ifneq ($(filter $(FIXED_LEVELS),$(LEVEL)),)
 	    && openroad -no_splash -threads $(THREADS) -exit flow/lib/fix.tcl && flow/lib/incremental_route.sh fix'
 endif
 
-final: fix
+# Threshold-voltage swaps on the top's routed database, which need no placement or route
+# (flow/chest/swap.tcl)
+swap: fix
+ifeq ($(LEVEL),chest)
+	@$(STAGE) -s $(BUILD_DIR)/swap.stamp -l $(BUILD_DIR)/swap.log -o $(BUILD_DIR)/swap.odb \
+	  -i flow/chest/swap.tcl $(addprefix -i ,$(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/fix.odb $(PARTITION_LIBS)) \
+	  -- sh -c 'for step in extract swap; do SWAP_STEP=$$step openroad -no_splash -threads $(THREADS) -exit flow/chest/swap.tcl || exit 1; done'
+endif
+
+final: swap
 	@$(STAGE) -s $(BUILD_DIR)/final.stamp -l $(BUILD_DIR)/final.log \
 	  -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.v -o $(BUILD_DIR)/final.spef -o $(BUILD_DIR)/final.def \
 	  -i flow/lib/final.tcl -i flow/lib/names.tcl $(addprefix -i ,$(STAGE_HELPERS) $(BUILD_DIR)/$(ROUTED).odb) \
-	  -- $(if $(filter fix,$(ROUTED)),env ROUTED=fix )openroad -no_splash -threads $(THREADS) -exit flow/lib/final.tcl
+	  -- $(if $(filter-out eco,$(ROUTED)),env ROUTED=$(ROUTED) )openroad -no_splash -threads $(THREADS) -exit flow/lib/final.tcl
 
 # Timing of the routed level in each mode and corner, one session each, and the partition's
 # timing views (functional mode, one corner a session)
