@@ -115,7 +115,9 @@ swap: fix
 ifeq ($(LEVEL),chest)
 	@$(STAGE) -s $(BUILD_DIR)/swap.stamp -l $(BUILD_DIR)/swap.log -o $(BUILD_DIR)/swap.odb \
 	  -i flow/chest/swap.tcl $(addprefix -i ,$(STAGE_HELPERS) $(SDC) $(BUILD_DIR)/fix.odb $(PARTITION_LIBS)) \
-	  -- sh -c 'for step in extract swap; do SWAP_STEP=$$step openroad -no_splash -threads $(THREADS) -exit flow/chest/swap.tcl || exit 1; done'
+	  -- sh -c 'for step in extract setup hold setup hold setup hold write; do \
+	      SWAP_STEP=$$step openroad -no_splash -threads $(THREADS) -exit flow/chest/swap.tcl || exit 1; \
+	    done'
 endif
 
 final: swap
