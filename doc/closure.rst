@@ -358,6 +358,32 @@ same nets, and the closed database read -7.3 ps before the first ECO round (r22,
 top build). The partitions were signed off with the shared scripts as they stand, so the
 change is kept to the top's own files.
 
+Egress paths after the routes
+-----------------------------
+
+The register that the port budgets count from is the one nearest the mean clock arrival of
+the top's registers, and at SS it lies on the ingress tree at the west end. The egress
+registers under the denoiser are clocked 80 to 90 ps before it, so ``eg_tready`` has that much
+less than its 470 ps budget suggests. Its nets run 115 um from the pin to the first buffer
+and another 200 um to the ``ports_sent`` counter that the top's ring node reads. Every repair
+on these paths is judged on nets estimated from placement, and each route came out slower.
+On the r24 top the third ECO round estimated +2.5 ps and its routed database read -10.4 ps,
+and the fix stage estimated -4.0 ps and its routed database read -17.4 ps at SS, timed as
+sign-off times it.
+
+From r24 the top ends with a stage of threshold-voltage swaps on the routed database
+(flow/chest/swap.tcl), which needs no placement or route. On the worst setup path at SS it
+tries a data cell to its SLVT twin, or a buffer that only the capture clock passes through
+from LVT to RVT, and keeps the swap that raises the worst setup slack most. A hold session at
+FF then refuses any swap that takes hold below 3 ps. Each session loads one corner, because
+the reference register depends on the corners loaded. With SS and FF together it lay 5.6 ps
+earlier at SS than in a session with SS alone, as sign-off times it.
+
+On r24 the stage swapped two buffers of the top's register tree to RVT (``clkbuf_regs_0_clk``,
+10.7 ps later at SS, and ``clock_balance3093``), which delays the egress registers and leaves
+the ingress tree and the partitions' clocks as they were. ``signoff`` then read setup +2.9 ps
+at SS and hold +3.6 ps at FF, with its clock checks passing.
+
 Partitions
 ==========
 

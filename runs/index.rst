@@ -430,13 +430,13 @@ overflow at placement. Area is standard-cell area, taps included.
      - 1,909
      - r23_mended_rtl.rst
    * - r24
-     - 387d17e, 7ccbaef
-     - chest (two rows of die margin on the long edges, 905.796 x 150.390 um)
-     - clean clone at 12 threads; first trial stopped at the closure (scan enable to lane 0 -74.6 ps routed on M2/M3), second stopped in its ECO stage (RSZ-0074), third with a scan enable spine to the partitions through its closure (1,053 nets routed at the first attempt), stopped in its first ECO round
-     - -53.8 routed, -25.7 after the closure (ECO report)
-     - -342.8 routed, -272.2 after the closure
-     - -14.7 routed, -0.0 after the closure (SS)
+     - 387d17e, 7ccbaef, d167b24
+     - chest (two rows of die margin on the long edges, 905.796 x 150.390 um) and the tops of both revisions
+     - clean clone at 12 threads; first trial stopped at the closure (scan enable to lane 0 -74.6 ps routed on M2/M3), second stopped in its ECO stage (RSZ-0074), third with a scan enable spine to the partitions through three ECO rounds, the fix stage and threshold-voltage swaps to GDS; ``signoff`` release runs of the three tops
+     - -53.8 routed, -9.3 after the fix stage, +2.9 signed off
+     - -342.8 routed, 0 signed off
+     - +3.6 signed off (FF)
      - 0
-     - 0 router violations after the detailed route and the closure's route
+     - 0 router violations in every route; ``signoff`` drc and routing pass
      - \-
      - r24_top_outline.rst

@@ -83,6 +83,56 @@ with no router violation left. On its routed database the spine holds (lane 3 +1
 but larger (``u_egress/eg_tdata[31]`` -33.9 ps, ``ports_sent[6]`` -30.2 ps in OpenSTA at SS on
 the first ECO round's extraction; -25.7 ps, 272.2 ps in all, in the ECO's own report).
 
+ECO rounds, fix stage and swaps
+===============================
+
+The third trial went on from its closure in the same clean clone (d167b24 for the last
+stages), each repair judged on new nets estimated from placement and each route taking
+about 36 minutes, however few its nets:
+
+===========  =================================  ==============================  =====
+stage        repair (cells, nets routed again)  estimate, then routed (SS)      hold
+===========  =================================  ==============================  =====
+closure      555 cells, 1,053 nets              -6.6 ps, then -25.7 ps          -0.0
+ECO round 1  27 added, 17 resized, 93 nets      -10.5 ps, then -37.2 ps         3.8
+ECO round 2  4 added, 9 resized, 34 nets        +0.5 ps, then -18.2 ps          3.8
+ECO round 3  3 added, 4 resized, 22 nets        +2.5 ps, then -10.4 ps          3.8
+fix stage    11 added, 3 resized, 36 nets       -4.0 ps, then -9.3 ps           6.1
+===========  =================================  ==============================  =====
+
+Every miss was a path from ``eg_tready``, which enters 115 um east of its first buffer and
+runs another 200 um west to the ``ports_sent`` counter, into egress registers clocked 80 to
+90 ps before the register that the port budgets count from::
+
+    470.0 1114.5 ^ input external delay            (reference u_ingress0/out_data[9], 644.5)
+     51.9 1166.4 ^ eg_tready (in)
+    ...
+    137.3 1464.0 v u_egress/_3852_/Y (OA211x2_ASAP7_75t_SL)
+          1495.5 ^ u_egress/eg_tvalid$_SDFFE_PP0P_/CLK    (554.5 after the edge)
+          -17.4   slack (VIOLATED)
+
+That reading, -17.4 ps, is of the fix stage's database in a session with SS alone, as
+sign-off times it. The flow's repair sessions load SS, TT and FF together, and there the
+register nearest the mean arrival is another one, which is why they read -9.3 ps.
+
+A stage of threshold-voltage swaps follows the fix stage (f1a6d4b, d167b24). Its first version
+judged setup and hold in one session with SS and FF loaded, reached -0.7 ps with three swaps,
+and the final timing read -6.3 ps, the reference register 5.6 ps later at SS. It now works in
+sessions of one corner, setup at SS and hold at FF, in three passes. It swapped
+``clkbuf_regs_0_clk`` and ``clock_balance3093`` of the top's register tree from LVT to RVT
+(10.7 ps later at SS on the first), which moves the egress capture clock later and leaves
+the ingress tree and the partitions' clocks as they were. The stage's own reading is +4.8 ps
+at SS and 3.6 ps of hold at FF, and the flow's final timing:
+
+==========  ==========  ===========
+mode        corner      setup / hold
+==========  ==========  ===========
+func        SS          +2.8 / +18.4 ps
+func        TT          +96.5 / +10.6 ps
+func        FF          +144.4 / +3.6 ps
+shift       SS, FF      +3,881.2 / +18.4 ps, +4,033.3 / +3.6 ps
+==========  ==========  ===========
+
 Shift-mode timing in the flow
 =============================
 
@@ -120,15 +170,49 @@ took 934 s (22 checks passed), against 1,215 s for the landing of ffde44c. A gro
 stops before its last check fails the run: a copy in which one group exits after its first
 check ended ``4 passed, 1 failed`` with ``failed: model_and_rtl, stopped before its end``.
 
+Sign-off
+========
+
+``signoff run --release`` on the three tops, side by side at 4 jobs each in the clean clone
+at d167b24 (about 100 minutes, most of it in drc):
+
+===========================  ==========================================  ================================
+configuration                verdict                                     not applicable
+===========================  ==========================================  ================================
+signoff/chest.toml           ``SIGNOFF PASS chest: 30 passed``           frozen, antenna, rebuilt, faults
+signoff/chest_rounding.toml  ``SIGNOFF PASS chest_rounding: 31 passed``  antenna, rebuilt, faults
+signoff/chest_flag.toml      ``SIGNOFF PASS chest_flag: 31 passed``      antenna, rebuilt, faults
+===========================  ==========================================  ================================
+
+The release compares the main figures with the r23 tops' rows of runs/signoff.csv, and all
+lie within 2% (setup 0.002896 against 0.002995 ns, hold 0.003613 against 0.007084 ns, die
+area 136,220 against 137,200 um2, wire length 245,330 against 240,780 um, cell area 1,936
+against 1,909.2 um2). Items of the base top's run::
+
+    slack        setup +2.9 ps at SS, hold +3.6 ps at FF
+    clocks       port_skew/func/SS/clk 0.043507 ns (at most 0.04705)
+                 slew/func/TT 54.583 ps (at most 60)
+    ir           drop/VSS 1.7131 % (at most 2.4), drop/VDD 1.469 %
+    goals        die_area_um2 1.3622e+05 (at most 1.37e+05)
+    rtl          2364 of 2364 registers' next states proved equal to the RTL
+
+The swaps moved the port registers' mean arrival, so the top's port skew rose from 39.2 ps
+(r23) to 43.5 ps and its clock-pin slew at TT from 48.2 to 54.6 ps, both within their
+limits. The project's own checks on the r24 top: scripts/scan_shift.sh chest passed (7,361,
+7,360, 7,356 and 1,339 stages), scripts/rtl_registers.sh matched 2,364 of 2,364 register
+bits, and scripts/check_floorplan.tcl passed on the placed and the final database (outline
+6.02:1, SLVT 1.6%). ``make handoff`` wrote the base, rounding and flag views from d167b24
+(runs/handoff).
+
 Not done in this run
 ====================
 
-* The third trial was stopped in its first ECO round. The three ECO
-  rounds, the fix stage, the final views and GDS of the r24 top are still to
-  run, then both revised tops, the sign-off of the three tops (record and release runs),
-  flat timing, the scan shift and ``rtl_registers`` on the new top, and the hand-offs.
-  Until then the r23 top and its figures stand, with its die-area miss.
-* The closure's clock-net passes and the second trial's marks are gone with the marks, but
-  OpenROAD's setup repair can still stop with RSZ-0074 in the top's ECO rounds and fix
-  stage, which buffer. The lane's fix stage repairs without buffering for that reason.
+* The record runs of the three tops renew only the figures of the checks bench, size,
+  placement, routing, power, slack, sdc, exceptions and constrained (``--only`` with
+  ``--record``). Whole record runs were not made.
+* The ``ports_sent`` counter and the egress logic that feeds it lie 200 um apart, so
+  ``eg_tready`` crosses 315 um of the south band. A placement that keeps the counter by the
+  egress formatter was not tried.
+* OpenROAD's setup repair can still stop with RSZ-0074 in the top's ECO rounds and fix
+  stage, which buffer. It did not in this run.
 * The revised lanes' routed utilization (46.63% and 46.8%) is still over the 46.5% allowed.

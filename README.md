@@ -14,14 +14,17 @@ The routed lane (run r23, M2 blue, M3 red, M4 green, M5 orange): the capture mem
 of symbols 0 and 1 on the west, the central datapath, symbols 2 and 3, and the
 estimate memory towards the east edge.
 
-![routed top](runs/pictures/chest_route_r23.png)
+![routed top](runs/pictures/chest_route_r24.png)
 
-The routed top (run r23, M2 to M7): lanes 0 and 1, the denoiser in the middle with the
+The routed top (run r24, M2 to M7): lanes 0 and 1, the denoiser in the middle with the
 egress pins under it, and lanes 2 and 3, with the top's own logic in the bands and channels.
 
-**The design is not signed off.** Run r23 lays out every level and both late changes from
-the RTL of 2798bfd in a clean clone (runs/r23_mended_rtl.rst, which names the clone's commit
-for each run; flow and configurations up to 5678079). `signoff` gives:
+**The design is not signed off**, since the revised lanes miss the routed utilization
+window of the project's floorplan check (below). Run r23 lays out every level and both late
+changes from the RTL of 2798bfd in a clean clone (runs/r23_mended_rtl.rst, flow and
+configurations up to 5678079), and run r24 lays out the top again on a die that meets its
+area goal, with the tops of both revisions on it (runs/r24_top_outline.rst, clean clone at
+d167b24). `signoff` gives:
 
 | level | verdict | checks |
 |---|---|---|
@@ -29,27 +32,28 @@ for each run; flow and configurations up to 5678079). `signoff` gives:
 | denoiser | `SIGNOFF PASS` with the release bars | 29 passed |
 | rounded lane | `SIGNOFF PASS` with the release bars | 30 passed |
 | flagged lane | `SIGNOFF PASS` with the release bars | 30 passed |
-| top | `SIGNOFF FAIL` on `goals` alone | 28 passed, `rtl` among them; die area 137,200.9 um2 against at most 137,000 (pending `chest*:goals`) |
-| top with the rounded lane | `SIGNOFF FAIL` on `goals` alone | 29 passed, `rtl` and `levels` among them; the same die area |
-| top with the flagged lane | `SIGNOFF FAIL` on `goals` alone | 29 passed, `rtl` and `levels` among them; the same die area |
+| top (r24) | `SIGNOFF PASS` with the release bars | 30 passed, `rtl` among them |
+| top with the rounded lane (r24) | `SIGNOFF PASS` with the release bars | 31 passed, `rtl` and `levels` among them |
+| top with the flagged lane (r24) | `SIGNOFF PASS` with the release bars | 31 passed, `rtl` and `levels` among them |
 
-The RTL of every level is frozen at 2798bfd. With three symbols the lane's average is
+The release runs of the three tops compare their figures with the r23 tops' rows of
+runs/signoff.csv, within 2%. The RTL of every level is frozen at 2798bfd. With three symbols the lane's average is
 `(Z x 21845) >>> 16`, at the gain of one, two and four; a ring node takes no byte after its
 reset until it has seen `ring_in_valid` low, so that a frame cut by the reset is lost whole;
 and a lane takes `est_grant` only when it is sampled with `est_avail` high. The bench checks
 each (doc/verification.rst, Averaging gain, ring release and early grant). `LANE_RATE` is an
 integer, in REs per 100 cycles, and `signoff`'s `rtl` check reads the top with the lanes as
-black boxes and passes. On the r23 outline the top is 137,200.9 um2, over its die-area goal.
-Run r24 (runs/r24_top_outline.rst) keeps two rows instead of four between the core and the
-long edges, for 136,222.7 um2, and lays the top out again; its layout is not finished. The
-flagged lane's ECO fits the cell limit (183 of 250) and meets timing after a stage of
-threshold-voltage swaps on its routed database.
+black boxes and passes. The top keeps two rows between the core and the long edges, for
+905.796 x 150.390 um (136,222.7 um2). Its last stage swaps the threshold voltage of cells on
+the routed database, since the egress paths from `eg_tready` came out of every route slower
+than the repairs had estimated. The flagged lane's ECO fits the cell limit (183 of 250) and
+meets timing after a stage of the same kind on its routed database.
 
 ## Targets and results
 
-Figures name their run; the run table in runs/index.rst gives each run's commit. Every
-figure in this table is from run r23, laid out from the RTL of 2798bfd, except the r24
-floorplan's die (7ccbaef) and the CI time, which name their own source.
+Figures name their run; the run table in runs/index.rst gives each run's commit. The
+partitions' and lane revisions' figures are from run r23 and the top's from run r24, both laid
+out from the RTL of 2798bfd. The CI time names its own source.
 Slack rests on the SRAMs' typical-only views, so every slack figure is an estimate.
 
 | target | requirement | measured | source |
@@ -58,7 +62,7 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | hold, lane | 8 ps uncertainty, SS and FF | +3.0 ps at FF | r23, `signoff` slack |
 | core clock, denoiser | 941 ps | setup +14.2 ps | r23, `signoff` slack |
 | hold, denoiser | 8 ps uncertainty, SS and FF | +6.2 ps at FF | r23, `signoff` slack |
-| core clock, top | 941 ps | setup +3.0 ps at SS, hold +7.1 ps at FF | r23, `signoff` slack |
+| core clock, top | 941 ps | setup +2.9 ps at SS, hold +3.6 ps at FF | r24, `signoff` slack |
 | throughput | one resource on four streams per 16,500 cycles | 15,892 cycles | bench workload, `signoff` bench (r23) |
 | phase turnaround | at most 22 cycles | at most 20, by RTL assertion | bench, all runs |
 | butterfly latency | at most 11 cycles | 9, by RTL assertion | bench, all runs |
@@ -66,17 +70,17 @@ Slack rests on the SRAMs' typical-only views, so every slack figure is an estima
 | convergence flag | fits the frozen rounded lane, at most 250 cells added or moved | 163 cells added, 5 swapped to SLVT after the route (counted as moved), 15 spares used (183 of 250), `SIGNOFF PASS` with the release bars (30 passed), setup +5.0 ps at SS, hold +3.0 ps at FF, routed utilization 46.8% (missed, pending `lane_flag_utilization`) | r23, eco/cell_changes.tcl and `signoff` on signoff/lane_flag.toml; eco/README.rst |
 | lane size | 23,000 cells planned | 43,749 logic cells, 52,679 placed | r23, `signoff` |
 | denoiser size | 21,000 cells planned | 34,684 logic cells, 39,533 placed | r23, `signoff` |
-| top size | 10,000 cells planned | 6,715 logic cells, 11,622 placed, 1,909.2 um2 of cells | r23, `signoff` |
+| top size | 10,000 cells planned | 6,715 logic cells, 11,804 placed, 1,936 um2 of cells | r24, `signoff` and floorplan check |
 | utilization | lane 45%, denoiser 47%, within 1.5 points at the routed stage | lane 46.5% (46.47%, 46.5% allowed), denoiser 46.1%; 59.3%, 55.9% with macros; rounded lane 46.63% and flagged lane 46.8% (missed, pending) | floorplan check on the routed r23 levels |
-| outline | strip of about 6:1 | lane 181.008 x 130.140 um (23,556 um2, goal 23,600), denoiser 130.896 x 130.140 um; top 905.796 x 151.470 um (5.98:1), 137,200.9 um2 against the die-area goal of 137,000 (missed, pending `chest*:goals`); the r24 floorplan gives 905.796 x 150.390 um (6.02:1), 136,222.7 um2, and its layout is not finished | floorplan check and floorplan log, `signoff` goals, r23; floorplan log, r24 |
-| router, DRC and LVS | none beyond a stock block's | every level and revision passes | r23, `signoff` |
-| SLVT share | at most 28% | lane 1.4%, rounded lane 1.7%, flagged lane 1.8%, denoiser 0.4%, top 1.5%, routed | floorplan check, r23 |
-| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.25%, denoiser 0.19% (worst rail); top 1.71% with the bump sources (estimates) | r23, `signoff` ir |
-| port skew | 5% of the period (47.1 ps) | lane 46.6 ps, rounded lane 46.8 ps, flagged lane 46.4 ps, denoiser 13.9 ps, top 39.2 ps | r23, `signoff` clocks |
-| clock-pin slew | 60 ps at TT | lane 46.8 ps, denoiser 16.5 ps, top 48.2 ps | r23, `signoff` clocks |
-| power | \- | lane 55.0 mW, denoiser 80.3 mW, top 304.9 mW (estimates, memory powers of the limits) | r23, `signoff` power |
-| coverage | 90% lines and branches | lane 99.8% / 99.7%, denoiser 99.3% / 99.1%, top 99.6% / 99.5% | r23 sign-off runs |
-| mutants | 85% | lane 93.3%, denoiser 86.7%, top 93.3% (control 100%, 90%, 80%); survivors read in doc/verification.rst | r23 sign-off runs |
+| outline | strip of about 6:1 | lane 181.008 x 130.140 um (23,556 um2, goal 23,600), denoiser 130.896 x 130.140 um; top 905.796 x 150.390 um (6.02:1), 136,222.7 um2 against the die-area goal of 137,000 | floorplan check, r23 partitions; floorplan check and `signoff` goals, r24 top |
+| router, DRC and LVS | none beyond a stock block's | every level and revision passes | r23 partitions, r24 tops, `signoff` |
+| SLVT share | at most 28% | lane 1.4%, rounded lane 1.7%, flagged lane 1.8%, denoiser 0.4%, top 1.6%, routed | floorplan check, r23 partitions, r24 top |
+| static IR drop | 3% (0.6% partition, 2.4% top) | lane 0.25%, denoiser 0.19% (worst rail); top 1.71% with the bump sources (estimates) | r23 partitions, r24 top, `signoff` ir |
+| port skew | 5% of the period (47.1 ps) | lane 46.6 ps, rounded lane 46.8 ps, flagged lane 46.4 ps, denoiser 13.9 ps, top 43.5 ps | r23 partitions, r24 top, `signoff` clocks |
+| clock-pin slew | 60 ps at TT | lane 46.8 ps, denoiser 16.5 ps, top 54.6 ps | r23 partitions, r24 top, `signoff` clocks |
+| power | \- | lane 55.0 mW, denoiser 80.3 mW, top 304.9 mW (estimates, memory powers of the limits) | r23 partitions, r24 top, `signoff` power |
+| coverage | 90% lines and branches | lane 99.8% / 99.7%, denoiser 99.3% / 99.1%, top 99.6% / 99.5% | r23 partitions, r24 top, sign-off runs |
+| mutants | 85% | lane 93.3%, denoiser 86.7%, top 93.3% (control 100%, 90%, 80%); survivors read in doc/verification.rst | r23 partitions, r24 top, sign-off runs |
 | CI | aims at 20 minutes | 15.6 min (934 s) on a clean clone of 0808c2c beside the top's detailed route at 12 threads, with the checks in four groups side by side (20.3 min, 1,215 s, for the landing of ffde44c before it) | `.ci/run` |
 
 ## Using the repository
@@ -162,8 +166,9 @@ Closed:
 - Specification, interface and register map, reference model, RTL of every level at
   full size (frozen at 2798bfd), and the top-level testbench with eleven runs, all
   passing, with coverage and mutants passing at every level.
-- The outline: every partition 130.14 um tall, the strip at 5.98:1 (r23), and the floorplan
-  check failing outside 5.5:1 to 6.5:1 (it rejects the r14 top at 7.5:1).
+- The outline: every partition 130.14 um tall, the strip 905.796 x 150.390 um at 6.02:1
+  (136,222.7 um2 against at most 137,000, r24), and the floorplan check failing outside 5.5:1
+  to 6.5:1 (it rejects the r14 top at 7.5:1).
 - Spare cells for both late changes in every level (doc/floorplan.rst).
 - The lane and the denoiser of r23, laid out from 2798bfd: `SIGNOFF PASS` with the release
   bars (29 passed each).
@@ -180,9 +185,9 @@ Closed:
   fault on a real parameter with signoff 1.6d; the design no longer has one.
 - Flat timing of the r23 block (scripts/flat_timing.sh on the r23 sign-off runs): setup
   +3.0 ps at SS and hold +3.3 ps at FF, both modes met.
-- scripts/scan_shift.sh on the r23 final netlists of the lane, the denoiser and the top:
-  every chain measures its expected length (7,361, 7,360, 7,356 and 1,339 stages at the top).
-  scripts/rtl_registers.sh on the r23 top: 2,364 of 2,364 register bits matched. The
+- scripts/scan_shift.sh on the r23 final netlists of the lane and the denoiser and the r24
+  top: every chain measures its expected length (7,361, 7,360, 7,356 and 1,339 stages at the
+  top). scripts/rtl_registers.sh on the r24 top: 2,364 of 2,364 register bits matched. The
   flagged lane's chains, with its new flops in the order its ECO wrote, shift as well.
 - The closure, the ECO and the fix stage of the top estimate the nets that their repairs
   create from placement, under the extraction of the others (870c7fd, 6911693). Without
@@ -195,7 +200,8 @@ Closed:
   gate or leaf group, and an ECO stage on the routed database repairs the last slow
   clock pins, slew and load pins and hold misses. At the top a fix stage then buffers
   data inputs that reach logic directly, moves port registers that lie over 40 ps from the
-  mean at any corner, and repairs setup to 5 ps (doc/closure.rst).
+  mean at any corner, and repairs setup to 5 ps, and a last stage swaps threshold voltages
+  on the routed database, one corner a session (doc/closure.rst).
 - The late changes at RTL level: both patches, the released ring register map with the
   convergence threshold and flag, the model's revisions and bench runs of each revision
   (eco/README.rst).
@@ -215,7 +221,8 @@ Closed:
   and the fourteen others are read against the RTL in doc/verification.rst.
 - Integration notes (doc/integration.rst) and `make handoff`, which copies and writes the
   views of a variant with a manifest; the base, the rounding and the flag are handed off
-  from r23 (runs/handoff/), the flagged lane's SDC with the bounds of the flag's crossings.
+  with the r23 partitions and lanes and the r24 tops (runs/handoff/), the flagged lane's SDC
+  with the bounds of the flag's crossings.
 - `make signoff` builds and signs off both revisions and their tops as well, and fails a
   step unless its verdict is `SIGNOFF PASS`. It runs the denoiser's sign-off beside the
   lane's build, the top's build beside the lane's sign-off and both lane ECOs, and the three
@@ -240,23 +247,19 @@ Closed:
   synthesis, placement and clock tree at 6 threads, in two trees, gave identical databases.
 
 Open (each `signoff` item with its figure in signoff/pending):
-- The r23 top misses its die-area goal: 905.796 x 151.470 um is 137,200.9 um2 against at
-  most 137,000 (pending `chest*:goals`), so its record run is `SIGNOFF FAIL` on `goals` alone
-  (28 passed). The floorplan now keeps two rows between the core and the long edges
-  (387d17e), for 905.796 x 150.390 um and 136,222.7 um2, and run r24 lays the top out on it.
-  Its first trial routed two 110 um nets of the scan enable's path to lane 0 along M2 and
-  M3 and missed the path's 640 ps bound by 74.6 ps, which repair did not recover. Its second
-  kept those nets to the clock layers in global routing, but the closure's clock-net passes
-  split them, and the second ECO round stopped on one of them (RSZ-0074). The third gives
-  the partitions' `scan_en` pins a spine of their own, a BUFx12f every 60 um (7ccbaef); its
-  results as far as it ran are in the run record. The top and both revised tops still have
-  to be laid out, signed off (record and release runs) and handed off on the new outline.
 - OpenROAD's setup repair stops with RSZ-0074 where the global routes that it reads for a
   net reach fewer pins than the net has (the r23 lane's fix stage, the second r24 trial's
-  second ECO round). The lane's fix stage repairs setup without buffering for that reason;
-  the top's ECO rounds and fix stage buffer, and have no way round it yet.
+  second ECO round). The lane's fix stage repairs setup without buffering for that reason.
+  The top's ECO rounds and fix stage buffer and have no way round it, though the r24 top's
+  three rounds and fix stage ran without it.
+- The top's repairs judge the paths from `eg_tready` on nets estimated from placement, and
+  every route of r24 left them slower (+2.5 ps estimated, -10.4 ps routed after the third
+  ECO round). The swap stage closes what is left by delaying the egress registers' clock,
+  which took the top's port skew from 39.2 ps (r23) to 43.5 ps of the 47.1 ps allowed. The
+  `ports_sent` counter that the ring node reads sits 200 um west of the egress logic that
+  feeds it, and a placement that keeps it there is still to be tried.
 - The tops with the rounded and the flagged lane are copies of the base top's database (0
-  of 100 cells) and carry the same die-area miss. No top has a release run.
+  of 100 cells).
 - The rounded lane's routed utilization is 46.63% and the flagged lane's 46.8%, over the
   46.5% that the 45% target allows (pending `lane_rounding_utilization`,
   `lane_flag_utilization`). The base lane is at 46.47%, and its die-area goal leaves no width
@@ -264,9 +267,7 @@ Open (each `signoff` item with its figure in signoff/pending):
 - The flag's repair times the change on placement estimates of the whole lane, the routed
   clock tree included, and on the r23 lane that estimate was 80 ps off on the flag's worst
   path; the threshold-voltage stage after the route closes what it leaves.
-- The hand-offs of r23 (runs/handoff: base, rounding and flag, 27 files each) carry a top
-  that misses its die-area goal. doc/integration.rst still gives r21 or r22 figures in the
-  sections that name those runs.
+- doc/integration.rst still gives r21 or r22 figures in the sections that name those runs.
 - OpenSTA reads 64.1 ps of slew at TT at `u_cordic`'s clock gate in the r22 lane, a pin
   that sign-off's clock-pin check does not count.
 - The closure's and the ECO's clock splits took clock buffers along as far sinks, which put
