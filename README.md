@@ -172,6 +172,9 @@ Closed:
 - Spare cells for both late changes in every level (doc/floorplan.rst).
 - The lane and the denoiser of r23, laid out from 2798bfd: `SIGNOFF PASS` with the release
   bars (29 passed each).
+- The top of r24 and the tops of both revisions on it: `SIGNOFF PASS` with the release bars
+  (30, 31 and 31 passed), with the die at 136,222.7 um2 against at most 137,000, setup +2.9 ps
+  at SS and hold +3.6 ps at FF.
 - The rounded lane of r23: `SIGNOFF PASS` with the release bars (30 passed), with its
   [frozen] list written again from the r23 netlists by eco/frozen_except.py (574e8b5).
 - The flagged lane of r23: `SIGNOFF PASS` with the release bars (30 passed), within the cell
