@@ -1,46 +1,46 @@
 name,figure,value
 chest,bench_resource_cycles,15892
-chest,cell_area_um2,1909.22
+chest,cell_area_um2,1936.05
 chest,core_area_um2,134857
-chest,die_area_um2,137201
+chest,die_area_um2,136223
 chest,excepted_endpoints,9649
 chest,exceptions,18
-chest,hold_slack_ns,0.007084
+chest,hold_slack_ns,0.003613
 chest,max_delays_ns,11.581
 chest,period_ns,0.941
-chest,power_mw,304.92
-chest,setup_slack_ns,0.002995
+chest,power_mw,304.934
+chest,setup_slack_ns,0.002896
 chest,synth_cells,7441
 chest,timed_endpoints,12737
-chest,wire_length_um,240776
+chest,wire_length_um,245334
 chest_flag,bench_resource_cycles,15892
-chest_flag,cell_area_um2,1909.22
+chest_flag,cell_area_um2,1936.05
 chest_flag,core_area_um2,134857
-chest_flag,die_area_um2,137201
+chest_flag,die_area_um2,136223
 chest_flag,excepted_endpoints,9649
 chest_flag,exceptions,18
-chest_flag,hold_slack_ns,0.007084
+chest_flag,hold_slack_ns,0.003613
 chest_flag,max_delays_ns,11.581
 chest_flag,period_ns,0.941
-chest_flag,power_mw,305.251
-chest_flag,setup_slack_ns,0.002995
+chest_flag,power_mw,305.264
+chest_flag,setup_slack_ns,0.002896
 chest_flag,synth_cells,7441
 chest_flag,timed_endpoints,12737
-chest_flag,wire_length_um,240776
+chest_flag,wire_length_um,245334
 chest_rounding,bench_resource_cycles,15892
-chest_rounding,cell_area_um2,1909.22
+chest_rounding,cell_area_um2,1936.05
 chest_rounding,core_area_um2,134857
-chest_rounding,die_area_um2,137201
+chest_rounding,die_area_um2,136223
 chest_rounding,excepted_endpoints,9649
 chest_rounding,exceptions,18
-chest_rounding,hold_slack_ns,0.007084
+chest_rounding,hold_slack_ns,0.003613
 chest_rounding,max_delays_ns,11.581
 chest_rounding,period_ns,0.941
-chest_rounding,power_mw,305.097
-chest_rounding,setup_slack_ns,0.002995
+chest_rounding,power_mw,305.11
+chest_rounding,setup_slack_ns,0.002896
 chest_rounding,synth_cells,7441
 chest_rounding,timed_endpoints,12737
-chest_rounding,wire_length_um,240776
+chest_rounding,wire_length_um,245334
 denoiser,bench_resource_cycles,15892
 denoiser,cell_area_um2,5184.01
 denoiser,core_area_um2,16964.1

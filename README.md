@@ -36,8 +36,10 @@ d167b24). `signoff` gives:
 | top with the rounded lane (r24) | `SIGNOFF PASS` with the release bars | 31 passed, `rtl` and `levels` among them |
 | top with the flagged lane (r24) | `SIGNOFF PASS` with the release bars | 31 passed, `rtl` and `levels` among them |
 
-The release runs of the three tops compare their figures with the r23 tops' rows of
-runs/signoff.csv, within 2%. The RTL of every level is frozen at 2798bfd. With three symbols the lane's average is
+The release runs of the three tops compared their figures with the r23 tops' rows of
+runs/signoff.csv and found them within 2%. Record runs of the checks that give those
+figures (bench, size, placement, routing, power and the timing checks) then wrote the r24
+tops' rows. The RTL of every level is frozen at 2798bfd. With three symbols the lane's average is
 `(Z x 21845) >>> 16`, at the gain of one, two and four; a ring node takes no byte after its
 reset until it has seen `ring_in_valid` low, so that a frame cut by the reset is lost whole;
 and a lane takes `est_grant` only when it is sampled with `est_avail` high. The bench checks
@@ -186,8 +188,8 @@ Closed:
   and 6 of 6 on each revised top),
   so the `tool:` row for it is gone. tests/tool/real_parameter still shows the reader's
   fault on a real parameter with signoff 1.6d; the design no longer has one.
-- Flat timing of the r23 block (scripts/flat_timing.sh on the r23 sign-off runs): setup
-  +3.0 ps at SS and hold +3.3 ps at FF, both modes met.
+- Flat timing of the block (scripts/flat_timing.sh on the sign-off runs of the r23 partitions
+  and the r24 top): setup +2.9 ps at SS and hold +3.3 ps at FF, both modes met.
 - scripts/scan_shift.sh on the r23 final netlists of the lane and the denoiser and the r24
   top: every chain measures its expected length (7,361, 7,360, 7,356 and 1,339 stages at the
   top). scripts/rtl_registers.sh on the r24 top: 2,364 of 2,364 register bits matched. The
